@@ -1,0 +1,153 @@
+Dryas-CRX interface
+===================
+
+This is what the modem's top level sees of Dryas-CRX: its ports, the APB register map and the
+outcome of every pair of requests that can meet on one register or memory. The arithmetic behind
+the data ports is in the Dryas-CRX specification.
+
+Ports
+-----
+
+=====================  ===  =====  =====================================================  =====
+port                   dir  width  function                                               edge
+=====================  ===  =====  =====================================================  =====
+``clk``                in   1      symbol-block clock, 135 MHz                            west
+``pclk``               in   1      APB clock, 50 MHz, asynchronous to ``clk``             west
+``rst_n``              in   1      ``clk``-domain reset, active low, asynchronous         west
+``presetn``            in   1      APB reset, active low, asynchronous                    west
+``smp_i``              in   48     eight I samples, sample 0 in bits 5:0, earliest        north
+``smp_q``              in   48     eight Q samples, same order                            north
+``smp_valid``          in   1      the samples of this cycle are valid                    north
+``sym_data``           out  24     four soft symbols, lane 0 in bits 5:0, earliest        south
+``sym_valid``          out  1      ``sym_data`` holds four new symbols                    south
+``sym_mark``           out  1      a marker ends in this output cycle                     south
+``sym_mark_lane``      out  2      lane of the marker's last symbol                       south
+``sym_mark_inv``       out  1      the marker was found inverted                          south
+``act_cmd``            out  16     laser actuator command, two's complement               east
+``apb_psel``           in   1      APB3 select                                            west
+``apb_penable``        in   1      APB3 enable                                            west
+``apb_pwrite``         in   1      APB3 direction, 1 for a write                          west
+``apb_paddr``          in   12     APB3 byte address                                      west
+``apb_pwdata``         in   32     APB3 write data                                        west
+``apb_prdata``         out  32     APB3 read data                                         west
+``apb_pready``         out  1      APB3 ready                                             west
+``apb_pslverr``        out  1      APB3 error                                             west
+``scan_en``            in   1      scan shift enable, clock-gate test enable              west
+``scan_mode``          in   1      scan test mode                                         west
+``scan_in``            in   8      scan chain inputs                                      west
+``scan_out``           out  8      scan chain outputs                                     west
+=====================  ===  =====  =====================================================  =====
+
+Every data port is registered directly behind its pin, so the sample ports are sampled and the
+output ports change only at a ``clk`` rising edge, and the APB ports at a ``pclk`` rising edge.
+There is no back-pressure. The function mode port budgets are those of the Dryas-CRX
+requirements, Targets.
+
+APB transfers
+-------------
+
+The block is an APB3 completer with 32-bit data and byte addresses. Only word-aligned
+addresses are decoded (``apb_paddr[1:0]`` is ignored). Every transfer is handed to the ``clk``
+domain through a four-phase request and acknowledge handshake and is carried out there exactly
+once, in order. ``apb_pready`` therefore stays low for several ``pclk`` cycles, typically five to
+eight. ``apb_prdata`` is defined only in the cycle in which ``apb_pready`` is high in the access
+phase of a read, and ``apb_pslverr`` only in a cycle in which ``apb_pready`` is high.
+
+A transfer ends with ``apb_pslverr`` high, read data zero and no effect when:
+
+- the address is not in the map below;
+- it writes a read-only register;
+- it reads snapshot data during a capture, or trace data while the trace is armed;
+- it pops the tag FIFO while the FIFO is empty;
+- the ``clk`` domain is in reset (section Resets).
+
+A write to a configuration register takes effect in every unit before the transfer ends on APB.
+The datapath may see the new value on any valid cycle in flight at that time, so a user who
+needs a clean change writes while ``smp_valid`` is low and the pipeline is empty (ten cycles).
+
+Register map
+------------
+
+Fields not listed read as zero and ignore writes. RW registers read back what was written.
+
+======  ===============  ====  ==============================================================
+offset  register         type  fields (reset value)
+======  ===============  ====  ==============================================================
+0x000   ``ID``           RO    [31:0] ``0x43525831``
+0x004   ``CTRL``         WO    [0] snapshot trigger, [1] trace arm; write 1 to act, reads 0
+0x008   ``STATUS``       RO    [0] snapshot capturing, [1] snapshot frozen, [2] trace armed,
+                               [3] trace frozen, [4] tag FIFO empty (1), [5] tag FIFO full,
+                               [16:8] tag FIFO level
+0x010   ``CAR_GAIN``     RW    [3:0] ``kp`` (8), [11:8] ``ki`` (2)
+0x014   ``CAR_LIM_HI``   RW    [27:0] ``lim_hi``, signed (``0x7FFFFFF``)
+0x018   ``CAR_LIM_LO``   RW    [27:0] ``lim_lo``, signed (``0x8000000``)
+0x01C   ``CAR_INTEG``    RO    [31:0] carrier integrator ``I``, sign-extended
+0x020   ``TIM_GAIN``     RW    [3:0] ``kp_t`` (12), [11:8] ``ki_t`` (5)
+0x024   ``TIM_INTEG``    RO    [31:0] timing integrator ``T``, sign-extended
+0x028   ``TIM_PHASE``    RO    [17:0] NCO phase ``P`` (``0x20000``)
+0x02C   ``TIM_SLIPS``    RO    [15:0] slips with a repeated symbol, [31:16] slips with a
+                               dropped symbol; both wrap
+0x030   ``MARK_THRESH``  RW    [4:0] Hamming threshold ``thr`` (8)
+0x034   ``MARK_COUNT``   RO    [15:0] markers found, [31:16] extra hits; both wrap
+0x038   ``TAG_DROPPED``  RO    [15:0] tags dropped at a full FIFO; wraps
+0x040   ``TAG_DATA0``    RO    pops the FIFO head, returns tag bits 31:0
+0x044   ``TAG_DATA1``    RO    bits 63:32 of the last popped tag (0)
+0x050   ``SNAP_INDEX``   RW    [7:0] snapshot entry to read (0)
+0x054   ``SNAP_DATA0``   RO    entry bits 31:0
+0x058   ``SNAP_DATA1``   RO    entry bits 63:32
+0x05C   ``SNAP_DATA2``   RO    entry bits 95:64, then ``SNAP_INDEX`` increments (wraps)
+0x060   ``TRACE_CTRL``   RW    [7:0] ``decim`` (0)
+0x064   ``TRACE_INDEX``  RW    [7:0] trace entry to read (0)
+0x068   ``TRACE_DATA0``  RO    entry bits 31:0
+0x06C   ``TRACE_DATA1``  RO    entry bits 63:32, then ``TRACE_INDEX`` increments (wraps)
+======  ===============  ====  ==============================================================
+
+``STATUS`` bit 1 is set when a capture has completed and no other is running, and bit 3 likewise
+for the trace. Snapshot and trace data are read from the SRAM at the moment of the access, so
+entries that were never written since power-up read whatever the SRAM holds.
+
+Requests that meet
+------------------
+
+==============================================  =============================================
+case                                            outcome
+==============================================  =============================================
+tag pop and tag write in the same cycle         the write goes first; the pop is served in the
+                                                first cycle without a write
+pop requested while a tag arrives               emptiness is judged when the pop is served
+tag arrives at a full FIFO                      dropped, ``TAG_DROPPED`` counts it, no effect
+                                                on a waiting pop
+snapshot trigger during a capture               ignored
+trace arm while armed                           ignored
+snapshot or trace read during its capture       ``apb_pslverr``, no effect, index unchanged
+counter read while it counts                    the value at the moment of the access; the
+                                                order is free
+configuration write while valid cycles are in   the order is free (see APB transfers)
+flight
+write to ``SNAP_INDEX`` or ``TRACE_INDEX``       the new index wins; it is never incremented
+                                                by that same transfer
+==============================================  =============================================
+
+Resets
+------
+
+Each reset can be asserted alone, at any time, with traffic on every port.
+
+``rst_n`` alone. The ``clk`` domain returns to its reset values: pipeline valid bits, loops,
+counters, configuration, FIFO pointers, capture and trace state. Outputs ``act_cmd``,
+``sym_*`` go to zero while it is held. SRAM contents are kept. The APB side stays up: from
+within three ``pclk`` cycles after ``rst_n`` falls until the ``clk`` domain has left reset, every
+transfer in progress or newly started ends at once with ``apb_pslverr`` and has no effect.
+After ``rst_n`` rises, the ``clk`` side serves a request only once it has seen the request line
+low, so a transfer begun in the first ``pclk`` cycle after the release is carried out normally
+(its ``apb_pready`` may come a few cycles later than usual).
+
+``presetn`` alone. The ``pclk`` half of the bridge resets, with ``apb_pready`` and
+``apb_pslverr`` low. ``presetn`` is also synchronized into ``clk`` and resets the ``clk`` half of
+the bridge, which drops an access that it has not yet carried out and clears its acknowledge. A
+tag pop that was waiting for a write-free cycle is dropped, so no tag is lost. The ``clk`` half
+is released within two ``clk`` periods of the release of ``presetn``, before the ``pclk`` half can
+issue a request, so a transfer in the first ``pclk`` cycle after the release is carried out
+normally. The datapath and all configuration are untouched.
+
+An access that the ``clk`` side has already carried out when a reset arrives keeps its effect.

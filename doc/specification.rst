@@ -1,0 +1,305 @@
+Dryas-CRX specification
+=======================
+
+Dryas-CRX is the receive DSP of one channel of the laser terminal modem. It takes eight I and
+eight Q samples per cycle from the ADC deserializer, recovers symbol timing with interpolators,
+steers the local-oscillator laser through a 16-bit actuator command, finds the attached sync
+marker and hands four soft symbols per cycle to the LDPC decoder. The optical Costas loop closes
+outside the block, through the laser. The block is one flat hard macro in IHP SG13G2 with four
+kit SRAMs, clocked at 135 MHz (the ADC sample clock divided by eight).
+
+This document fixes the arithmetic and the cycle timing of every port to the bit. The reference
+model implements exactly what is written here, and the RTL must match
+it cycle by cycle at every output port. Ports and registers are listed in the Dryas-CRX
+interface specification.
+
+Clocks, resets and modes
+------------------------
+
+=========  ================  ==============  ==========  ==============================================
+clock      function mode     shift mode      domain of   notes
+=========  ================  ==============  ==========  ==============================================
+``clk``    7.407 ns          40 ns           everything  sample, symbol and actuator ports, all SRAMs
+``pclk``   20 ns             40 ns           APB side    asynchronous to ``clk``
+=========  ================  ==============  ==========  ==============================================
+
+``rst_n`` resets the ``clk`` domain and ``presetn`` the ``pclk`` half of the APB bridge. Both
+assert asynchronously and are released through a two-stage synchronizer of their own domain.
+The synchronizer's two flip-flops are cleared by the reset pin and load 1 on every edge, so the
+internal reset stays asserted until the second rising edge after the pin rises. The first edge
+at which the logic updates again is the third. In ``scan_mode`` every reset synchronizer output
+follows its reset pin directly.
+
+A ``clk`` reset returns every ``clk``-domain register to its reset value. That is zero unless a
+value is given below or in the register map. Configuration returns to its defaults and counters
+to zero. SRAM contents are kept. The APB bridge's holding registers (address, direction, write
+data, read data) have no reset at all. What each reset does to the bridge is described in the
+interface specification, section Resets.
+
+Pipeline
+--------
+
+Data moves through the stages below, one stage per ``clk`` edge. Every stage carries a valid
+bit, and a stage's registers load only when the data entering it is valid. A cycle with
+``smp_valid`` low therefore travels through the block as a bubble, and every register that holds
+loop state (window history, NCO, integrators, counters, marker history) advances only when a
+valid cycle passes its own stage. Valid bits themselves load on every edge.
+
+=====  =========================================================  ==========================
+stage  contents at the end of the stage                           unit
+=====  =========================================================  ==========================
+1      port registers (16 samples and valid)                      ``crx_sample_in``
+2      twelve interpolators' taps and fractional intervals        ``crx_interp_bank``
+3      Farrow coefficients                                        ``crx_interp``
+4      first multiply-add                                         ``crx_interp``
+5      interpolants, rounded and saturated to 8 bits              ``crx_interp``
+6      carrier and timing errors, shifted errors, soft symbols,   ``crx_carrier``,
+       marker history                                             ``crx_timing``, ...
+7      integrators (loop-filter update)                           ``crx_carrier``,
+                                                                  ``crx_timing``
+8      ``act_cmd``, NCO step                                      ``crx_carrier``,
+                                                                  ``crx_timing``
+9      ``sym_*`` output registers                                 ``crx_symbols``
+10     tag FIFO write                                             ``crx_tag_fifo``
+=====  =========================================================  ==========================
+
+With ``INTERP_ORDER`` = 3 one more multiply-add stage follows stage 4, and every later stage
+moves one edge later. In the rest of this document stage numbers are those of orders 1 and 2.
+
+Stage ``s`` of a cycle whose samples were captured at edge ``t`` is loaded at edge
+``t + s - 1`` when no bubble precedes it. The valid bit of stage 1 is ``smp_valid`` registered.
+
+Sample window
+-------------
+
+Each arm (I and Q) keeps a window of fourteen 6-bit two's-complement samples, indexed -6 to 7.
+Positions 0 to 7 are the eight samples in the port registers (sample 0 is ``smp_i[5:0]`` and
+earliest in time). Positions -6 to -1 are samples 2 to 7 of the previous valid cycle. The
+history loads when a valid cycle moves from stage 1 to stage 2. After reset the history is zero.
+
+NCO and interpolation controller
+--------------------------------
+
+The NCO phase ``P`` is an 18-bit unsigned register, reset value ``0x20000``. Its top two bits
+give the basepoint ``b = P[17:16] - 4`` (from -4 to -1) and the next eight bits the fractional
+interval ``mu = P[15:8]`` (``mu / 256`` of a sample). Bits 7:0 are extra fraction for the
+accumulation.
+
+When a valid cycle moves from stage 1 to stage 2, its interpolants use the ``P`` held at that
+moment, and ``P`` is updated with the NCO step ``v`` (stage 8, see Timing recovery)::
+
+    x = P + v                          (signed, v from -2**17 to 2**17 - 1)
+    if x >= 2**18:  x = x - 2**17      slip, symbol repeated
+    if x < 0:       x = x + 2**17      slip, symbol dropped
+    P = x
+
+A slip moves lane 0 by one symbol (two samples), which leaves the phase one symbol from either
+edge of its range, so the next slip needs another symbol of drift. The block therefore always
+gives four symbols per valid cycle. Each kind of slip is counted in ``TIM_SLIPS``. All four lanes
+use the same basepoint and fractional interval. At 300 ppm the phase moves 0.0024 samples in a
+cycle, well under one step of ``mu``.
+
+Interpolators
+-------------
+
+Twelve interpolants are formed per valid cycle: on-time I and on-time Q of lanes 0 to 3, and the
+midpoint I of lanes 0 to 3. Lane ``k``'s on-time interpolant has the base index
+``m = b + 2k``, and its midpoint interpolant ``m = b + 2k - 1``, both with the same ``mu``. An
+interpolant reads the taps ``x[m-1]``, ``x[m]``, ``x[m+1]`` and ``x[m+2]`` of its arm's window
+(order 1 reads only ``x[m]`` and ``x[m+1]``). With ``b`` from -4 to -1 every tap lies in the
+window.
+
+The interpolant ``y`` is an estimate of the signal at window position ``m + mu/256``. All
+arithmetic is exact integer arithmetic, ``>>>`` is an arithmetic shift (floor), and ``sat8``
+clamps to -128..127. The output is ``4y`` rounded half up, so one output step is a quarter of an
+input step.
+
+Order 1, linear::
+
+    A  = x[m]*256 + (x[m+1] - x[m])*mu                    # = 256*y
+    y8 = sat8((A + 32) >>> 6)
+
+Order 2, piecewise parabolic Farrow structure with alpha = 1/2 (the default)::
+
+    c1 = -x[m+2] + 3*x[m+1] - x[m] - x[m-1]               # stage 3, 9 bits
+    c2 =  x[m+2] -   x[m+1] - x[m] + x[m-1]               # stage 3, 8 bits
+    t  = c1*256 + c2*mu                                   # stage 4, 18 bits
+    A  = x[m]*2**17 + t*mu                                # = 2**17*y
+    y8 = sat8((A + 2**14) >>> 15)                         # stage 5
+
+Order 3, cubic Lagrange, one stage longer::
+
+    c1 = -2*x[m-1] - 3*x[m] + 6*x[m+1] - x[m+2]           # stage 3
+    c2 =  3*x[m-1] - 6*x[m] + 3*x[m+1]
+    c3 =   -x[m-1] + 3*x[m] - 3*x[m+1] + x[m+2]
+    u  = c3*mu + c2*256                                   # stage 4
+    w  = u*mu + c1*65536                                  # stage 4b
+    z  = w*mu                                             # = 6*2**24*(y - x[m])
+    y8 = sat8(4*x[m] + ((z*21845 + 2**38) >>> 39))        # stage 5
+
+The constant 21845 is ``2**16 / 3`` rounded down. It stands in for a division by three.
+
+In the following, ``on_i[k]``, ``on_q[k]`` and ``mid_i[k]`` are the stage-5 interpolants of lane
+``k``, and ``sgn(x)`` is +1 for ``x >= 0`` and -1 otherwise.
+
+Timing recovery
+---------------
+
+The zero-crossing detector compares the midpoint between two symbols with the change of their
+decisions. The decision of the symbol before lane 0 is lane 3's of the previous valid cycle,
+kept in a register that loads when a valid cycle moves from stage 5 to stage 6 (reset: +1)::
+
+    h[-1] = sgn(on_i[3] of the previous valid cycle)
+    h[k]  = sgn(on_i[k])
+    e     = sum over k of mid_i[k] * (h[k-1] - h[k]) / 2       # stage 6, -512..512, 11 bits
+
+The error is negative when the strobes are late. The proportional-integral filter and the NCO
+step follow, with ``kp_t`` and ``ki_t`` from ``TIM_GAIN`` (shifts of 0 to 15)::
+
+    stage 7:  T  = sat24(T + (e << ki_t))        timing integrator, 24 bits signed, reset 0
+              vp = e << kp_t
+    stage 8:  v  = sat18((T + vp) >>> 8)          NCO step in 2**-16 samples, reset 0
+
+``sat24`` and ``sat18`` clamp to the signed range of that width. ``T`` and ``vp`` are those of the
+same cycle: ``vp`` is carried from stage 7 to stage 8 beside ``T``.
+
+Carrier recovery
+----------------
+
+The decision-directed Costas detector sums sign(I) times Q over the four lanes. Gains ``kp`` and
+``ki`` come from ``CAR_GAIN``, the integrator limits ``lim_hi`` and ``lim_lo`` (28-bit signed)
+from ``CAR_LIM_HI`` and ``CAR_LIM_LO``::
+
+    stage 6:  d  = sum over k of sgn(on_i[k]) * on_q[k]     carrier error, -508..512, 11 bits
+              ep = d << kp                                   26 bits
+              ei = d << ki                                   26 bits
+    stage 7:  hold = (sat_hi and ei > 0) or (sat_lo and ei < 0)
+              if not hold:
+                  s = I + ei
+                  I = lim_hi if s > lim_hi else lim_lo if s < lim_lo else s
+              ep7 = ep
+    stage 8:  u = (I + ep7) >>> 12
+              act_cmd = sat16(u)
+              sat_hi = u > 32767
+              sat_lo = u < -32768
+
+``I`` is the 28-bit integrator (reset 0). ``sat_hi`` and ``sat_lo`` are registers beside
+``act_cmd`` (reset 0), so the hold in stage 7 uses the flags of the command that is on
+``act_cmd`` at that edge, which is the last command issued. The stage-7 update is the
+loop-filter update and is a single-cycle recurrence. The limits are compared in the order shown,
+so with ``lim_lo > lim_hi`` a sum above ``lim_hi`` gives ``lim_hi``.
+
+A positive ``d`` means that the received phase leads the local oscillator, and a positive
+command must raise the laser's frequency.
+
+Soft symbols and marker
+-----------------------
+
+Soft symbols are the on-time I interpolants scaled back to sample units::
+
+    soft[k] = sat6((on_i[k] + 2) >>> 2)                  # stage 6, -32..31
+
+The correlator works on hard decisions, ``1`` where ``on_i[k] < 0`` and ``0`` otherwise. It
+keeps the 67 most recent decisions, shifted by four when a valid cycle moves from stage 5 to
+stage 6 (reset: all zero). The marker is the 64-bit attached sync marker ``0x034776C7272895B0``,
+sent most significant bit first. For each lane ``a`` of the cycle, the candidate is the 64
+decisions that end with lane ``a``, and its distance ``dist[a]`` is the number of positions at
+which the candidate and the marker differ. With the threshold ``thr`` from ``MARK_THRESH``
+(0 to 31):
+
+- ``dist[a] <= thr`` is a hit with normal polarity and distance ``dist[a]``;
+- ``64 - dist[a] <= thr`` is a hit with inverted polarity and distance ``64 - dist[a]``.
+
+When several lanes hit in one cycle, the hit with the lowest distance wins, ties going to the
+lowest lane. The others are counted in ``MARK_COUNT[31:16]``. The winning hit is reported on the
+``sym_*`` ports of that cycle and produces one ranging tag.
+
+The polarity is that of the last marker found, normal after reset. Lanes after the marker's lane
+in the same cycle already use the new polarity, so the first data symbol after the marker is
+corrected::
+
+    pol[j]  = new marker's polarity if (marker in this cycle and j > lane) else last polarity
+    data[j] = sat6(-soft[j]) if pol[j] is inverted else soft[j]
+
+Output port timing
+------------------
+
+=================  =================================================================
+port               behaviour
+=================  =================================================================
+``act_cmd``        stage-8 command; holds between valid cycles; 0 after reset
+``sym_valid``      stage-9 valid bit; low for exactly one cycle per bubble
+``sym_data``       stage-9 symbols, lane ``j`` in bits ``6j+5:6j``; holds while
+                   ``sym_valid`` is low; 0 after reset
+``sym_mark``       1 in the stage-9 cycle of a valid cycle with a marker, else 0
+``sym_mark_lane``  lane of the marker's last symbol; holds between markers; 0 after reset
+``sym_mark_inv``   1 for an inverted marker; holds between markers; 0 after reset
+=================  =================================================================
+
+The block gives four symbols in every valid output cycle. With ``smp_valid`` held high that is
+four symbols per ``clk`` cycle, 540 Mbaud.
+
+Ranging tags and symbol count
+-----------------------------
+
+The symbol counter is 48 bits, counts four per valid cycle at stage 9 and wraps. Lane 0 of the
+first valid cycle after reset is symbol 0. A tag is 64 bits:
+
+=========  ==================================================================
+bits       field
+=========  ==================================================================
+63:16      count of the marker's last symbol (its two low bits give the lane)
+15:14      ``b + 4`` of the cycle (``P[17:16]``)
+13:8       top six bits of ``mu`` of the cycle (``P[15:10]``)
+7          polarity, 1 for inverted
+6:0        distance
+=========  ==================================================================
+
+The phase fields are those of the ``P`` that the cycle's interpolants used. Together with the
+count they give the marker's arrival to 1/64 of a sample. Tags are written to the tag FIFO at
+stage 10. A tag that finds the FIFO full is dropped and counted in ``TAG_DROPPED``.
+
+Loop trace
+----------
+
+Once armed, the trace records one valid cycle in every ``decim + 1`` at stage 8, starting with
+the first valid cycle that reaches stage 8 after the arm takes effect, until 256 entries are
+written. It then stops and is frozen until armed again. An entry holds values of one and the same
+cycle:
+
+=========  ===========================================
+bits       field
+=========  ===========================================
+63:53      carrier error ``d``
+52:42      timing error ``e``
+41:28      carrier integrator ``I[27:14]`` after the update
+27:16      timing integrator ``T[23:12]`` after the update
+15:0       ``act_cmd``
+=========  ===========================================
+
+Raw-sample snapshot
+-------------------
+
+A snapshot trigger starts a capture of the next 256 valid cycles at stage 1, all sixteen samples
+each, into entries 0 to 255. Bits 47:0 of an entry are ``smp_i`` (in ``u_snap_lo``) and bits
+95:48 ``smp_q`` (in ``u_snap_hi``). The capture then stops, and the snapshot is frozen until the
+next trigger. A trigger during a capture is ignored.
+
+Latency
+-------
+
+Latency is counted in ``clk`` rising edges from the edge that captures a sample at ``smp_*``
+(edge 1) to the edge that first puts a command depending on it on ``act_cmd``, for the sample
+that arrives last, sample 7. Sample 7 is read by an on-time interpolant in the same cycle only
+when ``b = -1``. Otherwise it is read from the history in the next valid cycle, which is
+captured at edge 2 and reaches stage 8 at edge 9. The latency is therefore 9 edges at orders
+1 and 2 and 10 at order 3, against the limit of 10.
+
+Scan and test
+-------------
+
+Every flip-flop is a scan flip-flop, stitched by location into eight chains, seven in ``clk`` and
+one in ``pclk``. No chain crosses a domain or ends on a synchronizer's first stage. Clock gates
+(``sg13g2_slgcp_1``) take ``scan_en`` as their test enable. ``scan_mode`` puts every reset
+synchronizer output under its reset pin's direct control and holds the SRAM enables low.
+``scan_out`` is driven low until the chains are stitched.
