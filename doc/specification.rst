@@ -66,8 +66,9 @@ stage  contents at the end of the stage                           unit
 With ``INTERP_ORDER`` = 3 one more multiply-add stage follows stage 4, and every later stage
 moves one edge later. In the rest of this document stage numbers are those of orders 1 and 2.
 
-Stage ``s`` of a cycle whose samples were captured at edge ``t`` is loaded at edge
-``t + s - 1`` when no bubble precedes it. The valid bit of stage 1 is ``smp_valid`` registered.
+The pipeline never stalls. Stage ``s`` of a cycle whose samples were captured at edge ``t`` is
+loaded at edge ``t + s - 1``, whatever bubbles surround it. The valid bit of stage 1 is
+``smp_valid`` registered.
 
 Sample window
 -------------
@@ -88,7 +89,7 @@ accumulation.
 When a valid cycle moves from stage 1 to stage 2, its interpolants use the ``P`` held at that
 moment, and ``P`` is updated with the NCO step ``v`` (stage 8, see Timing recovery)::
 
-    x = P + v                          (signed, v from -2**17 to 2**17 - 1)
+    x = P + v                          (signed)
     if x >= 2**18:  x = x - 2**17      slip, symbol repeated
     if x < 0:       x = x + 2**17      slip, symbol dropped
     P = x
@@ -158,10 +159,11 @@ step follow, with ``kp_t`` and ``ki_t`` from ``TIM_GAIN`` (shifts of 0 to 15)::
 
     stage 7:  T  = sat24(T + (e << ki_t))        timing integrator, 24 bits signed, reset 0
               vp = e << kp_t
-    stage 8:  v  = sat18((T + vp) >>> 8)          NCO step in 2**-16 samples, reset 0
+    stage 8:  v  = (T + vp) >>> 8                  NCO step in 2**-16 samples, reset 0
 
-``sat24`` and ``sat18`` clamp to the signed range of that width. ``T`` and ``vp`` are those of the
-same cycle: ``vp`` is carried from stage 7 to stage 8 beside ``T``.
+``sat24`` clamps to the signed 24-bit range. ``T`` and ``vp`` are those of the same cycle, since
+``vp`` is carried from stage 7 to stage 8 beside ``T``. The step lies within -98,304 to 98,303
+(1.5 samples), so one correction of ``P`` by a symbol always brings it back into range.
 
 Carrier recovery
 ----------------
@@ -209,6 +211,9 @@ which the candidate and the marker differ. With the threshold ``thr`` from ``MAR
 
 - ``dist[a] <= thr`` is a hit with normal polarity and distance ``dist[a]``;
 - ``64 - dist[a] <= thr`` is a hit with inverted polarity and distance ``64 - dist[a]``.
+
+Note that the marker has 29 ones, so an all-zero history (after reset, or with a constant
+positive I) is a normal hit at distance 29 for thresholds of 29 to 31.
 
 When several lanes hit in one cycle, the hit with the lowest distance wins, ties going to the
 lowest lane. The others are counted in ``MARK_COUNT[31:16]``. The winning hit is reported on the
@@ -264,7 +269,8 @@ Loop trace
 
 Once armed, the trace records one valid cycle in every ``decim + 1`` at stage 8, starting with
 the first valid cycle that reaches stage 8 after the arm takes effect, until 256 entries are
-written. It then stops and is frozen until armed again. An entry holds values of one and the same
+written. It then stops and is frozen until armed again. Arming clears the frozen state and
+leaves ``TRACE_INDEX`` as it is. An entry holds values of one and the same
 cycle:
 
 =========  ===========================================
@@ -283,7 +289,8 @@ Raw-sample snapshot
 A snapshot trigger starts a capture of the next 256 valid cycles at stage 1, all sixteen samples
 each, into entries 0 to 255. Bits 47:0 of an entry are ``smp_i`` (in ``u_snap_lo``) and bits
 95:48 ``smp_q`` (in ``u_snap_hi``). The capture then stops, and the snapshot is frozen until the
-next trigger. A trigger during a capture is ignored.
+next trigger. A trigger during a capture is ignored. A trigger clears the frozen state and
+leaves ``SNAP_INDEX`` as it is.
 
 Latency
 -------
@@ -294,6 +301,10 @@ that arrives last, sample 7. Sample 7 is read by an on-time interpolant in the s
 when ``b = -1``. Otherwise it is read from the history in the next valid cycle, which is
 captured at edge 2 and reaches stage 8 at edge 9. The latency is therefore 9 edges at orders
 1 and 2 and 10 at order 3, against the limit of 10.
+
+Note that a measurement needs a nonzero ``mu``. At the reset phase (``mu`` = 0) every
+interpolant equals its tap ``x[m]``, and no on-time interpolant depends on sample 7 of the
+previous cycle. The latency run therefore first moves ``P`` with one cycle of timing error.
 
 Scan and test
 -------------

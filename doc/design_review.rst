@@ -1,0 +1,88 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work began. Each finding below was
+worked through a concrete case, and the plan was changed to fix it. The last column names the
+testbench run (``+test=NAME``) or flow run that covers the finding.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - DR-1
+     - With eight new and four history samples, a four-tap interpolant can only use two
+       basepoints, a phase 1.5 samples late needs window positions that do not exist, and a slip
+       at the edge of a one-symbol range lands on the other edge, so jitter slips back and forth.
+     - high
+     - Fourteen samples per arm (six of history), midpoint one sample before the on-time
+       point, basepoint from -4 to -1, and a slip lands one symbol from either edge.
+     - ``drift``: 200 to 300 ppm of either sign plus jitter through both edges, bit-exact
+       against the model, slips of both kinds read from ``TIM_SLIPS``. The model asserts that
+       every tap lies in the window.
+   * - DR-2
+     - A three-cycle gap in ``smp_valid`` froze the whole pipeline, so the command left late
+       and the held output registers showed the same symbols as valid three times.
+     - high
+     - The valid travels with the data and enables each stage's clock gate, so bubbles drain.
+       History, NCO, integrators and counters advance only on their own stage's valid.
+     - ``gaps``: random gaps of one to three cycles, every output compared with the model in
+       every cycle.
+   * - DR-3
+     - Sample 7 is read by an on-time interpolant only in the next cycle, so with nine stages
+       the command left at edge 10 at order 2 and 11 at order 3.
+     - high
+     - Gain shifts folded into the Costas sum stage (eight stages). Latency is defined for
+       sample 7, 9 edges at order 2 and 10 at order 3.
+     - ``latency``: only sample 7 of ``smp_q`` changes in one cycle, edges counted to the first
+       change of ``act_cmd`` (``FIGURE latency_cycles``), on RTL and on the final netlist.
+   * - DR-4
+     - Two markers in one lane with the same fractional interval but basepoints one sample
+       apart wrote identical tags, since the lane field repeated the count's low bits.
+     - medium
+     - The count names the marker's last symbol, and the phase field holds the basepoint
+       offset and the top six bits of the fractional interval.
+     - ``ranging``: the marker's arrival stepped over two symbols in 1/16-sample steps and once
+       across a forced slip, every tag compared with the model.
+   * - DR-5
+     - The trace fields added up to more than the 64-bit trace word, with no field map.
+     - medium
+     - Trace word fixed at 11 + 11 + 14 + 12 + 16 bits, with the same truncation in the model.
+     - ``trace``: carrier integrator driven past 2^16, all 256 entries read back and compared.
+   * - DR-6
+     - ``presetn`` pulsed while a pop waited for a write-free cycle, and the late acknowledge of
+       the abandoned pop completed the next write, which was never done, while the tag was lost.
+     - high
+     - ``presetn`` is synchronized into ``clk`` and resets the ``clk`` half of the bridge,
+       which drops an unserved access and clears the acknowledge before the ``pclk`` half can
+       issue again.
+     - ``reset_apb``: ``presetn`` pulsed during a waiting pop on a full-rate tag stream, a write
+       in the first ``pclk`` cycle after release, every tag popped afterwards and compared.
+   * - DR-7
+     - ``rst_n`` cleared the read-data register between the two edges that took a read's
+       acknowledge, and ``presetn`` before the ``clk`` decode cleared address and write data,
+       so register 0 was written with 0.
+     - high
+     - Holding registers (address, direction, write data, read data) have no reset and load
+       only while the handshake is idle. Only request, acknowledge and synchronizers reset.
+     - ``reset_apb``: each reset stepped in 1 ns increments across one write and one read,
+       checking that no other register changes and no OKAY read is wrong.
+   * - DR-8
+     - A CPU asserted ``rst_n`` and read a status register at once. The request waited for the
+       end of the reset, ``apb_pready`` stayed low and the bus deadlocked.
+     - high
+     - ``rst_n`` is synchronized into ``pclk``. While it is asserted there, every transfer ends
+       at once with ``apb_pslverr``. After its reset the ``clk`` half serves a request only
+       once it has seen the request low.
+     - ``reset_clk``: ``rst_n`` held for 100 us with reads issued 0 to 3 ``pclk`` cycles after
+       it falls, then an access in the first ``pclk`` cycle after release.
+
+The reviewers also recomputed and found sound the outline arithmetic, the SRAM rows and the band
+between them, the pin pitches on every edge, the loop-filter update's delay budget, the port
+budgets, static IR drop through the TopMetal1 straps, the tag FIFO's write and pop ordering and
+the scan-mode SRAM enables. The SRAM read path has less slack than first planned (about 1.0 ns at
+the slow corner), and the placement runs report it.
