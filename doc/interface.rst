@@ -49,8 +49,8 @@ APB transfers
 The block is an APB3 completer with 32-bit data and byte addresses. Only word-aligned
 addresses are decoded (``apb_paddr[1:0]`` is ignored). Every transfer is handed to the ``clk``
 domain through a four-phase request and acknowledge handshake and is carried out there exactly
-once, in order. ``apb_pready`` therefore stays low for several ``pclk`` cycles, typically five to
-eight. ``apb_prdata`` is defined only in the cycle in which ``apb_pready`` is high in the access
+once, in order. ``apb_pready`` therefore stays low for several ``pclk`` cycles, three or four for
+an isolated access and a few more for back-to-back transfers. ``apb_prdata`` is defined only in the cycle in which ``apb_pready`` is high in the access
 phase of a read, and ``apb_pslverr`` only in a cycle in which ``apb_pready`` is high.
 
 A transfer ends with ``apb_pslverr`` high, read data zero and no effect when:
@@ -68,7 +68,9 @@ needs a clean change writes while ``smp_valid`` is low and the pipeline is empty
 Register map
 ------------
 
-Fields not listed read as zero and ignore writes. RW registers read back what was written.
+Fields not listed read as zero and ignore writes. RW registers read back what was written, and
+the 28-bit limits read with bits 31:28 zero. A write to ``TAG_DATA0`` is a write to a read-only
+register and does not pop.
 
 ======  ===============  ====  ==============================================================
 offset  register         type  fields (reset value)
@@ -137,7 +139,10 @@ Each reset can be asserted alone, at any time, with traffic on every port.
 counters, configuration, FIFO pointers, capture and trace state. Outputs ``act_cmd``,
 ``sym_*`` go to zero while it is held. SRAM contents are kept. The APB side stays up: from
 within three ``pclk`` cycles after ``rst_n`` falls until the ``clk`` domain has left reset, every
-transfer in progress or newly started ends at once with ``apb_pslverr`` and has no effect.
+transfer in progress or newly started ends at once with ``apb_pslverr`` and has no effect. The
+one exception is a transfer that the ``clk`` side had already carried out before the reset. It
+keeps its effect, and it ends with ``apb_pslverr`` unless its acknowledge had already reached the
+``pclk`` side.
 After ``rst_n`` rises, the ``clk`` side serves a request only once it has seen the request line
 low, so a transfer begun in the first ``pclk`` cycle after the release is carried out normally
 (its ``apb_pready`` may come a few cycles later than usual).
