@@ -137,15 +137,18 @@ Each reset can be asserted alone, at any time, with traffic on every port.
 
 ``rst_n`` alone. The ``clk`` domain returns to its reset values: pipeline valid bits, loops,
 counters, configuration, FIFO pointers, capture and trace state. Outputs ``act_cmd``,
-``sym_*`` go to zero while it is held. SRAM contents are kept. The APB side stays up: from
-within three ``pclk`` cycles after ``rst_n`` falls until the ``clk`` domain has left reset, every
-transfer in progress or newly started ends at once with ``apb_pslverr`` and has no effect. The
-one exception is a transfer that the ``clk`` side had already carried out before the reset. It
+``sym_*`` go to zero while it is held. SRAM contents are kept. The APB side stays up. ``rst_n``
+reaches the ``pclk`` side through a synchronizer that asserts at once and releases two ``pclk``
+edges after the pin. While it is asserted there, a transfer already handed to the ``clk`` side
+ends at once with ``apb_pslverr``, and a transfer not yet handed over waits three ``pclk``
+cycles for the reset to end and then ends with ``apb_pslverr``. Either way it has no effect, so
+a transfer issued while ``rst_n`` is held ends within five ``pclk`` cycles. The one exception is a transfer that the ``clk`` side had already carried out before the reset. It
 keeps its effect, and it ends with ``apb_pslverr`` unless its acknowledge had already reached the
 ``pclk`` side.
 After ``rst_n`` rises, the ``clk`` side serves a request only once it has seen the request line
-low, so a transfer begun in the first ``pclk`` cycle after the release is carried out normally
-(its ``apb_pready`` may come a few cycles later than usual).
+low. A transfer begun in the first ``pclk`` cycle after the release waits for the synchronizer
+and is then carried out normally, with up to two more wait states than usual. At 135 and 50 MHz
+the ``clk`` side has sampled the request low about 18 ns before the ``pclk`` side can raise it.
 
 ``presetn`` alone. The ``pclk`` half of the bridge resets, with ``apb_pready`` and
 ``apb_pslverr`` low. ``presetn`` is also synchronized into ``clk`` and resets the ``clk`` half of

@@ -172,7 +172,7 @@ The decision-directed Costas detector sums sign(I) times Q over the four lanes. 
 ``ki`` come from ``CAR_GAIN``, the integrator limits ``lim_hi`` and ``lim_lo`` (28-bit signed)
 from ``CAR_LIM_HI`` and ``CAR_LIM_LO``::
 
-    stage 6:  d  = sum over k of sgn(on_i[k]) * on_q[k]     carrier error, -508..512, 11 bits
+    stage 6:  d  = sum over k of sgn(on_i[k]) * on_q[k]     carrier error, -512..512, 11 bits
               ep = d << kp                                   26 bits
               ei = d << ki                                   26 bits
     stage 7:  hold = (sat_hi and ei > 0) or (sat_lo and ei < 0)

@@ -4,7 +4,7 @@
 // The clk half presents the access to the register file until it is done,
 // holds the read data and raises the acknowledge, and the two lines then
 // return to zero in turn. While the clk domain is in reset, the pclk half
-// ends every transfer at once with an error.
+// ends every transfer with an error within a few cycles.
 
 module crx_apb (
   input  logic        pclk,
@@ -38,7 +38,10 @@ module crx_apb (
   logic        request;
   logic        acknowledge;
   logic        acknowledge_synced;
+  logic        waiting;
   logic        start;
+  logic [1:0]  reset_wait;
+  logic        reset_wait_done;
   logic        finish;
   logic        finish_error;
   logic        request_synced;
@@ -57,14 +60,29 @@ module crx_apb (
   );
 
   // A transfer starts in its setup phase once the previous acknowledge has
-  // dropped. With the clk domain in reset, an open or new transfer ends at
-  // once, but an acknowledge that is already back still wins. The clk-domain
-  // reset falls here asynchronously, so flops may disagree at that edge. Any
-  // mix is harmless, because the request is dropped at the next edge and the
-  // clk half, being in reset, never serves it.
-  assign start = apb_psel & ~request & ~apb_pready & ~acknowledge_synced & pclk_core_reset_n;
+  // dropped. With the clk domain in reset, an open request ends at once, but
+  // an acknowledge that is already back still wins. A transfer that has not
+  // started yet waits up to three cycles for the reset to end and only then
+  // ends with an error, because the release takes two cycles to reach this
+  // side and an access right after it must still be carried out. The
+  // clk-domain reset falls here asynchronously, so flops may disagree at that
+  // edge. Any mix is harmless, because the request is dropped at the next edge
+  // and the clk half, being in reset, never serves it.
+  assign waiting = apb_psel & ~request & ~apb_pready;
+  assign start = waiting & ~acknowledge_synced & pclk_core_reset_n;
   assign finish = request & acknowledge_synced;
-  assign finish_error = apb_psel & ~apb_pready & ~finish & ~pclk_core_reset_n;
+  assign finish_error = apb_psel & ~apb_pready & ~finish & ~pclk_core_reset_n & (request | reset_wait_done);
+  assign reset_wait_done = reset_wait == 2'd3;
+
+  always_ff @(posedge pclk or negedge pclk_reset_n) begin
+    if (!pclk_reset_n) begin
+      reset_wait <= 2'd0;
+    end else if (waiting & ~pclk_core_reset_n & ~reset_wait_done) begin
+      reset_wait <= reset_wait + 2'd1;
+    end else if (~waiting | pclk_core_reset_n) begin
+      reset_wait <= 2'd0;
+    end
+  end
 
   always_ff @(posedge pclk or negedge pclk_reset_n) begin
     if (!pclk_reset_n) begin

@@ -68,6 +68,7 @@ module crx_snapshot (
   // write pipeline register
   crx_clock_gate u_data_gate (
     .clk(clk),
+    .reset_n(reset_n),
     .enable(take),
     .test_enable(scan_en),
     .gated_clk(data_clk)
