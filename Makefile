@@ -1,0 +1,78 @@
+# Dryas-CRX build
+
+THREADS ?= 4
+INTERP_ORDER ?= 2
+DESIGN_JSON ?= design.json
+BUILD ?= build/crx
+SDC := constraints/crx_func.sdc
+PYTHON ?= python3
+export THREADS PDK_ROOT FLOW_HOME
+
+RTL_FILES = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
+TOOLS := $(shell yosys -V; openroad -version)
+OPENROAD := openroad -no_init -exit
+
+.PHONY: synth floorplan pdn place groute flow-ci cellcount check-floorplan model bench signoff
+
+# A stage reruns only when the content of its inputs or settings changes.
+# $(call stage,NAME,INPUT FILES,SETTINGS,COMMAND)
+define stage
+	@mkdir -p $(BUILD)/$(1)
+	@hash=$$( { sha256sum $(2); echo '$(3) $(TOOLS)'; } | sha256sum | cut -d' ' -f1 ); \
+	if [ -f $(BUILD)/$(1)/crx.odb -o -f $(BUILD)/$(1)/crx.v ] && [ "$$(cat $(BUILD)/$(1)/inputs.sha256 2>/dev/null)" = "$$hash" ]; then \
+	  echo "$(1): inputs unchanged"; \
+	else \
+	  rm -f $(BUILD)/$(1)/inputs.sha256; \
+	  echo "$(1): running"; start=$$(date +%s); \
+	  $(4) > $(BUILD)/$(1)/$(1).log 2>&1 || { tail -30 $(BUILD)/$(1)/$(1).log; echo "$(1): failed, see $(BUILD)/$(1)/$(1).log"; exit 1; }; \
+	  echo "$(1): done in $$(( $$(date +%s) - start )) s"; \
+	  echo $$hash > $(BUILD)/$(1)/inputs.sha256; \
+	fi
+endef
+
+# flow stages
+synth:
+	$(call stage,synth,$(RTL_FILES) flow/synth.tcl flow/settings.tcl flow/abc_delay.script,order=$(INTERP_ORDER) files=$(RTL_FILES),\
+	  OUT_DIR=$(BUILD)/synth INTERP_ORDER=$(INTERP_ORDER) RTL_FILES="$(RTL_FILES)" yosys -c flow/synth.tcl)
+
+floorplan: synth
+	$(call stage,floorplan,$(BUILD)/synth/crx.v flow/floorplan.tcl flow/settings.tcl,,\
+	  OUT_DIR=$(BUILD)/floorplan NETLIST=$(BUILD)/synth/crx.v $(OPENROAD) flow/floorplan.tcl)
+
+pdn: floorplan
+	$(call stage,pdn,$(BUILD)/floorplan/crx.odb flow/pdn.tcl flow/settings.tcl,,\
+	  OUT_DIR=$(BUILD)/pdn IN_DB=$(BUILD)/floorplan/crx.odb $(OPENROAD) flow/pdn.tcl)
+
+place: pdn
+	$(call stage,place,$(BUILD)/pdn/crx.odb flow/place.tcl flow/scan_chains.tcl flow/load.tcl flow/settings.tcl $(SDC),,\
+	  OUT_DIR=$(BUILD)/place IN_DB=$(BUILD)/pdn/crx.odb SDC=$(SDC) $(OPENROAD) flow/place.tcl)
+
+groute: place
+	$(call stage,groute,$(BUILD)/place/crx.odb flow/groute.tcl flow/load.tcl flow/settings.tcl $(SDC),,\
+	  OUT_DIR=$(BUILD)/groute IN_DB=$(BUILD)/place/crx.odb SDC=$(SDC) QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/groute.tcl)
+
+# continuous integration, through placement
+flow-ci: place
+	IN_DB=$(BUILD)/place/crx.odb SDC=$(SDC) $(OPENROAD) flow/ci_checks.tcl
+	ODB=$(BUILD)/place/crx.odb SYNTH_REPORT=$(BUILD)/synth/cells.rpt $(OPENROAD) scripts/check_floorplan.tcl
+
+check-floorplan:
+	ODB=$(BUILD)/place/crx.odb SYNTH_REPORT=$(BUILD)/synth/cells.rpt $(OPENROAD) scripts/check_floorplan.tcl
+
+# cell count for each interpolator order
+cellcount:
+	@mkdir -p $(BUILD)/cellcount
+	@pids=""; for order in 1 2 3; do \
+	  mkdir -p $(BUILD)/cellcount/order$$order; \
+	  OUT_DIR=$(BUILD)/cellcount/order$$order INTERP_ORDER=$$order RTL_FILES="$(RTL_FILES)" \
+	    yosys -c flow/synth.tcl > $(BUILD)/cellcount/order$$order/yosys.log 2>&1 & pids="$$pids $$!"; \
+	done; \
+	status=0; for pid in $$pids; do wait $$pid || status=1; done; \
+	if [ $$status -ne 0 ]; then echo "cellcount: a synthesis failed, see $(BUILD)/cellcount/order*/yosys.log"; exit 1; fi
+	$(PYTHON) flow/cellcount.py $(BUILD)/cellcount/order1 $(BUILD)/cellcount/order2 $(BUILD)/cellcount/order3 \
+	  > $(BUILD)/cellcount/cellcount.rst
+	@cat $(BUILD)/cellcount/cellcount.rst
+
+# other parts of the project
+model bench signoff:
+	@echo "$@: not yet"

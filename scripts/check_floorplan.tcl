@@ -1,0 +1,321 @@
+# Holds a placed crx database and the flow settings to the floorplan and scan targets
+source [file dirname [info script]]/../flow/settings.tcl
+read_db $::env(ODB)
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set results {}
+set failed 0
+
+proc result {name ok detail} {
+  global results failed
+  lappend results [format "%-4s %-22s %s" [expr {$ok ? "PASS" : "FAIL"}] $name $detail]
+  if {!$ok} {
+    set failed 1
+  }
+}
+proc um {value} {
+  return [expr {double($value) / $::dbu}]
+}
+
+set core [$block getCoreArea]
+set die [$block getDieArea]
+set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
+
+# outline: a 5:1 core at 53% starting utilization
+set aspect [expr {double([$core dx]) / [$core dy]}]
+result aspect [expr {abs($aspect - 5.0) < 0.05}] [format "core %.2f x %.2f um, aspect %.3f" [um [$core dx]] [um [$core dy]] $aspect]
+set synth_area {}
+if {[catch {open $::env(SYNTH_REPORT)} file]} {
+  result start_utilization 0 "no synthesis report: $file"
+} else {
+  regexp {Chip area for module '\\crx': ([0-9.]+)} [read $file] -> synth_area
+  close $file
+  if {$synth_area eq ""} {
+    result start_utilization 0 "no chip area in $::env(SYNTH_REPORT)"
+  } else {
+    set start [expr {$synth_area / $core_area}]
+    result start_utilization [expr {abs($start - 0.53) <= 0.02}] [format "%.1f%% of the core, target 53%%" [expr {100 * $start}]]
+  }
+}
+set placed_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set placed_area [expr {$placed_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+}
+lappend results [format "     %-22s %.1f%% of the core" utilization_now [expr {100 * $placed_area / $core_area}]]
+
+# SRAM rows
+proc macros_of {master} {
+  set found {}
+  foreach inst [$::block getInsts] {
+    if {[[$inst getMaster] getName] eq $master} {
+      lappend found [list [[$inst getBBox] xMin] $inst]
+    }
+  }
+  return [lmap item [lsort -integer -index 0 $found] { lindex $item 1 }]
+}
+set north [macros_of RM_IHPSG13_1P_256x48_c2_bm_bist]
+set south [macros_of RM_IHPSG13_1P_256x64_c2_bm_bist]
+proc check_row {name insts orientation edge} {
+  global core
+  if {[llength $insts] != 2} {
+    result $name 0 "[llength $insts] macros, expected 2"
+    return
+  }
+  set problems {}
+  set x [$core xMin]
+  foreach inst $insts {
+    set box [$inst getBBox]
+    if {[$inst getOrient] ne $orientation} {
+      lappend problems "[$inst getName] is [$inst getOrient]"
+    }
+    if {$edge eq "north" && [$box yMax] != [$core yMax] || $edge eq "south" && [$box yMin] != [$core yMin]} {
+      lappend problems "[$inst getName] is not flush with the $edge edge"
+    }
+    if {[$box xMin] != $x} {
+      lappend problems "[$inst getName] does not continue the row from the west end"
+    }
+    set x [$box xMax]
+  }
+  result $name [expr {![llength $problems]}] [expr {[llength $problems] ? [join $problems "; "] : "$orientation, flush $edge, from the west end"}]
+}
+check_row north_srams $north R0 north
+check_row south_srams $south MX south
+
+# keep-outs: a placement blockage and no row within the halo of each macro
+set halo [expr {round($macro_halo * $dbu)}]
+set problems {}
+foreach inst [concat $north $south] {
+  set box [$inst getBBox]
+  set covered 0
+  foreach blockage [$block getBlockages] {
+    set area [$blockage getBBox]
+    if {[$area xMin] <= [$box xMin] - $halo && [$area yMin] <= max([$core yMin], [$box yMin] - $halo)
+        && [$area xMax] >= [$box xMax] + $halo && [$area yMax] >= min([$core yMax], [$box yMax] + $halo)} {
+      set covered 1
+    }
+  }
+  if {!$covered} {
+    lappend problems "[$inst getName] has no blockage over its halo"
+  }
+  foreach row [$block getRows] {
+    set area [$row getBBox]
+    if {[$area xMin] < [$box xMax] + $halo && [$area xMax] > [$box xMin] - $halo
+        && [$area yMin] < [$box yMax] + $halo && [$area yMax] > [$box yMin] - $halo} {
+      lappend problems "row [$row getName] enters the halo of [$inst getName]"
+      break
+    }
+  }
+}
+result keep_outs [expr {![llength $problems]}] [expr {[llength $problems] ? [join $problems "; "] : "[format %.0f $macro_halo] um around every SRAM"}]
+
+# pins by side
+proc pin_box {name} {
+  set bterm [$::block findBTerm $name]
+  if {$bterm eq {NULL}} {
+    return {}
+  }
+  set pin [lindex [$bterm getBPins] 0]
+  if {$pin eq {} || [$pin getPlacementStatus] ni {PLACED FIRM LOCKED COVER}} {
+    return {}
+  }
+  set box [$pin getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] \
+    [[[lindex [$pin getBoxes] 0] getTechLayer] getName]]
+}
+proc check_side {name pattern side low high} {
+  global die
+  set problems {}
+  set count 0
+  foreach bterm [$::block getBTerms] {
+    set pin [$bterm getName]
+    if {![string match $pattern $pin]} continue
+    incr count
+    lassign [pin_box $pin] x y
+    if {$x eq ""} {
+      lappend problems "$pin is not placed"
+      continue
+    }
+    switch $side {
+      north { set ok [expr {$y >= [$die yMax] - 1000 && $x >= $low && $x <= $high}] }
+      south { set ok [expr {$y <= [$die yMin] + 1000 && $x >= $low && $x <= $high}] }
+      east { set ok [expr {$x >= [$die xMax] - 1000 && $y >= $low && $y <= $high}] }
+      west { set ok [expr {$x <= [$die xMin] + 1000 && $y >= $low && $y <= $high}] }
+    }
+    if {!$ok} {
+      lappend problems "$pin at [format {%.1f %.1f} [um $x] [um $y]]"
+    }
+  }
+  if {!$count} {
+    lappend problems "no port matches $pattern"
+  }
+  result $name [expr {![llength $problems]}] [expr {[llength $problems] ? [join [lrange $problems 0 4] "; "] : "$count pins on the $side edge"}]
+}
+set north_end [[lindex $north end] getBBox]
+set south_end [[lindex $south end] getBBox]
+set band_low [[lindex $south 0] getBBox]
+set band_high [[lindex $north 0] getBBox]
+check_side pins_samples smp_* north [$north_end xMax] [$die xMax]
+check_side pins_symbols sym_* south [$south_end xMax] [$die xMax]
+set middle [expr {([$die yMin] + [$die yMax]) / 2}]
+set quarter [expr {[$die dy] / 4}]
+check_side pins_actuator act_cmd* east [expr {$middle - $quarter}] [expr {$middle + $quarter}]
+foreach group {apb_* scan_* clk pclk rst_n presetn} {
+  check_side "pins_[string trim $group *_]" $group west [$band_low yMax] [$band_high yMin]
+}
+lassign [pin_box clk] x y
+if {$y ne ""} {
+  result clock_mid_height [expr {abs($y - $middle) <= 10 * $dbu}] [format "clk at %.1f um, middle %.1f um" [um $y] [um $middle]]
+}
+
+# samples in index order west to east, each sample's I and Q side by side
+set problems {}
+set previous -1
+for {set sample 0} {$sample < 8} {incr sample} {
+  set xs {}
+  for {set bit [expr {6 * $sample}]} {$bit < 6 * $sample + 6} {incr bit} {
+    foreach arm {smp_i smp_q} {
+      lappend xs [lindex [pin_box "$arm\[$bit\]"] 0]
+    }
+  }
+  if {"" in $xs} {
+    lappend problems "sample $sample has unplaced pins"
+    continue
+  }
+  set xs [lsort -integer $xs]
+  if {[lindex $xs 0] <= $previous} {
+    lappend problems "sample $sample overlaps the one before it"
+  }
+  set previous [lindex $xs end]
+}
+result sample_order [expr {![llength $problems]}] [expr {[llength $problems] ? [join $problems "; "] : "samples 0 to 7 from west to east, I and Q together"}]
+
+# routing layers
+set allowed {Metal1 Metal2 Metal3 Metal4 Metal5}
+set layer_ok [expr {[lindex $signal_layers 0] in $allowed && [lindex $signal_layers end] in $allowed}]
+set problems {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  set layer [lindex [pin_box [$bterm getName]] 2]
+  if {$layer ni $allowed} {
+    set layer_ok 0
+    lappend problems "pin [$bterm getName] on $layer"
+  }
+}
+result routing_layers $layer_ok "signals on [join $signal_layers -], pins on Metal1 to Metal5 [join [lrange $problems 0 4] {; }]"
+
+# scan
+proc net_driver {net} {
+  if {$net eq {NULL}} {
+    return {}
+  }
+  foreach candidate [$net getITerms] {
+    if {[$candidate isOutputSignal]} {
+      return [$candidate getInst]
+    }
+  }
+  return {}
+}
+proc clock_root {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  for {set depth 0} {$depth < 64 && $net ne {NULL}} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver [net_driver $net]
+    if {$driver eq {}} {
+      return {}
+    }
+    set next [$driver findITerm CLK]
+    if {$next eq {NULL}} {
+      set next [$driver findITerm A]
+    }
+    if {$next eq {NULL}} {
+      return {}
+    }
+    set net [$next getNet]
+  }
+  return {}
+}
+set plain {}
+set scan_flops {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[string match sg13g2_sdf* $master]} {
+    dict set scan_flops $inst 0
+  } elseif {[string match sg13g2_df* $master]} {
+    lappend plain [$inst getName]
+  }
+}
+result scan_flops [expr {![llength $plain] && [dict size $scan_flops]}] \
+  "[dict size $scan_flops] scan flops, [llength $plain] plain flops"
+
+set chains {}
+set problems {}
+for {set chain 0} {$chain < 8} {incr chain} {
+  set scan_out [$block findBTerm "scan_out\[$chain\]"]
+  set net [expr {$scan_out eq {NULL} ? {NULL} : [$scan_out getNet]}]
+  set length 0
+  set domains {}
+  set last {}
+  set reached 0
+  while {$net ne {NULL}} {
+    if {"scan_in\[$chain\]" in [lmap bterm [$net getBTerms] { $bterm getName }]} {
+      set reached 1
+      break
+    }
+    set driver [net_driver $net]
+    if {$driver ne {} && [string match sg13g2_buf* [[$driver getMaster] getName]]} {
+      set net [[$driver findITerm A] getNet]
+      continue
+    }
+    if {$driver eq {} || ![dict exists $scan_flops $driver]} {
+      break
+    }
+    if {$last eq {}} {
+      set last $driver
+    }
+    dict set scan_flops $driver [expr {[dict get $scan_flops $driver] + 1}]
+    dict set domains [clock_root $driver] 1
+    incr length
+    set net [[$driver findITerm SCD] getNet]
+  }
+  if {!$reached || !$length} {
+    lappend problems "chain $chain does not run from scan_in\[$chain\] to scan_out\[$chain\]"
+    continue
+  }
+  if {[dict size $domains] != 1} {
+    lappend problems "chain $chain mixes [dict keys $domains]"
+  }
+  set net [[$last findITerm D] getNet]
+  set source [net_driver $net]
+  while {$source ne {} && [regexp {^sg13g2_(buf|inv)_} [[$source getMaster] getName]]} {
+    set source [net_driver [[$source findITerm A] getNet]]
+  }
+  if {$source ne {} && [dict exists $scan_flops $source] && [clock_root $source] ne [clock_root $last]} {
+    lappend problems "chain $chain ends on the synchronizer stage [$last getName]"
+  }
+  lappend chains "$chain:[lindex [dict keys $domains] 0]:$length"
+}
+set clk_count [llength [lsearch -all $chains *:clk:*]]
+set pclk_count [llength [lsearch -all $chains *:pclk:*]]
+if {$clk_count != 7 || $pclk_count != 1} {
+  lappend problems "$clk_count chains in clk and $pclk_count in pclk, expected 7 and 1"
+}
+set outside 0
+dict for {inst uses} $scan_flops {
+  if {$uses != 1} {
+    incr outside
+  }
+}
+if {$outside} {
+  lappend problems "$outside scan flops are not on exactly one chain"
+}
+result scan_chains [expr {![llength $problems]}] [expr {[llength $problems] ? [join [lrange $problems 0 4] "; "] : [join $chains " "]}]
+
+puts [join $results \n]
+if {$failed} {
+  puts "CHECK FLOORPLAN FAIL"
+  exit 1
+}
+puts "CHECK FLOORPLAN PASS"
