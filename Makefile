@@ -12,7 +12,7 @@ RTL_FILES = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(ope
 TOOLS := $(shell yosys -V; openroad -version)
 OPENROAD := openroad -no_init -exit
 
-.PHONY: synth floorplan pdn place groute flow-ci cellcount check-floorplan model bench signoff
+.PHONY: synth floorplan pdn place groute cts route finish gds flow-ci cellcount check-floorplan model model-check bench ci signoff
 
 # A stage reruns only when the content of its inputs or settings changes.
 # $(call stage,NAME,INPUT FILES,SETTINGS,COMMAND)
@@ -51,6 +51,24 @@ groute: place
 	$(call stage,groute,$(BUILD)/place/crx.odb flow/groute.tcl flow/load.tcl flow/settings.tcl $(SDC),,\
 	  OUT_DIR=$(BUILD)/groute IN_DB=$(BUILD)/place/crx.odb SDC=$(SDC) QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/groute.tcl)
 
+# back end, at both corners
+BACKEND_THREADS ?= 8
+
+cts: place
+	$(call stage,cts,$(BUILD)/place/crx.odb flow/cts.tcl flow/load_corners.tcl flow/settings.tcl $(SDC),,\
+	  OUT_DIR=$(BUILD)/cts IN_DB=$(BUILD)/place/crx.odb SDC=$(SDC) THREADS=$(BACKEND_THREADS) $(OPENROAD) flow/cts.tcl)
+
+route: cts
+	$(call stage,route,$(BUILD)/cts/crx.odb flow/route.tcl flow/load_corners.tcl flow/settings.tcl $(SDC),,\
+	  OUT_DIR=$(BUILD)/route IN_DB=$(BUILD)/cts/crx.odb SDC=$(SDC) THREADS=$(BACKEND_THREADS) $(OPENROAD) flow/route.tcl)
+
+finish: route
+	$(call stage,finish,$(BUILD)/route/crx.odb flow/finish.tcl flow/stream.py flow/load_corners.tcl flow/settings.tcl $(SDC),,\
+	  OUT_DIR=$(BUILD)/finish IN_DB=$(BUILD)/route/crx.odb SDC=$(SDC) THREADS=$(BACKEND_THREADS) QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) flow/finish.tcl)
+
+gds: finish
+
 # continuous integration, through placement
 flow-ci: place
 	IN_DB=$(BUILD)/place/crx.odb SDC=$(SDC) $(OPENROAD) flow/ci_checks.tcl
@@ -73,6 +91,25 @@ cellcount:
 	  > $(BUILD)/cellcount/cellcount.rst
 	@cat $(BUILD)/cellcount/cellcount.rst
 
-# other parts of the project
-model bench signoff:
-	@echo "$@: not yet"
+# reference model and its generated test cases
+model:
+	$(PYTHON) model/gen_cases.py
+
+model-check:
+	$(PYTHON) model/test_model.py
+	$(PYTHON) model/gen_cases.py --check
+
+# testbench on the RTL, through the sign-off command
+bench:
+	signoff run signoff/crx.toml --only lock,design,bench -j $(THREADS) --out build/bench-rtl
+
+# continuous integration
+ci:
+	THREADS=$(THREADS) scripts/ci.sh
+
+# Sign-off from a clean checkout. The project's own checks join SIGNOFF_CHECKS.
+SIGNOFF_CHECKS ?=
+SIGNOFF_JOBS ?= 8
+
+signoff: gds $(SIGNOFF_CHECKS)
+	signoff run signoff/crx.toml -j $(SIGNOFF_JOBS)

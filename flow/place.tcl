@@ -17,6 +17,9 @@ source [file dirname [info script]]/scan_chains.tcl
 estimate_parasitics -placement
 repair_design
 detailed_placement
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 0.05 -sequence "unbuffer,sizeup,swap,buffer"
+detailed_placement
 optimize_mirroring
 global_connect
 check_placement -verbose

@@ -31,7 +31,7 @@ setattr -set crx_register_internal 1 t:*dff* %co:+\[Q\] %a w:* %i x:* %d
 
 # generic synthesis
 synth -flatten -top crx -run :fine -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
-synth -top crx -run fine:check
+synth -top crx -run fine:check -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
 opt -purge
 
 # flops

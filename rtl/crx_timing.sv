@@ -119,25 +119,32 @@ module crx_timing (
 
   assign ted_error = term[0] + term[1] + term[2] + term[3];
 
+  // The gain shifts are taken here, one stage early, to keep them off the
+  // integrator's own cycle.
+  logic signed [25:0] integral_step_6;
+  logic signed [25:0] prop_6;
+
   always_ff @(posedge clk_6 or negedge reset_n) begin
     if (!reset_n) begin
       ted_error_6 <= '0;
+      integral_step_6 <= '0;
+      prop_6 <= '0;
       last_negative <= 1'b0;
     end else begin
       ted_error_6 <= ted_error;
+      integral_step_6 <= 26'(ted_error) <<< ki_copy;
+      prop_6 <= 26'(ted_error) <<< kp_copy;
       last_negative <= negative[4];
     end
   end
 
   // stage 7: integrator and proportional term
-  logic signed [25:0] integral_step;
   logic signed [26:0] integ_sum;
   logic signed [23:0] integ;
   logic signed [25:0] prop_7;
   logic signed [10:0] ted_error_7;
 
-  assign integral_step = 26'(ted_error_6) <<< ki_copy;
-  assign integ_sum = 27'(integ) + 27'(integral_step);
+  assign integ_sum = 27'(integ) + 27'(integral_step_6);
 
   always_ff @(posedge clk_7 or negedge reset_n) begin
     if (!reset_n) begin
@@ -150,7 +157,7 @@ module crx_timing (
       end else begin
         integ <= integ_sum[23:0];
       end
-      prop_7 <= 26'(ted_error_6) <<< kp_copy;
+      prop_7 <= prop_6;
       ted_error_7 <= ted_error_6;
     end
   end
@@ -192,12 +199,28 @@ module crx_timing (
   always_ff @(posedge nco_clk or negedge reset_n) begin
     if (!reset_n) begin
       nco_phase <= 18'h20000;
+    end else begin
+      nco_phase <= nco_phase_next;
+    end
+  end
+
+  // slip counters
+  // Each slip is registered first and counted one cycle later, so that the
+  // counters stay off the phase adder's path.
+  logic slip_repeat_seen;
+  logic slip_drop_seen;
+
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      slip_repeat_seen <= 1'b0;
+      slip_drop_seen <= 1'b0;
       slips_repeat <= '0;
       slips_drop <= '0;
     end else begin
-      nco_phase <= nco_phase_next;
-      slips_repeat <= slips_repeat + 16'(slip_repeat);
-      slips_drop <= slips_drop + 16'(slip_drop);
+      slip_repeat_seen <= window_valid & slip_repeat;
+      slip_drop_seen <= window_valid & slip_drop;
+      slips_repeat <= slips_repeat + 16'(slip_repeat_seen);
+      slips_drop <= slips_drop + 16'(slip_drop_seen);
     end
   end
 

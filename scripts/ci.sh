@@ -1,0 +1,46 @@
+#!/usr/bin/env bash
+# CI steps, each counted; the last line gives the totals
+set -u
+cd "$(dirname "$0")/.."
+threads=${THREADS:-8}
+passed=0
+failed=0
+failures=()
+mkdir -p build/ci
+
+step() {
+  local name=$1
+  shift
+  local log=build/ci/$name.log
+  local start=$SECONDS
+  echo "== $name: $*"
+  if "$@" > "$log" 2>&1; then
+    passed=$((passed + 1))
+    echo "   pass ($((SECONDS - start)) s)"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "   FAIL ($((SECONDS - start)) s), last lines of $log:"
+    tail -25 "$log" | sed 's/^/   | /'
+  fi
+}
+
+# model
+step model-selfcheck python3 model/test_model.py
+step model-cases python3 model/gen_cases.py --check
+
+# sign-off function checks
+step signoff-function signoff run signoff/crx.toml --only lock,design,bench,mutants -j "$threads" --out build/ci/function
+
+# flow through global placement, with its own checks and the floorplan check
+step flow-ci make flow-ci THREADS="$threads"
+
+# constraints and taps on the placed database
+step signoff-early signoff run signoff/crx.toml --early build/crx/place/crx.odb -j "$threads" --out build/ci/early
+
+echo
+if [ $failed -gt 0 ]; then
+  echo "failed steps: ${failures[*]}"
+fi
+echo "ci: $passed passed, $failed failed"
+[ $failed -eq 0 ]
