@@ -1,0 +1,103 @@
+Dryas-CRX floorplan and clocking
+================================
+
+Dryas-CRX is placed as one flat macro in a shallow strip between the ADC deserializer to the
+north and the LDPC decoder to the south, with the laser actuator's driver at the die edge to the
+east. Data enters along the north edge, leaves along the south edge, and the carrier loop turns
+east. The floorplan follows that flow. All figures below come from the flow's own reports of the
+run named in each table, and the scripts find every object by query (master name, port name).
+
+Outline
+-------
+
+The outline is derived from the synthesized standard-cell area and the four SRAMs at a starting
+utilization of 53% and a core aspect of 5:1. The core is rounded to the row height (3.78 um) and
+site width (0.48 um). The die adds a margin of about 10 um on every side for pin access.
+
+====================================  ==================  =====================
+figure                                value               source
+====================================  ==================  =====================
+standard cells at synthesis           386,001 um2         run r02, synthesis
+SRAMs, 2 x 70,850 + 2 x 93,180        328,061 um2         LEF
+core area at 53%                      1.347 mm2           derived
+core                                  2,601.60 x 517.86   run r02, floorplan
+die                                   2,621.76 x 540.54   run r02, floorplan
+====================================  ==================  =====================
+
+The outline moves with the synthesized area until RTL freeze, when it is fixed.
+
+SRAM rows
+---------
+
+The four SRAMs block Metal1 to Metal4, so they are placed in two rows along the long edges at
+the west end, where the wide memory buses have no latency requirement.
+
+==========================  ======================================================  ===========
+row                         macros                                                  orientation
+==========================  ======================================================  ===========
+north, flush with the edge  ``u_snap_lo``, ``u_snap_hi`` (256x48), 1,193 um long    R0, pins
+                                                                                    face south
+south, flush with the edge  ``u_trace``, ``u_tags`` (256x64), 1,569 um long         MX, pins
+                                                                                    face north
+==========================  ======================================================  ===========
+
+Each macro has a 10 um halo, as a placement blockage and cut rows. The band between the rows is
+about 260 um high and holds the APB bridge, register file and memory controllers. The macros'
+pins all lie on one long edge, so every pin faces the band. The SRAM read path (clock to
+``A_DOUT`` of 5.15 to 5.36 ns at the slow corner, into a flop placed at the pin) is the tightest
+path after the loop-filter update, at about 1.0 ns of slack.
+
+Pins
+----
+
+==================  ============  ============================================================
+group               edge          placement
+==================  ============  ============================================================
+``smp_*``           north         east of the snapshot SRAMs, sample 0 at the west, each
+                                  sample's I and Q bits side by side, so that each lane's window
+                                  lies above its interpolators
+``sym_*``           south         east of the south SRAMs, above the decoder
+``act_cmd``         east          centred on the edge, 80 um span
+APB, clocks,        west          in the band between the SRAM rows, ``clk`` at mid-height
+resets, scan
+==================  ============  ============================================================
+
+Vertical pins are on Metal2 and horizontal ones on Metal3.
+
+Power grid
+----------
+
+The grid uses Metal1 rails, 6 um TopMetal1 straps across the core at a 75.6 um pitch, which are
+the block's supply pins for the chip's TopMetal2 to land on, and 2 um Metal5 straps at a 10 um
+pitch over each SRAM that cross its Metal4 supply pins (``VDD!``, ``VDDARRAY!``, ``VSS!``) and
+meet the TopMetal1 straps. TopMetal2 is left to the chip.
+
+The static drop limit is 3% of 1.2 V, 36 mV, shared with the chip's own grid. At 100 mW (about
+83 mA at 1.2 V) a TopMetal1 strap (0.021 ohm per square, 6 um wide, 518 um long) carries about
+4.8 uA per um. Fed from both ends its drop is about 0.6 mV, and fed from one end about 2.3 mV.
+The Metal1 rails between straps add about 0.05 mV. The block's own share of the budget is
+therefore small, and the rest is left to the chip.
+
+Clocking
+--------
+
+``clk`` enters on the west edge at mid-height and is buffered east as a trunk before the leaf
+tree. The kit's fanout limit of 8 binds the clock tree too, so leaf clusters hold at most eight
+sinks. Every pipeline stage has its own clock gate (``sg13g2_slgcp_1`` behind
+``crx_clock_gate``), enabled by the valid of the data entering the stage, with ``scan_en`` as its
+test enable. The gates are held open while their domain's reset is asserted, so that every
+register sees clock edges with its reset low. ``pclk`` reaches only the ``pclk`` half of the APB
+bridge.
+
+The only crossing between the clocks is the APB bridge: a four-phase request and acknowledge,
+each through a two-stage synchronizer, and holding registers that stay unchanged while the
+other side reads them. Each crossing is bounded by one ``clk`` period in the constraints, with
+no hold check. The four reset synchronizers (``rst_n`` and ``presetn`` into each clock) assert
+asynchronously and release after two edges.
+
+Scan
+----
+
+Every flip-flop is a scan flip-flop, replaced before the power grid is built and stitched by
+location after global placement into eight chains, seven in ``clk`` (about 400 flops each) and
+one in ``pclk`` (82 flops). No chain crosses a domain or ends on a synchronizer's first stage.
