@@ -30,7 +30,7 @@ step model-selfcheck python3 model/test_model.py
 step model-cases python3 model/gen_cases.py --check
 
 # sign-off function checks
-step signoff-function signoff run signoff/crx.toml --only lock,design,bench,mutants -j "$threads" --out build/ci/function
+step signoff-function signoff run signoff/crx.toml --only lock,design,bench,coverage,mutants -j "$threads" --out build/ci/function
 
 # flow through global placement, with its own checks and the floorplan check
 step flow-ci make flow-ci THREADS="$threads"
