@@ -205,16 +205,43 @@ def case_drift(order):
     case = Case("drift", order, 13)
     case.reset()
     case.idle(12)
+    model = case.model
+
+    # a few hundred ppm each way at the default gains
     channel = Channel(seed=13, ppm=260.0, jitter=0.06, noise=1.0, phase=0.5, timing=0.2)
     case.traffic(channel, 4300)
     middle = case.window([("r", crx.TIM_SLIPS)])[0][0]
     channel.ppm = -240.0
     case.traffic(channel, 4300)
-    results = case.final([("r", crx.TIM_SLIPS), ("r", crx.TIM_INTEG), ("r", crx.TIM_PHASE),
-                          ("r", crx.MARK_COUNT), ("r", crx.STATUS)])
+    results = case.window([("r", crx.TIM_SLIPS), ("r", crx.TIM_INTEG), ("w", crx.TIM_GAIN, 0x80D)])
     slips = results[0][0]
     require(middle & 0xFFFF >= 3 and middle >> 16 == 0, "drift: first half slips %08x" % middle)
     require(slips >> 16 >= 3, "drift: dropped-symbol slips %08x" % slips)
+
+    # +5%, a repeat slip every five cycles, past 2048 repeats
+    # The offset is ramped in over 800 cycles at wider gains. The default gains, or a step or a
+    # ramp of 250 cycles at these gains, end in a false lock well short of the offset.
+    offset = 0.05
+    for n in range(1, 81):
+        channel.ppm = offset * 1e6 * n / 80
+        case.traffic(channel, 10)
+    saturated = model.cover["timing_integ_sat"]
+    first = model.slips_repeat
+    case.traffic(channel, 5500)
+    middle = case.window([("r", crx.TIM_SLIPS)])[0][0]
+    case.traffic(channel, 4900)
+    held = model.slips_repeat - first
+    expected = 4 * (5500 + 4900) * offset / (1 + offset)
+    require(abs(held - expected) <= 2,
+            "drift: %d repeats at +5%%, %.0f expected" % (held, expected))
+    require(model.cover["timing_integ_sat"] == saturated, "drift: timing integrator saturated")
+
+    results = case.final([("r", crx.TIM_SLIPS), ("r", crx.TIM_INTEG), ("r", crx.TIM_PHASE),
+                          ("r", crx.MARK_COUNT), ("r", crx.STATUS), ("r", crx.TIM_GAIN)])
+    slips = results[0][0]
+    require(1024 <= middle & 0xFFFF < 2048, "drift: repeat count at +5%% %08x" % middle)
+    require(slips & 0xFFFF >= 2048 and slips >> 16 == model.slips_drop,
+            "drift: final slips %08x" % slips)
     return case
 
 
@@ -530,7 +557,8 @@ def case_latency(order):
 CASES = [
     ("workload", case_workload, "closed loops locking from reset, then sustained traffic"),
     ("gaps", case_gaps, "random smp_valid gaps of one to three cycles"),
-    ("drift", case_drift, "symbol-rate offset of +260 then -240 ppm with jitter, slips both ways"),
+    ("drift", case_drift, "symbol-rate offset of +260 then -240 ppm with jitter, slips both ways, "
+                          "then +5% at wider timing gains past 2048 repeat slips"),
     ("ranging", case_ranging, "marker arrival stepped by 1/16 sample over two symbols"),
     ("trace", case_trace, "decimated loop trace while the carrier integrator passes 2**16"),
     ("loop_limits", case_loop_limits, "integrator limits, hold, command saturation, gains 0 and 15"),
