@@ -1,0 +1,60 @@
+Dryas-CRX verification
+======================
+
+The testbench (``tb/crx_tb.sv``) was written from the specification and checks the RTL against
+the reference model (``model/crx_model.py``) at every output port in every cycle. The model
+generates each case's stimulus, expected outputs and APB transfers into ``tests/cases``, and it
+closes the carrier loop through a laser model with a delay, so the bench plays a closed loop
+without computing one. ``make model`` regenerates the cases, and CI checks that the committed
+cases equal a fresh generation.
+
+Runs
+----
+
+==============  ==============================================================================
+run             what it checks
+==============  ==============================================================================
+workload        loops locking from reset, then sustained traffic with markers; prints
+                ``FIGURE symbols_per_cycle`` from the first marker to the last valid output and
+                gives the activity for power
+gaps            random ``smp_valid`` gaps of one to three cycles (DR-2)
+drift           +260 then -240 ppm with jitter through both edges of the phase range, then +5%
+                past 2,048 repeat slips (DR-1)
+ranging         marker arrival stepped by 1/16 sample over two symbols and across a slip (DR-4)
+trace           decimated trace while the carrier integrator passes 2^16, all entries read (DR-5)
+loop_limits     integrator limits, hold, command saturation, gains 0 and 15
+marker          lanes, polarities, threshold edges, several hits in a cycle, full and empty FIFO,
+                and a ``presetn`` pulse in mid-traffic with a read in the first cycle after it
+snapshot        trigger, capture, read-back, refused reads, trigger during capture
+reset_clk       ``rst_n`` in mid-traffic, a read while it is held and one in the first ``pclk``
+                cycle after release
+latency         one change of sample 7 of ``smp_q``, edges counted to ``act_cmd``
+                (``FIGURE latency_cycles``, 9) (DR-3)
+rst_n_apb       ``rst_n`` held for 100 us with reads issued 0 to 3 cycles after it falls, then
+                an access in the first cycle after release; ``rst_n`` stepped by 1 ns across a
+                write and a read (DR-7, DR-8)
+presetn_apb     ``presetn`` at 33 offsets during a pop that waits on a full-rate tag stream, a
+                write in the first cycle after release, no tag lost; ``presetn`` stepped by
+                1 ns across a write and a read (DR-6, DR-7)
+==============  ==============================================================================
+
+All twelve runs simulate in about 2.3 s in Verilator.
+
+Coverage and mutants
+--------------------
+
+The runs reach 100% of the RTL's lines and 99.6% of its branches. The one branch not taken is
+the ``scan_mode`` bypass of the reset synchronizers, which the function-mode bench never
+selects.
+
+In the sign-off mutant draw, 30 of 30 mutants over all modules and 18 of 20 in control logic
+are caught. The two survivors change no output under any input:
+
+- ``u_timing.valid_7`` stuck at 1. It only enables the clock gate of stage 8, whose registers
+  load from stage-7 registers that change only when a valid cycle enters stage 7, which sets
+  ``valid_7`` at the same edge. A stuck enable therefore reloads the value that stage 8 already
+  holds.
+- ``u_trace.u_trace.read_enable`` stuck at 1. It adds a read to every trace write, and the
+  SRAM's write-through then shows the written word on ``A_DOUT``. The trace is read over APB
+  only while it is not armed, and every such read issues its own SRAM read two cycles before the
+  data is taken, so the write-through word never reaches ``apb_prdata``.
