@@ -127,6 +127,9 @@ lappend chains [crx_snake [lmap item $pclk_flops { lindex $item 1 }] $band]
 
 # stitching
 set scan_enable [[$block findBTerm scan_en] getNet]
+set scan_mode [[$block findBTerm scan_mode] getNet]
+set scan_out_master [[ord::get_db] findMaster sg13g2_and2_1]
+set scan_out_buffer [[ord::get_db] findMaster sg13g2_buf_2]
 set report {}
 for {set chain 0} {$chain < [llength $chains]} {incr chain} {
   set ordered {}
@@ -153,9 +156,39 @@ for {set chain 0} {$chain < [llength $chains]} {incr chain} {
       $q connect $previous
     }
   }
+  # The chain's end reaches its port through an AND with scan_mode, so that the
+  # port stays low in function mode. The last flop may hold SRAM read data or
+  # an unreset bridge register, which would otherwise show on the pin.
   set scan_out [$block findBTerm "scan_out\[$chain\]"]
+  set tied [$scan_out getNet]
   $scan_out disconnect
-  $scan_out connect $previous
+  if {$tied ne {NULL}} {
+    # the RTL's tie to 0, which now drives nothing
+    foreach iterm [$tied getITerms] {
+      set tie [$iterm getInst]
+      if {[string match sg13g2_tie* [[$tie getMaster] getName]] && [llength [$tied getITerms]] == 1} {
+        odb::dbInst_destroy $tie
+      }
+    }
+    if {![llength [$tied getITerms]] && ![llength [$tied getBTerms]]} {
+      odb::dbNet_destroy $tied
+    }
+  }
+  set gate [odb::dbInst_create $block $scan_out_master "scan_out_gate_$chain"]
+  [$gate findITerm A] connect $previous
+  [$gate findITerm B] connect $scan_mode
+  set gated [odb::dbNet_create $block "scan_out_gated_$chain"]
+  [$gate findITerm X] connect $gated
+  set buffer [odb::dbInst_create $block $scan_out_buffer "scan_out_buffer_$chain"]
+  [$buffer findITerm A] connect $gated
+  set port_net [odb::dbNet_create $block "scan_out_pin_$chain"]
+  [$buffer findITerm X] connect $port_net
+  $scan_out connect $port_net
+  set pin_box [[lindex [$scan_out getBPins] 0] getBBox]
+  foreach inst [list $gate $buffer] {
+    $inst setLocation [expr {12 * [$block getDbUnitsPerMicron]}] [$pin_box yMin]
+    $inst setPlacementStatus PLACED
+  }
   set domain [dict get $flops [lindex $ordered 0]]
   lappend report [format "chain %d  %-4s  %5d flops  first %s  last %s" $chain $domain [llength $ordered] \
     [[lindex $ordered 0] getName] [[lindex $ordered end] getName]]

@@ -216,6 +216,20 @@ proc net_driver {net} {
   }
   return {}
 }
+# Whether a net is driven by the named port, through buffers only
+proc from_port {net port} {
+  while {$net ne {NULL}} {
+    if {$port in [lmap bterm [$net getBTerms] { $bterm getName }]} {
+      return 1
+    }
+    set driver [net_driver $net]
+    if {$driver eq {} || ![string match sg13g2_buf* [[$driver getMaster] getName]]} {
+      return 0
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return 0
+}
 proc clock_root {inst} {
   set net [[$inst findITerm CLK] getNet]
   for {set depth 0} {$depth < 64 && $net ne {NULL}} {incr depth} {
@@ -266,6 +280,12 @@ for {set chain 0} {$chain < 8} {incr chain} {
     }
     set driver [net_driver $net]
     if {$driver ne {} && [string match sg13g2_buf* [[$driver getMaster] getName]]} {
+      set net [[$driver findITerm A] getNet]
+      continue
+    }
+    # the AND with scan_mode in front of each scan_out port
+    if {$driver ne {} && [string match sg13g2_and2* [[$driver getMaster] getName]]
+        && [from_port [[$driver findITerm B] getNet] scan_mode]} {
       set net [[$driver findITerm A] getNet]
       continue
     }

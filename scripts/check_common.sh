@@ -1,0 +1,73 @@
+# Common settings and functions of the check scripts
+
+cd "$(dirname "${BASH_SOURCE[0]}")/.."
+stages=build/crx
+checks=build/checks
+kit=${PDK_ROOT:?PDK_ROOT is not set}/ihp-sg13g2/libs.ref
+cell_models=$kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v
+cell_primitives=$kit/sg13g2_stdcell/verilog/sg13g2_udp.v
+sram_models=(
+  "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
+  "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_256x48_c2_bm_bist.v"
+  "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_256x64_c2_bm_bist.v"
+)
+
+# verdict lines
+check_name=${check_name:-check}
+pass() {
+  echo "PASS $check_name: $*"
+  exit 0
+}
+fail() {
+  echo "FAIL $check_name: $*"
+  exit 1
+}
+
+need() {
+  for item in "$@"; do
+    if [[ $item == */* || $item == *.* ]]; then
+      [[ -f $item ]] || fail "missing file $item"
+    else
+      command -v "$item" > /dev/null || fail "missing tool $item"
+    fi
+  done
+}
+
+# newest stage database, the final one first
+newest_database() {
+  for stage in finish route cts place; do
+    if [[ -f $stages/$stage/crx.odb ]]; then
+      echo "$stages/$stage/crx.odb"
+      return
+    fi
+  done
+}
+
+# newest netlist, the final one first
+newest_netlist() {
+  for netlist in $stages/finish/crx.v $stages/synth/crx.v; do
+    if [[ -f $netlist ]]; then
+      echo "$netlist"
+      return
+    fi
+  done
+}
+
+# Run-time copy of the kit's cell models for Icarus with a 100 ps delay on
+# every flip-flop and latch output. The zero-delay models otherwise let a
+# flop behind a longer clock tree (or a clock gate) sample the new value of
+# a flop that its own edge has just updated.
+delayed_cell_models() {
+  delayed_models=$checks/models/sg13g2_stdcell_q_delay.v
+  local copy=$delayed_models
+  need "$cell_models"
+  mkdir -p $checks/models
+  if [[ ! -f $copy || $cell_models -nt $copy ]]; then
+    awk '
+      /^module / { sequential = ($2 ~ /^sg13g2_(s?df|dl[hl])/) }
+      sequential && /^[ \t]*buf \(Q(_N)?, / { sub(/buf \(/, "buf #0.1 (") }
+      { print }
+    ' "$cell_models" > $copy.tmp && mv $copy.tmp $copy
+  fi
+  grep -q 'buf #0.1 (Q, ' $copy || fail "no flip-flop output found to delay in $cell_models"
+}

@@ -1,0 +1,44 @@
+#!/usr/bin/env bash
+# Utilization, port-register skew and clock insertion delay of a crx database after clock tree synthesis
+# usage: scripts/clock_tree_figures.sh [DATABASE]
+check_name=clock_tree_figures
+source "$(dirname "$0")/check_common.sh"
+
+database=${1:-$(newest_database)}
+[[ -n $database ]] || fail "no database under $stages"
+synth_report=$stages/synth/cells.rpt
+need "$database" "$synth_report" openroad
+work=$checks/clock_tree_figures
+mkdir -p $work
+
+ODB=$database SYNTH_REPORT=$synth_report timeout 1800 openroad -no_init -exit scripts/clock_tree_figures.tcl \
+  > $work/report.txt 2>&1
+status=$?
+grep -E '^(database|no clock tree|[a-z_]+_(um2|pct|ns)|port_registers|ports_without)' $work/report.txt
+[[ $status -ne 2 ]] || fail "no clock tree in $database"
+[[ $status -eq 0 ]] || { tail -5 $work/report.txt; fail "figures of $database did not run, see $work/report.txt"; }
+
+figure() {
+  awk -v key="$1" -v field="$2" '$1 == key { print $field }' $work/report.txt
+}
+start=$(figure start_utilization_pct 2)
+now=$(figure utilization_pct 2)
+skew_clk=$(figure port_skew_clk_ns 2)
+skew_pclk=$(figure port_skew_pclk_ns 2)
+insertion_clk=$(figure insertion_clk_ns 5)/$(figure insertion_clk_ns 7)/$(figure insertion_clk_ns 9)
+insertion_pclk=$(figure insertion_pclk_ns 5)/$(figure insertion_pclk_ns 7)/$(figure insertion_pclk_ns 9)
+for value in "$start" "$now" "$skew_clk" "$skew_pclk" ${insertion_clk//\// } ${insertion_pclk//\// }; do
+  [[ $value =~ ^[0-9]+\.[0-9]+$ ]] || fail "a figure is missing or unreadable in $work/report.txt"
+done
+
+# The core was sized for 53% from the synthesized area, cells and SRAMs.
+awk -v value="$start" 'BEGIN { exit !(value >= 51 && value <= 55) }' \
+  || fail "start utilization $start% is not 53% within 2 points, database $database"
+
+# A sink at zero latency is one that the tree did not reach.
+for minimum in "$(figure insertion_clk_ns 5)" "$(figure insertion_pclk_ns 5)"; do
+  awk -v value="$minimum" 'BEGIN { exit !(value > 0) }' || fail "a clock sink has no insertion delay, database $database"
+done
+
+pass "utilization start ${start}% now ${now}%, port-register skew clk ${skew_clk} ns pclk ${skew_pclk} ns," \
+  "insertion min/mean/max clk ${insertion_clk} ns pclk ${insertion_pclk} ns, database $database"

@@ -1,0 +1,37 @@
+#!/usr/bin/env bash
+# Runs the project's own checks on the newest database and netlist, and sums them up
+# usage: [CHECK_DATABASE=X.odb] [CHECK_NETLIST=X.v] scripts/run_checks.sh
+check_name=checks
+source "$(dirname "$0")/check_common.sh"
+
+database=${CHECK_DATABASE:-$(newest_database)}
+netlist=${CHECK_NETLIST:-$(newest_netlist)}
+mkdir -p $checks
+summary=$checks/summary.txt
+: > $summary
+
+for check in scan_shift:"$database" reset_x:"$netlist" loop_filter_slack:"$database" \
+             clock_tree_figures:"$database" netlist_latency:"$netlist"; do
+  name=${check%%:*}
+  input=${check#*:}
+  log=$checks/$name.log
+  echo "== $name ${input:-(no input)}"
+  start=$SECONDS
+  scripts/$name.sh $input > $log 2>&1
+  status=$?
+  verdict=$(grep -E "^(PASS|FAIL) $name:" $log | tail -1)
+  if [[ $status -eq 0 && $verdict == PASS* ]]; then
+    echo "$verdict" | tee -a $summary
+  else
+    # A crash or a run that printed no verdict counts as a failure.
+    [[ $verdict == FAIL* ]] || verdict="FAIL $name: ended with status $status and no verdict, see $log"
+    echo "$verdict" | tee -a $summary
+  fi
+  echo "   ($((SECONDS - start)) s, log $log)"
+done
+
+passed=$(grep -c '^PASS' $summary)
+failed=$(grep -c '^FAIL' $summary)
+echo
+echo "checks: $passed passed, $failed failed"
+[[ $failed -eq 0 ]]
