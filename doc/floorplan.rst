@@ -24,7 +24,17 @@ core                                  2,601.60 x 517.86   run r02, floorplan
 die                                   2,621.76 x 540.54   run r02, floorplan
 ====================================  ==================  =====================
 
-The outline moves with the synthesized area until RTL freeze, when it is fixed.
+The outline was fixed at RTL freeze and no longer follows the netlist:
+
+=================  =======================================
+item               frozen value
+=================  =======================================
+die                2,621.76 x 540.54 um, 1,417,166 um2
+core               2,601.60 x 517.86 um, 1,347,265 um2
+core origin        (10.08, 11.34) um
+=================  =======================================
+
+The die is 4.85:1, because the pin margin is added to a 5:1 core.
 
 SRAM rows
 ---------

@@ -61,8 +61,15 @@ foreach inst [$block getInsts] {
 set site_width 0.48
 set row_height 3.78
 set core_area [expr {($cell_area + $macro_area) / $start_utilization}]
-set core_height [expr {$row_height * round(sqrt($core_area / $core_aspect) / $row_height)}]
-set core_width [expr {$site_width * round($core_area / $core_height / $site_width)}]
+set derived_height [expr {$row_height * round(sqrt($core_area / $core_aspect) / $row_height)}]
+set derived_width [expr {$site_width * round($core_area / $derived_height / $site_width)}]
+puts [format "outline derived from this netlist: core %.2f x %.2f um" $derived_width $derived_height]
+
+# The outline was frozen with the RTL, from the synthesized area then
+# (386,001 um2 of cells and 328,061 um2 of SRAMs at 53%). It no longer follows
+# the netlist, so that the chip's floorplan can rely on it.
+set core_width 2601.60
+set core_height 517.86
 set margin_x [expr {$site_width * ceil($core_margin / $site_width)}]
 set margin_y [expr {$row_height * ceil($core_margin / $row_height)}]
 set core_urx [expr {$margin_x + $core_width}]
