@@ -63,9 +63,8 @@ route: cts
 	  OUT_DIR=$(BUILD)/route IN_DB=$(BUILD)/cts/crx.odb SDC=$(SDC) THREADS=$(BACKEND_THREADS) $(OPENROAD) flow/route.tcl)
 
 finish: route
-	$(call stage,finish,$(BUILD)/route/crx.odb flow/finish.tcl flow/stream.py flow/load_corners.tcl flow/settings.tcl $(SDC),,\
-	  OUT_DIR=$(BUILD)/finish IN_DB=$(BUILD)/route/crx.odb SDC=$(SDC) THREADS=$(BACKEND_THREADS) QT_QPA_PLATFORM=offscreen \
-	  $(OPENROAD) flow/finish.tcl)
+	$(call stage,finish,$(BUILD)/route/crx.odb flow/finish.tcl flow/stream.py flow/picture.py flow/load_corners.tcl flow/settings.tcl $(SDC),,\
+	  OUT_DIR=$(BUILD)/finish IN_DB=$(BUILD)/route/crx.odb SDC=$(SDC) THREADS=$(BACKEND_THREADS) $(OPENROAD) flow/finish.tcl)
 
 gds: finish
 
@@ -107,9 +106,37 @@ bench:
 ci:
 	THREADS=$(THREADS) scripts/ci.sh
 
-# Sign-off from a clean checkout. The project's own checks join SIGNOFF_CHECKS.
-SIGNOFF_CHECKS ?=
+# Sign-off from a clean checkout: the command, then the project's own checks,
+# which run even when the command fails.
 SIGNOFF_JOBS ?= 8
 
-signoff: gds $(SIGNOFF_CHECKS)
-	signoff run signoff/crx.toml -j $(SIGNOFF_JOBS)
+signoff: gds
+	@status=0; \
+	signoff run signoff/crx.toml -j $(SIGNOFF_JOBS) || status=1; \
+	$(MAKE) checks || status=1; \
+	exit $$status
+
+# The project's own checks, beside the sign-off command. Each takes the newest
+# database or netlist unless CHECK_DATABASE or CHECK_NETLIST names one.
+CHECK_DATABASE ?=
+CHECK_NETLIST ?=
+
+.PHONY: checks scan-shift reset-x loop-filter-slack clock-tree-figures netlist-latency
+
+checks:
+	CHECK_DATABASE=$(CHECK_DATABASE) CHECK_NETLIST=$(CHECK_NETLIST) scripts/run_checks.sh
+
+scan-shift:
+	scripts/scan_shift.sh $(CHECK_DATABASE)
+
+reset-x:
+	scripts/reset_x.sh $(CHECK_NETLIST)
+
+loop-filter-slack:
+	scripts/loop_filter_slack.sh $(CHECK_DATABASE)
+
+clock-tree-figures:
+	scripts/clock_tree_figures.sh $(CHECK_DATABASE)
+
+netlist-latency:
+	scripts/netlist_latency.sh $(CHECK_NETLIST)

@@ -54,3 +54,44 @@ set_input_delay {*}$clk_outside -max $port_delay $scan_controls
 set_input_delay {*}$clk_outside -min 0.0 $scan_controls
 set_input_delay {*}$pclk_outside -max $port_delay $scan_controls -add_delay
 set_input_delay {*}$pclk_outside -min 0.0 $scan_controls -add_delay
+
+# resets
+# As in function mode, both pins are asynchronous with a bound of one period
+# and no removal check. The tester holds them inactive while shifting.
+set reset_inputs [get_ports {rst_n presetn}]
+set_max_delay $shift_period -ignore_clock_latency -from $reset_inputs
+# No removal check on an asynchronous pin, as above.
+set_false_path -hold -from $reset_inputs
+
+# APB bridge crossings
+# Shift loads every flop from its scan input, so the bridge paths between the
+# two clocks carry no data here. They keep the bounds of function mode, one
+# period each, with no hold check.
+proc crx_leaf_pins {patterns pin} {
+  set pins {}
+  foreach pattern $patterns {
+    foreach cell [get_cells $pattern] {
+      lappend pins [get_pins [get_full_name $cell]/$pin]
+    }
+  }
+  return $pins
+}
+
+# synchronizer first stages, request into clk and acknowledge into pclk
+set request_sync [crx_leaf_pins {u_apb.u_request_sync.first_stage*_reg} D]
+set acknowledge_sync [crx_leaf_pins {u_apb.u_acknowledge_sync.first_stage*_reg} D]
+set_max_delay $shift_period -ignore_clock_latency -from [get_clocks pclk] -to $request_sync
+set_false_path -hold -from [get_clocks pclk] -to $request_sync
+set_max_delay $shift_period -ignore_clock_latency -from [get_clocks clk] -to $acknowledge_sync
+set_false_path -hold -from [get_clocks clk] -to $acknowledge_sync
+
+# Address, direction and write data are held stable for clk while a transfer
+# is open.
+set request_hold [crx_leaf_pins {u_apb.access_address[*]_reg u_apb.access_write_reg u_apb.access_write_data[*]_reg} CLK]
+set_max_delay $shift_period -ignore_clock_latency -from $request_hold -to [get_clocks clk]
+set_false_path -hold -from $request_hold -to [get_clocks clk]
+
+# Read data and error are held stable for pclk once the acknowledge is seen.
+set response_hold [crx_leaf_pins {u_apb.read_data_hold[*]_reg u_apb.error_hold_reg} CLK]
+set_max_delay $shift_period -ignore_clock_latency -from $response_hold -to [get_clocks pclk]
+set_false_path -hold -from $response_hold -to [get_clocks pclk]

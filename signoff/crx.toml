@@ -27,8 +27,8 @@ sdc = ["constraints/crx_shift.sdc"]
 # APB bridge
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_apb.request", "u_apb.acknowledge"]
-to = ["u_apb.u_request_sync.first_stage", "u_apb.u_acknowledge_sync.first_stage"]
+from = ["u_apb.request_reg", "u_apb.acknowledge_reg"]
+to = ["u_apb.u_request_sync.first_stage_reg", "u_apb.u_acknowledge_sync.first_stage_reg"]
 reason = "four-phase handshake, each level through a two-stage synchronizer of the receiving clock"
 
 [[crossing]]
@@ -68,6 +68,12 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in at the floorplan and stitched by location after global placement; function mode holds both test controls at 0"
+
+# unread APB inputs
+[[allow]]
+what = "unread_input"
+names = ["apb_penable", "apb_paddr[0]", "apb_paddr[1]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "the bridge starts a transfer in its setup phase, so PENABLE is not needed, only word addresses are decoded, and no register field lies above bit 27"
 
 # power
 # The chip joins the TopMetal1 straps from TopMetal2. We feed each strap only

@@ -1,0 +1,117 @@
+# Clock tree and timing repair at both corners
+source [file dirname [info script]]/load_corners.tcl
+set out_dir $::env(OUT_DIR)
+set block [ord::get_db_block]
+set report $out_dir/timing.rpt
+file delete $report
+estimate_parasitics -placement
+crx_report_slack $report "placed, ideal clocks"
+
+# scan port buffers
+# Stitching came after buffer_ports, so some scan ports meet a flop directly.
+# Each of those gets a buffer of its own beside the pin.
+set port_buffer [[ord::get_db] findMaster sg13g2_buf_2]
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {![string match scan_* $name] || [$bterm getSigType] ne "SIGNAL"} continue
+  set net [$bterm getNet]
+  set cells [lmap iterm [$net getITerms] { [[$iterm getInst] getMaster] getName }]
+  if {[llength $cells] == 1 && [string match sg13g2_buf_* [lindex $cells 0]]} continue
+  set label [string map {[ _ ] {}} $name]
+  set inst [odb::dbInst_create $block $port_buffer ${label}_buffer]
+  set inner [odb::dbNet_create $block ${label}_inner]
+  if {[$bterm getIoType] eq "INPUT"} {
+    foreach iterm [$net getITerms] {
+      $iterm disconnect
+      $iterm connect $inner
+    }
+  } else {
+    $bterm disconnect
+    $bterm connect $inner
+  }
+  [$inst findITerm A] connect $net
+  [$inst findITerm X] connect $inner
+  set pin [[lindex [$bterm getBPins] 0] getBBox]
+  $inst setLocation [[$block getCoreArea] xMin] [$pin yMin]
+  $inst setPlacementStatus PLACED
+}
+global_connect
+
+# SRAM read registers
+# Each register after A_DOUT moves to its pin, so that the macro drives a
+# short wire. Placed where the logic wanted them, some loaded the pin with
+# 90 fF against its limit of 64.
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set macro [$inst getBBox]
+  foreach iterm [$inst getITerms] {
+    if {![string match A_DOUT* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} continue
+    set pin [$iterm getBBox]
+    set facing_down [expr {[$pin yMin] < ([$macro yMin] + [$macro yMax]) / 2}]
+    set gap [expr {round(($macro_halo + 2.0) * [$block getDbUnitsPerMicron])}]
+    foreach load [[$iterm getNet] getITerms] {
+      if {[$load isOutputSignal] || [[$load getMTerm] getName] ne "D"} continue
+      set register [$load getInst]
+      set y [expr {$facing_down ? [$macro yMin] - $gap - [[$register getMaster] getHeight] : [$macro yMax] + $gap}]
+      $register setLocation [$pin xMin] $y
+    }
+  }
+}
+
+# clock tree
+# Both clocks enter on the west edge. The root buffers every 100 um on the
+# way east, and every net of the tree, leaves included, drives at most eight
+# pins because the kit's fanout limit binds clocks as well. Dummy loads are
+# left out, since the builder can stop on them (CTS-0118) with two corners
+# loaded.
+set clock_buffers {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2}
+repair_clock_inverters
+clock_tree_synthesis \
+  -root_buf sg13g2_buf_16 \
+  -buf_list $clock_buffers \
+  -sink_clustering_enable \
+  -sink_clustering_size 8 \
+  -sink_clustering_max_diameter 60 \
+  -macro_clustering_size 4 \
+  -distance_between_buffers 100 \
+  -repair_clock_nets \
+  -dont_use_dummy_load \
+  -apply_ndr none
+detailed_placement
+
+# Port budgets count from the mean register arrival, which only exists now.
+set ::clock_tree_built 1
+crx_read_sdc
+estimate_parasitics -placement
+crx_report_slack $report "tree built, before repair"
+
+# timing repair
+# Setup repair gives each endpoint 100 tries at most. Unbounded, it ran ten
+# minutes for 30 ps, since what is left is logic depth.
+repair_timing -setup -verbose -repair_tns 100 -max_iterations 100
+repair_timing -hold -hold_margin 0.03 -verbose
+repair_design
+detailed_placement
+optimize_mirroring
+global_connect
+check_placement -verbose
+estimate_parasitics -placement
+crx_report_slack $report "tree built, repaired"
+
+# reports
+tee -append -file $report {report_checks -path_delay max -group_path_count 5 -fields {fanout capacitance slew} -digits 3}
+tee -append -file $report {report_checks -path_delay min -group_path_count 3 -digits 3}
+tee -append -file $report {report_check_types -max_slew -max_capacitance -max_fanout -violators}
+set clock_report $out_dir/clock.rpt
+tee -file $clock_report {report_clock_skew -corner slow}
+tee -append -file $clock_report {report_clock_skew -corner fast}
+tee -append -file $clock_report {report_clock_min_period}
+
+# SRAM read paths with both clock arrivals
+foreach corner {slow fast} {
+  tee -append -file $clock_report [list report_checks -through [get_pins -quiet */A_DOUT*] -path_delay max \
+    -corner $corner -group_path_count 4 -endpoint_path_count 1 -format full_clock_expanded -digits 3]
+}
+tee -file $out_dir/area.rpt {report_design_area}
+
+write_db $out_dir/crx.odb
