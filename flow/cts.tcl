@@ -79,6 +79,18 @@ clock_tree_synthesis \
   -apply_ndr none
 detailed_placement
 
+# useful skew on the loop-error stage
+# Stage 6 of the carrier and timing loops sums interpolants from all along the
+# strip, while the stage-7 integrators behind it have slack to spare. A delay
+# cell behind each stage-6 clock gate moves that stage's edge about 0.25 ns
+# later, which the integrator paths give up.
+foreach unit {u_carrier u_timing} {
+  set gated [[$block findITerm "$unit.u_gate_6.u_gate/GCLK"] getNet]
+  insert_buffer -buffer_cell sg13g2_dlygate4sd2_1 -net [get_nets [$gated getName]] \
+    -buffer_name ${unit}_stage6_skew -net_name ${unit}_stage6_skewed
+}
+detailed_placement
+
 # Port budgets count from the mean register arrival, which only exists now.
 set ::clock_tree_built 1
 crx_read_sdc
@@ -87,10 +99,13 @@ crx_report_slack $report "tree built, before repair"
 
 # timing repair
 # Setup repair gives each endpoint 100 tries at most. Unbounded, it ran ten
-# minutes for 30 ps, since what is left is logic depth.
-repair_timing -setup -verbose -repair_tns 100 -max_iterations 100
-repair_timing -hold -hold_margin 0.03 -verbose
-repair_design
+# minutes for 30 ps, since what is left is logic depth. Routed and extracted
+# wires at sign-off read about 0.45 ns worse than these estimates, and the
+# hold margin of 30 ps was used up the same way, so both repairs keep margin.
+repair_design -max_wire_length $max_wire_length -slew_margin 20 -cap_margin 20
+repair_timing -setup -setup_margin 0.3 -verbose -repair_tns 100 -max_iterations 100
+repair_timing -hold -hold_margin 0.08 -verbose
+repair_design -max_wire_length $max_wire_length -slew_margin 20 -cap_margin 20
 detailed_placement
 optimize_mirroring
 global_connect

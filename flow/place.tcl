@@ -15,7 +15,7 @@ source [file dirname [info script]]/scan_chains.tcl
 
 # repair and legalize
 estimate_parasitics -placement
-repair_design
+repair_design -max_wire_length $max_wire_length
 detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 0.05 -sequence "unbuffer,sizeup,swap,buffer"

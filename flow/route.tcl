@@ -15,8 +15,8 @@ crx_report_slack $report "global route"
 # and electrical misses are repaired, the latter last because the hold
 # buffers drive the SRAM inputs too slowly. Only cells that the repair adds or
 # resizes move, and only their nets are routed again.
-repair_timing -hold -hold_margin 0.03 -verbose
-repair_design
+repair_timing -hold -hold_margin 0.08 -verbose
+repair_design -max_wire_length $max_wire_length -slew_margin 20 -cap_margin 20
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $out_dir/congestion_repair.rpt

@@ -26,6 +26,11 @@ set dont_use {
 # macros
 set macro_halo 10.0
 
+# repair
+# A net longer than this gets repeaters at every repair, so that an adder
+# output crossing the east end does not reach the router as one weak wire.
+set max_wire_length 250
+
 # routing
 # Signals stay on Metal1 to Metal5, and TopMetal2 belongs to the chip. Metal2
 # and Metal3 carry most of the pin access, so they keep more space back.

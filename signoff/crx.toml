@@ -4,10 +4,14 @@ design = "design.json"
 # Equivalence and the decks run long on 27,000 cells and four SRAMs.
 patience = 3
 
+# A second build folder can be judged with -D build=FOLDER.
+[vars]
+build = "build/crx"
+
 [files]
-synth = "build/crx/synth/crx.v"
-odb = "build/crx/finish/crx.odb"
-gds = "build/crx/finish/crx.gds"
+synth = "$build/synth/crx.v"
+odb = "$build/finish/crx.odb"
+gds = "$build/finish/crx.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
