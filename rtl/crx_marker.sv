@@ -228,13 +228,25 @@ module crx_marker (
   // stage 9: symbol count and tag
   // Every valid cycle counts four symbols, so the 48-bit count keeps its two low bits at zero
   // and only the cycle count is stored.
+  // The count is split into two halves, and the carry between them comes from
+  // a register that knows one count ahead that the low half is all ones. The
+  // 46-bit increment in one cycle missed the clock after routing.
   logic [45:0] cycle_count;
+  logic [22:0] count_low;
+  logic [22:0] count_high;
+  logic        low_full;
+
+  assign cycle_count = {count_high, count_low};
 
   always_ff @(posedge clk_9 or negedge reset_n) begin
     if (!reset_n) begin
-      cycle_count <= '0;
+      count_low <= '0;
+      count_high <= '0;
+      low_full <= 1'b0;
     end else begin
-      cycle_count <= cycle_count + 46'd1;
+      count_low <= count_low + 23'd1;
+      count_high <= count_high + 23'(low_full);
+      low_full <= (count_low == 23'h7ffffe);
     end
   end
 

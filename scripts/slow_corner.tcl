@@ -37,7 +37,7 @@ foreach net [$block getNets] {
     break
   }
 }
-set signoff_spef build/signoff/crx/parasitics/slow.spef
+set signoff_spef build/signoff/crx/parasitics/slow_1p08V_125C.spef
 if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
   set signoff_spef $::env(SPEF)
   if {![file exists $signoff_spef]} {
