@@ -92,12 +92,20 @@ Clocking
 --------
 
 ``clk`` enters on the west edge at mid-height and is buffered east as a trunk before the leaf
-tree. The kit's fanout limit of 8 binds the clock tree too, so leaf clusters hold at most eight
-sinks. Every pipeline stage has its own clock gate (``sg13g2_slgcp_1`` behind
+tree, with ``sg13g2_buf_16`` at the root and a buffer every 100 um. The kit's fanout limit of 8
+binds the clock tree too, so leaf clusters hold at most eight sinks within 60 um. The mean
+insertion delay at the registers is about 2.2 ns at the slow corner and 0.95 ns at the fast
+one. Every pipeline stage has its own clock gate (``sg13g2_slgcp_1`` behind
 ``crx_clock_gate``), enabled by the valid of the data entering the stage, with ``scan_en`` as its
 test enable. The gates are held open while their domain's reset is asserted, so that every
 register sees clock edges with its reset low. ``pclk`` reaches only the ``pclk`` half of the APB
 bridge.
+
+Stage 6 of the carrier and timing loops sums interpolants from all along the strip, and it is
+the longest path after routing. Its clock is deliberately late. After the tree is built, a
+delay cell (``sg13g2_dlygate4sd2_1``) is placed behind the stage-6 clock gate of each loop,
+which moves that stage's edge about 0.25 ns later. The stage-7 integrators pay for it from
+their spare slack, so the loop-filter update still closes in one cycle.
 
 The only crossing between the clocks is the APB bridge: a four-phase request and acknowledge,
 each through a two-stage synchronizer, and holding registers that stay unchanged while the

@@ -3,13 +3,21 @@ Runs
 
 Each run is recorded in its own file when it decided something. Timing is at the slow corner
 (1.08 V, 125 C) with 5% OCV and 220 ps setup uncertainty. Before the clock tree, clocks are
-ideal and hold figures mean nothing.
+ideal and hold figures mean nothing. From r03 on, WNS, TNS and hold are the sign-off run's, on
+extracted parasitics at every corner (hold is the worst over corners and modes).
 
-===  ==========================  =====  ========  ========  ========  ========  =====  ============
-run  change                      stage  WNS (ns)  TNS (ns)  hold      overflow  DRC    area (um2)
-===  ==========================  =====  ========  ========  ========  ========  =====  ============
-r01  first full RTL              groute -0.62     -48.9     n/a       0         n/a    775,784
-r02  adders, shifts, repair      place  -0.12     -0.42     n/a       not run   n/a    785,839
-===  ==========================  =====  ========  ========  ========  ========  =====  ============
+===  ==========================  =======  ========  ========  =========  ========  =====  ============
+run  change                      stage    WNS (ns)  TNS (ns)  hold (ns)  overflow  DRC    area (um2)
+===  ==========================  =======  ========  ========  =========  ========  =====  ============
+r01  first full RTL              groute   -0.62     -48.9     n/a        0         n/a    775,784
+r02  adders, shifts, repair      place    -0.12     -0.42     n/a        not run   n/a    785,839
+r03  first whole sign-off        signoff  -0.305    -4.95     -1.628     0         0      845,791
+r04  repair margins              signoff  -0.176    -2.00     met        0         killed 874,457
+r05  useful skew                 signoff  -0.081    -0.08     met        0         killed 874,881
+r06  symbol counter split        signoff  -0.060    -0.105    met        0         R06DRC 873,680
+===  ==========================  =======  ========  ========  =========  ========  =====  ============
 
-Area is the design area reported after placement repair, standard cells and SRAMs.
+Area is the design area that the flow reports after placement repair (r01, r02), at the end
+of routing (r03) or of the finish stage (r04 on), standard cells and SRAMs. In r04 and r05 the DRC step was stopped once the next layout was
+under way, since each later layout was checked in full. The shift-mode hold of r03 (-1.628 ns)
+came from missing crossing bounds in the shift constraints, fixed in r04.
