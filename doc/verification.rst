@@ -47,8 +47,18 @@ The runs reach 100% of the RTL's lines and 99.6% of its branches. The one branch
 the ``scan_mode`` bypass of the reset synchronizers, which the function-mode bench never
 selects.
 
-In the sign-off mutant draw, 30 of 30 mutants over all modules and 18 of 20 in control logic
-are caught. The two survivors change no output under any input:
+In the sign-off mutant draw of run r06, 28 of 30 mutants over all modules and 18 of 20 in
+control logic are caught, above the bars of 85% and 70%.
+
+Two survivors sit in the carry between the halves of the marker's symbol counter
+(``u_marker.low_full`` stuck at 0, and bit 19 of ``count_low`` stuck at 0 in the compare that
+sets it). The carry first acts after 2^23 valid cycles (62 ms of traffic), which no run within
+the bench's time budget reaches, so both are listed here as a weakness of the bench. The carry
+register is set exactly when the low half is one count short of all ones, which makes the high
+half step when the low half wraps. That argument was checked by reading the RTL, not by a
+proof.
+
+The other two survivors change no output under any input:
 
 - ``u_timing.valid_7`` stuck at 1. It only enables the clock gate of stage 8, whose registers
   load from stage-7 registers that change only when a valid cycle enters stage 7, which sets

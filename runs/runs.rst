@@ -14,7 +14,7 @@ r02  adders, shifts, repair      place    -0.12     -0.42     n/a        not run
 r03  first whole sign-off        signoff  -0.305    -4.95     -1.628     0         0      845,791
 r04  repair margins              signoff  -0.176    -2.00     met        0         killed 874,457
 r05  useful skew                 signoff  -0.081    -0.08     met        0         killed 874,881
-r06  symbol counter split        signoff  -0.060    -0.105    met        0         R06DRC 873,680
+r06  symbol counter split        signoff  -0.060    -0.105    met        0         0      873,680
 ===  ==========================  =======  ========  ========  =========  ========  =====  ============
 
 Area is the design area that the flow reports after placement repair (r01, r02), at the end
