@@ -60,8 +60,9 @@ testbench run (``+test=NAME``) or flow run that covers the finding.
      - ``presetn`` is synchronized into ``clk`` and resets the ``clk`` half of the bridge,
        which drops an unserved access and clears the acknowledge before the ``pclk`` half can
        issue again.
-     - ``reset_apb``: ``presetn`` pulsed during a waiting pop on a full-rate tag stream, a write
-       in the first ``pclk`` cycle after release, every tag popped afterwards and compared.
+     - ``presetn_apb``: ``presetn`` pulsed at 33 offsets during a waiting pop on a full-rate tag
+       stream, a write in the first ``pclk`` cycle after release, FIFO level, counts and tags
+       checked so that no tag is lost.
    * - DR-7
      - ``rst_n`` cleared the read-data register between the two edges that took a read's
        acknowledge, and ``presetn`` before the ``clk`` decode cleared address and write data,
@@ -69,8 +70,8 @@ testbench run (``+test=NAME``) or flow run that covers the finding.
      - high
      - Holding registers (address, direction, write data, read data) have no reset and load
        only while the handshake is idle. Only request, acknowledge and synchronizers reset.
-     - ``reset_apb``: each reset stepped in 1 ns increments across one write and one read,
-       checking that no other register changes and no OKAY read is wrong.
+     - ``rst_n_apb`` and ``presetn_apb``: each reset stepped in 1 ns increments across one write
+       and one read, checking that no other register changes and no OKAY read is wrong.
    * - DR-8
      - A CPU asserted ``rst_n`` and read a status register at once. The request waited for the
        end of the reset, ``apb_pready`` stayed low and the bus deadlocked.
@@ -78,8 +79,9 @@ testbench run (``+test=NAME``) or flow run that covers the finding.
      - ``rst_n`` is synchronized into ``pclk``. While it is asserted there, every transfer ends
        at once with ``apb_pslverr``. After its reset the ``clk`` half serves a request only
        once it has seen the request low.
-     - ``reset_clk``: ``rst_n`` held for 100 us with reads issued 0 to 3 ``pclk`` cycles after
-       it falls, then an access in the first ``pclk`` cycle after release.
+     - ``rst_n_apb``: ``rst_n`` held for 100 us with reads issued 0 to 3 ``pclk`` cycles after
+       it falls, each ending with ``apb_pslverr``, then an access in the first ``pclk`` cycle
+       after release; ``reset_clk`` does the same in mid-traffic.
 
 The reviewers also recomputed and found sound the outline arithmetic, the SRAM rows and the band
 between them, the pin pitches on every edge, the loop-filter update's delay budget, the port
