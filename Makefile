@@ -121,7 +121,7 @@ signoff: gds
 CHECK_DATABASE ?=
 CHECK_NETLIST ?=
 
-.PHONY: checks scan-shift reset-x loop-filter-slack clock-tree-figures netlist-latency
+.PHONY: checks scan-shift reset-x reset-domains loop-filter-slack clock-tree-figures netlist-latency
 
 checks:
 	CHECK_DATABASE=$(CHECK_DATABASE) CHECK_NETLIST=$(CHECK_NETLIST) scripts/run_checks.sh
@@ -131,6 +131,9 @@ scan-shift:
 
 reset-x:
 	scripts/reset_x.sh $(CHECK_NETLIST)
+
+reset-domains:
+	scripts/reset_domains.sh
 
 loop-filter-slack:
 	scripts/loop_filter_slack.sh $(CHECK_DATABASE)

@@ -3,6 +3,7 @@
   "files": [
     "rtl/crx_sync.sv",
     "rtl/crx_reset_sync.sv",
+    "rtl/crx_reset_cross.sv",
     "rtl/crx_clock_gate.sv",
     "rtl/crx_sram_256x48.sv",
     "rtl/crx_sram_256x64.sv",

@@ -107,9 +107,14 @@ proc crx_leaf_pins {patterns pin} {
   return $pins
 }
 
-# synchronizer first stages, request into clk and acknowledge into pclk
-set request_sync [crx_leaf_pins {u_apb.u_request_sync.first_stage*_reg} D]
-set acknowledge_sync [crx_leaf_pins {u_apb.u_acknowledge_sync.first_stage*_reg} D]
+# synchronizer first stages, request and reset reports into clk, acknowledge
+# and reset reports into pclk
+set request_sync [crx_leaf_pins {u_apb.u_request_sync.first_stage*_reg
+  u_apb.u_bridge_reset_cross.u_dest_sync.first_stage*_reg
+  u_apb.u_core_reset_cross.u_acknowledge_sync.first_stage*_reg} D]
+set acknowledge_sync [crx_leaf_pins {u_apb.u_acknowledge_sync.first_stage*_reg
+  u_apb.u_core_reset_cross.u_dest_sync.first_stage*_reg
+  u_apb.u_bridge_reset_cross.u_acknowledge_sync.first_stage*_reg} D]
 set_max_delay $clk_period -ignore_clock_latency -from [get_clocks pclk] -to $request_sync
 set_false_path -hold -from [get_clocks pclk] -to $request_sync
 set_max_delay $clk_period -ignore_clock_latency -from [get_clocks clk] -to $acknowledge_sync

@@ -14,7 +14,10 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # test controls
 # Shift holds both at 1, so every flop takes its scan input, the clock gates
 # are open and the reset synchronizers pass their pins straight through.
+# Both reset pins then reach the flops directly and must be held high, or the
+# chains cannot shift.
 set_case_analysis 1 [get_ports {scan_mode scan_en}]
+set_case_analysis 1 [get_ports {rst_n presetn}]
 
 # drivers and loads
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
@@ -55,14 +58,6 @@ set_input_delay {*}$clk_outside -min 0.0 $scan_controls
 set_input_delay {*}$pclk_outside -max $port_delay $scan_controls -add_delay
 set_input_delay {*}$pclk_outside -min 0.0 $scan_controls -add_delay
 
-# resets
-# As in function mode, both pins are asynchronous with a bound of one period
-# and no removal check. The tester holds them inactive while shifting.
-set reset_inputs [get_ports {rst_n presetn}]
-set_max_delay $shift_period -ignore_clock_latency -from $reset_inputs
-# No removal check on an asynchronous pin, as above.
-set_false_path -hold -from $reset_inputs
-
 # APB bridge crossings
 # Shift loads every flop from its scan input, so the bridge paths between the
 # two clocks carry no data here. They keep the bounds of function mode, one
@@ -77,9 +72,14 @@ proc crx_leaf_pins {patterns pin} {
   return $pins
 }
 
-# synchronizer first stages, request into clk and acknowledge into pclk
-set request_sync [crx_leaf_pins {u_apb.u_request_sync.first_stage*_reg} D]
-set acknowledge_sync [crx_leaf_pins {u_apb.u_acknowledge_sync.first_stage*_reg} D]
+# synchronizer first stages, request and reset reports into clk, acknowledge
+# and reset reports into pclk
+set request_sync [crx_leaf_pins {u_apb.u_request_sync.first_stage*_reg
+  u_apb.u_bridge_reset_cross.u_dest_sync.first_stage*_reg
+  u_apb.u_core_reset_cross.u_acknowledge_sync.first_stage*_reg} D]
+set acknowledge_sync [crx_leaf_pins {u_apb.u_acknowledge_sync.first_stage*_reg
+  u_apb.u_core_reset_cross.u_dest_sync.first_stage*_reg
+  u_apb.u_bridge_reset_cross.u_acknowledge_sync.first_stage*_reg} D]
 set_max_delay $shift_period -ignore_clock_latency -from [get_clocks pclk] -to $request_sync
 set_false_path -hold -from [get_clocks pclk] -to $request_sync
 set_max_delay $shift_period -ignore_clock_latency -from [get_clocks clk] -to $acknowledge_sync

@@ -109,9 +109,11 @@ their spare slack, so the loop-filter update still closes in one cycle.
 
 The only crossing between the clocks is the APB bridge: a four-phase request and acknowledge,
 each through a two-stage synchronizer, and holding registers that stay unchanged while the
-other side reads them. Each crossing is bounded by one ``clk`` period in the constraints, with
-no hold check. The four reset synchronizers (``rst_n`` and ``presetn`` into each clock) assert
-asynchronously and release after two edges.
+other side reads them. Each domain's reset reaches the other half of the bridge as a flag,
+which the other clock samples through two stages and which is cleared by an acknowledge that
+returns through two more. Each crossing is bounded by one ``clk`` period in the constraints,
+with no hold check. The two reset synchronizers (``rst_n`` into ``clk`` and ``presetn`` into
+``pclk``) assert asynchronously in their own domain only and release after two edges.
 
 Scan
 ----

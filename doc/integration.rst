@@ -54,6 +54,9 @@ Test
 ----
 
 ``scan_mode`` and ``scan_en`` are 0 in function mode. In shift mode both are 1, both clocks run
-at 25 MHz, the reset synchronizers are bypassed and the SRAM enables are held low. The eight
+at 25 MHz, the reset synchronizers are bypassed and the SRAM enables are held low. With the
+synchronizers bypassed, ``rst_n`` and ``presetn`` act on the flip-flops directly, so the tester
+must hold both high while shifting. A reset pin left low holds every flip-flop of its domain at
+its reset value and the chains do not shift. The shift constraints set both pins to 1. The eight
 chains run from ``scan_in[k]`` to ``scan_out[k]``, seven in ``clk`` and chain 7 in ``pclk``.
 ``scan_out`` is held low in function mode.

@@ -137,25 +137,30 @@ Each reset can be asserted alone, at any time, with traffic on every port.
 
 ``rst_n`` alone. The ``clk`` domain returns to its reset values: pipeline valid bits, loops,
 counters, configuration, FIFO pointers, capture and trace state. Outputs ``act_cmd``,
-``sym_*`` go to zero while it is held. SRAM contents are kept. The APB side stays up. ``rst_n``
-reaches the ``pclk`` side through a synchronizer that asserts at once and releases two ``pclk``
-edges after the pin. While it is asserted there, a transfer already handed to the ``clk`` side
-ends at once with ``apb_pslverr``, and a transfer not yet handed over waits three ``pclk``
-cycles for the reset to end and then ends with ``apb_pslverr``. Either way it has no effect, so
-a transfer issued while ``rst_n`` is held ends within five ``pclk`` cycles. The one exception is a transfer that the ``clk`` side had already carried out before the reset. It
-keeps its effect, and it ends with ``apb_pslverr`` unless its acknowledge had already reached the
-``pclk`` side.
-After ``rst_n`` rises, the ``clk`` side serves a request only once it has seen the request line
-low. A transfer begun in the first ``pclk`` cycle after the release waits for the synchronizer
-and is then carried out normally, with up to two more wait states than usual. At 135 and 50 MHz
-the ``clk`` side has sampled the request low about 18 ns before the ``pclk`` side can raise it.
+``sym_*`` go to zero while it is held. SRAM contents are kept. The APB side stays up. The
+``pclk`` half learns of the reset through a flag that the ``clk`` domain sets and that ``pclk``
+samples through two flip-flops, so the ``pclk`` half sees it within about three ``pclk`` cycles
+and changes state only on its own clock edges. From then on, a transfer already handed to the
+``clk`` side ends at once with ``apb_pslverr``, and a transfer not yet handed over waits seven
+``pclk`` cycles for the reset to end and then ends with ``apb_pslverr``. Either way it has no
+effect, so a transfer issued while ``rst_n`` is held ends within nine ``pclk`` cycles of its
+setup edge. The one exception is a transfer that the ``clk`` side had already carried out
+before the reset. It keeps its effect, and it ends with ``apb_pslverr`` unless its acknowledge
+had already reached the ``pclk`` side.
+
+After ``rst_n`` rises, the flag clears once the ``pclk`` side has acknowledged it, and the
+``pclk`` side sees the release about five ``pclk`` cycles after the pin. A transfer begun in
+the first ``pclk`` cycle after the release waits for it within its seven-cycle allowance and is
+then carried out normally. The ``clk`` side serves a request only once it has seen the request
+line low, so a request left over from before the reset is never served.
 
 ``presetn`` alone. The ``pclk`` half of the bridge resets, with ``apb_pready`` and
-``apb_pslverr`` low. ``presetn`` is also synchronized into ``clk`` and resets the ``clk`` half of
-the bridge, which drops an access that it has not yet carried out and clears its acknowledge. A
-tag pop that was waiting for a write-free cycle is dropped, so no tag is lost. The ``clk`` half
-is released within two ``clk`` periods of the release of ``presetn``, before the ``pclk`` half can
-issue a request, so a transfer in the first ``pclk`` cycle after the release is carried out
-normally. The datapath and all configuration are untouched.
+``apb_pslverr`` low. The ``clk`` half learns of it through a flag in the same way and clears
+itself synchronously. It drops an access that it has not yet carried out and clears its
+acknowledge. A tag pop that was waiting for a tag is dropped, so no tag is lost. After the
+release, the ``pclk`` half starts no transfer until the ``clk`` half has seen the flag and the
+flag has cleared, so a transfer in the first ``pclk`` cycle after the release is carried out
+normally, with up to five more wait states than usual. The datapath and all configuration are
+untouched.
 
 An access that the ``clk`` side has already carried out when a reset arrives keeps its effect.

@@ -28,7 +28,13 @@ assert asynchronously and are released through a two-stage synchronizer of their
 The synchronizer's two flip-flops are cleared by the reset pin and load 1 on every edge, so the
 internal reset stays asserted until the second rising edge after the pin rises. The first edge
 at which the logic updates again is the third. In ``scan_mode`` every reset synchronizer output
-follows its reset pin directly.
+follows its reset pin directly, so both pins must be held high while the chains shift.
+
+Neither reset is applied asynchronously to logic of the other clock. Each sets a flag in its
+own domain, which the other half of the APB bridge samples through two flip-flops and uses as a
+synchronous clear. The flag stays set until the other side has seen it, so a reset pulse of any
+width reaches the other side (section Resets of the interface specification gives the cycle
+counts).
 
 A ``clk`` reset returns every ``clk``-domain register to its reset value. That is zero unless a
 value is given below or in the register map. Configuration returns to its defaults and counters

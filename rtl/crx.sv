@@ -41,8 +41,6 @@ module crx #(
   // resets
   logic        reset_n;
   logic        pclk_reset_n;
-  logic        bridge_reset_n;
-  logic        pclk_core_reset_n;
 
   // datapath
   logic [83:0] window_i;
@@ -126,22 +124,6 @@ module crx #(
     .reset_n_in(presetn),
     .scan_mode(scan_mode),
     .reset_n_out(pclk_reset_n)
-  );
-
-  // Each reset also reaches the other half of the bridge, so that neither
-  // half can wait on a partner that has forgotten the transfer.
-  crx_reset_sync u_presetn_clk_sync (
-    .clk(clk),
-    .reset_n_in(presetn),
-    .scan_mode(scan_mode),
-    .reset_n_out(bridge_reset_n)
-  );
-
-  crx_reset_sync u_rst_pclk_sync (
-    .clk(pclk),
-    .reset_n_in(rst_n),
-    .scan_mode(scan_mode),
-    .reset_n_out(pclk_core_reset_n)
   );
 
   // datapath
@@ -302,7 +284,6 @@ module crx #(
   crx_apb u_apb (
     .pclk(pclk),
     .pclk_reset_n(pclk_reset_n),
-    .pclk_core_reset_n(pclk_core_reset_n),
     .apb_psel(apb_psel),
     .apb_penable(apb_penable),
     .apb_paddr(apb_paddr),
@@ -313,7 +294,6 @@ module crx #(
     .apb_pslverr(apb_pslverr),
     .clk(clk),
     .clk_reset_n(reset_n),
-    .clk_bridge_reset_n(bridge_reset_n),
     .access_valid(access_valid),
     .access_write(access_write),
     .access_address(access_address),

@@ -29,6 +29,9 @@ step() {
 step model-selfcheck python3 model/test_model.py
 step model-cases python3 model/gen_cases.py --check
 
+# asynchronous resets stay in their own domain
+step reset-domains scripts/reset_domains.sh
+
 # sign-off function checks
 step signoff-function signoff run signoff/crx.toml --only lock,design,bench,coverage,mutants -j "$threads" --out build/ci/function
 

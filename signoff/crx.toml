@@ -49,22 +49,34 @@ reason = "loaded in clk only while the acknowledge is low, so pclk reads them on
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
-to = ["u_rst_sync.*", "u_rst_pclk_sync.*"]
+to = ["u_rst_sync.*"]
 modes = ["func"]
-reason = "rst_n asserts asynchronously and is released through a two-stage synchronizer in clk and another in pclk"
+reason = "rst_n asserts asynchronously in clk only and is released through a two-stage synchronizer there"
 
 [[crossing]]
 scheme = "reset"
 from = ["presetn"]
-to = ["u_presetn_sync.*", "u_presetn_clk_sync.*"]
+to = ["u_presetn_sync.*"]
 modes = ["func"]
-reason = "presetn asserts asynchronously and is released through a two-stage synchronizer in pclk and another in clk"
+reason = "presetn asserts asynchronously in pclk only and is released through a two-stage synchronizer there"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.u_core_reset_cross.flag_reg", "u_apb.u_bridge_reset_cross.flag_reg"]
+to = ["u_apb.u_core_reset_cross.u_dest_sync.first_stage_reg", "u_apb.u_bridge_reset_cross.u_dest_sync.first_stage_reg"]
+reason = "each domain's reset sets a flag in that domain, which the other half of the bridge samples through two stages and uses as a synchronous clear"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.u_core_reset_cross.u_dest_sync.second_stage_reg", "u_apb.u_bridge_reset_cross.u_dest_sync.second_stage_reg"]
+to = ["u_apb.u_core_reset_cross.u_acknowledge_sync.first_stage_reg", "u_apb.u_bridge_reset_cross.u_acknowledge_sync.first_stage_reg"]
+reason = "the other half's view of the flag returns through two stages and clears the flag once it has been seen"
 
 [[crossing]]
 scheme = "other"
 from = ["rst_n", "presetn"]
 modes = ["shift"]
-reason = "scan_mode bypasses the reset synchronizers, so the tester drives every reset straight from the pins and holds them inactive while shifting"
+reason = "scan_mode bypasses the reset synchronizers, so the tester drives every reset straight from the pins, and both pins must be held high while shifting"
 
 # scan
 [[inserted]]

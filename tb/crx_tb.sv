@@ -8,11 +8,11 @@ module crx_tb;
   localparam int APB_TIMEOUT = 64;
   localparam int LATENCY_LIMIT = 10;
 
-  // A transfer in a held rst_n waits three pclk cycles for the release and then
-  // ends with an error, within five pclk edges of its setup edge. One that
+  // A transfer in a held rst_n waits seven pclk cycles for the release and then
+  // ends with an error, within nine pclk edges of its setup edge. One that
   // starts as rst_n falls may first wait for the bridge to see the reset.
-  localparam int RESET_END_CYCLES = 5;
-  localparam int RESET_FALL_END_CYCLES = 6;
+  localparam int RESET_END_CYCLES = 9;
+  localparam int RESET_FALL_END_CYCLES = 10;
   localparam real PCLK_PERIOD = 20.0;
   localparam real PCLK_FIRST_EDGE = 4.3;
 
