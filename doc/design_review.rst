@@ -83,7 +83,7 @@ testbench run (``+test=NAME``) or flow run that covers the finding.
        it falls, each ending with ``apb_pslverr``, then an access in the first ``pclk`` cycle
        after release; ``reset_clk`` does the same in mid-traffic.
 
-The reviewers also recomputed and found sound the outline arithmetic, the SRAM rows and the band
+The review also recomputed and found sound the outline arithmetic, the SRAM rows and the band
 between them, the pin pitches on every edge, the loop-filter update's delay budget, the port
 budgets, static IR drop through the TopMetal1 straps, the tag FIFO's write and pop ordering and
 the scan-mode SRAM enables. The SRAM read path has less slack than first planned (about 1.0 ns at

@@ -34,6 +34,8 @@ grep '^SCAN' $work/sim.log
 grep -q '^SCAN DONE' $work/sim.log || fail "simulation did not finish, see $work/sim.log"
 [[ $(grep -c '^SCAN chain .* mismatches 0 ' $work/sim.log) -eq 8 ]] \
   || fail "a chain does not shift its pattern out after its length, database $database"
+[[ $(grep -c '^SCAN reset held chain [0-7] mismatches [1-9]' $work/sim.log) -eq 8 ]] \
+  || fail "a chain shifts with its reset pin low in scan_mode, so the pins do not control the flops, database $database"
 
 lengths=$(awk '{printf "%s%s", sep, $4; sep="/"}' $work/summary.txt)
-pass "8 chains ($lengths flops) shift out after exactly their length, database $database"
+pass "8 chains ($lengths flops) shift out after exactly their length with both reset pins high, and none shifts with them low, database $database"

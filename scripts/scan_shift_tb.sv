@@ -99,6 +99,7 @@ module scan_shift_tb;
   int checked [CHAINS];
   int errors [CHAINS];
   int first_error [CHAINS];
+  int held_errors [CHAINS];
   int edges;
 
   initial begin
@@ -161,6 +162,22 @@ module scan_shift_tb;
     for (int chain = 0; chain < CHAINS; chain++)
       $display("SCAN chain %0d length %0d checked %0d mismatches %0d first at edge %0d", chain, length[chain],
                checked[chain], errors[chain], first_error[chain]);
+
+    // The same shift with both reset pins low. In scan_mode the pins act on
+    // the flops directly, so no chain may pass its pattern through.
+    rst_n = 1'b0;
+    presetn = 1'b0;
+    for (int chain = 0; chain < CHAINS; chain++) held_errors[chain] = 0;
+    for (int edge_index = 1; edge_index <= edges; edge_index++) begin
+      @(negedge clk);
+      for (int chain = 0; chain < CHAINS; chain++) begin
+        if (edge_index >= length[chain] && scan_out[chain] !== (stream[chain][edge_index - length[chain]] ^ parity[chain][0]))
+          held_errors[chain]++;
+        scan_in[chain] = stream[chain][edge_index];
+      end
+    end
+    for (int chain = 0; chain < CHAINS; chain++)
+      $display("SCAN reset held chain %0d mismatches %0d", chain, held_errors[chain]);
     $display("SCAN DONE edges %0d", edges);
     $finish;
   end
