@@ -41,7 +41,7 @@ set_input_delay {*}$clk_outside -max 2.6 $sample_inputs
 set_input_delay {*}$clk_outside -min 0.0 $sample_inputs
 
 # soft symbols
-set symbol_outputs [get_ports {sym_data[*] sym_valid sym_mark sym_mark_lane[*] sym_mark_inv}]
+set symbol_outputs [get_ports {sym_data[*] sym_valid sym_slip[*] sym_mark sym_mark_lane[*] sym_mark_inv}]
 set_output_delay {*}$clk_outside -max 3.0 $symbol_outputs
 set_output_delay {*}$clk_outside -min 0.0 $symbol_outputs
 

@@ -35,7 +35,7 @@ set port_delay 10.0
 
 set clk_inputs [get_ports {smp_i[*] smp_q[*] smp_valid rst_n
   scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
-set clk_outputs [get_ports {sym_data[*] sym_valid sym_mark sym_mark_lane[*] sym_mark_inv act_cmd[*]
+set clk_outputs [get_ports {sym_data[*] sym_valid sym_slip[*] sym_mark sym_mark_lane[*] sym_mark_inv act_cmd[*]
   scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
 set_input_delay {*}$clk_outside -max $port_delay $clk_inputs
 set_input_delay {*}$clk_outside -min 0.0 $clk_inputs

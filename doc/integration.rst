@@ -16,7 +16,7 @@ item               value
 die                2,621.76 x 540.54 um (1,417,166 um2), origin at (0, 0)
 core               2,601.60 x 517.86 um, origin at (10.08, 11.34) um
 north edge         ``smp_*``, x = 1,230 to 2,604 um
-south edge         ``sym_*``, x = 1,617 to 2,594 um
+south edge         ``sym_*``, x = 1,615 to 2,595 um
 east edge          ``act_cmd``, y = 233 to 308 um
 west edge          APB, clocks, resets, scan, y = 151 to 389 um
 =================  ======================================================

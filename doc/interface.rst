@@ -20,6 +20,7 @@ port                   dir  width  function                                     
 ``smp_valid``          in   1      the samples of this cycle are valid                    north
 ``sym_data``           out  24     four soft symbols, lane 0 in bits 5:0, earliest        south
 ``sym_valid``          out  1      ``sym_data`` holds four new symbols                    south
+``sym_slip``           out  2      lane 0 is a repeat (bit 0) or follows a drop (bit 1)   south
 ``sym_mark``           out  1      a marker ends in this output cycle                     south
 ``sym_mark_lane``      out  2      lane of the marker's last symbol                       south
 ``sym_mark_inv``       out  1      the marker was found inverted                          south
@@ -42,6 +43,20 @@ Every data port is registered directly behind its pin, so the sample ports are s
 output ports change only at a ``clk`` rising edge, and the APB ports at a ``pclk`` rising edge.
 There is no back-pressure. The function mode port budgets are those of the Dryas-CRX
 requirements, Targets.
+
+The far transmitter sets the symbol rate, so the timing loop slips by one symbol whenever the
+NCO phase leaves its range. At 10 ppm that happens thousands of times a second, mostly inside
+codewords. ``sym_slip`` marks the output cycle in which the slip shows, so the decoder can keep
+its codeword alignment:
+
+- With bit 0 set, lane 0 repeats lane 3 of the previous valid output cycle, and the decoder
+  deletes lane 0.
+- With bit 1 set, one symbol was lost between lane 3 of the previous valid output cycle and
+  lane 0, and the decoder inserts one erasure ahead of lane 0.
+
+The cycle timing of the flag is given in the Dryas-CRX specification, sections NCO and
+interpolation controller and Output port timing. Note that the symbol count in the ranging tags
+counts symbols as they leave the block, repeats included and dropped symbols left out.
 
 APB transfers
 -------------

@@ -100,6 +100,22 @@ gives four symbols per valid cycle. Each kind of slip is counted in ``TIM_SLIPS`
 use the same basepoint and fractional interval. At 300 ppm the phase moves 0.0024 samples in a
 cycle, well under one step of ``mu``.
 
+A slip takes effect in the next valid cycle, the first whose interpolants use the corrected
+``P``. The window moves by eight samples per valid cycle, so lane 3 of one valid cycle and lane 0
+of the next lie ``2 + (P' - P) / 2**16`` samples apart, where ``P`` is the phase of the first
+cycle and ``P'`` that of the second. Without a slip that is one symbol, give or take the step.
+A repeat slip takes two samples off, so lane 0 lands on the symbol that lane 3 of the previous
+valid cycle already gave. A drop adds two samples, so one symbol is skipped ahead of lane 0.
+For example, ``P = 0x3FF00`` (``b = -1``, ``mu = 255``) and ``v = 0x200`` give
+``x = 0x40100``, which is corrected to ``P' = 0x20100`` (``b = -2``, ``mu = 1``). Lane 3 of the
+cycle lies at window position ``5 + 255/256``, which is ``-2 - 1/256`` in the next cycle's
+window, and lane 0 of the next cycle lies at ``-2 + 1/256``. Both strobes fall on the same symbol.
+
+The next valid cycle therefore carries the slip as a flag, bit 0 for a repeat and bit 1 for a
+drop, down the pipeline with its valid bit. The flag appears on ``sym_slip`` together with that
+cycle's symbols at stage 9. A slip made by the last valid cycle before a ``clk`` reset is lost
+with the reset.
+
 Interpolators
 -------------
 
@@ -234,6 +250,9 @@ port               behaviour
 =================  =================================================================
 ``act_cmd``        stage-8 command; holds between valid cycles; 0 after reset
 ``sym_valid``      stage-9 valid bit; low for exactly one cycle per bubble
+``sym_slip``       stage-9 slip flag of the cycle, bit 0 for a repeated and bit 1 for a
+                   dropped symbol ahead of lane 0, never both; 0 while ``sym_valid`` is low
+                   and after reset
 ``sym_data``       stage-9 symbols, lane ``j`` in bits ``6j+5:6j``; holds while
                    ``sym_valid`` is low; 0 after reset
 ``sym_mark``       1 in the stage-9 cycle of a valid cycle with a marker, else 0

@@ -19,7 +19,8 @@ workload        loops locking from reset, then sustained traffic with markers; p
                 gives the activity for power
 gaps            random ``smp_valid`` gaps of one to three cycles (DR-2)
 drift           +260 then -240 ppm with jitter through both edges of the phase range, then +5%
-                past 2,048 repeat slips (DR-1)
+                past 2,048 repeat slips (DR-1), with both kinds of slip required on
+                ``sym_slip``
 ranging         marker arrival stepped by 1/16 sample over two symbols and across a slip (DR-4)
 trace           decimated trace while the carrier integrator passes 2^16, all entries read (DR-5)
 loop_limits     integrator limits, hold, command saturation, gains 0 and 15

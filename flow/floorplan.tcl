@@ -167,7 +167,7 @@ for {set sample 0} {$sample < 8} {incr sample} {
 crx_spread $sample_pins north [expr {$north_row_end + 2 * $macro_halo}] $core_urx $pin_layer_vertical
 
 # soft symbols and marker on the south edge
-set symbol_pins [concat [crx_bus sym_data 23 0] sym_valid sym_mark [crx_bus sym_mark_lane 1 0] sym_mark_inv]
+set symbol_pins [concat [crx_bus sym_data 23 0] sym_valid [crx_bus sym_slip 1 0] sym_mark [crx_bus sym_mark_lane 1 0] sym_mark_inv]
 crx_spread $symbol_pins south [expr {$south_row_end + 2 * $macro_halo}] $core_urx $pin_layer_vertical
 
 # actuator command centred on the east edge

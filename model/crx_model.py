@@ -132,7 +132,7 @@ class Cycle:
     __slots__ = ("smp_i", "smp_q", "phase", "base", "mu", "on_i", "on_q", "mid_i",
                  "e", "d", "ep", "ei", "vp", "soft", "data", "mark", "mark_lane",
                  "mark_inv", "mark_dist", "extra_hits", "timing_integ", "carrier_integ",
-                 "step", "cmd", "count")
+                 "step", "cmd", "count", "slip")
 
     def __init__(self, smp_i, smp_q):
         self.smp_i = smp_i
@@ -164,6 +164,7 @@ class CrxModel:
         self.hist_i = [0] * 6
         self.hist_q = [0] * 6
         self.phase = 0x20000
+        self.phase_slip = 0
         self.step_reg = 0
         self.timing_integ = 0
         self.carrier_integ = 0
@@ -195,13 +196,14 @@ class CrxModel:
         self.sym_mark = 0
         self.sym_mark_lane = 0
         self.sym_mark_inv = 0
+        self.sym_slip = 0
 
     @property
     def in_reset(self):
         return not self.sync[1]
 
     def outputs(self):
-        return ((self.act_cmd & 0xFFFF) << 29 | self.sym_mark_inv << 28 | self.sym_mark_lane << 26
+        return (self.sym_slip << 45 | (self.act_cmd & 0xFFFF) << 29 | self.sym_mark_inv << 28 | self.sym_mark_lane << 26
                 | self.sym_mark << 25 | self.sym_valid << 24 | self.sym_data)
 
     # one clk rising edge, inputs as driven before it
@@ -238,6 +240,7 @@ class CrxModel:
         else:
             self.sym_valid = 0
             self.sym_mark = 0
+            self.sym_slip = 0
 
         # stage 8: command and NCO step
         cyc = pipe[7 + x]
@@ -298,6 +301,7 @@ class CrxModel:
 
         f = self.interp
         cyc.phase = phase
+        cyc.slip = self.phase_slip
         cyc.base = base
         cyc.mu = mu
         cyc.on_i = [f(win_i, base + 2 * k, mu) for k in range(4)]
@@ -305,13 +309,17 @@ class CrxModel:
         cyc.mid_i = [f(win_i, base + 2 * k - 1, mu) for k in range(4)]
 
         # NCO update with slips
+        # The slip shows in the next valid cycle, the first one to use the new phase.
         nxt = phase + step
+        self.phase_slip = 0
         if nxt >= 1 << 18:
             nxt -= 1 << 17
+            self.phase_slip = 1
             self.slips_repeat = (self.slips_repeat + 1) & 0xFFFF
             self.cover["slip_repeat"] += 1
         if nxt < 0:
             nxt += 1 << 17
+            self.phase_slip = 2
             self.slips_drop = (self.slips_drop + 1) & 0xFFFF
             self.cover["slip_drop"] += 1
         self.phase = nxt
@@ -450,6 +458,7 @@ class CrxModel:
         cyc.count = self.count
         self.count = (self.count + 4) & MASK48
         self.sym_valid = 1
+        self.sym_slip = cyc.slip
         self.sym_data = sum((cyc.data[j] & 63) << (6 * j) for j in range(4))
         if cyc.mark:
             self.sym_mark = 1

@@ -22,6 +22,9 @@ CASES_DIR = os.path.join(os.path.dirname(HERE), "tests", "cases")
 QUIET_BEFORE = 12
 SPACING = 40
 
+# expect.hex holds the output ports in bits 46:0 of a 52-bit word, the rest zero
+EXPECT_BITS = 47
+
 KIND_WRITE = 1
 KIND_READ = 2
 
@@ -138,7 +141,8 @@ class Case:
             f.write("%025x\n" % (1 << 99 | last_rst << 97 | last_q << 48 | last_i))
         with open(os.path.join(folder, "expect.hex"), "w") as f:
             for value in self.expect:
-                f.write("%012x\n" % value)
+                require(value >> EXPECT_BITS == 0, "%s: output word %x too wide" % (self.name, value))
+                f.write("%013x\n" % value)
         with open(os.path.join(folder, "apb.hex"), "w") as f:
             for start, kind, err, addr, data in self.apb:
                 f.write("%024x\n" % (start << 64 | kind << 60 | err << 56 | addr << 32 | data))
@@ -242,6 +246,13 @@ def case_drift(order):
     require(1024 <= middle & 0xFFFF < 2048, "drift: repeat count at +5%% %08x" % middle)
     require(slips & 0xFFFF >= 2048 and slips >> 16 == model.slips_drop,
             "drift: final slips %08x" % slips)
+
+    # sym_slip shows every slip, except one still waiting for a next valid cycle
+    flags = collections.Counter((value >> 45) & 3 for value in case.expect)
+    require(flags[3] == 0 and model.slips_drop - 1 <= flags[2] <= model.slips_drop
+            and model.slips_repeat - 1 <= flags[1] <= model.slips_repeat,
+            "drift: sym_slip flags %s against %d repeats and %d drops"
+            % (dict(flags), model.slips_repeat, model.slips_drop))
     return case
 
 
@@ -547,7 +558,7 @@ def case_latency(order):
     require(plain.model.step_reg == 0 and (plain.model.phase >> 8) & 255 > 64,
             "latency: phase not parked")
     changed = [n for n, (a, b) in enumerate(zip(case.expect, plain.expect))
-               if (a >> 29) != (b >> 29)]
+               if (a >> 29) & 0xFFFF != (b >> 29) & 0xFFFF]
     require(changed, "latency: act_cmd never depends on sample 7")
     latency = changed[0] - event_edge + 1
     case.files["latency.txt"] = "%d\n" % latency
@@ -598,8 +609,27 @@ def generate(folder, order, names):
     print("%-12s %6d edges" % ("total", edges))
 
 
+def expect_format(folder):
+    problems = []
+    for root, _, files in os.walk(folder):
+        if "expect.hex" not in files:
+            continue
+        path = os.path.join(root, "expect.hex")
+        with open(path) as f:
+            for number, line in enumerate(f, 1):
+                text = line.strip()
+                try:
+                    value = int(text, 16)
+                except ValueError:
+                    value = -1
+                if len(text) != 13 or value < 0 or value >> EXPECT_BITS:
+                    problems.append("format: %s line %d" % (os.path.relpath(path, folder), number))
+                    break
+    return problems
+
+
 def compare(reference, fresh):
-    differences = []
+    differences = expect_format(reference)
     for root, _, files in os.walk(fresh):
         for name in files:
             path = os.path.relpath(os.path.join(root, name), fresh)

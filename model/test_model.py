@@ -93,6 +93,35 @@ def run_loop_continue(model, channel, cycles):
         commands.append(model.act_cmd)
 
 
+def test_slip_flag():
+    # Lane 3 of one valid cycle and lane 0 of the next lie 2 + (P' - P) / 2**16 samples apart.
+    # That is about 0 after a repeat slip and about 4 after a drop.
+    channel = Channel(seed=6, noise=0.8, phase=0.4, timing=0.0, ppm=1000.0, jitter=0.05)
+    model = crx.CrxModel(2)
+    model.debug = []
+    commands = [0] * 8
+    for _ in range(6):
+        model.step(0, 0, 0, 0)
+    flags = []
+    for n in range(1800):
+        if n == 700:
+            channel.ppm = -1000.0
+        model.step(1, 1, *channel.cycle(commands))
+        commands.append(model.act_cmd)
+        if model.sym_valid:
+            flags.append(model.sym_slip)
+    phases = [cycle.phase for cycle in model.debug[:len(flags)]]
+    kinds = {0: 0, 1: 0, 2: 0}
+    for n in range(1, len(flags)):
+        gap = 2 + (phases[n] - phases[n - 1]) / 65536
+        expected = 1 if gap < 1 else 2 if gap > 3 else 0
+        assert abs(gap - (2, 0, 4)[expected]) < 0.5, (n, gap)
+        assert flags[n] == expected, (n, gap, flags[n])
+        kinds[expected] += 1
+    assert flags[0] == 0
+    assert kinds[1] >= 1 and kinds[2] >= 1, kinds
+
+
 def test_tag_count():
     channel = Channel(seed=5, noise=0.5, phase=0.1, timing=0.3, frame=322)
     model = crx.CrxModel(2)

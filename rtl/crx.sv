@@ -14,6 +14,7 @@ module crx #(
 
   output logic [23:0] sym_data,
   output logic        sym_valid,
+  output logic [1:0]  sym_slip,
   output logic        sym_mark,
   output logic [1:0]  sym_mark_lane,
   output logic        sym_mark_inv,
@@ -58,6 +59,7 @@ module crx #(
   logic [23:0] tim_integ;
   logic [15:0] slips_repeat;
   logic [15:0] slips_drop;
+  logic [1:0]  slip;
   logic [10:0] trace_ted_error;
   logic [11:0] trace_tim_integ;
   logic        cmd_valid;
@@ -174,7 +176,9 @@ module crx #(
     .y_phase(y_phase)
   );
 
-  crx_timing u_timing (
+  crx_timing #(
+    .INTERP_ORDER(INTERP_ORDER)
+  ) u_timing (
     .clk(clk),
     .reset_n(reset_n),
     .scan_en(scan_en),
@@ -189,6 +193,7 @@ module crx #(
     .tim_integ(tim_integ),
     .slips_repeat(slips_repeat),
     .slips_drop(slips_drop),
+    .slip(slip),
     .trace_ted_error(trace_ted_error),
     .trace_tim_integ(trace_tim_integ)
   );
@@ -239,8 +244,10 @@ module crx #(
     .mark_hit(mark_hit),
     .mark_lane(mark_lane),
     .mark_inv(mark_inv),
+    .slip(slip),
     .sym_data(sym_data),
     .sym_valid(sym_valid),
+    .sym_slip(sym_slip),
     .sym_mark(sym_mark),
     .sym_mark_lane(sym_mark_lane),
     .sym_mark_inv(sym_mark_inv)

@@ -12,8 +12,10 @@ module crx_symbols (
   input  logic        mark_hit,
   input  logic [1:0]  mark_lane,
   input  logic        mark_inv,
+  input  logic [1:0]  slip,
   output logic [23:0] sym_data,
   output logic        sym_valid,
+  output logic [1:0]  sym_slip,
   output logic        sym_mark,
   output logic [1:0]  sym_mark_lane,
   output logic        sym_mark_inv
@@ -157,9 +159,11 @@ module crx_symbols (
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       sym_valid <= 1'b0;
+      sym_slip <= '0;
       sym_mark <= 1'b0;
     end else begin
       sym_valid <= mark_valid;
+      sym_slip <= slip;
       sym_mark <= mark_valid & mark_hit;
     end
   end

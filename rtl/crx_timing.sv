@@ -1,9 +1,12 @@
 // Symbol timing recovery. The zero-crossing detector weighs each midpoint interpolant by the
 // change of the decisions around it, and a proportional-integral filter turns the error into the
 // NCO step at stage 8. The NCO phase advances by that step whenever a valid cycle enters
-// stage 2, and slips by one symbol when it leaves its range.
+// stage 2, and slips by one symbol when it leaves its range. The kind of slip follows the next
+// valid cycle down to stage 8, because that cycle is the first to use the moved phase.
 
-module crx_timing (
+module crx_timing #(
+  parameter int INTERP_ORDER = 2
+) (
   input  logic        clk,
   input  logic        reset_n,
   input  logic        scan_en,
@@ -21,6 +24,7 @@ module crx_timing (
   output logic [23:0] tim_integ,
   output logic [15:0] slips_repeat,
   output logic [15:0] slips_drop,
+  output logic [1:0]  slip,
   output logic [10:0] trace_ted_error,
   output logic [11:0] trace_tim_integ
 );
@@ -196,13 +200,35 @@ module crx_timing (
   assign slip_drop = phase_sum[19];
   assign nco_phase_next = {phase_sum[17] ^ phase_sum[18], phase_sum[16:0]};
 
+  // slip_held is the slip that brought nco_phase to its value, bit 0 a repeat and bit 1 a drop.
+  logic [1:0] slip_held;
+
   always_ff @(posedge nco_clk or negedge reset_n) begin
     if (!reset_n) begin
       nco_phase <= 18'h20000;
+      slip_held <= '0;
     end else begin
       nco_phase <= nco_phase_next;
+      slip_held <= {slip_drop, slip_repeat};
     end
   end
+
+  // slip of each valid cycle, stages 2 to 8
+  // These load on every edge and are zero in a stage without a valid cycle, so they need no
+  // gate and sym_slip is zero between valid cycles.
+  localparam int SLIP_STAGES = (INTERP_ORDER == 3) ? 8 : 7;
+
+  logic [SLIP_STAGES-1:0][1:0] slip_stage;
+
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      slip_stage <= '0;
+    end else begin
+      slip_stage <= {slip_stage[SLIP_STAGES-2:0], window_valid ? slip_held : 2'b00};
+    end
+  end
+
+  assign slip = slip_stage[SLIP_STAGES-1];
 
   // slip counters
   // Each slip is registered first and counted one cycle later, so that the

@@ -19,6 +19,7 @@ module reset_x_tb;
   logic        smp_valid;
   wire  [23:0] sym_data;
   wire         sym_valid;
+  wire  [1:0]  sym_slip;
   wire         sym_mark;
   wire  [1:0]  sym_mark_lane;
   wire         sym_mark_inv;
@@ -46,6 +47,7 @@ module reset_x_tb;
     .smp_valid(smp_valid),
     .sym_data(sym_data),
     .sym_valid(sym_valid),
+    .sym_slip(sym_slip),
     .sym_mark(sym_mark),
     .sym_mark_lane(sym_mark_lane),
     .sym_mark_inv(sym_mark_inv),
@@ -99,6 +101,7 @@ module reset_x_tb;
     if (clk_checking) begin
       samples++;
       if ($isunknown(sym_valid)) report_unknown("sym_valid", 32'(sym_valid));
+      if ($isunknown(sym_slip)) report_unknown("sym_slip", 32'(sym_slip));
       if ($isunknown(sym_mark)) report_unknown("sym_mark", 32'(sym_mark));
       if ($isunknown(sym_mark_lane)) report_unknown("sym_mark_lane", 32'(sym_mark_lane));
       if ($isunknown(sym_mark_inv)) report_unknown("sym_mark_inv", 32'(sym_mark_inv));
@@ -120,7 +123,7 @@ module reset_x_tb;
 
   initial begin
     #0.4;
-    unknown_at_start = $countbits({sym_valid, sym_mark, sym_mark_lane, sym_mark_inv, act_cmd, apb_pready, apb_pslverr},
+    unknown_at_start = $countbits({sym_valid, sym_slip, sym_mark, sym_mark_lane, sym_mark_inv, act_cmd, apb_pready, apb_pslverr},
                                   1'bx, 1'bz);
   end
 

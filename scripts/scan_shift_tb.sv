@@ -16,6 +16,7 @@ module scan_shift_tb;
   logic        smp_valid;
   logic [23:0] sym_data;
   logic        sym_valid;
+  logic [1:0]  sym_slip;
   logic        sym_mark;
   logic [1:0]  sym_mark_lane;
   logic        sym_mark_inv;
@@ -44,6 +45,7 @@ module scan_shift_tb;
     .smp_valid(smp_valid),
     .sym_data(sym_data),
     .sym_valid(sym_valid),
+    .sym_slip(sym_slip),
     .sym_mark(sym_mark),
     .sym_mark_lane(sym_mark_lane),
     .sym_mark_inv(sym_mark_inv),

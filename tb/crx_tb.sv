@@ -93,6 +93,7 @@ module crx_tb;
   logic        smp_valid;
   logic [23:0] sym_data;
   logic        sym_valid;
+  logic [1:0]  sym_slip;
   logic        sym_mark;
   logic [1:0]  sym_mark_lane;
   logic        sym_mark_inv;
@@ -120,6 +121,7 @@ module crx_tb;
     .smp_valid(smp_valid),
     .sym_data(sym_data),
     .sym_valid(sym_valid),
+    .sym_slip(sym_slip),
     .sym_mark(sym_mark),
     .sym_mark_lane(sym_mark_lane),
     .sym_mark_inv(sym_mark_inv),
@@ -288,7 +290,7 @@ module crx_tb;
   // Model cases
 
   logic [99:0] stimulus [MAX_EDGES];
-  logic [47:0] expected [MAX_EDGES];
+  logic [51:0] expected [MAX_EDGES];
   logic [95:0] transfers [MAX_TRANSFERS];
   int edge_count;
   int transfer_count;
@@ -305,13 +307,13 @@ module crx_tb;
   bit presetn_pulse_done;
   longint presetn_pulse_edge;
 
-  function automatic string output_text(input logic [47:0] word);
-    return $sformatf("act_cmd %04h sym_mark_inv %b sym_mark_lane %0d sym_mark %b sym_valid %b sym_data %06h",
-                     word[44:29], word[28], word[27:26], word[25], word[24], word[23:0]);
+  function automatic string output_text(input logic [51:0] word);
+    return $sformatf("sym_slip %b act_cmd %04h sym_mark_inv %b sym_mark_lane %0d sym_mark %b sym_valid %b sym_data %06h",
+                     word[46:45], word[44:29], word[28], word[27:26], word[25], word[24], word[23:0]);
   endfunction
 
-  function automatic logic [47:0] output_word();
-    return {3'b000, act_cmd, sym_mark_inv, sym_mark_lane, sym_mark, sym_valid, sym_data};
+  function automatic logic [51:0] output_word();
+    return {5'b00000, sym_slip, act_cmd, sym_mark_inv, sym_mark_lane, sym_mark, sym_valid, sym_data};
   endfunction
 
   task automatic drive_line(input logic [99:0] line);
@@ -353,7 +355,7 @@ module crx_tb;
     for (int n = 0; n < 4; n++)
       if (stimulus[n][97]) fail("stim.hex does not hold rst_n low for the first four edges");
     for (int n = 0; n < edge_count; n++)
-      if (expected[n][47:45] != 3'b000) fail($sformatf("expect.hex line %0d is missing or malformed", n));
+      if (expected[n][51:47] != 5'b00000) fail($sformatf("expect.hex line %0d is missing or malformed", n));
 
     transfer_count = -1;
     for (int n = 0; n < MAX_TRANSFERS; n++) begin
@@ -468,8 +470,10 @@ module crx_tb;
     longint valid_cycles;
     longint valid_cycles_at_last;
     int descriptor;
-    logic [47:0] seen;
-    logic [47:0] wanted;
+    logic [51:0] seen;
+    logic [51:0] wanted;
+    int repeats_seen;
+    int drops_seen;
 
     load_case(name);
 
@@ -488,6 +492,8 @@ module crx_tb;
     last_valid_edge = -1;
     valid_cycles = 0;
     valid_cycles_at_last = 0;
+    repeats_seen = 0;
+    drops_seen = 0;
 
     // Watchdog
     fork
@@ -512,6 +518,12 @@ module crx_tb;
       seen = output_word();
       if (seen !== wanted)
         fail($sformatf("case %s edge %0d: expected %s; seen %s", name, n, output_text(wanted), output_text(seen)));
+
+      // slip flags, never both and only in a valid output cycle
+      if (sym_slip === 2'b11 || (sym_valid !== 1'b1 && sym_slip !== 2'b00))
+        fail($sformatf("case %s edge %0d: sym_slip %b with sym_valid %b", name, n, sym_slip, sym_valid));
+      if (sym_valid === 1'b1 && sym_slip === 2'b01) repeats_seen = repeats_seen + 1;
+      if (sym_valid === 1'b1 && sym_slip === 2'b10) drops_seen = drops_seen + 1;
 
       // latency counts the sample 7 capture edge as 1
       if (name == "latency" && sample7_edge >= 0) begin
@@ -565,6 +577,12 @@ module crx_tb;
         fail($sformatf("latency %0d edges differs from latency.txt (%0d)", latency, latency_expected));
     end
 
+    // Drift runs the phase past both ends of its range, so both kinds must reach the port.
+    if (name == "drift") begin
+      $display("drift: sym_slip shows %0d repeated and %0d dropped symbols", repeats_seen, drops_seen);
+      if (repeats_seen == 0 || drops_seen == 0) fail("a kind of slip never reached sym_slip");
+    end
+
     if (name == "workload") begin
       if (lock_edge < 0 || last_valid_edge < lock_edge) fail("workload: no marker, so no lock point");
       $display("workload: lock at edge %0d (first marker), traffic ends at edge %0d", lock_edge, last_valid_edge);
@@ -593,7 +611,7 @@ module crx_tb;
   always @(negedge clk) begin
     if (zero_check) begin
       smp_valid = traffic;
-      if (act_cmd !== '0 || sym_data !== '0 || sym_mark_lane !== '0 || sym_mark_inv !== 1'b0
+      if (act_cmd !== '0 || sym_data !== '0 || sym_slip !== '0 || sym_mark_lane !== '0 || sym_mark_inv !== 1'b0
           || sym_valid !== valid_history[8] || sym_mark !== (valid_history[8] && marks_expected))
         fail($sformatf("zero samples, edge %0d: expected act_cmd 0000 sym_valid %b sym_mark %b, symbols 0; seen %s",
                        clk_edge, valid_history[8], valid_history[8] && marks_expected, output_text(output_word())));
