@@ -39,8 +39,8 @@
       "+test=drift",
       "+test=ranging",
       "+test=trace",
-      "+test=loop_limits",
-      "+test=marker",
+      "+test=loop_limits,windup",
+      "+test=marker,polarity",
       "+test=snapshot",
       "+test=reset_clk",
       "+test=latency",

@@ -82,6 +82,31 @@ testbench run (``+test=NAME``) or flow run that covers the finding.
      - ``rst_n_apb``: ``rst_n`` held for 100 us with reads issued 0 to 3 ``pclk`` cycles after
        it falls, each ending with ``apb_pslverr``, then an access in the first ``pclk`` cycle
        after release; ``reset_clk`` does the same in mid-traffic.
+   * - DR-9
+     - With full-range limits the integrator sits at 2^27-1 and the command at 32,767. A hold
+       on the at-limit flag alone keeps the integrator still when the error turns negative,
+       since -2,048 of proportional term leaves the command at 32,767. With a flag that means
+       "``act_cmd`` at its limit", the flag and the hold then never clear and the laser stays
+       pinned until reset.
+     - high
+     - The hold applies only while the error pushes further out, and ``sat_hi`` means a sum
+       above 32,767. The first reversed error updates the integrator, so the command of that
+       cycle already leaves the limit.
+     - ``windup``: ``ki`` = 4 and ``kp`` = 2, the command pinned at each end of its range for
+       300 cycles, then the error reversed. The bench works out the error from the samples
+       and requires the first command with the reversed error to be off the limit and later
+       ones to keep moving.
+   * - DR-10
+     - After a 180-degree lock a decoder could invert ``sym_data`` again on ``sym_mark_inv``,
+       start the codeword one symbol late by taking ``sym_mark_lane`` as its first symbol, or
+       assume the old polarity for the rest of the marker's cycle.
+     - medium
+     - ``sym_data`` is corrected from the symbol after the marker on, later lanes of the same
+       cycle included. ``sym_mark_inv`` is status only, and ``sym_mark_lane`` is the lane of the
+       marker's last symbol. The specification and the interface say so at the ports.
+     - ``polarity``: negated I samples with markers ending in lanes 0 to 3, inverted and normal.
+       The bench derives every symbol's sign from the transmitted bits and checks the marker's
+       lane and polarity flag.
 
 The reviewers also recomputed and found sound the outline arithmetic, the SRAM rows and the band
 between them, the pin pitches on every edge, the loop-filter update's delay budget, the port

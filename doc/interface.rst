@@ -18,11 +18,12 @@ port                   dir  width  function                                     
 ``smp_i``              in   48     eight I samples, sample 0 in bits 5:0, earliest        north
 ``smp_q``              in   48     eight Q samples, same order                            north
 ``smp_valid``          in   1      the samples of this cycle are valid                    north
-``sym_data``           out  24     four soft symbols, lane 0 in bits 5:0, earliest        south
+``sym_data``           out  24     four soft symbols, lane 0 in bits 5:0, earliest,       south
+                                   polarity already corrected
 ``sym_valid``          out  1      ``sym_data`` holds four new symbols                    south
 ``sym_mark``           out  1      a marker ends in this output cycle                     south
 ``sym_mark_lane``      out  2      lane of the marker's last symbol                       south
-``sym_mark_inv``       out  1      the marker was found inverted                          south
+``sym_mark_inv``       out  1      the marker was found inverted (status only)            south
 ``act_cmd``            out  16     laser actuator command, two's complement               east
 ``apb_psel``           in   1      APB3 select                                            west
 ``apb_penable``        in   1      APB3 enable                                            west
@@ -42,6 +43,13 @@ Every data port is registered directly behind its pin, so the sample ports are s
 output ports change only at a ``clk`` rising edge, and the APB ports at a ``pclk`` rising edge.
 There is no back-pressure. The function mode port budgets are those of the Dryas-CRX
 requirements, Targets.
+
+The symbol ports hand the decoder data that is ready to use. The block inverts ``sym_data``
+itself from the symbol after an inverted marker on, including the later lanes of the marker's
+own cycle, so the decoder must not invert it again when ``sym_mark_inv`` is 1. The codeword
+starts right after the lane given by ``sym_mark_lane``, or in lane 0 of the next cycle with
+``sym_valid`` high when that lane is 3. The Dryas-CRX specification, section Soft symbols and
+marker, gives an example.
 
 APB transfers
 -------------

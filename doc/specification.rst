@@ -191,6 +191,11 @@ from ``CAR_LIM_HI`` and ``CAR_LIM_LO``::
 loop-filter update and is a single-cycle recurrence. The limits are compared in the order shown,
 so with ``lim_lo > lim_hi`` a sum above ``lim_hi`` gives ``lim_hi``.
 
+The hold never outlasts the error's direction. The first valid cycle whose error points back
+into the range updates the integrator, whatever the flags say. With ``ki`` = 4, ``kp`` = 2 and
+the command pinned at 32,767, an error of -512 lowers ``I`` by 8,192 and the proportional term
+adds -2,048, so the command of that very cycle is 32,764 or less.
+
 A positive ``d`` means that the received phase leads the local oscillator, and a positive
 command must raise the laser's frequency.
 
@@ -226,6 +231,15 @@ corrected::
     pol[j]  = new marker's polarity if (marker in this cycle and j > lane) else last polarity
     data[j] = sat6(-soft[j]) if pol[j] is inverted else soft[j]
 
+``sym_data`` is therefore already corrected from the symbol after the marker on, and that
+includes the later lanes of the marker's own cycle. ``sym_mark_inv`` is status only, and the
+decoder must not invert the data again. ``sym_mark_lane`` gives the lane of the marker's last
+symbol, so the first codeword symbol is in the next lane, or in lane 0 of the next valid output
+cycle when ``sym_mark_lane`` is 3. Take a loop locked at 180 degrees and a marker whose last
+symbol falls in lane 1. That cycle shows ``sym_mark`` = 1, ``sym_mark_lane`` = 1 and
+``sym_mark_inv`` = 1. Lanes 0 and 1 keep the old polarity, and lanes 2 and 3 carry the first two
+codeword symbols, already inverted back.
+
 Output port timing
 ------------------
 
@@ -234,11 +248,13 @@ port               behaviour
 =================  =================================================================
 ``act_cmd``        stage-8 command; holds between valid cycles; 0 after reset
 ``sym_valid``      stage-9 valid bit; low for exactly one cycle per bubble
-``sym_data``       stage-9 symbols, lane ``j`` in bits ``6j+5:6j``; holds while
-                   ``sym_valid`` is low; 0 after reset
+``sym_data``       stage-9 symbols, lane ``j`` in bits ``6j+5:6j``, polarity already
+                   corrected; holds while ``sym_valid`` is low; 0 after reset
 ``sym_mark``       1 in the stage-9 cycle of a valid cycle with a marker, else 0
-``sym_mark_lane``  lane of the marker's last symbol; holds between markers; 0 after reset
-``sym_mark_inv``   1 for an inverted marker; holds between markers; 0 after reset
+``sym_mark_lane``  lane of the marker's last symbol (not of the first codeword symbol);
+                   holds between markers; 0 after reset
+``sym_mark_inv``   1 for an inverted marker, status only; holds between markers; 0 after
+                   reset
 =================  =================================================================
 
 The block gives four symbols in every valid output cycle. With ``smp_valid`` held high that is

@@ -30,6 +30,12 @@ reset_clk       ``rst_n`` in mid-traffic, a read while it is held and one in the
                 cycle after release
 latency         one change of sample 7 of ``smp_q``, edges counted to ``act_cmd``
                 (``FIGURE latency_cycles``, 9) (DR-3)
+windup          full-range limits, the command pinned at 32,767 and then at -32,768 with the
+                integrator held at ``ki`` = 4, ``kp`` = 2; the first command after the error
+                reverses must be off the limit, and later ones must keep moving (DR-9)
+polarity        loop at 180 degrees with two slips back to 0, markers ending in each lane,
+                ``sym_mark_lane``, ``sym_mark_inv`` and every symbol checked against the
+                transmitted data (DR-10)
 rst_n_apb       ``rst_n`` held for 100 us with reads issued 0 to 3 cycles after it falls, then
                 an access in the first cycle after release; ``rst_n`` stepped by 1 ns across a
                 write and a read (DR-7, DR-8)
@@ -38,7 +44,21 @@ presetn_apb     ``presetn`` at 33 offsets during a pop that waits on a full-rate
                 1 ns across a write and a read (DR-6, DR-7)
 ==============  ==============================================================================
 
-All twelve runs simulate in about 2.3 s in Verilator.
+A run can play several generated cases in turn, each from its own reset, and the sign-off
+allows twelve runs at most. ``windup`` therefore follows ``loop_limits`` in the run
+``+test=loop_limits,windup``, and ``polarity`` follows ``marker`` in ``+test=marker,polarity``.
+
+The ``windup`` and ``polarity`` checks work from the specification and from what the case
+sent, not from the model. Each case keeps P at its reset value (b = -2, mu = 0), so every
+on-time interpolant is four times its window tap and transmitted symbol j (sample 2j) comes out
+as symbol j + 1 after reset. ``windup`` gets its carrier error from the samples this way, and
+``polarity`` reads the transmitted bits, amplitudes and channel polarity from ``sent.hex`` in its
+case folder. Each check was seen to fail on a broken copy of the RTL. A hold on the flags alone
+left ``act_cmd`` at 32767 one command too long, and new polarity applied one cycle late or a
+``sym_mark_lane`` one lane high were caught at the first marker. With the model broken the same
+way and the cases regenerated, the model comparison passed and only these checks failed.
+
+All twelve runs simulate in about 2.2 s in Verilator.
 
 Coverage and mutants
 --------------------

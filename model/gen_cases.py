@@ -463,6 +463,134 @@ def case_snapshot(order):
     return case
 
 
+def case_windup(order):
+    case = Case("windup", order, 21)
+    case.reset()
+    case.idle(12)
+    model = case.model
+    cover = model.cover
+    gaps = random.Random(21)
+
+    # I stays positive, so the timing error is zero and d follows the sign of Q: +496 or -512
+    level = word([31] * 8)
+    rising = word([31] * 8)
+    falling = word([-32] * 8)
+
+    # Samples 6 and 7 of the last cycle before a turn already carry the new sign, so lane 0
+    # of the first cycle after the turn reads it and that cycle's error is the full -512
+    # or +496.
+    def run(cycles, word_q, turn_q=None, gap_rate=0.0):
+        for n in range(cycles):
+            if turn_q is not None and n == cycles - 1:
+                word_q = (word_q & (1 << 36) - 1) | (turn_q & ~((1 << 36) - 1))
+            case.clock(1, 1, level, word_q)
+            if gap_rate and n + 1 < cycles and gaps.random() < gap_rate:
+                case.idle(gaps.randint(1, 3))
+
+    # The long travel between the limits runs at ki = 15, a few cycles instead of 17,000 and
+    # 33,000 at ki = 4. Every cycle at a limit and after a turn runs at ki = 4, kp = 2.
+    case.window([("w", crx.CAR_GAIN, 0xF02), ("w", crx.CAR_LIM_HI, 0x7FFFFFF),
+                 ("w", crx.CAR_LIM_LO, 0x8000000)])
+    run(40, rising)
+    case.window([("w", crx.CAR_GAIN, 0x402)])
+    holds = cover["hold_hi"]
+    run(300, rising, falling, 0.1)
+    require(model.carrier_integ == (1 << 27) - 1 and model.act_cmd == 32767 and model.sat_hi,
+            "windup: command not pinned high")
+    require(cover["hold_hi"] - holds > 200, "windup: integrator not held at the high limit")
+
+    # errors reversed, then on to the low limit
+    run(600, falling, gap_rate=0.1)
+    require(model.act_cmd < 32767 - 1000, "windup: command did not fall")
+    case.window([("w", crx.CAR_GAIN, 0xF02)])
+    run(40, falling)
+    case.window([("w", crx.CAR_GAIN, 0x402)])
+    holds = cover["hold_lo"]
+    run(300, falling, rising, 0.1)
+    require(model.carrier_integ == -(1 << 27) and model.act_cmd == -32768 and model.sat_lo,
+            "windup: command not pinned low")
+    require(cover["hold_lo"] - holds > 200, "windup: integrator not held at the low limit")
+
+    run(400, rising, gap_rate=0.1)
+    results = case.final([("r", crx.CAR_INTEG), ("r", crx.TIM_PHASE), ("r", crx.TIM_INTEG),
+                          ("r", crx.CAR_GAIN), ("r", crx.MARK_COUNT)])
+    require(results[1][0] == 0x20000 and results[2][0] == 0, "windup: timing loop moved")
+    return case
+
+
+# Transmitted symbols for the polarity case: (bit, channel inverted, last symbol of a marker)
+def polarity_symbols(rng):
+    symbols = []
+
+    def data(count, inverted):
+        symbols.extend((rng.getrandbits(1), inverted, 0) for _ in range(count))
+
+    # Transmitted symbol j comes out as symbol j + 1, so a marker ends in lane
+    # (j_last + 1) mod 4.
+    def marker(inverted, lane):
+        data((lane - len(symbols) - 64) % 4, inverted)
+        bits = marker_bits()
+        symbols.extend((bit, inverted, 0) for bit in bits[:-1])
+        symbols.append((bits[-1], inverted, 1))
+
+    # loop at 180 degrees, then slipped back to 0 twice
+    data(61, True)
+    marker(True, 1)
+    data(57, True)
+    data(31, False)
+    marker(False, 0)
+    data(45, False)
+    data(29, True)
+    marker(True, 3)
+    data(63, True)
+    data(33, False)
+    marker(False, 2)
+    data(50 + (-len(symbols) - 50) % 4, False)
+    return symbols
+
+
+def case_polarity(order):
+    case = Case("polarity", order, 22)
+    case.reset()
+    case.idle(12)
+    rng = random.Random(22)
+    symbols = polarity_symbols(rng)
+    amplitudes = [rng.randint(6, 31) for _ in symbols]
+
+    # Two samples a symbol with the midpoint at zero at every sign change, so the timing error
+    # stays zero and the phase keeps its reset value. Q is zero, so the carrier loop rests.
+    received = [(-a if bit else a) * (-1 if inverted else 1)
+                for (bit, inverted, _), a in zip(symbols, amplitudes)]
+    samples = []
+    for value, after in zip(received, received[1:] + received[-1:]):
+        samples.append(value)
+        samples.append(0 if (value < 0) != (after < 0) else (value + after) // 2)
+
+    # a bubble after the cycle whose lane 3 ends a marker, a few more at random
+    ends = [j + 1 for j, (_, _, last) in enumerate(symbols) if last]
+    bubbles = {n // 4 for n in ends if n % 4 == 3}
+    quiet = word([0] * 8)
+    for cycle in range(len(samples) // 8):
+        case.clock(1, 1, word(samples[8 * cycle:8 * cycle + 8]), quiet)
+        if cycle in bubbles or rng.random() < 0.04:
+            case.idle(rng.randint(1, 2))
+
+    results = case.final([("r", crx.MARK_COUNT), ("r", crx.TIM_PHASE), ("r", crx.TIM_SLIPS)]
+                         + pop_all(len(ends)) + [("r", crx.STATUS)])
+    require(results[0][0] == len(ends) and results[1][0] == 0x20000 and results[2][0] == 0,
+            "polarity: markers %08x, phase %05x, slips %08x" % tuple(r[0] for r in results[:3]))
+    tags = [tag_fields(t) for t in tags_of(case)]
+    planned = [(n, symbols[n - 1][1]) for n in ends]
+    require([(t["count"], t["inv"], t["dist"]) for t in tags] == [(n, int(inv), 0) for n, inv in planned],
+            "polarity: tags %s" % tags)
+    require(sorted(n % 4 for n in ends) == [0, 1, 2, 3], "polarity: marker lanes")
+
+    lines = ["%04x" % (last << 10 | inverted << 9 | bit << 8 | a)
+             for (bit, inverted, last), a in zip(symbols, amplitudes)]
+    case.files["sent.hex"] = "\n".join(lines + ["8000"]) + "\n"
+    return case
+
+
 DEFAULT_READS = [
     (crx.ID, crx.ID_VALUE), (crx.CTRL, 0), (crx.STATUS, 0x10), (crx.CAR_GAIN, 0x208),
     (crx.CAR_LIM_HI, 0x7FFFFFF), (crx.CAR_LIM_LO, 0x8000000), (crx.CAR_INTEG, 0),
@@ -566,15 +694,18 @@ CASES = [
     ("snapshot", case_snapshot, "snapshot trigger, capture, read-back and re-trigger"),
     ("reset_clk", case_reset_clk, "rst_n in mid-traffic, register defaults, decode errors"),
     ("latency", case_latency, "one change of smp_q sample 7 on a parked phase"),
+    ("windup", case_windup, "command pinned at each end of its range, then the error reversed"),
+    ("polarity", case_polarity, "inverted and normal markers ending in each lane, known data"),
 ]
 
 README = """\
 Generated by model/gen_cases.py from the reference model (make model); change the generator, not these files.
 
 The cases are for INTERP_ORDER {order}. Each folder holds stim.hex, expect.hex and apb.hex in the
-testbench's case format, and latency also holds latency.txt, the sample-to-command latency in clk
-edges. APB transfers sit where no valid cycle is in flight, except the two reads that follow the
-long reset in reset_clk, which go to registers that traffic cannot change.
+testbench's case format. The latency folder also holds latency.txt, the sample-to-command
+latency in clk edges, and the polarity folder holds sent.hex, the transmitted symbols. APB
+transfers sit where no valid cycle is in flight, except the two reads that follow the long reset
+in reset_clk, which go to registers that traffic cannot change.
 
 | case | contents |
 |---|---|

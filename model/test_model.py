@@ -137,6 +137,44 @@ def test_registers():
     assert model.apb_read(crx.CAR_LIM_LO) == (0xFFFFFFF, 0)
 
 
+def test_windup_recovery():
+    model = crx.CrxModel(2)
+    model.debug = []
+    for _ in range(6):
+        model.step(0, 0, 0, 0)
+    for _ in range(12):
+        model.step(1, 0, 0, 0)
+    assert model.apb_write(crx.CAR_GAIN, 0x402) == 0
+
+    # I positive, Q one sign per stretch: d is +496, then -512, then +496 again
+    level = gen_cases.word([31] * 8)
+    for samples, cycles in (([31] * 8, 17300), ([-32] * 8, 33300), ([31] * 8, 400)):
+        for _ in range(cycles):
+            model.step(1, 1, level, gen_cases.word(samples))
+
+    # The first command with a reversed error must be off the limit, and later ones move
+    # with the error until the other end of the range.
+    pinned = [0, 0]
+    turns = 0
+    cycles = [(c.d, c.cmd) for c in model.debug]
+    for (error, command), (next_error, next_command) in zip(cycles, cycles[1:]):
+        if command == 32767 and error > 0:
+            pinned[0] += 1
+        if command == -32768 and error < 0:
+            pinned[1] += 1
+        if command == 32767 and error > 0 > next_error:
+            assert next_command < 32767, (error, next_error, next_command)
+            turns += 1
+        elif command == -32768 and error < 0 < next_error:
+            assert next_command > -32768, (error, next_error, next_command)
+            turns += 1
+        elif error < 0 and next_error < 0 and command > -32768:
+            assert next_command < command, (command, next_command)
+        elif error > 0 and next_error > 0 and command < 32767:
+            assert next_command > command, (command, next_command)
+    assert turns == 2 and min(pinned) >= 100, (turns, pinned)
+
+
 if __name__ == "__main__":
     failed = 0
     for name, function in sorted(globals().items()):

@@ -458,6 +458,285 @@ module crx_tb;
     transfers_done = 1'b1;
   endtask
 
+  // Anti-windup recovery (windup case)
+  //
+  // The case uses full-range limits and runs at ki = 4, kp = 2 at both limits and after each
+  // turn (ki = 15 only to travel between the limits). It keeps every I sample positive and
+  // gives Q one sign per stretch. The timing error is then zero and P keeps its reset value
+  // (b = -2, mu = 0), so each on-time interpolant is four times its window tap and the
+  // carrier error of a valid cycle can be worked out from the samples alone.
+
+  // The hold blocks only errors that push further out, so the first reversed error steps
+  // the integrator back by 16 |d|. At |d| near 512 that and the proportional term come to
+  // about 2.5 command steps, so the very first command with the reversed error is off the limit.
+  localparam int RECOVERY_COMMANDS = 1;
+  localparam int COMMAND_HIGH = 32767;
+  localparam int COMMAND_LOW = -32768;
+
+  int car_error [MAX_EDGES];
+  bit car_command [MAX_EDGES];
+  bit windup_have_last;
+  int windup_last_command;
+  int windup_last_error;
+  int windup_pending;
+  int windup_since_turn;
+  int windup_pinned [2];
+  int windup_recoveries [2];
+  int windup_moves;
+
+  function automatic int tap(input logic [47:0] samples, input int index);
+    return int'(signed'(samples[6*index+:6]));
+  endfunction
+
+  function automatic int error_term(input int on_i, input int on_q);
+    return on_i >= 0 ? 4 * on_q : -4 * on_q;
+  endfunction
+
+  task automatic windup_prepare();
+    logic [47:0] last_i;
+    logic [47:0] last_q;
+    int live;
+    last_i = '0;
+    last_q = '0;
+    live = 0;
+    for (int m = 0; m < edge_count; m++) begin
+      car_error[m] = 0;
+      car_command[m] = 1'b0;
+      if (!stimulus[m][97]) begin
+        live = 0;
+        last_i = '0;
+        last_q = '0;
+        continue;
+      end
+      live = live + 1;
+
+      // the reset synchronizer lets the logic update from the third edge after release
+      if (live < 3 || !stimulus[m][96]) continue;
+      car_error[m] = error_term(tap(last_i, 6), tap(last_q, 6));
+      for (int k = 1; k < 4; k++)
+        car_error[m] += error_term(tap(stimulus[m][47:0], 2 * k - 2), tap(stimulus[m][95:48], 2 * k - 2));
+      car_command[m] = 1'b1;
+      last_i = stimulus[m][47:0];
+      last_q = stimulus[m][95:48];
+    end
+    windup_have_last = 1'b0;
+    windup_pending = 0;
+    windup_since_turn = 0;
+    windup_pinned = '{0, 0};
+    windup_recoveries = '{0, 0};
+    windup_moves = 0;
+  endtask
+
+  // act_cmd after edge n is the command of the cycle captured at edge n - 7
+  task automatic windup_check(input int n);
+    int m;
+    int error;
+    int command;
+    m = n - 7;
+    if (m < 0 || m >= edge_count || !car_command[m]) return;
+    error = car_error[m];
+    command = int'(signed'(act_cmd));
+
+    if (windup_have_last) begin
+      // first reversed error after a command at either limit
+      if (windup_last_command == COMMAND_HIGH && windup_last_error > 0 && error < 0) begin
+        windup_pending = 1;
+        windup_since_turn = 0;
+      end
+      if (windup_last_command == COMMAND_LOW && windup_last_error < 0 && error > 0) begin
+        windup_pending = -1;
+        windup_since_turn = 0;
+      end
+
+      if (windup_pending != 0) begin
+        windup_since_turn = windup_since_turn + 1;
+        if ((windup_pending > 0 && command != COMMAND_HIGH) || (windup_pending < 0 && command != COMMAND_LOW)) begin
+          windup_recoveries[windup_pending > 0 ? 0 : 1] += 1;
+          $display("windup: act_cmd left %0d at edge %0d, %0d valid command(s) after the error reversed",
+                   windup_last_command, n, windup_since_turn);
+          windup_pending = 0;
+        end else if (windup_since_turn >= RECOVERY_COMMANDS) begin
+          fail($sformatf("windup edge %0d: act_cmd still %0d after %0d valid command(s) with error %0d, expected to leave the limit within %0d",
+                         n, command, windup_since_turn, error, RECOVERY_COMMANDS));
+        end
+      end else begin
+        // while the error keeps its sign the command moves on until the end of the range
+        if (error < 0 && windup_last_error < 0 && windup_last_command != COMMAND_LOW) begin
+          if (command >= windup_last_command)
+            fail($sformatf("windup edge %0d: act_cmd %0d after %0d with error %0d, expected it to keep falling",
+                           n, command, windup_last_command, error));
+          windup_moves = windup_moves + 1;
+        end
+        if (error > 0 && windup_last_error > 0 && windup_last_command != COMMAND_HIGH) begin
+          if (command <= windup_last_command)
+            fail($sformatf("windup edge %0d: act_cmd %0d after %0d with error %0d, expected it to keep rising",
+                           n, command, windup_last_command, error));
+          windup_moves = windup_moves + 1;
+        end
+      end
+    end
+
+    if (command == COMMAND_HIGH && error > 0) windup_pinned[0] += 1;
+    if (command == COMMAND_LOW && error < 0) windup_pinned[1] += 1;
+    windup_last_command = command;
+    windup_last_error = error;
+    windup_have_last = 1'b1;
+  endtask
+
+  task automatic windup_finish();
+    if (windup_pending != 0) fail("windup: the stimulus ended before act_cmd left the limit");
+    if (windup_pinned[0] < 100 || windup_pinned[1] < 100 || windup_recoveries[0] != 1 || windup_recoveries[1] != 1)
+      fail($sformatf("windup: %0d and %0d commands pinned high and low, %0d and %0d recoveries; the case does not exercise the hold",
+                     windup_pinned[0], windup_pinned[1], windup_recoveries[0], windup_recoveries[1]));
+    $display("windup: %0d and %0d commands pinned high and low, %0d commands moving with the error",
+             windup_pinned[0], windup_pinned[1], windup_moves);
+  endtask
+
+  // Marker polarity and lane (polarity case)
+  //
+  // sent.hex lists the transmitted symbols, one a line: [10] last symbol of a marker,
+  // [9] channel inverted (the loop at 180 degrees), [8] bit, [5:0] amplitude, and 16'h8000 at
+  // the end. Every marker is sent normal, so it is received inverted exactly when the
+  // channel is. The midpoint samples are zero at every sign change, so the timing error is
+  // zero and P keeps its reset value. Lane k then reads window position 2k - 2, and
+  // transmitted symbol j (sample 2j) comes out as symbol j + 1 after reset. Symbol 0 is the
+  // zero history.
+  localparam int MAX_SYMBOLS = 1 << 14;
+
+  logic [15:0] sent [MAX_SYMBOLS];
+  int symbol_count;
+  int symbol_value [MAX_SYMBOLS];
+  bit symbol_inverted [MAX_SYMBOLS];
+  int marker_count;
+  int polarity_cycle;
+  int polarity_markers;
+  bit polarity_status;
+
+  task automatic polarity_prepare();
+    int descriptor;
+    bit inverted;
+    int received;
+    foreach (sent[n]) sent[n] = '1;
+    descriptor = $fopen("tests/cases/polarity/sent.hex", "r");
+    if (descriptor == 0) fail("cannot open tests/cases/polarity/sent.hex");
+    $fclose(descriptor);
+    $readmemh("tests/cases/polarity/sent.hex", sent);
+
+    symbol_count = -1;
+    for (int j = 0; j < MAX_SYMBOLS - 1; j++)
+      if (sent[j] == 16'h8000) begin
+        symbol_count = j;
+        break;
+      end
+    if (symbol_count < 64) fail("sent.hex has no end line after a marker's worth of symbols");
+
+    // old polarity up to and including the marker's last symbol, the new one after it
+    inverted = 1'b0;
+    marker_count = 0;
+    symbol_value[0] = 0;
+    symbol_inverted[0] = 1'b0;
+    for (int j = 0; j < symbol_count; j++) begin
+      received = sent[j][8] ? -int'(sent[j][5:0]) : int'(sent[j][5:0]);
+      if (sent[j][9]) received = -received;
+      symbol_value[j + 1] = inverted ? -received : received;
+      symbol_inverted[j + 1] = inverted;
+      if (sent[j][10]) begin
+        inverted = sent[j][9];
+        marker_count = marker_count + 1;
+      end
+    end
+    polarity_cycle = 0;
+    polarity_markers = 0;
+    polarity_status = 1'b0;
+    $display("polarity: %0d symbols sent, %0d markers", symbol_count, marker_count);
+  endtask
+
+  function automatic string corrected(input int value, input int j);
+    int data_sign;
+    data_sign = sent[j][8] ? -1 : 1;
+    if (value * data_sign > 0) return "the transmitted sign";
+    return "the inverted sign";
+  endfunction
+
+  task automatic polarity_check(input int n);
+    int first;
+    int symbol;
+    int value;
+    int want;
+    bit marker;
+    int marker_lane;
+    bit marker_inverted;
+
+    if (!stimulus[n < edge_count ? n : edge_count - 1][97]) begin
+      polarity_cycle = 0;
+      polarity_status = 1'b0;
+      return;
+    end
+
+    if (sym_valid !== 1'b1) begin
+      if (sym_mark !== 1'b0) fail($sformatf("polarity edge %0d: sym_mark without sym_valid", n));
+      if (sym_mark_inv !== polarity_status)
+        fail($sformatf("polarity edge %0d: sym_mark_inv %b, expected %b from the last marker",
+                       n, sym_mark_inv, polarity_status));
+      return;
+    end
+
+    // marker ending in this output cycle
+    first = 4 * polarity_cycle;
+    marker = 1'b0;
+    marker_lane = 0;
+    marker_inverted = 1'b0;
+    for (int k = 0; k < 4; k++)
+      if (first + k >= 1 && first + k <= symbol_count && sent[first + k - 1][10]) begin
+        marker = 1'b1;
+        marker_lane = k;
+        marker_inverted = sent[first + k - 1][9];
+      end
+    if (sym_mark !== marker)
+      fail($sformatf("polarity edge %0d, output cycle %0d: sym_mark %b, expected %b", n, polarity_cycle, sym_mark, marker));
+    if (marker) begin
+      if (sym_mark_lane !== 2'(marker_lane))
+        fail($sformatf("polarity edge %0d: sym_mark_lane %0d, but the marker's last symbol was sent in lane %0d",
+                       n, sym_mark_lane, marker_lane));
+      if (sym_mark_inv !== marker_inverted)
+        fail($sformatf("polarity edge %0d: sym_mark_inv %b for a marker received %s", n, sym_mark_inv,
+                       marker_inverted ? "inverted" : "normal"));
+      polarity_status = marker_inverted;
+      polarity_markers = polarity_markers + 1;
+    end
+    if (sym_mark_inv !== polarity_status)
+      fail($sformatf("polarity edge %0d: sym_mark_inv %b, expected %b from the last marker",
+                     n, sym_mark_inv, polarity_status));
+
+    for (int k = 0; k < 4; k++) begin
+      symbol = first + k;
+      if (symbol > symbol_count) continue;
+      value = int'(signed'(sym_data[6*k+:6]));
+      want = symbol_value[symbol];
+      if (value == want) continue;
+      if (symbol == 0)
+        fail($sformatf("polarity edge %0d: lane 0 of the first output cycle is %0d, expected 0", n, value));
+      if (marker && k > marker_lane)
+        fail($sformatf("polarity edge %0d: lane %0d after the marker in lane %0d is %0d with %s, expected %0d, corrected with the new polarity",
+                       n, k, marker_lane, value, corrected(value, symbol - 1), want));
+      if (marker)
+        fail($sformatf("polarity edge %0d: lane %0d up to the marker in lane %0d is %0d, expected %0d with the old polarity",
+                       n, k, marker_lane, value, want));
+      fail($sformatf("polarity edge %0d, symbol %0d (lane %0d): %0d with %s, expected %0d (%s polarity)",
+                     n, symbol, k, value, corrected(value, symbol - 1), want,
+                     symbol_inverted[symbol] ? "inverted" : "normal"));
+    end
+    polarity_cycle = polarity_cycle + 1;
+  endtask
+
+  task automatic polarity_finish();
+    if (polarity_markers != marker_count || 4 * polarity_cycle < symbol_count)
+      fail($sformatf("polarity: %0d of %0d markers and %0d of %0d symbols seen", polarity_markers, marker_count,
+                     4 * polarity_cycle - 1, symbol_count));
+    $display("polarity: %0d markers and %0d symbols checked against the transmitted data", polarity_markers,
+             symbol_count);
+  endtask
+
   task automatic play_case(input string name);
     int sample7_edge;
     int latency;
@@ -471,6 +750,14 @@ module crx_tb;
     logic [47:0] seen;
     logic [47:0] wanted;
 
+    // each case counts edges from its own start, so that a run can play several in turn
+    clk_edge = -1;
+    transfers_done = 1'b0;
+    stimulus_done = 1'b0;
+    rst_n_released = 1'b0;
+    rst_n_low_pclk_edges = 0;
+    reset_read_done = 1'b0;
+    presetn_pulse_done = 1'b0;
     load_case(name);
 
     sample7_edge = -1;
@@ -484,6 +771,8 @@ module crx_tb;
       if (sample7_edge < 0) fail("latency case has no cycle in which only sample 7 of smp_q changes");
       $display("latency: only sample 7 of smp_q changes at capture edge %0d", sample7_edge);
     end
+    if (name == "windup") windup_prepare();
+    if (name == "polarity") polarity_prepare();
     lock_edge = -1;
     last_valid_edge = -1;
     valid_cycles = 0;
@@ -509,6 +798,8 @@ module crx_tb;
 
       // outputs of edge n
       wanted = n < edge_count ? expected[n] : expected[edge_count - 1];
+      if (name == "windup") windup_check(n);
+      if (name == "polarity") polarity_check(n);
       seen = output_word();
       if (seen !== wanted)
         fail($sformatf("case %s edge %0d: expected %s; seen %s", name, n, output_text(wanted), output_text(seen)));
@@ -556,6 +847,12 @@ module crx_tb;
     if (name == "reset_clk")
       $display("reset_clk: %0d reads during rst_n, %0d reads in the first pclk cycle after release",
                reset_reads, release_reads);
+
+    if (name == "windup") windup_finish();
+    if (name == "polarity") polarity_finish();
+
+    // this case's watchdog
+    disable fork;
 
     if (name == "latency") begin
       if (latency < 0) fail("latency: act_cmd never changed after the sample 7 change");
@@ -970,7 +1267,21 @@ module crx_tb;
 
   // Run selection
 
+  function automatic bit generated_case(input string name);
+    case (name)
+      "workload", "gaps", "drift", "ranging", "trace", "loop_limits", "marker", "snapshot", "reset_clk", "latency",
+      "windup", "polarity":
+        return 1'b1;
+      default:
+        return 1'b0;
+    endcase
+  endfunction
+
   initial begin
+    string run_list;
+    string names [$];
+    int first;
+
     apb_abort = 1'b0;
     zero_check = 1'b0;
     transfers_done = 1'b0;
@@ -987,29 +1298,46 @@ module crx_tb;
       fail("no +test=NAME given");
     end
 
-    case (test_name)
-      "workload", "gaps", "drift", "ranging", "trace", "loop_limits", "marker", "snapshot", "reset_clk", "latency":
+    // +test=A,B plays case A and then case B, each from its own reset
+    run_list = test_name;
+    first = 0;
+    for (int n = 0; n <= run_list.len(); n++)
+      if (n == run_list.len() || run_list[n] == ",") begin
+        names.push_back(run_list.substr(first, n - 1));
+        first = n + 1;
+      end
+    foreach (names[n])
+      if (names.size() > 1 && !generated_case(names[n]))
+        fail({"only generated cases can share a run: ", run_list});
+
+    foreach (names[n]) begin
+      test_name = names[n];
+      if (generated_case(test_name)) begin
         play_case(test_name);
-      "rst_n_apb": begin
-        fork
-          begin
-            #3ms;
-            fail("watchdog: run did not finish within 3 ms");
-          end
-        join_none
-        run_rst_n_apb();
+        continue;
       end
-      "presetn_apb": begin
-        fork
-          begin
-            #3ms;
-            fail("watchdog: run did not finish within 3 ms");
-          end
-        join_none
-        run_presetn_apb();
-      end
-      default: fail({"unknown test ", test_name});
-    endcase
+      case (test_name)
+        "rst_n_apb": begin
+          fork
+            begin
+              #3ms;
+              fail("watchdog: run did not finish within 3 ms");
+            end
+          join_none
+          run_rst_n_apb();
+        end
+        "presetn_apb": begin
+          fork
+            begin
+              #3ms;
+              fail("watchdog: run did not finish within 3 ms");
+            end
+          join_none
+          run_presetn_apb();
+        end
+        default: fail({"unknown test ", test_name});
+      endcase
+    end
 
     $display("BENCH PASS");
     $finish;
