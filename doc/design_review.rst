@@ -3,7 +3,10 @@ Design review
 
 The plan was reviewed against the requirements before design work began. Each finding below was
 worked through a concrete case, and the plan was changed to fix it. The last column names the
-testbench run (``+test=NAME``) or flow run that covers the finding.
+testbench run (``+test=NAME``) or flow run that covers the finding. DR-9 to DR-13 come from a
+second reading of the plan after the RTL freeze. DR-9 and DR-10 were already handled in the
+specification and gained directed tests. DR-11 and DR-12 changed the design, and DR-13 the
+shift constraints and the integration notes.
 
 .. list-table::
    :header-rows: 1
@@ -82,6 +85,62 @@ testbench run (``+test=NAME``) or flow run that covers the finding.
      - ``rst_n_apb``: ``rst_n`` held for 100 us with reads issued 0 to 3 ``pclk`` cycles after
        it falls, each ending with ``apb_pslverr``, then an access in the first ``pclk`` cycle
        after release; ``reset_clk`` does the same in mid-traffic.
+   * - DR-9
+     - With full-range limits the integrator sits at 2^27-1 and the command at 32,767. A hold
+       on the at-limit flag alone keeps the integrator still when the error turns negative,
+       since -2,048 of proportional term leaves the command at 32,767. With a flag that means
+       "``act_cmd`` at its limit", the flag and the hold then never clear and the laser stays
+       pinned until reset.
+     - high
+     - The hold applies only while the error pushes further out, and ``sat_hi`` means a sum
+       above 32,767. The first reversed error updates the integrator, so the command of that
+       cycle already leaves the limit.
+     - ``windup``: ``ki`` = 4 and ``kp`` = 2, the command pinned at each end of its range for
+       300 cycles, then the error reversed. The bench works out the error from the samples
+       and requires the first command with the reversed error to be off the limit and later
+       ones to keep moving.
+   * - DR-10
+     - After a 180-degree lock a decoder could invert ``sym_data`` again on ``sym_mark_inv``,
+       start the codeword one symbol late by taking ``sym_mark_lane`` as its first symbol, or
+       assume the old polarity for the rest of the marker's cycle.
+     - medium
+     - ``sym_data`` is corrected from the symbol after the marker on, later lanes of the same
+       cycle included. ``sym_mark_inv`` is status only, and ``sym_mark_lane`` is the lane of the
+       marker's last symbol. The specification and the interface say so at the ports.
+     - ``polarity``: negated I samples with markers ending in lanes 0 to 3, inverted and normal.
+       The bench derives every symbol's sign from the transmitted bits and checks the marker's
+       lane and polarity flag.
+   * - DR-11
+     - The far transmitter sets the symbol rate, so at 10 ppm offset the timing loop slips about
+       5,400 times a second. Each slip repeats or drops a symbol inside a codeword while
+       ``sym_valid`` stays high, and only ``TIM_SLIPS`` records it, so the decoder loses every
+       codeword that contains a slip.
+     - high
+     - A new output ``sym_slip[1:0]`` travels with the cycle whose lane 0 follows the slip. Bit 0
+       marks lane 0 as a repeat of the previous symbol, bit 1 marks one dropped symbol ahead of
+       lane 0, so the decoder deletes the repeat or inserts one erasure.
+     - ``drift``: bit-exact against the model, with both kinds of slip counted on the port.
+   * - DR-12
+     - Each reset was synchronized into the other clock with asynchronous assertion. A
+       ``presetn`` that fell just before a ``clk`` edge cleared the ``clk`` half of the bridge in
+       mid-access, so a tag pop or a register write could be taken by some flip-flops and not
+       others. ``rst_n`` did the same to ``apb_pready`` and ``apb_pslverr``. Simulation resolves
+       these edges cleanly and timing does not check them.
+     - high
+     - Each reset asserts asynchronously in its own domain only. It sets a flag there, which the
+       other half samples through two stages and uses as a synchronous clear, and which clears
+       once the other side has acknowledged it.
+     - ``reset_domains`` (own check): every asynchronous reset of a flip-flop traces to its own
+       clock's pin and registers. It finds 8 crossing resets in the earlier RTL.
+       ``rst_n_apb``, ``presetn_apb``, ``reset_clk`` and ``marker`` cover the transfer outcomes.
+   * - DR-13
+     - The plan's clock table said that ``scan_mode`` holds both resets inactive, while its scan
+       section said that it hands them to the pins. With the second built and a tester that
+       follows the first and leaves ``rst_n`` low, no ``clk`` chain shifts.
+     - medium
+     - The pins keep direct control in ``scan_mode``. The integration notes require both pins
+       high during shift, and the shift constraints set them to 1.
+     - ``scan_shift`` (own check): every chain shifts with both pins high and none with them low.
 
 The review also recomputed and found sound the outline arithmetic, the SRAM rows and the band
 between them, the pin pitches on every edge, the loop-filter update's delay budget, the port
