@@ -89,3 +89,25 @@ The other two survivors change no output under any input:
   SRAM's write-through then shows the written word on ``A_DOUT``. The trace is read over APB
   only while it is not armed, and every such read issues its own SRAM read two cycles before the
   data is taken, so the write-through word never reaches ``apb_prdata``.
+
+Project checks
+--------------
+
+Beside the sign-off command, ``make checks`` runs the project's own checks. Each prints one
+``PASS`` or ``FAIL`` line, and a check that cannot run fails.
+
+=======================  ====================================================================
+check                    what it shows
+=======================  ====================================================================
+``reset_domains``        every asynchronous reset or set of a flip-flop in the RTL traces only
+                         to its own clock's reset pin and registers (also run in CI); the RTL
+                         before the reset rework fails it with 8 crossing resets
+``scan_shift``           every chain of the routed netlist shifts a pattern out after exactly
+                         its length with both reset pins high, and none does with them low
+``reset_x``              no control output is unknown after reset, in Icarus on the RTL and
+                         on the final netlist
+``loop_filter_slack``    setup slack of the loop-filter update into the carrier integrator at
+                         the slow corner
+``clock_tree_figures``   insertion delay, skew and the useful-skew offsets of the built tree
+``netlist_latency``      the ``latency`` run on the final netlist
+=======================  ====================================================================
