@@ -903,6 +903,15 @@ module crx_tb;
   logic [8:0] valid_history;
   logic [31:0] shadow [RW_COUNT];
 
+  // The pclk half resets at once when presetn falls, so it never answers
+  // a transfer while presetn is low.
+  always @(negedge pclk) begin
+    #0.2;
+    if (presetn === 1'b0 && (apb_pready !== 1'b0 || apb_pslverr !== 1'b0 || apb_prdata !== '0))
+      fail($sformatf("presetn low at %0.1f ns: apb_pready %b apb_pslverr %b apb_prdata 0x%08h, expected all zero",
+                     $realtime, apb_pready, apb_pslverr, apb_prdata));
+  end
+
   always @(posedge clk) valid_history <= rst_n ? {valid_history[7:0], smp_valid} : '0;
 
   always @(negedge clk) begin
