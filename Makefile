@@ -12,7 +12,7 @@ RTL_FILES = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(ope
 TOOLS := $(shell yosys -V; openroad -version)
 OPENROAD := openroad -no_init -exit
 
-.PHONY: synth floorplan pdn place groute cts route finish gds flow-ci cellcount check-floorplan model model-check bench ci signoff
+.PHONY: synth floorplan pdn place groute cts route finish gds views flow-ci cellcount check-floorplan model model-check bench ci signoff
 
 # A stage reruns only when the content of its inputs or settings changes.
 # $(call stage,NAME,INPUT FILES,SETTINGS,COMMAND)
@@ -67,6 +67,26 @@ finish: route
 	  OUT_DIR=$(BUILD)/finish IN_DB=$(BUILD)/route/crx.odb SDC=$(SDC) THREADS=$(BACKEND_THREADS) $(OPENROAD) flow/finish.tcl)
 
 gds: finish
+
+# hand-off views, each corner's timing model in a session of its own
+VIEW_CORNERS ?= slow fast typ
+
+views: finish
+	@mkdir -p $(BUILD)/views
+	OUT_DIR=$(BUILD)/views IN_DB=$(BUILD)/finish/crx.odb VIEW=abstract \
+	  $(OPENROAD) flow/views.tcl > $(BUILD)/views/abstract.log 2>&1 || { tail -5 $(BUILD)/views/abstract.log; exit 1; }
+	@for corner in $(VIEW_CORNERS); do \
+	  echo "views: $$corner"; \
+	  OUT_DIR=$(BUILD)/views IN_DB=$(BUILD)/finish/crx.odb VIEW=$$corner SDC=$(SDC) SPEF=$(BUILD)/finish/crx.spef \
+	    $(OPENROAD) flow/views.tcl > $(BUILD)/views/$$corner.log 2>&1 || { tail -5 $(BUILD)/views/$$corner.log; exit 1; }; \
+	done
+	cp $(BUILD)/finish/crx.gds $(BUILD)/finish/crx.v $(BUILD)/finish/crx.spef constraints/crx_func.sdc constraints/crx_shift.sdc \
+	  $(BUILD)/views/
+	@status=0; for corner in $(VIEW_CORNERS); do \
+	  OUT_DIR=$(BUILD)/views CORNER=$$corner VIEW=check sta -no_init -no_splash -exit flow/views.tcl \
+	    > $(BUILD)/views/check_$$corner.log 2>&1 || status=1; \
+	  grep -E '^(PASS|FAIL) ' $(BUILD)/views/check_$$corner.log || { echo "FAIL $$corner: no verdict, see $(BUILD)/views/check_$$corner.log"; status=1; }; \
+	done; exit $$status
 
 # continuous integration, through placement
 flow-ci: place

@@ -1,22 +1,32 @@
 #!/usr/bin/env bash
 # Loop-filter update slack at the slow corner, register to register into u_carrier.integ
-# usage: scripts/loop_filter_slack.sh [DATABASE]
+# usage: scripts/loop_filter_slack.sh [DATABASE [SPEF]]
 check_name=loop_filter_slack
 source "$(dirname "$0")/check_common.sh"
 
 database=${1:-$(newest_database)}
 [[ -n $database ]] || fail "no database under $stages"
 need "$database" openroad
+
+# The slow SPEF is the one given, else sign-off's if there is one. The Tcl
+# side refuses a SPEF whose nets and pins differ from the database's.
+spef=${2:-${SPEF:-}}
+if [[ -n $spef ]]; then
+  need "$spef"
+elif [[ -f build/signoff/crx/parasitics/slow_1p08V_125C.spef ]]; then
+  spef=build/signoff/crx/parasitics/slow_1p08V_125C.spef
+fi
+
 work=$checks/loop_filter_slack
 mkdir -p $work
 
-ODB=$database timeout 1800 openroad -no_init -exit scripts/loop_filter_slack.tcl > $work/report.txt 2>&1 \
+ODB=$database SPEF=$spef timeout 1800 openroad -no_init -exit scripts/loop_filter_slack.tcl > $work/report.txt 2>&1 \
   || { tail -5 $work/report.txt; fail "timing of $database did not run, see $work/report.txt"; }
 grep -E '^(database|worst path|loop_filter_slack_ns)' $work/report.txt
 slack=$(awk '/^loop_filter_slack_ns / { print $2 }' $work/report.txt)
 [[ $slack =~ ^-?[0-9]+\.[0-9]+$ ]] || fail "no loop_filter_slack_ns in $work/report.txt"
 
 if awk -v slack="$slack" 'BEGIN { exit !(slack >= 0) }'; then
-  pass "loop_filter_slack_ns $slack, database $database"
+  pass "loop_filter_slack_ns $slack, database $database, SPEF ${spef:-none}"
 fi
-fail "loop_filter_slack_ns $slack is negative, database $database"
+fail "loop_filter_slack_ns $slack is negative, database $database, SPEF ${spef:-none}"

@@ -1,12 +1,17 @@
-# Loads a crx database at the slow corner in function mode, with the best parasitics it has
+# Loads a crx database at the slow corner in function mode, timed as sign-off times it
 source [file dirname [info script]]/../flow/settings.tcl
 set_thread_count $threads
 set database $::env(ODB)
 read_db $database
 set block [ord::get_db_block]
-read_liberty $slow_lib
-foreach lib $sram_slow_libs {
-  read_liberty $lib
+
+# Sign-off reads the cells from the platform's copy of the Liberty (revision
+# 0.1.3), which the flow's kit copy (0.1.4) does not match: its cells are about
+# 4% slower, 0.30 ns over the loop-filter update. Read sign-off's files.
+set signoff_lib_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib
+read_liberty $signoff_lib_dir/sg13g2_stdcell_slow_1p08V_125C.lib
+foreach master $sram_masters {
+  read_liberty $signoff_lib_dir/${master}_slow_1p08V_125C.lib
 }
 
 # A built tree leaves no register clock net with more than a leaf cluster
@@ -28,8 +33,6 @@ read_sdc constraints/crx_func.sdc
 source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 
 # parasitics
-# Sign-off's slow SPEF is preferred when it is newer than the database. A
-# routed database is otherwise extracted with the kit's maximum RC rules.
 set routed 0
 foreach net [$block getNets] {
   if {[$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
@@ -37,23 +40,52 @@ foreach net [$block getNets] {
     break
   }
 }
-set signoff_spef build/signoff/crx/parasitics/slow_1p08V_125C.spef
-if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
-  set signoff_spef $::env(SPEF)
-  if {![file exists $signoff_spef]} {
-    error "no SPEF $signoff_spef"
+set spef [expr {[info exists ::env(SPEF)] ? $::env(SPEF) : ""}]
+if {$spef eq ""} {
+  if {$routed} {
+    error "$database is routed, and no slow-corner SPEF was given"
   }
-}
-if {[file exists $signoff_spef] && [file mtime $signoff_spef] >= [file mtime $database]} {
-  read_spef $signoff_spef
-  set parasitics "SPEF $signoff_spef"
-} elseif {$routed} {
-  set rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/ihp-sg13g2.max.magic.rules
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $rules
-  set parasitics "extracted, maximum RC"
-} else {
   estimate_parasitics -placement
   set parasitics "placement estimate"
+} else {
+  if {![file exists $spef]} {
+    error "no SPEF $spef"
+  }
+  tee -quiet -variable messages [list read_spef $spef]
+
+  # A SPEF of another build names nets and pins that this database lacks or
+  # connects otherwise (STA-1650, STA-1651), and leaves new nets unannotated.
+  set mismatches [regexp -all -line {^\[WARNING} $messages]
+  if {$mismatches} {
+    puts [join [lrange [split $messages \n] 0 9] \n]
+    error "$spef does not belong to $database: $mismatches warnings on reading it"
+  }
+  tee -quiet -variable annotation {report_parasitic_annotation -report_unannotated}
+  if {![regexp {Found \d+ unannotated drivers.*Found (\d+) partially} $annotation -> partial]} {
+    error "cannot read report_parasitic_annotation"
+  }
+  if {$partial} {
+    error "$spef does not belong to $database: $partial nets partially annotated"
+  }
+
+  # Unread inputs drive nothing and have no SPEF entry.
+  set missing {}
+  set listing 0
+  foreach line [split $annotation \n] {
+    if {[string match "Found *" $line]} {
+      set listing [string match "* unannotated drivers*" $line]
+      continue
+    }
+    if {!$listing || [string trim $line] eq ""} continue
+    set driver [string map {\\ {}} [string trim $line]]
+    set port [$block findBTerm $driver]
+    if {$port ne "NULL" && [$port getNet] ne "NULL" && [llength [[$port getNet] getITerms]] == 0} continue
+    lappend missing $driver
+  }
+  if {[llength $missing]} {
+    error "$spef does not belong to $database: [llength $missing] loaded nets unannotated,\
+      such as [lrange $missing 0 4]"
+  }
+  set parasitics "SPEF $spef"
 }
 puts "database $database, clock tree [expr {$clock_tree_built ? "built" : "not built"}], parasitics $parasitics"
