@@ -96,7 +96,8 @@ set_false_path -hold -from $reset_inputs
 
 # APB bridge crossings
 # Every crossing is bounded to one clk period, the shorter of the two, so that
-# it settles within one edge of either side. None has a hold check.
+# it settles within one edge of either side, except the request's holding
+# registers below. None has a hold check.
 proc crx_leaf_pins {patterns pin} {
   set pins {}
   foreach pattern $patterns {
@@ -120,10 +121,13 @@ set_false_path -hold -from [get_clocks pclk] -to $request_sync
 set_max_delay $clk_period -ignore_clock_latency -from [get_clocks clk] -to $acknowledge_sync
 set_false_path -hold -from [get_clocks clk] -to $acknowledge_sync
 
-# Address, direction and write data are loaded in pclk only when a transfer
-# starts and stay unchanged until it ends, so clk reads them stable.
+# Address, direction and write data are loaded in pclk at the same edge as the
+# request and stay unchanged until the transfer ends. The clk half acts on them
+# only at the edge after the request has passed both synchronizer stages, two
+# clk periods after the first stage can sample it, so they get two periods.
+# They run through the register decode into the SRAM enables and the read mux.
 set request_hold [crx_leaf_pins {u_apb.access_address[*]_reg u_apb.access_write_reg u_apb.access_write_data[*]_reg} CLK]
-set_max_delay $clk_period -ignore_clock_latency -from $request_hold -to [get_clocks clk]
+set_max_delay [expr {2 * $clk_period}] -ignore_clock_latency -from $request_hold -to [get_clocks clk]
 set_false_path -hold -from $request_hold -to [get_clocks clk]
 
 # Read data and error are loaded in clk only while the acknowledge is low, so

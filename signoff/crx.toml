@@ -72,12 +72,6 @@ from = ["u_apb.u_core_reset_cross.u_dest_sync.second_stage_reg", "u_apb.u_bridge
 to = ["u_apb.u_core_reset_cross.u_acknowledge_sync.first_stage_reg", "u_apb.u_bridge_reset_cross.u_acknowledge_sync.first_stage_reg"]
 reason = "the other half's view of the flag returns through two stages and clears the flag once it has been seen"
 
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "presetn"]
-modes = ["shift"]
-reason = "scan_mode bypasses the reset synchronizers, so the tester drives every reset straight from the pins, and both pins must be held high while shifting"
-
 # scan
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
