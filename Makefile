@@ -12,7 +12,7 @@ RTL_FILES = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(ope
 TOOLS := $(shell yosys -V; openroad -version)
 OPENROAD := openroad -no_init -exit
 
-.PHONY: synth floorplan pdn place groute cts route finish gds flow-ci cellcount check-floorplan model model-check bench ci signoff
+.PHONY: synth floorplan pdn place groute cts route eco finish gds flow-ci cellcount check-floorplan model model-check bench ci signoff
 
 # A stage reruns only when the content of its inputs or settings changes.
 # $(call stage,NAME,INPUT FILES,SETTINGS,COMMAND)
@@ -62,9 +62,13 @@ route: cts
 	$(call stage,route,$(BUILD)/cts/crx.odb flow/route.tcl flow/load_corners.tcl flow/settings.tcl $(SDC),,\
 	  OUT_DIR=$(BUILD)/route IN_DB=$(BUILD)/cts/crx.odb SDC=$(SDC) THREADS=$(BACKEND_THREADS) $(OPENROAD) flow/route.tcl)
 
-finish: route
-	$(call stage,finish,$(BUILD)/route/crx.odb flow/finish.tcl flow/stream.py flow/picture.py flow/load_corners.tcl flow/settings.tcl $(SDC),,\
-	  OUT_DIR=$(BUILD)/finish IN_DB=$(BUILD)/route/crx.odb SDC=$(SDC) THREADS=$(BACKEND_THREADS) $(OPENROAD) flow/finish.tcl)
+eco: route
+	$(call stage,eco,$(BUILD)/route/crx.odb flow/eco.tcl flow/eco_procs.tcl flow/load_corners.tcl flow/settings.tcl $(SDC),,\
+	  OUT_DIR=$(BUILD)/eco IN_DB=$(BUILD)/route/crx.odb SDC=$(SDC) THREADS=$(BACKEND_THREADS) $(OPENROAD) flow/eco.tcl)
+
+finish: eco
+	$(call stage,finish,$(BUILD)/eco/crx.odb flow/finish.tcl flow/stream.py flow/picture.py flow/load_corners.tcl flow/settings.tcl $(SDC),,\
+	  OUT_DIR=$(BUILD)/finish IN_DB=$(BUILD)/eco/crx.odb SDC=$(SDC) THREADS=$(BACKEND_THREADS) $(OPENROAD) flow/finish.tcl)
 
 gds: finish
 

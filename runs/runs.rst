@@ -15,9 +15,11 @@ r03  first whole sign-off        signoff  -0.305    -4.95     -1.628     0      
 r04  repair margins              signoff  -0.176    -2.00     met        0         killed 874,457
 r05  useful skew                 signoff  -0.081    -0.08     met        0         killed 874,881
 r06  symbol counter split        signoff  -0.060    -0.105    met        0         0      873,680
+r07  routed-layout ECO           signoff  +0.023    0         met        0         n/a    873,961
 ===  ==========================  =======  ========  ========  =========  ========  =====  ============
 
 Area is the design area that the flow reports after placement repair (r01, r02), at the end
 of routing (r03) or of the finish stage (r04 on), standard cells and SRAMs. In r04 and r05 the DRC step was stopped once the next layout was
-under way, since each later layout was checked in full. The shift-mode hold of r03 (-1.628 ns)
+under way, since each later layout was checked in full. r07 was judged
+on the timing and routing checks only, without DRC. The shift-mode hold of r03 (-1.628 ns)
 came from missing crossing bounds in the shift constraints, fixed in r04.

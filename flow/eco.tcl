@@ -1,0 +1,120 @@
+# Timing ECO on the routed database
+set ::clock_tree_built 1
+source [file dirname [info script]]/load_corners.tcl
+source [file dirname [info script]]/eco_procs.tcl
+set out_dir $::env(OUT_DIR)
+set in_db $::env(IN_DB)
+set block [ord::get_db_block]
+set report $out_dir/eco.rpt
+file delete $report
+
+# extracted parasitics of the routed wires
+set rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $rules
+write_spef $out_dir/routed.spef
+read_spef $out_dir/routed.spef
+eco_report_slack $report "routed, extracted"
+
+# Sign-off holds clock pins to 150 ps at the typical corner.
+set clock_slew_target 0.140
+set typical [eco_typical $in_db $out_dir/routed.spef $clock_slew_target $out_dir/clock_slew_routed.txt]
+eco_report_typical $report $typical $clock_slew_target
+set before [eco_snapshot $block]
+
+global_route -congestion_report_file $out_dir/congestion.rpt
+global_route -start_incremental
+
+# clock pin slew
+# A slow sink's driver is first upsized to the largest clock buffer. Where it
+# is that already, or a clock gate, the net is split by a new one halfway to
+# the slow sinks, which then hang on it alone.
+set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set slow_sinks [dict create]
+foreach item [lsearch -all -inline -index 0 $typical pin] {
+  set pin [get_pins [lindex $item 1]]
+  dict lappend slow_sinks [get_full_name [get_nets -of_objects $pin]] $pin
+}
+set split 0
+dict for {net_name sinks} $slow_sinks {
+  set net [get_nets $net_name]
+  set driver [lindex [get_pins -of_objects $net -filter "direction==output"] 0]
+  set inst [sta::sta_to_db_inst [$driver instance]]
+  set size [lsearch $clock_buffers [[$inst getMaster] getName]]
+  if {$size >= 0 && $size < [llength $clock_buffers] - 1} {
+    replace_cell [$inst getName] [lindex $clock_buffers end]
+    continue
+  }
+  set name [string map {[ _ ] _ . _} $net_name]_split$split
+  insert_buffer -buffer_cell [lindex $clock_buffers end] -load_pins $sinks \
+    -location [eco_halfway $inst $sinks] -buffer_name $name -net_name ${name}_net
+  incr split
+}
+
+# setup, then hold
+# Our nominal extraction read 9 to 48 ps better than sign-off's slow corner
+# on crx6, so both keep a margin. Sizing keeps every net, so the repair is
+# judged on the extracted parasitics.
+set setup_margin 0.03
+set hold_margin 0.03
+eco_size_up slow $setup_margin fast $hold_margin $dont_use
+if {1e9 * [sta::worst_slack_scene [sta::find_scene fast] min] < $hold_margin} {
+  repair_timing -hold -hold_margin $hold_margin -verbose
+}
+eco_report_slack $report "repaired, before routing"
+
+# legalize new and resized cells only
+set locked [eco_lock_unchanged $block $before]
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# wires
+# The router cannot resume from its own wires here. On crx6 an incremental
+# run stopped with DRT-1010 (a non-orthogonal wire) on 35 untouched nets, and
+# with every net that has an extended wire end cleared it stayed at 232,000
+# violations, mostly min-area on Metal2 and shorts on Metal3. Every wire is
+# destroyed, and detailed routing starts again from the global routes.
+set touched [eco_touched_nets $block $before]
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  if {![$net isSpecial] && $wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+global_route -end_incremental -congestion_report_file $out_dir/congestion_eco.rpt
+
+# detailed route
+set_thread_count 8
+detailed_route \
+  -output_drc $out_dir/drc.rpt \
+  -output_maze $out_dir/maze.log \
+  -verbose 1
+
+# antennas, as in the route stage
+for {set round 0} {$round < 2 && [check_antennas]} {incr round} {
+  repair_antennas -ratio_margin 10
+  global_connect
+  detailed_route \
+    -output_drc $out_dir/drc.rpt \
+    -output_maze $out_dir/maze.log \
+    -verbose 1
+}
+set_thread_count $threads
+check_antennas -report_file $out_dir/antenna.rpt
+if {![design_is_routed]} {
+  error "the design has unrouted nets"
+}
+write_db $out_dir/crx.odb
+
+# extracted timing after the ECO
+extract_parasitics -ext_model_file $rules
+write_spef $out_dir/eco.spef
+read_spef $out_dir/eco.spef
+eco_report_slack $report "after ECO, extracted"
+set typical [eco_typical $out_dir/crx.odb $out_dir/eco.spef $clock_slew_target $out_dir/clock_slew_eco.txt]
+eco_report_typical $report $typical $clock_slew_target
+eco_report_changes $report $block $before [llength $touched]
+tee -append -file $report {report_check_types -max_slew -max_capacitance -max_fanout -violators}

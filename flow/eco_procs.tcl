@@ -1,0 +1,247 @@
+# Queries and bookkeeping for the ECO stage
+set ::eco_flow [file dirname [info script]]
+
+# slack at every loaded corner, appended to a report
+proc eco_report_slack {report title} {
+  set file [open $report a]
+  puts $file "== $title"
+  foreach corner [sta::get_scenes] {
+    set scene [sta::find_scene $corner]
+    puts $file [format "%-5s setup wns %7.3f ns  tns %9.3f ns  hold wns %7.3f ns  tns %8.3f ns" $corner \
+      [expr {1e9 * [sta::worst_slack_scene $scene max]}] \
+      [expr {1e9 * [sta::total_negative_slack_scene_cmd $scene max]}] \
+      [expr {1e9 * [sta::worst_slack_scene $scene min]}] \
+      [expr {1e9 * [sta::total_negative_slack_scene_cmd $scene min]}]]
+  }
+  close $file
+}
+
+# Clock pins over the slew target and slack at the typical corner. That
+# corner runs in a session of its own, since a corner added to this one after
+# the others breaks the resizer's wire estimates.
+proc eco_typical {database spef target list} {
+  set ::env(IN_DB) $database
+  set ::env(SPEF) $spef
+  set ::env(SLEW_TARGET) $target
+  set ::env(SLEW_LIST) $list
+  exec openroad -no_init -exit $::eco_flow/clock_slew.tcl >@ stdout 2>@ stderr
+  set file [open $list]
+  set lines [split [string trim [read $file]] \n]
+  close $file
+  return $lines
+}
+
+proc eco_report_typical {report lines target} {
+  set pins [lsearch -all -inline -index 0 $lines pin]
+  set file [open $report a]
+  foreach line $lines {
+    if {[lindex $line 0] eq "slack"} {
+      puts $file [format "%-5s setup wns %7.3f ns                     hold wns %7.3f ns" typ \
+        [expr {1e9 * [lindex $line 1]}] [expr {1e9 * [lindex $line 2]}]]
+    }
+  }
+  puts $file [format "clock pins over %.0f ps at typ: %d" [expr {1e3 * $target}] [llength $pins]]
+  foreach item [lsort -real -decreasing -index 2 $pins] {
+    puts $file [format "  %-50s %6.1f ps" [lindex $item 1] [expr {1e3 * [lindex $item 2]}]]
+  }
+  close $file
+}
+
+# Upsizing on the worst setup paths, one cell at a time. A size stays only
+# if its endpoint gains, the worst setup slack does not drop and fast-corner
+# hold stays above the margin. The wires keep their extracted parasitics.
+proc eco_size_up {corner margin hold_corner hold_margin dont_use} {
+  set scene [sta::find_scene $corner]
+  set hold_scene [sta::find_scene $hold_corner]
+  set margin [expr {$margin * 1e-9}]
+  set hold_margin [expr {$hold_margin * 1e-9}]
+  set sized {}
+  for {set round 0} {$round < 10} {incr round} {
+    if {[sta::worst_slack_scene $scene max] >= $margin} break
+    set gained 0
+    # Paths go stale at the first change, so their pins are read up front.
+    set paths {}
+    foreach path_end [find_timing_paths -path_delay max -scenes $corner -group_path_count 20 \
+                        -endpoint_path_count 1 -slack_max [expr {$margin * 1e9}] -sort_by_slack] {
+      set path [$path_end path]
+      lappend paths [$path pin] [$path pins]
+    }
+    foreach {endpoint pins} $paths {
+      foreach pin $pins {
+        if {[get_property $pin direction] ne "output" || [$pin is_top_level_port]} continue
+        set inst [sta::sta_to_db_inst [$pin instance]]
+        if {[[[sta::sta_to_db_pin $pin] getNet] getSigType] eq "CLOCK"} continue
+        set current [[$inst getMaster] getName]
+        if {![regexp {^(.*)_([0-9]+)$} $current -> base drive]} continue
+        set larger {}
+        foreach cell [lsort -unique [lmap lib_cell [get_lib_cells -quiet */${base}_*] { get_name $lib_cell }]] {
+          if {![regexp "^${base}_(\[0-9\]+)\$" $cell -> size] || $size <= $drive} continue
+          set allowed 1
+          foreach pattern $dont_use {
+            if {[string match $pattern $cell]} {
+              set allowed 0
+            }
+          }
+          if {$allowed} {
+            lappend larger $cell
+          }
+        }
+        set best $current
+        set best_slack [get_property $endpoint slack_max]
+        set worst [sta::worst_slack_scene $scene max]
+        set hold [expr {min([sta::worst_slack_scene $hold_scene min], $hold_margin)}]
+        foreach cell $larger {
+          replace_cell [$inst getName] $cell
+          set slack [get_property $endpoint slack_max]
+          if {$slack > $best_slack + 1e-12 && [sta::worst_slack_scene $scene max] >= $worst - 1e-13
+              && [sta::worst_slack_scene $hold_scene min] >= $hold} {
+            set best $cell
+            set best_slack $slack
+          }
+        }
+        replace_cell [$inst getName] $best
+        if {$best ne $current} {
+          lappend sized [$inst getName]
+          set gained 1
+        }
+      }
+    }
+    if {!$gained} break
+  }
+  return $sized
+}
+
+# halfway from a driver to the centroid of some of its sinks, in um
+proc eco_halfway {driver sinks} {
+  set units [[ord::get_db_block] getDbUnitsPerMicron]
+  set box [$driver getBBox]
+  set x 0.0
+  set y 0.0
+  foreach pin $sinks {
+    set sink [[sta::sta_to_db_inst [$pin instance]] getBBox]
+    set x [expr {$x + ([$sink xMin] + [$sink xMax]) / 2.0}]
+    set y [expr {$y + ([$sink yMin] + [$sink yMax]) / 2.0}]
+  }
+  set count [llength $sinks]
+  set x [expr {(([$box xMin] + [$box xMax]) / 2.0 + $x / $count) / 2.0 / $units}]
+  set y [expr {(([$box yMin] + [$box yMax]) / 2.0 + $y / $count) / 2.0 / $units}]
+  return [list $x $y]
+}
+
+# master, location and connections of every cell
+proc eco_snapshot {block} {
+  set cells [dict create]
+  foreach inst [$block getInsts] {
+    set pins {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL"} {
+        lappend pins [[$iterm getMTerm] getName] [$net getName]
+      }
+    }
+    dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] $pins]
+  }
+  return $cells
+}
+
+# new, resized or reconnected cells, and cells that moved
+proc eco_changed_cells {block before} {
+  set changed {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name]} {
+      lappend changed $inst
+      continue
+    }
+    lassign [dict get $before $name] master location pins
+    set now {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL"} {
+        lappend now [[$iterm getMTerm] getName] [$net getName]
+      }
+    }
+    if {[[$inst getMaster] getName] ne $master || [$inst getLocation] ne $location || $now ne $pins} {
+      lappend changed $inst
+    }
+  }
+  return $changed
+}
+
+# Placed cells of the same size and place are locked for legalization, and
+# returned so that they can be freed again.
+proc eco_lock_unchanged {block before} {
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $before $name]} continue
+    lassign [dict get $before $name] master location
+    if {[[$inst getMaster] getName] eq $master && [$inst getLocation] eq $location} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  return $locked
+}
+
+# nets of changed and removed cells
+proc eco_touched_nets {block before} {
+  set names [dict create]
+  foreach inst [eco_changed_cells $block $before] {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL"} {
+        dict set names [$net getName] 1
+      }
+    }
+  }
+  dict for {name cell} $before {
+    if {[$block findInst $name] eq "NULL"} {
+      foreach {pin net} [lindex $cell 2] {
+        dict set names $net 1
+      }
+    }
+  }
+
+  set nets {}
+  foreach name [dict keys $names] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      lappend nets $net
+    }
+  }
+  return $nets
+}
+
+proc eco_report_changes {report block before touched} {
+  set file [open $report a]
+  set added {}
+  set resized {}
+  set moved {}
+  foreach inst [eco_changed_cells $block $before] {
+    set name [$inst getName]
+    set master [[$inst getMaster] getName]
+    if {![dict exists $before $name]} {
+      lappend added [format "  %-50s %s" $name $master]
+    } elseif {[lindex [dict get $before $name] 0] ne $master} {
+      lappend resized [format "  %-50s %s -> %s" $name [lindex [dict get $before $name] 0] $master]
+    } else {
+      lappend moved [format "  %-50s %s" $name $master]
+    }
+  }
+  set removed {}
+  dict for {name cell} $before {
+    if {[$block findInst $name] eq "NULL"} {
+      lappend removed [format "  %-50s %s" $name [lindex $cell 0]]
+    }
+  }
+  foreach {title lines} [list added $added resized $resized "moved or reconnected" $moved removed $removed] {
+    puts $file "cells $title: [llength $lines]"
+    foreach line $lines {
+      puts $file $line
+    }
+  }
+  puts $file "nets with changed pins: $touched"
+  close $file
+}
+
