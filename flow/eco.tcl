@@ -13,7 +13,7 @@ set rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patter
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $rules
 write_spef $out_dir/routed.spef
-read_spef $out_dir/routed.spef
+eco_read_corner_spefs $out_dir/routed.spef
 eco_report_slack $report "routed, extracted"
 
 # Sign-off holds clock pins to 150 ps at the typical corner.
@@ -52,13 +52,17 @@ dict for {net_name sinks} $slow_sinks {
 }
 
 # setup, then hold
-# Our nominal extraction read 9 to 48 ps better than sign-off's slow corner
-# on crx6, so both keep a margin. Sizing keeps every net, so the repair is
-# judged on the extracted parasitics.
+# The wires carry sign-off's corner capacitance, and the flow's slow Liberty
+# reads long paths a few percent slower than sign-off's, so a small margin
+# is enough. Sizing keeps every net, so the repair is judged on the extracted
+# parasitics.
 set setup_margin 0.03
 set hold_margin 0.03
 eco_size_up slow $setup_margin fast $hold_margin $dont_use
-if {1e9 * [sta::worst_slack_scene [sta::find_scene fast] min] < $hold_margin} {
+
+# The sizing never takes fast hold below its own start or the margin, so
+# hold is repaired here only where the route stage left a miss.
+if {1e9 * [sta::worst_slack_scene [sta::find_scene fast] min] < 0.0} {
   repair_timing -hold -hold_margin $hold_margin -verbose
 }
 eco_report_slack $report "repaired, before routing"
@@ -112,7 +116,7 @@ write_db $out_dir/crx.odb
 # extracted timing after the ECO
 extract_parasitics -ext_model_file $rules
 write_spef $out_dir/eco.spef
-read_spef $out_dir/eco.spef
+eco_read_corner_spefs $out_dir/eco.spef
 eco_report_slack $report "after ECO, extracted"
 set typical [eco_typical $out_dir/crx.odb $out_dir/eco.spef $clock_slew_target $out_dir/clock_slew_eco.txt]
 eco_report_typical $report $typical $clock_slew_target

@@ -245,3 +245,23 @@ proc eco_report_changes {report block before touched} {
   close $file
 }
 
+
+# Nominal extraction, read with the capacitance of sign-off's corners: 1.12
+# times at the slow corner and 0.88 times at the fast one. Only the SPEF's
+# C_UNIT line differs.
+proc eco_read_corner_spefs {spef} {
+  set file [open $spef]
+  set text [read $file]
+  close $file
+  foreach {corner scale} {slow 1.12 fast 0.88} {
+    set scaled [file rootname $spef]_$corner.spef
+    set count [regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $scale PF" corner_text]
+    if {$count != 1} {
+      error "$spef has no C_UNIT line of 1 PF"
+    }
+    set file [open $scaled w]
+    puts -nonewline $file $corner_text
+    close $file
+    read_spef -corner $corner $scaled
+  }
+}
