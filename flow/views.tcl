@@ -54,12 +54,14 @@ switch $view {
 
     # write_timing_model puts the clock port's driving cell into every arc,
     # so the model is written from the function SDC without set_driving_cell.
+    # The output loads go as well. Each output arc starts from the port's
+    # arrival, so a set_load here would be counted again by the top.
     # It also leaves out the 5% derates, which the top applies to the block
     # as to any cell.
     set file [open $::env(SDC)]
     set constraints [read $file]
     close $file
-    regsub -all -line {^\s*(set_driving_cell|set_timing_derate) .*$} $constraints {} constraints
+    regsub -all -line {^\s*(set_driving_cell|set_timing_derate|set_load) .*$} $constraints {} constraints
     set model_sdc $out_dir/crx_func_$view.model.sdc
     set file [open $model_sdc w]
     puts -nonewline $file $constraints
@@ -82,8 +84,13 @@ switch $view {
     close $file
     unset parasitics
     read_spef $corner_spef
+    write_timing_model -library_name crx_$view -cell_name crx $out_dir/crx_$view.lib
 
     # clock-to-output at the symbol ports, from full timing
+    # The symbol ports take the check's load. The SPEF is read again because
+    # OpenSTA keeps each net reduced with the port load it was first timed at.
+    set_load $symbol_load [get_ports sym_*]
+    read_spef $corner_spef
     set file [open $out_dir/crx_$view.clock_to_output w]
     foreach port [get_ports sym_*] {
       set ends [find_timing_paths -path_delay max -to $port]
@@ -93,8 +100,6 @@ switch $view {
       puts $file [format "%s %.4f" [get_full_name $port] [expr {1e9 * [[lindex $ends 0] data_arrival_time]}]]
     }
     close $file
-
-    write_timing_model -library_name crx_$view -cell_name crx $out_dir/crx_$view.lib
   }
 
   check {
