@@ -103,9 +103,17 @@ bridge.
 
 Stage 6 of the carrier and timing loops sums interpolants from all along the strip, and it is
 the longest path after routing. Its clock is deliberately late. After the tree is built, a
-delay cell (``sg13g2_dlygate4sd2_1``) is placed behind the stage-6 clock gate of each loop,
-which moves that stage's edge about 0.25 ns later. The stage-7 integrators pay for it from
-their spare slack, so the loop-filter update still closes in one cycle.
+delay cell (``sg13g2_dlygate4sd2_1``, about 0.33 ns at the slow corner) is placed behind the
+stage-6 clock gate of each loop. The stage-7 integrators pay for it from their spare slack, so
+the loop-filter update still closes in one cycle. How much of that delay is a real gain depends
+on where the tree places the two branches. On r08 the carrier's stage-6 branch arrived early
+enough to cancel it, and the ECO stage below closed the rest.
+
+The routed layout then goes through an ECO stage before fill. It reads the routed wires with
+sign-off's corner capacitance, splits or upsizes the drivers of clock pins that see more than
+140 ps of slew at the typical corner (the south-edge symbol registers hang on long leaves),
+upsizes cells on the worst setup paths while fast-corner hold keeps its margin, and routes
+again.
 
 The only crossing between the clocks is the APB bridge: a four-phase request and acknowledge,
 each through a two-stage synchronizer, and holding registers that stay unchanged while the

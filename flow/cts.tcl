@@ -81,25 +81,13 @@ detailed_placement
 
 # useful skew on the loop-error stage
 # Stage 6 of the carrier and timing loops sums interpolants from all along the
-# strip. A delay cell behind a clock gate moves its registers' edge about
-# 0.33 ns later at the slow corner. The timing loop's stage 6 gets one, which
-# its integrator pays for from spare slack. The carrier's stage 6 sits on a
-# faster branch of the tree and needs two, so its integrator gets one as well
-# to keep the loop-filter update's slack, and the act_cmd registers behind it
-# give up the difference.
-set skew_cells {
-  u_timing.u_gate_6 1
-  u_carrier.u_gate_6 2
-  u_carrier.u_gate_integ 1
-}
-foreach {gate count} $skew_cells {
-  set unit [lindex [split $gate .] 0]
-  set stage [string map {u_gate_ ""} [lindex [split $gate .] 1]]
-  for {set cell 0} {$cell < $count} {incr cell} {
-    set gated [[$block findITerm "$gate.u_gate/GCLK"] getNet]
-    insert_buffer -buffer_cell sg13g2_dlygate4sd2_1 -net [get_nets [$gated getName]] \
-      -buffer_name ${unit}_stage${stage}_skew${cell} -net_name ${unit}_stage${stage}_skewed${cell}
-  }
+# strip, while the stage-7 integrators behind it have slack to spare. A delay
+# cell behind each stage-6 clock gate moves that stage's edge about 0.25 ns
+# later, which the integrator paths give up.
+foreach unit {u_carrier u_timing} {
+  set gated [[$block findITerm "$unit.u_gate_6.u_gate/GCLK"] getNet]
+  insert_buffer -buffer_cell sg13g2_dlygate4sd2_1 -net [get_nets [$gated getName]] \
+    -buffer_name ${unit}_stage6_skew -net_name ${unit}_stage6_skewed
 }
 detailed_placement
 
