@@ -16,10 +16,15 @@ r04  repair margins              signoff  -0.176    -2.00     met        0      
 r05  useful skew                 signoff  -0.081    -0.08     met        0         killed 874,881
 r06  symbol counter split        signoff  -0.060    -0.105    met        0         0      873,680
 r07  routed-layout ECO           signoff  +0.023    0         met        0         n/a    873,961
+r08  reset reports, sym_slip     signoff  -0.410    -9.996    met        0         0      877,703
+r09  request bound, ECO stage    signoff  +0.075    0         met        0         DRCX   880,328
+r10  carrier skew cells          signoff  +0.056    0         met        0         n/a    881,266
 ===  ==========================  =======  ========  ========  =========  ========  =====  ============
 
 Area is the design area that the flow reports after placement repair (r01, r02), at the end
 of routing (r03) or of the finish stage (r04 on), standard cells and SRAMs. In r04 and r05 the DRC step was stopped once the next layout was
 under way, since each later layout was checked in full. r07 was judged
-on the timing and routing checks only, without DRC. The shift-mode hold of r03 (-1.628 ns)
+on the timing and routing checks only, without DRC, and r10 was stopped after the timing and
+electrical checks. WNS of r09 and r10 is from the project's slow-corner script with sign-off's
+Liberty and SPEF, since sign-off itself reports only whether slack is met. The shift-mode hold of r03 (-1.628 ns)
 came from missing crossing bounds in the shift constraints, fixed in r04.

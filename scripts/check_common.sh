@@ -71,3 +71,13 @@ delayed_cell_models() {
   fi
   grep -q 'buf #0.1 (Q, ' $copy || fail "no flip-flop output found to delay in $cell_models"
 }
+
+# Slow-corner SPEF: the one given, else sign-off's if there is one. The Tcl
+# side refuses a SPEF whose nets and pins differ from the database's.
+slow_spef() {
+  if [[ -n ${1:-} ]]; then
+    echo "$1"
+  elif [[ -f build/signoff/crx/parasitics/slow_1p08V_125C.spef ]]; then
+    echo build/signoff/crx/parasitics/slow_1p08V_125C.spef
+  fi
+}

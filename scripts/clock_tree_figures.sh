@@ -1,17 +1,19 @@
 #!/usr/bin/env bash
 # Utilization, port-register skew and clock insertion delay of a crx database after clock tree synthesis
-# usage: scripts/clock_tree_figures.sh [DATABASE]
+# usage: scripts/clock_tree_figures.sh [DATABASE [SPEF]]
 check_name=clock_tree_figures
 source "$(dirname "$0")/check_common.sh"
 
 database=${1:-$(newest_database)}
 [[ -n $database ]] || fail "no database under $stages"
-synth_report=$stages/synth/cells.rpt
+synth_report=$(dirname "$(dirname "$database")")/synth/cells.rpt
 need "$database" "$synth_report" openroad
+spef=$(slow_spef "${2:-${SPEF:-}}")
+[[ -z $spef ]] || need "$spef"
 work=$checks/clock_tree_figures
 mkdir -p $work
 
-ODB=$database SYNTH_REPORT=$synth_report timeout 1800 openroad -no_init -exit scripts/clock_tree_figures.tcl \
+ODB=$database SPEF=$spef SYNTH_REPORT=$synth_report timeout 1800 openroad -no_init -exit scripts/clock_tree_figures.tcl \
   > $work/report.txt 2>&1
 status=$?
 grep -E '^(database|no clock tree|[a-z_]+_(um2|pct|ns)|port_registers|ports_without)' $work/report.txt

@@ -8,14 +8,8 @@ database=${1:-$(newest_database)}
 [[ -n $database ]] || fail "no database under $stages"
 need "$database" openroad
 
-# The slow SPEF is the one given, else sign-off's if there is one. The Tcl
-# side refuses a SPEF whose nets and pins differ from the database's.
-spef=${2:-${SPEF:-}}
-if [[ -n $spef ]]; then
-  need "$spef"
-elif [[ -f build/signoff/crx/parasitics/slow_1p08V_125C.spef ]]; then
-  spef=build/signoff/crx/parasitics/slow_1p08V_125C.spef
-fi
+spef=$(slow_spef "${2:-${SPEF:-}}")
+[[ -z $spef ]] || need "$spef"
 
 work=$checks/loop_filter_slack
 mkdir -p $work
