@@ -68,8 +68,12 @@ The runs reach 100% of the RTL's lines and 99.6% of its branches. The one branch
 the ``scan_mode`` bypass of the reset synchronizers, which the function-mode bench never
 selects.
 
-In the sign-off mutant draw of run r06, 28 of 30 mutants over all modules and 18 of 20 in
-control logic are caught, above the bars of 85% and 70%.
+In the sign-off mutant draw of run r09, 28 of 30 mutants over all modules and 18 of 20 in
+control logic are caught, above the bars of 85% and 70%. After the reset rework, one draw left
+``u_presetn_sync.second_stage`` without its reset alive. The ``pclk`` half then resets one edge
+late and can raise ``apb_pready`` once while ``presetn`` is low. The testbench now checks at
+every falling ``pclk`` edge that the APB outputs are zero while ``presetn`` is low, and
+``presetn_apb`` fails with that mutant applied by hand.
 
 Two survivors sit in the carry between the halves of the marker's symbol counter
 (``u_marker.low_full`` stuck at 0, and bit 19 of ``count_low`` stuck at 0 in the compare that
