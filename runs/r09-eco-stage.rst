@@ -27,8 +27,20 @@ south-edge symbol registers, which sat about 1,200 um from their drivers, with a
 ``sg13g2_buf_16`` halfway. Routing again from the global routes cost about 70 ps of the
 repaired slack.
 
-Sign-off's slack and clocks checks then failed only because nothing was left under their
-pending rows, and crossings passed with the shift-mode entry removed. With sign-off's Liberty
+A first whole sign-off run failed its slack and clocks checks only because nothing was left
+under their pending rows, and crossings passed with the shift-mode entry removed. With the
+pending list emptied, the whole run ``signoff run signoff/crx.toml -D build=build/crx9
+--record`` ended::
+
+    PASS  slack        36 of 36 items passed
+    PASS  clocks       16 of 16 items passed
+    PASS  drc          3 of 3 items passed, 2371 s
+    SIGNOFF PASS crx: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+It wrote ``runs/signoff.csv``. Hold is +0.043 ns at the fast corner, the worst clock-pin slew
+51.2 ps at the typical corner, power 60.8 mW and the static drop 0.10%. The project's six own
+checks and the check of the hand-off views (``make views``, every Liberty model within 1 ps of
+flat timing at the ``sym_*`` ports) pass on this layout. With sign-off's Liberty
 and slow SPEF, the worst setup slack is +0.075 ns (``u_carrier.prop_6[18]_reg``), and the
 loop-filter script reads +0.194 ns.
 
@@ -36,7 +48,7 @@ loop-filter script reads +0.194 ns.
 figure                          r08              r09
 ==============================  ===============  ===============
 setup, func, slow               -0.410 ns        +0.075 ns
-clock slew (typical), worst     155.9 ps         under 150 ps
+clock slew (typical), worst     155.9 ps         51.2 ps
 loop-filter slack (own script)  +0.149 ns        +0.194 ns
 crossings                       fail (entry)     pass
 ==============================  ===============  ===============

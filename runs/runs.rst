@@ -17,7 +17,7 @@ r05  useful skew                 signoff  -0.081    -0.08     met        0      
 r06  symbol counter split        signoff  -0.060    -0.105    met        0         0      873,680
 r07  routed-layout ECO           signoff  +0.023    0         met        0         n/a    873,961
 r08  reset reports, sym_slip     signoff  -0.410    -9.996    met        0         0      877,703
-r09  request bound, ECO stage    signoff  +0.075    0         met        0         DRCX   880,328
+r09  request bound, ECO stage    signoff  +0.075    0         met        0         0      880,328
 r10  carrier skew cells          signoff  +0.056    0         met        0         n/a    881,266
 ===  ==========================  =======  ========  ========  =========  ========  =====  ============
 
