@@ -94,8 +94,8 @@ Clocking
 ``clk`` enters on the west edge at mid-height and is buffered east as a trunk before the leaf
 tree, with ``sg13g2_buf_16`` at the root and a buffer every 100 um. The kit's fanout limit of 8
 binds the clock tree too, so leaf clusters hold at most eight sinks within 60 um. The mean
-insertion delay at the registers is about 2.2 ns at the slow corner and 0.95 ns at the fast
-one. Every pipeline stage has its own clock gate (``sg13g2_slgcp_1`` behind
+clock arrival at the port registers is 2.48 ns at the slow corner and 1.07 ns at the fast one
+in the sign-off run of r09. Every pipeline stage has its own clock gate (``sg13g2_slgcp_1`` behind
 ``crx_clock_gate``), enabled by the valid of the data entering the stage, with ``scan_en`` as its
 test enable. The gates are held open while their domain's reset is asserted, so that every
 register sees clock edges with its reset low. ``pclk`` reaches only the ``pclk`` half of the APB

@@ -39,7 +39,9 @@ Clocks and resets
 the phase at which the deserializer launches ``smp_*``, because the sample ports are budgeted
 against the mean clock arrival at the block's registers (2.6 ns of input delay). ``pclk`` is the
 APB clock (50 MHz), asynchronous to ``clk``. Both resets are asynchronous active-low inputs with
-their own synchronizers inside. The clock insertion delay inside the block is reported by the
+their own synchronizers inside. Each acts asynchronously only on its own clock domain and reaches
+the other half of the APB bridge as a synchronized flag, so the chip may assert either reset at
+any time and in any order. The clock insertion delay inside the block is reported by the
 project's clock figures script.
 
 Port timing
