@@ -18,7 +18,7 @@ OPENROAD := openroad -no_init -exit
 # $(call stage,NAME,INPUT FILES,SETTINGS,COMMAND)
 define stage
 	@mkdir -p $(BUILD)/$(1)
-	@hash=$$( { sha256sum $(2); echo '$(3) $(TOOLS)'; } | sha256sum | cut -d' ' -f1 ); \
+	@hash=$$( { sha256sum $(2) | cut -d" " -f1; echo '$(3) $(TOOLS)'; } | sha256sum | cut -d' ' -f1 ); \
 	if [ -f $(BUILD)/$(1)/crx.odb -o -f $(BUILD)/$(1)/crx.v ] && [ "$$(cat $(BUILD)/$(1)/inputs.sha256 2>/dev/null)" = "$$hash" ]; then \
 	  echo "$(1): inputs unchanged"; \
 	else \
@@ -133,10 +133,11 @@ ci:
 # Sign-off from a clean checkout: the command, then the project's own checks,
 # which run even when the command fails.
 SIGNOFF_JOBS ?= 8
+SIGNOFF_FLAGS ?=
 
 signoff: gds
 	@status=0; \
-	signoff run signoff/crx.toml -j $(SIGNOFF_JOBS) || status=1; \
+	signoff run signoff/crx.toml -D build=$(BUILD) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) checks || status=1; \
 	exit $$status
 
@@ -145,7 +146,7 @@ signoff: gds
 CHECK_DATABASE ?=
 CHECK_NETLIST ?=
 
-.PHONY: checks scan-shift reset-x reset-domains loop-filter-slack clock-tree-figures netlist-latency
+.PHONY: checks power-sources scan-shift reset-x reset-domains loop-filter-slack clock-tree-figures netlist-latency
 
 checks:
 	CHECK_DATABASE=$(CHECK_DATABASE) CHECK_NETLIST=$(CHECK_NETLIST) scripts/run_checks.sh
@@ -164,6 +165,9 @@ loop-filter-slack:
 
 clock-tree-figures:
 	scripts/clock_tree_figures.sh $(CHECK_DATABASE)
+
+power-sources:
+	scripts/power_sources.sh --write $(BUILD)/pdn/crx.odb
 
 netlist-latency:
 	scripts/netlist_latency.sh $(CHECK_NETLIST)

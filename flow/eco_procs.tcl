@@ -16,6 +16,21 @@ proc eco_report_slack {report title} {
   close $file
 }
 
+# slew, capacitance and fanout misses at the loaded corners, appended to a
+# report, and their count returned
+proc eco_report_electrical {report title} {
+  set slew [sta::max_slew_violation_count]
+  set capacitance [sta::max_capacitance_violation_count]
+  set fanout [sta::max_fanout_violation_count]
+  set file [open $report a]
+  puts $file "== $title: electrical misses, slew $slew, capacitance $capacitance, fanout $fanout"
+  close $file
+  if {$slew + $capacitance + $fanout} {
+    tee -append -quiet -file $report {report_check_types -max_slew -max_capacitance -max_fanout -violators}
+  }
+  return [expr {$slew + $capacitance + $fanout}]
+}
+
 # Clock pins over the slew target and slack at the typical corner. That
 # corner runs in a session of its own, since a corner added to this one after
 # the others breaks the resizer's wire estimates.

@@ -65,17 +65,26 @@ set derived_height [expr {$row_height * round(sqrt($core_area / $core_aspect) / 
 set derived_width [expr {$site_width * round($core_area / $derived_height / $site_width)}]
 puts [format "outline derived from this netlist: core %.2f x %.2f um" $derived_width $derived_height]
 
-# The outline was frozen with the RTL, from the synthesized area then
-# (386,001 um2 of cells and 328,061 um2 of SRAMs at 53%). It no longer follows
-# the netlist, so that the chip's floorplan can rely on it.
-set core_width 2601.60
-set core_height 517.86
+# The outline was frozen with the RTL from the synthesized area then (386,001 um2
+# of cells and 328,061 um2 of SRAMs at 53%), and no longer follows the netlist,
+# so that the chip's floorplan can rely on it. The outline is the die: a 5:1
+# rectangle of 1,416,823 um2 on the site grid (2,661.60 = 5,545 sites of
+# 0.48 um). The core is the die less the pin margin: its origin stays on the
+# routing grid at (10.08, 11.34), it holds 135 rows of 3.78 um and 5,503
+# sites, and leaves 10.08 um at the east and 10.68 um at the north.
+set die_urx 2661.60
+set die_ury 532.32
 set margin_x [expr {$site_width * ceil($core_margin / $site_width)}]
 set margin_y [expr {$row_height * ceil($core_margin / $row_height)}]
+set core_rows [expr {int(floor(($die_ury - $margin_y - $core_margin + 1e-6) / $row_height))}]
+set core_sites [expr {int(floor(($die_urx - $margin_x - $core_margin + 1e-6) / $site_width))}]
+set core_width [expr {$core_sites * $site_width}]
+set core_height [expr {$core_rows * $row_height}]
 set core_urx [expr {$margin_x + $core_width}]
 set core_ury [expr {$margin_y + $core_height}]
-set die_urx [expr {$core_urx + $margin_x}]
-set die_ury [expr {$core_ury + $margin_y}]
+if {abs($die_urx / $die_ury - 5.0) > 1e-6} {
+  error "die $die_urx x $die_ury is not 5:1"
+}
 puts [format "outline: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um, utilization %.3f" \
   $cell_area $macro_area $core_width $core_height \
   [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]]

@@ -21,9 +21,26 @@ set core [$block getCoreArea]
 set die [$block getDieArea]
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 
-# outline: a 5:1 core at 53% starting utilization
-set aspect [expr {double([$core dx]) / [$core dy]}]
-result aspect [expr {abs($aspect - 5.0) < 0.05}] [format "core %.2f x %.2f um, aspect %.3f" [um [$core dx]] [um [$core dy]] $aspect]
+# outline: a 5:1 die of the frozen area, the core the die less the pin margin
+set die_width [um [$die dx]]
+set die_height [um [$die dy]]
+set die_area [expr {$die_width * $die_height}]
+set aspect [expr {$die_width / $die_height}]
+result aspect [expr {abs($aspect - 5.0) <= 0.002}] [format "die %.2f x %.2f um, aspect %.4f" $die_width $die_height $aspect]
+result die_area [expr {$die_area >= 1416000 && $die_area <= 1417167}] [format "%.0f um2, frozen at 1,416,000 to 1,417,167" $die_area]
+set margins [list [um [expr {[$core xMin] - [$die xMin]}]] [um [expr {[$core yMin] - [$die yMin]}]] \
+  [um [expr {[$die xMax] - [$core xMax]}]] [um [expr {[$die yMax] - [$core yMax]}]]]
+set margin_ok 1
+foreach margin $margins {
+  if {$margin < 10.0 || $margin > 10.0 + 3.78} {
+    set margin_ok 0
+  }
+}
+result pin_margin $margin_ok [format "core %.2f x %.2f um, margins west %.2f, south %.2f, east %.2f, north %.2f um" \
+  [um [$core dx]] [um [$core dy]] {*}$margins]
+set frozen_area [expr {386001.0 + 328061.0}]
+result frozen_utilization [expr {abs($frozen_area / $core_area - 0.53) <= 0.005}] \
+  [format "%.2f%% of the core from the area frozen with the RTL (714,062 um2)" [expr {100 * $frozen_area / $core_area}]]
 set synth_area {}
 if {[catch {open $::env(SYNTH_REPORT)} file]} {
   result start_utilization 0 "no synthesis report: $file"

@@ -10,7 +10,7 @@ mkdir -p $checks
 summary=$checks/summary.txt
 : > $summary
 
-for check in reset_domains: scan_shift:"$database" reset_x:"$netlist" loop_filter_slack:"$database" \
+for check in reset_domains: power_sources:"$database" scan_shift:"$database" reset_x:"$netlist" loop_filter_slack:"$database" \
              clock_tree_figures:"$database" netlist_latency:"$netlist"; do
   name=${check%%:*}
   input=${check#*:}

@@ -5,13 +5,10 @@ set database $::env(ODB)
 read_db $database
 set block [ord::get_db_block]
 
-# Sign-off reads the cells from the platform's copy of the Liberty (revision
-# 0.1.3), which the flow's kit copy (0.1.4) does not match: its cells are about
-# 4% slower, 0.30 ns over the loop-filter update. Read sign-off's files.
-set signoff_lib_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib
-read_liberty $signoff_lib_dir/sg13g2_stdcell_slow_1p08V_125C.lib
-foreach master $sram_masters {
-  read_liberty $signoff_lib_dir/${master}_slow_1p08V_125C.lib
+# kit Liberty, as sign-off reads it
+read_liberty $slow_lib
+foreach lib $sram_slow_libs {
+  read_liberty $lib
 }
 
 # A built tree leaves no register clock net with more than a leaf cluster

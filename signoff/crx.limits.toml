@@ -82,3 +82,9 @@ min = 4.0
 [[goal]]
 figure = "bench_latency_cycles"
 max = 10
+
+# outline fixed at RTL freeze: the die area that 53% starting utilization gave
+[[goal]]
+figure = "die_area_um2"
+min = 1416000
+max = 1417167
