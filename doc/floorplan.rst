@@ -10,31 +10,27 @@ run named in each table, and the scripts find every object by query (master name
 Outline
 -------
 
-The outline is derived from the synthesized standard-cell area and the four SRAMs at a starting
-utilization of 53% and a core aspect of 5:1. The core is rounded to the row height (3.78 um) and
-site width (0.48 um). The die adds a margin of about 10 um on every side for pin access.
+The outline is the die, a 5:1 rectangle of the area that a starting utilization of 53% gave
+at RTL freeze. It was fixed then and no longer follows the netlist, so that the chip's floorplan
+can keep a slot of exactly this size between the deserializer and the decoder. The core is the
+die less a pin margin of about 10 um on every side. Its origin sits on the routing grid, and it
+is rounded down to whole rows (3.78 um) and sites (0.48 um), which leaves 10.68 um at the north
+edge.
 
-====================================  ==================  =====================
-figure                                value               source
-====================================  ==================  =====================
-standard cells at synthesis           386,001 um2         run r02, synthesis
-SRAMs, 2 x 70,850 + 2 x 93,180        328,061 um2         LEF
-core area at 53%                      1.347 mm2           derived
-core                                  2,601.60 x 517.86   run r02, floorplan
-die                                   2,621.76 x 540.54   run r02, floorplan
-====================================  ==================  =====================
+====================================  =====================================  ====================
+figure                                value                                  source
+====================================  =====================================  ====================
+standard cells at RTL freeze          386,001 um2                            synthesis, r02
+SRAMs, 2 x 70,850 + 2 x 93,180        328,061 um2                            LEF
+die                                   2,661.60 x 532.32 um, 1,416,823 um2    frozen, 5.000:1
+core                                  2,641.44 x 510.30 um, 1,347,927 um2    135 rows, 5,503 sites
+core origin                           (10.08, 11.34) um
+starting utilization                  52.97% of the core                     frozen area
+====================================  =====================================  ====================
 
-The outline was fixed at RTL freeze and no longer follows the netlist:
-
-=================  =======================================
-item               frozen value
-=================  =======================================
-die                2,621.76 x 540.54 um, 1,417,166 um2
-core               2,601.60 x 517.86 um, 1,347,265 um2
-core origin        (10.08, 11.34) um
-=================  =======================================
-
-The die is 4.85:1, because the pin margin is added to a 5:1 core.
+Up to r10 the pin margin was added to a 5:1 core, which gave a 4.85:1 die of 2,621.76 x
+540.54 um. The floorplan check (``make check-floorplan``) holds the die to 5:1 and to the frozen
+area, and fails on that earlier outline.
 
 SRAM rows
 ---------
@@ -52,7 +48,7 @@ south, flush with the edge  ``u_trace``, ``u_tags`` (256x64), 1,569 um long     
 ==========================  ======================================================  ===========
 
 Each macro has a 10 um halo, as a placement blockage and cut rows. The band between the rows is
-about 260 um high and holds the APB bridge, register file and memory controllers. The macros'
+about 250 um high and holds the APB bridge, register file and memory controllers. The macros'
 pins all lie on one long edge, so every pin faces the band. The SRAM read path (clock to
 ``A_DOUT`` of 5.15 to 5.36 ns at the slow corner, into a flop placed at the pin) is the tightest
 path after the loop-filter update, at about 1.0 ns of slack.
@@ -83,7 +79,7 @@ pitch over each SRAM that cross its Metal4 supply pins (``VDD!``, ``VDDARRAY!``,
 meet the TopMetal1 straps. TopMetal2 is left to the chip.
 
 The static drop limit is 3% of 1.2 V, 36 mV, shared with the chip's own grid. At 100 mW (about
-83 mA at 1.2 V) a TopMetal1 strap (0.021 ohm per square, 6 um wide, 518 um long) carries about
+83 mA at 1.2 V) a TopMetal1 strap (0.021 ohm per square, 6 um wide, 532 um long) carries about
 4.8 uA per um. Fed from both ends its drop is about 0.6 mV, and fed from one end about 2.3 mV.
 The Metal1 rails between straps add about 0.05 mV. The block's own share of the budget is
 therefore small, and the rest is left to the chip.
