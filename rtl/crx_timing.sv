@@ -123,32 +123,27 @@ module crx_timing #(
 
   assign ted_error = term[0] + term[1] + term[2] + term[3];
 
-  // The gain shifts are taken here, one stage early, to keep them off the
-  // integrator's own cycle.
-  logic signed [25:0] integral_step_6;
-  logic signed [25:0] prop_6;
-
+  // Only the 11-bit error is registered here. Its sum already crosses the strip in this cycle,
+  // so the gain shifts are taken in stage 7.
   always_ff @(posedge clk_6 or negedge reset_n) begin
     if (!reset_n) begin
       ted_error_6 <= '0;
-      integral_step_6 <= '0;
-      prop_6 <= '0;
       last_negative <= 1'b0;
     end else begin
       ted_error_6 <= ted_error;
-      integral_step_6 <= 26'(ted_error) <<< ki_copy;
-      prop_6 <= 26'(ted_error) <<< kp_copy;
       last_negative <= negative[4];
     end
   end
 
   // stage 7: integrator and proportional term
+  logic signed [25:0] integral_step;
   logic signed [26:0] integ_sum;
   logic signed [23:0] integ;
   logic signed [25:0] prop_7;
   logic signed [10:0] ted_error_7;
 
-  assign integ_sum = 27'(integ) + 27'(integral_step_6);
+  assign integral_step = 26'(ted_error_6) <<< ki_copy;
+  assign integ_sum = 27'(integ) + 27'(integral_step);
 
   always_ff @(posedge clk_7 or negedge reset_n) begin
     if (!reset_n) begin
@@ -161,7 +156,7 @@ module crx_timing #(
       end else begin
         integ <= integ_sum[23:0];
       end
-      prop_7 <= prop_6;
+      prop_7 <= 26'(ted_error_6) <<< kp_copy;
       ted_error_7 <= ted_error_6;
     end
   end
