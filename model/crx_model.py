@@ -217,55 +217,59 @@ class CrxModel:
             self.sync = [1, self.sync[0]]
             return self.outputs()
 
-        # Stages are evaluated from the output end back, so stages 7 and 2 read
-        # the saturation flags and the NCO step as they were before this edge.
+        # Every cycle moves one stage on, and the stages are then evaluated from the
+        # output end back, so that the carrier update and stage 2 read the saturation
+        # flags and the NCO step as they were before this edge. The carrier's stages
+        # keep their numbers at order 3, where it has no product stage.
         pipe = self.pipe
         top = self.stages
         x = self.extra
         step_old = self.step_reg
         sat_hi_old = self.sat_hi
         sat_lo_old = self.sat_lo
+        for s in range(top, 1, -1):
+            pipe[s] = pipe[s - 1]
 
         # stage 10: tag write
-        cyc = pipe[top - 1]
-        pipe[top] = cyc
+        cyc = pipe[top]
         if cyc is not None and cyc.mark:
             self._tag_write(cyc)
 
-        # stage 9: symbol outputs
-        cyc = pipe[top - 2]
-        pipe[top - 1] = cyc
+        # stage 9: symbol outputs and carrier command
+        cyc = pipe[top - 1]
         if cyc is not None:
             self._stage_symbols(cyc)
         else:
             self.sym_valid = 0
             self.sym_mark = 0
             self.sym_slip = 0
+        cyc = pipe[9]
+        if cyc is not None:
+            self._carrier_command(cyc)
 
-        # stage 8: command and NCO step
+        # stage 8: NCO step and carrier loop-filter update
+        cyc = pipe[8 + x]
+        if cyc is not None:
+            self._timing_step(cyc)
+        cyc = pipe[8]
+        if cyc is not None:
+            self._carrier_update(cyc, sat_hi_old, sat_lo_old)
+
+        # stage 7: timing integrator and carrier error
         cyc = pipe[7 + x]
-        pipe[8 + x] = cyc
         if cyc is not None:
-            self._stage_command(cyc)
+            self._timing_integrator(cyc)
+        cyc = pipe[7]
+        if cyc is not None:
+            self._carrier_error(cyc)
 
-        # stage 7: loop-filter update
+        # stage 6: timing error, soft symbols, correlator
         cyc = pipe[6 + x]
-        pipe[7 + x] = cyc
-        if cyc is not None:
-            self._stage_loop_filter(cyc, sat_hi_old, sat_lo_old)
-
-        # stage 6: detectors, soft symbols, correlator
-        cyc = pipe[5 + x]
-        pipe[6 + x] = cyc
         if cyc is not None:
             self._stage_detect(cyc)
 
-        for s in range(5 + x, 2, -1):
-            pipe[s] = pipe[s - 1]
-
         # stage 2: interpolants from the window
-        cyc = pipe[1]
-        pipe[2] = cyc
+        cyc = pipe[2]
         if cyc is not None:
             self._stage_interp(cyc, step_old)
 
@@ -341,15 +345,6 @@ class CrxModel:
         self.last_h = prev
         cyc.e = e
 
-        # carrier error and shifted errors
-        d = 0
-        for k in range(4):
-            d += on_q[k] if on_i[k] >= 0 else -on_q[k]
-        cyc.d = d
-        gain = regs[CAR_GAIN]
-        cyc.ep = d << (gain & 15)
-        cyc.ei = d << ((gain >> 8) & 15)
-
         # soft symbols
         soft = []
         for k in range(4):
@@ -399,9 +394,8 @@ class CrxModel:
         if old and -32 in soft:
             self.cover["data_sat"] += 1
 
-    def _stage_loop_filter(self, cyc, sat_hi, sat_lo):
-        regs = self.regs
-        gain = regs[TIM_GAIN]
+    def _timing_integrator(self, cyc):
+        gain = self.regs[TIM_GAIN]
         e = cyc.e
         total = self.timing_integ + (e << ((gain >> 8) & 15))
         self.timing_integ = sat(total, 24)
@@ -410,6 +404,24 @@ class CrxModel:
         cyc.vp = e << (gain & 15)
         cyc.timing_integ = self.timing_integ
 
+    def _timing_step(self, cyc):
+        total = (cyc.timing_integ + cyc.vp) >> 8
+        self.step_reg = sat(total, 18)
+        if total != self.step_reg:
+            self.cover["step_sat"] += 1
+        cyc.step = self.step_reg
+
+    def _carrier_error(self, cyc):
+        d = 0
+        for k in range(4):
+            d += cyc.on_q[k] if cyc.on_i[k] >= 0 else -cyc.on_q[k]
+        cyc.d = d
+        gain = self.regs[CAR_GAIN]
+        cyc.ep = d << (gain & 15)
+        cyc.ei = d << ((gain >> 8) & 15)
+
+    def _carrier_update(self, cyc, sat_hi, sat_lo):
+        regs = self.regs
         ei = cyc.ei
         hold = (sat_hi and ei > 0) or (sat_lo and ei < 0)
         if not hold:
@@ -428,12 +440,7 @@ class CrxModel:
             self.cover["hold_hi" if sat_hi else "hold_lo"] += 1
         cyc.carrier_integ = self.carrier_integ
 
-    def _stage_command(self, cyc):
-        total = (cyc.timing_integ + cyc.vp) >> 8
-        self.step_reg = sat(total, 18)
-        if total != self.step_reg:
-            self.cover["step_sat"] += 1
-        cyc.step = self.step_reg
+    def _carrier_command(self, cyc):
         u = (cyc.carrier_integ + cyc.ep) >> 12
         self.sat_hi = 1 if u > 32767 else 0
         self.sat_lo = 1 if u < -32768 else 0

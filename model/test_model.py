@@ -146,7 +146,7 @@ def test_tag_count():
 
 
 def test_latency():
-    for order, edges in ((1, 9), (2, 9), (3, 10)):
+    for order, edges in ((1, 10), (2, 10), (3, 10)):
         case = gen_cases.case_latency(order)
         assert case.files["latency.txt"] == "%d\n" % edges
 

@@ -180,7 +180,9 @@ module crx #(
     .trace_tim_integ(trace_tim_integ)
   );
 
-  crx_carrier u_carrier (
+  crx_carrier #(
+    .INTERP_ORDER(INTERP_ORDER)
+  ) u_carrier (
     .clk(clk),
     .reset_n(reset_n),
     .scan_en(scan_en),

@@ -1,9 +1,12 @@
-// Carrier recovery. The Costas detector sums sign(I) times Q over the four lanes at stage 6 and
-// shifts the sum by both gains. Stage 7 is the loop-filter update, a single-cycle recurrence on
-// the 28-bit integrator, and stage 8 adds the proportional term and saturates the command.
-// The integrator holds while the last command sat at a limit and the error pushes further out.
+// Carrier recovery. Each lane's product sign(I) times Q is registered at stage 6, so that only
+// the four 9-bit products cross the strip to the east end. Stage 7 sums them and shifts the sum
+// by both gains, stage 8 is the loop-filter update, a single-cycle recurrence on the 28-bit
+// integrator, and stage 9 adds the proportional term and saturates the command. The integrator
+// holds while the last command sat at a limit and the error pushes further out.
 
-module crx_carrier (
+module crx_carrier #(
+  parameter int INTERP_ORDER = 2
+) (
   input  logic        clk,
   input  logic        reset_n,
   input  logic        scan_en,
@@ -44,59 +47,93 @@ module crx_carrier (
     end
   end
 
-  // valid of stages 6, 7 and 8
-  logic valid_6;
+  // lane products
+  logic signed [8:0] term [4];
+
+  for (genvar k = 0; k < 4; k++) begin : lanes
+    logic signed [7:0] quadrature;
+
+    assign quadrature = on_q[8*k+:8];
+    assign term[k] = on_i[8*k+7] ? -9'(quadrature) : 9'(quadrature);
+  end
+
+  // stage 6: lane products
+  // Order 3 has one interpolator stage more, so there the products go straight into stage 7
+  // and the command still leaves within the ten-edge bound.
+  logic signed [8:0] product [4];
+  logic              product_valid;
+
+  if (INTERP_ORDER < 3) begin : product_stage
+    logic clk_6;
+    logic valid_6;
+
+    always_ff @(posedge clk or negedge reset_n) begin
+      if (!reset_n) begin
+        valid_6 <= 1'b0;
+      end else begin
+        valid_6 <= y_valid;
+      end
+    end
+
+    crx_clock_gate u_gate_6 (
+      .clk(clk),
+      .reset_n(reset_n),
+      .enable(y_valid),
+      .test_enable(scan_en),
+      .gated_clk(clk_6)
+    );
+
+    always_ff @(posedge clk_6 or negedge reset_n) begin
+      if (!reset_n) begin
+        product <= '{default: '0};
+      end else begin
+        product <= term;
+      end
+    end
+
+    assign product_valid = valid_6;
+  end else begin : product_direct
+    assign product = term;
+    assign product_valid = y_valid;
+  end
+
+  // valid of stages 7, 8 and 9
   logic valid_7;
+  logic valid_8;
 
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
-      valid_6 <= 1'b0;
       valid_7 <= 1'b0;
+      valid_8 <= 1'b0;
       cmd_valid <= 1'b0;
     end else begin
-      valid_6 <= y_valid;
-      valid_7 <= valid_6;
-      cmd_valid <= valid_7;
+      valid_7 <= product_valid;
+      valid_8 <= valid_7;
+      cmd_valid <= valid_8;
     end
   end
 
   // stage clocks
   // The integrator's gate is closed while the hold applies, so the hold costs nothing on the
   // update path. Both terms of the hold come straight from registers.
-  logic clk_6;
   logic clk_7;
   logic clk_8;
+  logic clk_9;
   logic integ_clk;
   logic hold;
   logic at_high;
   logic at_low;
-  logic rising_6;
-  logic falling_6;
+  logic rising_7;
+  logic falling_7;
 
-  assign hold = (at_high & rising_6) | (at_low & falling_6);
-
-  crx_clock_gate u_gate_6 (
-    .clk(clk),
-    .reset_n(reset_n),
-    .enable(y_valid),
-    .test_enable(scan_en),
-    .gated_clk(clk_6)
-  );
+  assign hold = (at_high & rising_7) | (at_low & falling_7);
 
   crx_clock_gate u_gate_7 (
     .clk(clk),
     .reset_n(reset_n),
-    .enable(valid_6),
+    .enable(product_valid),
     .test_enable(scan_en),
     .gated_clk(clk_7)
-  );
-
-  crx_clock_gate u_gate_integ (
-    .clk(clk),
-    .reset_n(reset_n),
-    .enable(valid_6 & ~hold),
-    .test_enable(scan_en),
-    .gated_clk(integ_clk)
   );
 
   crx_clock_gate u_gate_8 (
@@ -107,39 +144,47 @@ module crx_carrier (
     .gated_clk(clk_8)
   );
 
-  // stage 6: Costas detector and shifted errors
-  logic signed [10:0] term [4];
+  crx_clock_gate u_gate_integ (
+    .clk(clk),
+    .reset_n(reset_n),
+    .enable(valid_7 & ~hold),
+    .test_enable(scan_en),
+    .gated_clk(integ_clk)
+  );
+
+  crx_clock_gate u_gate_9 (
+    .clk(clk),
+    .reset_n(reset_n),
+    .enable(valid_8),
+    .test_enable(scan_en),
+    .gated_clk(clk_9)
+  );
+
+  // stage 7: Costas detector and shifted errors
   logic signed [10:0] error;
-  logic signed [10:0] error_6;
-  logic signed [25:0] prop_6;
-  logic signed [25:0] integral_6;
+  logic signed [10:0] error_7;
+  logic signed [25:0] prop_7;
+  logic signed [25:0] integral_7;
 
-  for (genvar k = 0; k < 4; k++) begin : lanes
-    logic signed [7:0] quadrature;
+  assign error = 11'(product[0]) + 11'(product[1]) + 11'(product[2]) + 11'(product[3]);
 
-    assign quadrature = on_q[8*k+:8];
-    assign term[k] = on_i[8*k+7] ? -11'(quadrature) : 11'(quadrature);
-  end
-
-  assign error = term[0] + term[1] + term[2] + term[3];
-
-  always_ff @(posedge clk_6 or negedge reset_n) begin
+  always_ff @(posedge clk_7 or negedge reset_n) begin
     if (!reset_n) begin
-      error_6 <= '0;
-      prop_6 <= '0;
-      integral_6 <= '0;
-      rising_6 <= 1'b0;
-      falling_6 <= 1'b0;
+      error_7 <= '0;
+      prop_7 <= '0;
+      integral_7 <= '0;
+      rising_7 <= 1'b0;
+      falling_7 <= 1'b0;
     end else begin
-      error_6 <= error;
-      prop_6 <= 26'(error) <<< kp_copy;
-      integral_6 <= 26'(error) <<< ki_copy;
-      rising_6 <= !error[10] && (error != '0);
-      falling_6 <= error[10];
+      error_7 <= error;
+      prop_7 <= 26'(error) <<< kp_copy;
+      integral_7 <= 26'(error) <<< ki_copy;
+      rising_7 <= !error[10] && (error != '0);
+      falling_7 <= error[10];
     end
   end
 
-  // stage 7: loop-filter update
+  // stage 8: loop-filter update
   // Both limit tests are formed from the integrator, the error and the limit in one sum each,
   // in parallel with the update sum, instead of comparing that sum afterwards. The operand
   // order differs from the update sum on purpose, so synthesis does not share the adder.
@@ -152,12 +197,12 @@ module crx_carrier (
   logic               above;
   logic               below;
   logic signed [27:0] integ;
-  logic signed [25:0] prop_7;
-  logic signed [10:0] error_7;
+  logic signed [25:0] prop_8;
+  logic signed [10:0] error_8;
 
-  assign sum = integ + 28'(integral_6);
-  assign above_margin = 30'(lim_hi_copy) - 30'(integ) - 30'(integral_6);
-  assign below_margin = 30'(integ) - 30'(lim_lo_copy) + 30'(integral_6);
+  assign sum = integ + 28'(integral_7);
+  assign above_margin = 30'(lim_hi_copy) - 30'(integ) - 30'(integral_7);
+  assign below_margin = 30'(integ) - 30'(lim_lo_copy) + 30'(integral_7);
   assign above = above_margin[29];
   assign below = below_margin[29];
 
@@ -173,24 +218,24 @@ module crx_carrier (
     end
   end
 
-  always_ff @(posedge clk_7 or negedge reset_n) begin
+  always_ff @(posedge clk_8 or negedge reset_n) begin
     if (!reset_n) begin
-      prop_7 <= '0;
-      error_7 <= '0;
+      prop_8 <= '0;
+      error_8 <= '0;
     end else begin
-      prop_7 <= prop_6;
-      error_7 <= error_6;
+      prop_8 <= prop_7;
+      error_8 <= error_7;
     end
   end
 
   assign car_integ = integ;
 
-  // stage 8: command
+  // stage 9: command
   logic signed [16:0] command;
 
-  assign command = 17'((29'(integ) + 29'(prop_7)) >>> 12);
+  assign command = 17'((29'(integ) + 29'(prop_8)) >>> 12);
 
-  always_ff @(posedge clk_8 or negedge reset_n) begin
+  always_ff @(posedge clk_9 or negedge reset_n) begin
     if (!reset_n) begin
       act_cmd <= '0;
       at_high <= 1'b0;
@@ -205,7 +250,7 @@ module crx_carrier (
       end
       at_high <= !command[16] && command[15];
       at_low <= command[16] && !command[15];
-      trace_car_error <= error_7;
+      trace_car_error <= error_8;
       trace_car_integ <= integ[27:14];
     end
   end

@@ -168,19 +168,58 @@ module crx_timing #(
   // saturation.
   logic signed [25:0] step_sum;
   logic signed [17:0] step;
+  logic [10:0]        trace_error_8;
+  logic [11:0]        trace_integ_8;
 
   assign step_sum = 26'(integ) + prop_7;
 
   always_ff @(posedge clk_8 or negedge reset_n) begin
     if (!reset_n) begin
       step <= '0;
-      trace_ted_error <= '0;
-      trace_tim_integ <= '0;
+      trace_error_8 <= '0;
+      trace_integ_8 <= '0;
     end else begin
       step <= 18'(step_sum >>> 8);
-      trace_ted_error <= ted_error_7;
-      trace_tim_integ <= integ[23:12];
+      trace_error_8 <= ted_error_7;
+      trace_integ_8 <= integ[23:12];
     end
+  end
+
+  // stage 9: trace values
+  // The carrier issues its command at stage 9 at every order, so below order 3 the trace
+  // values wait one stage more to stay with the command of their own cycle.
+  if (INTERP_ORDER < 3) begin : trace_stage
+    logic clk_9;
+    logic valid_8;
+
+    always_ff @(posedge clk or negedge reset_n) begin
+      if (!reset_n) begin
+        valid_8 <= 1'b0;
+      end else begin
+        valid_8 <= valid_7;
+      end
+    end
+
+    crx_clock_gate u_gate_9 (
+      .clk(clk),
+      .reset_n(reset_n),
+      .enable(valid_8),
+      .test_enable(scan_en),
+      .gated_clk(clk_9)
+    );
+
+    always_ff @(posedge clk_9 or negedge reset_n) begin
+      if (!reset_n) begin
+        trace_ted_error <= '0;
+        trace_tim_integ <= '0;
+      end else begin
+        trace_ted_error <= trace_error_8;
+        trace_tim_integ <= trace_integ_8;
+      end
+    end
+  end else begin : trace_direct
+    assign trace_ted_error = trace_error_8;
+    assign trace_tim_integ = trace_integ_8;
   end
 
   // NCO

@@ -1,5 +1,5 @@
 // Decimated loop trace of 256 entries in one 256x64 SRAM.
-// An arm outside a trace starts one. Of the valid cycles that reach stage 8,
+// An arm outside a trace starts one. Of the valid cycles that reach stage 9,
 // the first and then every (decim + 1)th is taken into a pipeline register
 // beside the SRAM and written one cycle later. After the last entry is in the
 // SRAM the trace is frozen and can be read until it is armed again.

@@ -472,6 +472,7 @@ module crx_tb;
   // the integrator back by 16 |d|. At |d| near 512 that and the proportional term come to
   // about 2.5 command steps, so the very first command with the reversed error is off the limit.
   localparam int RECOVERY_COMMANDS = 1;
+  localparam int COMMAND_STAGE = 9;
   localparam int COMMAND_HIGH = 32767;
   localparam int COMMAND_LOW = -32768;
 
@@ -529,12 +530,13 @@ module crx_tb;
     windup_moves = 0;
   endtask
 
-  // act_cmd after edge n is the command of the cycle captured at edge n - 7
+  // act_cmd is loaded at stage 9, so after edge n it holds the command of the cycle captured
+  // at edge n - 8
   task automatic windup_check(input int n);
     int m;
     int error;
     int command;
-    m = n - 7;
+    m = n - (COMMAND_STAGE - 1);
     if (m < 0 || m >= edge_count || !car_command[m]) return;
     error = car_error[m];
     command = int'(signed'(act_cmd));
