@@ -1,8 +1,9 @@
-// Carrier recovery. Each lane's product sign(I) times Q is registered at stage 6, so that only
-// the four 9-bit products cross the strip to the east end. Stage 7 sums them and shifts the sum
-// by both gains, stage 8 is the loop-filter update, a single-cycle recurrence on the 28-bit
-// integrator, and stage 9 adds the proportional term and saturates the command. The integrator
-// holds while the last command sat at a limit and the error pushes further out.
+// Carrier recovery. Each lane's product sign(I) times Q is registered at stage 6, so that the
+// crossing from the interpolators to the east end and the error sum take a cycle each. Stage 7
+// sums the products and shifts the sum by both gains, stage 8 is the loop-filter update, a
+// single-cycle recurrence on the 28-bit integrator, and stage 9 adds the proportional term and
+// saturates the command. The integrator holds while the last command sat at a limit and the
+// error pushes further out.
 
 module crx_carrier #(
   parameter int INTERP_ORDER = 2
@@ -47,7 +48,7 @@ module crx_carrier #(
     end
   end
 
-  // lane products
+  // sign(I) times Q of each lane
   logic signed [8:0] term [4];
 
   for (genvar k = 0; k < 4; k++) begin : lanes
@@ -85,15 +86,24 @@ module crx_carrier #(
 
     always_ff @(posedge clk_6 or negedge reset_n) begin
       if (!reset_n) begin
-        product <= '{default: '0};
+        product[0] <= '0;
+        product[1] <= '0;
+        product[2] <= '0;
+        product[3] <= '0;
       end else begin
-        product <= term;
+        product[0] <= term[0];
+        product[1] <= term[1];
+        product[2] <= term[2];
+        product[3] <= term[3];
       end
     end
 
     assign product_valid = valid_6;
   end else begin : product_direct
-    assign product = term;
+    for (genvar k = 0; k < 4; k++) begin : lanes
+      assign product[k] = term[k];
+    end
+
     assign product_valid = y_valid;
   end
 
