@@ -40,7 +40,7 @@ shift constraints and the integration notes.
        the command left at edge 10 at order 2 and 11 at order 3.
      - high
      - Gain shifts folded into the Costas sum stage (eight stages). Latency is defined for
-       sample 7, 9 edges at order 2 and 10 at order 3.
+       sample 7, 9 edges at order 2 and 10 at order 3 (10 at every order since R-3).
      - ``latency``: only sample 7 of ``smp_q`` changes in one cycle, edges counted to the first
        change of ``act_cmd`` (``FIGURE latency_cycles``), on RTL and on the final netlist.
    * - DR-4
@@ -147,3 +147,33 @@ between them, the pin pitches on every edge, the loop-filter update's delay budg
 budgets, static IR drop through the TopMetal1 straps, the tag FIFO's write and pop ordering and
 the scan-mode SRAM enables. The SRAM read path has less slack than first planned (about 1.0 ns at
 the slow corner), and the placement runs report it.
+
+Layout review
+-------------
+
+Timing review of the routed layouts led to one RTL change after the freeze.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - R-3
+     - Stage-6 error sums rest on a fragile skew fix. The worst setup paths ran from the
+       interpolators along the north edge to stage 6 of the carrier loop (``prop_6``,
+       ``integral_6``, ``error_6``) and of the timing loop at the east end, where a four-lane
+       sum and a gain shift followed the crossing. They met the clock only with a delay cell
+       behind each stage-6 clock gate, and on r08 the tree's branches cancelled most of it.
+     - high
+     - The carrier registers each lane's sign(I) times Q (9 bits) at stage 6, which spends the
+       spare edge of the ten-edge bound. The sum and both shifts move to stage 7, the
+       loop-filter update to stage 8 and ``act_cmd`` to stage 9. At order 3 the product stage
+       is left out. The trace holds the timing loop's values one stage longer, so an entry
+       still holds one cycle. The timing loop registers only its 11-bit error at stage 6 and
+       takes the shifts at stage 7, with function and cycle timing unchanged.
+     - ``latency``: 10 edges on the RTL and on the synthesized netlist
+       (``netlist_latency``). The setup paths of the next layout run.

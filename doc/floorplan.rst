@@ -101,13 +101,18 @@ test enable. The gates are held open while their domain's reset is asserted, so 
 register sees clock edges with its reset low. ``pclk`` reaches only the ``pclk`` half of the APB
 bridge.
 
-Stage 6 of the carrier and timing loops sums interpolants from all along the strip, and it is
-the longest path after routing. Its clock is deliberately late. After the tree is built, a
-delay cell (``sg13g2_dlygate4sd2_1``, about 0.33 ns at the slow corner) is placed behind the
-stage-6 clock gate of each loop. The stage-7 integrators pay for it from their spare slack, so
-the loop-filter update still closes in one cycle. How much of that delay is a real gain depends
-on where the tree places the two branches. On r08 the carrier's stage-6 branch arrived early
-enough to cancel it, and the ECO stage below closed the rest.
+Both loops take their inputs from interpolators all along the strip, and the paths that cross
+it to the east end are the longest after routing. Up to r10 the carrier and timing loops summed
+the interpolants and shifted the sums by their gains in that one cycle (stage 6), and the
+layouts met the clock only with a delay cell (``sg13g2_dlygate4sd2_1``, about 0.33 ns at the
+slow corner) behind the stage-6 clock gate of each loop, paid for by the integrators' slack. How
+much of that delay was a real gain depended on where the tree placed the two branches. On r08
+the carrier's stage-6 branch arrived early enough to cancel it.
+
+The RTL now removes the cause (R-3 in the design review). The carrier registers each lane's
+9-bit product at stage 6, so the crossing and the sum with its shifts fall into two cycles
+instead of one. The timing loop registers only its 11-bit error sum at stage 6 and takes the
+shifts at stage 7. No layout of this RTL has been built yet.
 
 The routed layout then goes through an ECO stage before fill. It reads the routed wires with
 sign-off's corner capacitance, splits or upsizes the drivers of clock pins that see more than

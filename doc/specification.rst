@@ -59,18 +59,22 @@ stage  contents at the end of the stage                           unit
 3      Farrow coefficients                                        ``crx_interp``
 4      first multiply-add                                         ``crx_interp``
 5      interpolants, rounded and saturated to 8 bits              ``crx_interp``
-6      carrier and timing errors, shifted errors, soft symbols,   ``crx_carrier``,
-       marker history                                             ``crx_timing``, ...
-7      integrators (loop-filter update)                           ``crx_carrier``,
+6      timing error, carrier lane products, soft symbols,         ``crx_timing``,
+       marker history                                             ``crx_carrier``, ...
+7      carrier error and shifted errors, timing integrator        ``crx_carrier``,
                                                                   ``crx_timing``
-8      ``act_cmd``, NCO step                                      ``crx_carrier``,
+8      carrier integrator (loop-filter update), NCO step          ``crx_carrier``,
                                                                   ``crx_timing``
-9      ``sym_*`` output registers                                 ``crx_symbols``
+9      ``act_cmd``, ``sym_*`` output registers                    ``crx_carrier``,
+                                                                  ``crx_symbols``
 10     tag FIFO write                                             ``crx_tag_fifo``
 =====  =========================================================  ==========================
 
 With ``INTERP_ORDER`` = 3 one more multiply-add stage follows stage 4, and every later stage
-moves one edge later. In the rest of this document stage numbers are those of orders 1 and 2.
+moves one edge later, except in the carrier loop. At order 3 the carrier has no stage of lane
+products and sums the interpolants directly, so its stages 7 to 9 load at the same edges as at
+orders 1 and 2 and the latency stays within its limit. In the rest of this document stage
+numbers are those of orders 1 and 2.
 
 The pipeline never stalls. Stage ``s`` of a cycle whose samples were captured at edge ``t`` is
 loaded at edge ``t + s - 1``, whatever bubbles surround it. The valid bit of stage 1 is
@@ -194,22 +198,27 @@ The decision-directed Costas detector sums sign(I) times Q over the four lanes. 
 ``ki`` come from ``CAR_GAIN``, the integrator limits ``lim_hi`` and ``lim_lo`` (28-bit signed)
 from ``CAR_LIM_HI`` and ``CAR_LIM_LO``::
 
-    stage 6:  d  = sum over k of sgn(on_i[k]) * on_q[k]     carrier error, -512..512, 11 bits
+    stage 6:  p[k] = sgn(on_i[k]) * on_q[k]                  lane products, -128..128, 9 bits
+    stage 7:  d  = p[0] + p[1] + p[2] + p[3]                 carrier error, -512..512, 11 bits
               ep = d << kp                                   26 bits
               ei = d << ki                                   26 bits
-    stage 7:  hold = (sat_hi and ei > 0) or (sat_lo and ei < 0)
+    stage 8:  hold = (sat_hi and ei > 0) or (sat_lo and ei < 0)
               if not hold:
                   s = I + ei
                   I = lim_hi if s > lim_hi else lim_lo if s < lim_lo else s
-              ep7 = ep
-    stage 8:  u = (I + ep7) >>> 12
+              ep8 = ep
+    stage 9:  u = (I + ep8) >>> 12
               act_cmd = sat16(u)
               sat_hi = u > 32767
               sat_lo = u < -32768
 
+The interpolators lie all along the north edge and the loop filter at the east end, so the
+products are registered at stage 6, and the crossing and the sum with its shifts take a cycle
+each.
+
 ``I`` is the 28-bit integrator (reset 0). ``sat_hi`` and ``sat_lo`` are registers beside
-``act_cmd`` (reset 0), so the hold in stage 7 uses the flags of the command that is on
-``act_cmd`` at that edge, which is the last command issued. The stage-7 update is the
+``act_cmd`` (reset 0), so the hold in stage 8 uses the flags of the command that is on
+``act_cmd`` at that edge, which is the last command issued. The stage-8 update is the
 loop-filter update and is a single-cycle recurrence. The limits are compared in the order shown,
 so with ``lim_lo > lim_hi`` a sum above ``lim_hi`` gives ``lim_hi``.
 
@@ -268,7 +277,7 @@ Output port timing
 =================  =================================================================
 port               behaviour
 =================  =================================================================
-``act_cmd``        stage-8 command; holds between valid cycles; 0 after reset
+``act_cmd``        stage-9 command; holds between valid cycles; 0 after reset
 ``sym_valid``      stage-9 valid bit; low for exactly one cycle per bubble
 ``sym_slip``       stage-9 slip flag of the cycle, bit 0 for a repeated and bit 1 for a
                    dropped symbol ahead of lane 0, never both; 0 while ``sym_valid`` is low
@@ -308,8 +317,8 @@ stage 10. A tag that finds the FIFO full is dropped and counted in ``TAG_DROPPED
 Loop trace
 ----------
 
-Once armed, the trace records one valid cycle in every ``decim + 1`` at stage 8, starting with
-the first valid cycle that reaches stage 8 after the arm takes effect, until 256 entries are
+Once armed, the trace records one valid cycle in every ``decim + 1`` at stage 9, starting with
+the first valid cycle that reaches stage 9 after the arm takes effect, until 256 entries are
 written. It then stops and is frozen until armed again. Arming clears the frozen state and
 leaves ``TRACE_INDEX`` as it is. An entry holds values of one and the same
 cycle:
@@ -340,8 +349,8 @@ Latency is counted in ``clk`` rising edges from the edge that captures a sample 
 (edge 1) to the edge that first puts a command depending on it on ``act_cmd``, for the sample
 that arrives last, sample 7. Sample 7 is read by an on-time interpolant in the same cycle only
 when ``b = -1``. Otherwise it is read from the history in the next valid cycle, which is
-captured at edge 2 and reaches stage 8 at edge 9. The latency is therefore 9 edges at orders
-1 and 2 and 10 at order 3, against the limit of 10.
+captured at edge 2 and reaches stage 9 at edge 10. The latency is therefore 10 edges at every
+order, against the limit of 10.
 
 Note that a measurement needs a nonzero ``mu``. At the reset phase (``mu`` = 0) every
 interpolant equals its tap ``x[m]``, and no on-time interpolant depends on sample 7 of the

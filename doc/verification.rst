@@ -30,7 +30,7 @@ snapshot        trigger, capture, read-back, refused reads, trigger during captu
 reset_clk       ``rst_n`` in mid-traffic, a read while it is held and one in the first ``pclk``
                 cycle after release
 latency         one change of sample 7 of ``smp_q``, edges counted to ``act_cmd``
-                (``FIGURE latency_cycles``, 9) (DR-3)
+                (``FIGURE latency_cycles``, 10) (DR-3, R-3)
 windup          full-range limits, the command pinned at 32,767 and then at -32,768 with the
                 integrator held at ``ki`` = 4, ``kp`` = 2; the first command after the error
                 reverses must be off the limit, and later ones must keep moving (DR-9)
@@ -88,7 +88,8 @@ The other two survivors change no output under any input:
 - ``u_timing.valid_7`` stuck at 1. It only enables the clock gate of stage 8, whose registers
   load from stage-7 registers that change only when a valid cycle enters stage 7, which sets
   ``valid_7`` at the same edge. A stuck enable therefore reloads the value that stage 8 already
-  holds.
+  holds. Since R-3 it also sets the valid of the timing loop's trace stage 9, which then
+  reloads unchanged stage-8 values in the same way.
 - ``u_trace.u_trace.read_enable`` stuck at 1. It adds a read to every trace write, and the
   SRAM's write-through then shows the written word on ``A_DOUT``. The trace is read over APB
   only while it is not armed, and every such read issues its own SRAM read two cycles before the

@@ -13,7 +13,8 @@ with four kit SRAMs, built by our own Yosys and OpenROAD Tcl flow driven by make
 **Status: signed off.** The last whole sign-off run (r09, `signoff run signoff/crx.toml -D
 build=build/crx9 --record`) ends `SIGNOFF PASS`. All 29 checks that apply pass, DRC and LVS
 among them, with nothing on the pending list. The project's own checks (`make checks`) and the
-check of the hand-off views pass on the same layout.
+check of the hand-off views pass on the same layout. The carrier's product stage (R-3 in the
+design review) came after r09, and no layout of that RTL has been built yet.
 
 ## Targets and results
 
@@ -26,7 +27,7 @@ source is named.
 | hold | met at every corner and mode, 50 ps | met; +0.043 ns worst, at the fast corner in both modes | r09 |
 | clock `pclk` | 50 MHz, asynchronous | met; every crossing bounded and listed | r09 |
 | loop-filter update | one cycle, slack not negative | +0.194 ns into the carrier integrator | r09, `make loop-filter-slack` |
-| carrier path latency | at most 10 cycles | 9 edges on RTL and on the final netlist | bench `latency`, `make netlist-latency` |
+| carrier path latency | at most 10 cycles | 10 edges on RTL and on the synthesized netlist (9 on r09, before R-3) | bench `latency`, `make netlist-latency` |
 | throughput | four symbols per cycle, no stalls | 4.0 symbols per cycle | bench `workload` |
 | size | about 31,000 cells, `INTERP_ORDER` 1 to 3 | 28,019 logic cells at order 2 (default) | r09, `runs/cellcount.rst` |
 | outline | 5:1 at 53% starting utilization, frozen at RTL freeze | die 2,621.76 x 540.54 um (1,417,166 um2), core 2,601.60 x 517.86 um; 65.3% after routing | r09 |
