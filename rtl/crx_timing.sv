@@ -123,32 +123,27 @@ module crx_timing #(
 
   assign ted_error = term[0] + term[1] + term[2] + term[3];
 
-  // The gain shifts are taken here, one stage early, to keep them off the
-  // integrator's own cycle.
-  logic signed [25:0] integral_step_6;
-  logic signed [25:0] prop_6;
-
+  // Only the 11-bit error is registered here. Its sum already crosses the strip in this cycle,
+  // so the gain shifts are taken in stage 7.
   always_ff @(posedge clk_6 or negedge reset_n) begin
     if (!reset_n) begin
       ted_error_6 <= '0;
-      integral_step_6 <= '0;
-      prop_6 <= '0;
       last_negative <= 1'b0;
     end else begin
       ted_error_6 <= ted_error;
-      integral_step_6 <= 26'(ted_error) <<< ki_copy;
-      prop_6 <= 26'(ted_error) <<< kp_copy;
       last_negative <= negative[4];
     end
   end
 
   // stage 7: integrator and proportional term
+  logic signed [25:0] integral_step;
   logic signed [26:0] integ_sum;
   logic signed [23:0] integ;
   logic signed [25:0] prop_7;
   logic signed [10:0] ted_error_7;
 
-  assign integ_sum = 27'(integ) + 27'(integral_step_6);
+  assign integral_step = 26'(ted_error_6) <<< ki_copy;
+  assign integ_sum = 27'(integ) + 27'(integral_step);
 
   always_ff @(posedge clk_7 or negedge reset_n) begin
     if (!reset_n) begin
@@ -161,7 +156,7 @@ module crx_timing #(
       end else begin
         integ <= integ_sum[23:0];
       end
-      prop_7 <= prop_6;
+      prop_7 <= 26'(ted_error_6) <<< kp_copy;
       ted_error_7 <= ted_error_6;
     end
   end
@@ -173,19 +168,58 @@ module crx_timing #(
   // saturation.
   logic signed [25:0] step_sum;
   logic signed [17:0] step;
+  logic [10:0]        trace_error_8;
+  logic [11:0]        trace_integ_8;
 
   assign step_sum = 26'(integ) + prop_7;
 
   always_ff @(posedge clk_8 or negedge reset_n) begin
     if (!reset_n) begin
       step <= '0;
-      trace_ted_error <= '0;
-      trace_tim_integ <= '0;
+      trace_error_8 <= '0;
+      trace_integ_8 <= '0;
     end else begin
       step <= 18'(step_sum >>> 8);
-      trace_ted_error <= ted_error_7;
-      trace_tim_integ <= integ[23:12];
+      trace_error_8 <= ted_error_7;
+      trace_integ_8 <= integ[23:12];
     end
+  end
+
+  // stage 9: trace values
+  // The carrier issues its command at stage 9 at every order, so below order 3 the trace
+  // values wait one stage more to stay with the command of their own cycle.
+  if (INTERP_ORDER < 3) begin : trace_stage
+    logic clk_9;
+    logic valid_8;
+
+    always_ff @(posedge clk or negedge reset_n) begin
+      if (!reset_n) begin
+        valid_8 <= 1'b0;
+      end else begin
+        valid_8 <= valid_7;
+      end
+    end
+
+    crx_clock_gate u_gate_9 (
+      .clk(clk),
+      .reset_n(reset_n),
+      .enable(valid_8),
+      .test_enable(scan_en),
+      .gated_clk(clk_9)
+    );
+
+    always_ff @(posedge clk_9 or negedge reset_n) begin
+      if (!reset_n) begin
+        trace_ted_error <= '0;
+        trace_tim_integ <= '0;
+      end else begin
+        trace_ted_error <= trace_error_8;
+        trace_tim_integ <= trace_integ_8;
+      end
+    end
+  end else begin : trace_direct
+    assign trace_ted_error = trace_error_8;
+    assign trace_tim_integ = trace_integ_8;
   end
 
   // NCO
