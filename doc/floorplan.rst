@@ -108,13 +108,15 @@ the carrier's stage-6 branch arrived early enough to cancel it.
 The RTL now removes the cause (R-3 in the design review). The carrier registers each lane's
 9-bit product at stage 6, so the crossing and the sum with its shifts fall into two cycles
 instead of one. The timing loop registers only its 11-bit error sum at stage 6 and takes the
-shifts at stage 7. No layout of this RTL has been built yet.
+shifts at stage 7. The clock-tree script no longer adds the delay cells, and every register of a
+stage shares its gate's branch of the tree.
 
 The routed layout then goes through an ECO stage before fill. It reads the routed wires with
 sign-off's corner capacitance, splits or upsizes the drivers of clock pins that see more than
 140 ps of slew at the typical corner (the south-edge symbol registers hang on long leaves),
-upsizes cells on the worst setup paths while fast-corner hold keeps its margin, and routes
-again.
+upsizes cells on the worst setup paths while fast-corner hold keeps its margin, repairs every
+driver that is above 85% of a slew or capacitance limit, and routes again. The stage stops if
+any slew, capacitance or fanout limit is still broken on the extracted wires after routing.
 
 The only crossing between the clocks is the APB bridge: a four-phase request and acknowledge,
 each through a two-stage synchronizer, and holding registers that stay unchanged while the

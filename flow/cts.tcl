@@ -79,18 +79,6 @@ clock_tree_synthesis \
   -apply_ndr none
 detailed_placement
 
-# useful skew on the loop-error stage
-# Stage 6 of the carrier and timing loops sums interpolants from all along the
-# strip, while the stage-7 integrators behind it have slack to spare. A delay
-# cell behind each stage-6 clock gate moves that stage's edge about 0.25 ns
-# later, which the integrator paths give up.
-foreach unit {u_carrier u_timing} {
-  set gated [[$block findITerm "$unit.u_gate_6.u_gate/GCLK"] getNet]
-  insert_buffer -buffer_cell sg13g2_dlygate4sd2_1 -net [get_nets [$gated getName]] \
-    -buffer_name ${unit}_stage6_skew -net_name ${unit}_stage6_skewed
-}
-detailed_placement
-
 # Port budgets count from the mean register arrival, which only exists now.
 set ::clock_tree_built 1
 crx_read_sdc
