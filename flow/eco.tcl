@@ -22,6 +22,16 @@ set typical [eco_typical $in_db $out_dir/routed.spef $clock_slew_target $out_dir
 eco_report_typical $report $typical $clock_slew_target
 set before [eco_snapshot $block]
 
+# electrical limits
+# Sign-off checks slew, capacitance and fanout against the Liberty limits of
+# every corner on its own extraction. A wire that is rerouted can come out a
+# little longer, so every driver above 85% of a limit on the extracted wires
+# is repaired first, and whatever is over a limit after routing stops the
+# stage.
+set electrical_margin 15
+eco_electrical $report "routed, extracted" $in_db $out_dir/routed.spef
+repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin -verbose
+
 global_route -congestion_report_file $out_dir/congestion.rpt
 global_route -start_incremental
 
@@ -60,22 +70,12 @@ set setup_margin 0.03
 set hold_margin 0.03
 eco_size_up slow $setup_margin fast $hold_margin $dont_use
 
-# electrical limits
-# Sign-off checks slew, capacitance and fanout against the Liberty limits of
-# every corner on its own extraction. A wire that is rerouted can come out a
-# little longer, so every driver above 85% of a limit on the extracted wires
-# is repaired here, and whatever is over a limit after routing stops the stage.
-set electrical_margin 15
-eco_report_electrical $report "routed, extracted"
-repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin -verbose
-
 # The sizing never takes fast hold below its own start or the margin, so
 # hold is repaired here only where the route stage left a miss.
 if {1e9 * [sta::worst_slack_scene [sta::find_scene fast] min] < 0.0} {
   repair_timing -hold -hold_margin $hold_margin -verbose
 }
 eco_report_slack $report "repaired, before routing"
-eco_report_electrical $report "repaired, before routing"
 
 # legalize new and resized cells only
 set locked [eco_lock_unchanged $block $before]
@@ -131,7 +131,7 @@ eco_report_slack $report "after ECO, extracted"
 set typical [eco_typical $out_dir/crx.odb $out_dir/eco.spef $clock_slew_target $out_dir/clock_slew_eco.txt]
 eco_report_typical $report $typical $clock_slew_target
 eco_report_changes $report $block $before [llength $touched]
-set over [eco_report_electrical $report "after ECO, extracted"]
+set over [eco_electrical $report "after ECO, extracted" $out_dir/crx.odb $out_dir/eco.spef]
 if {$over} {
   error "$over slew, capacitance or fanout limits are still broken after the ECO, see $report"
 }

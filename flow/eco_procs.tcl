@@ -16,19 +16,36 @@ proc eco_report_slack {report title} {
   close $file
 }
 
-# slew, capacitance and fanout misses at the loaded corners, appended to a
-# report, and their count returned
-proc eco_report_electrical {report title} {
-  set slew [sta::max_slew_violation_count]
-  set capacitance [sta::max_capacitance_violation_count]
-  set fanout [sta::max_fanout_violation_count]
+# Slew, capacitance and fanout misses at each corner, appended to a report,
+# and their count returned. Each corner runs in a session of its own, read
+# from the database on disk, because the fanout check crashed on nets that
+# this session had just split.
+proc eco_electrical {report title database spef} {
   set file [open $report a]
-  puts $file "== $title: electrical misses, slew $slew, capacitance $capacitance, fanout $fanout"
+  puts $file "== $title"
   close $file
-  if {$slew + $capacitance + $fanout} {
-    tee -append -quiet -file $report {report_check_types -max_slew -max_capacitance -max_fanout -violators}
+  set count 0
+  foreach corner {slow typ fast} scale {1.12 1.0 0.88} {
+    set scaled [file rootname $spef]_electrical_$corner.spef
+    eco_scale_spef $spef $scaled $scale
+    set list [file rootname $spef]_electrical_$corner.txt
+    set ::env(IN_DB) $database
+    set ::env(SPEF) $scaled
+    set ::env(CORNER) $corner
+    set ::env(ELECTRICAL_REPORT) $list
+    exec openroad -no_init -exit $::eco_flow/electrical.tcl >@ stdout 2>@ stderr
+    set file [open $list]
+    set text [read $file]
+    close $file
+    if {![regexp {electrical misses: slew ([0-9]+), capacitance ([0-9]+), fanout ([0-9]+)} $text -> slew capacitance fanout]} {
+      error "no electrical figures in $list"
+    }
+    incr count [expr {$slew + $capacitance + $fanout}]
+    set file [open $report a]
+    puts -nonewline $file $text
+    close $file
   }
-  return [expr {$slew + $capacitance + $fanout}]
+  return $count
 }
 
 # Clock pins over the slew target and slack at the typical corner. That
@@ -265,18 +282,22 @@ proc eco_report_changes {report block before touched} {
 # times at the slow corner and 0.88 times at the fast one. Only the SPEF's
 # C_UNIT line differs.
 proc eco_read_corner_spefs {spef} {
+  foreach {corner scale} {slow 1.12 fast 0.88} {
+    set scaled [file rootname $spef]_$corner.spef
+    eco_scale_spef $spef $scaled $scale
+    read_spef -corner $corner $scaled
+  }
+}
+
+proc eco_scale_spef {spef scaled scale} {
   set file [open $spef]
   set text [read $file]
   close $file
-  foreach {corner scale} {slow 1.12 fast 0.88} {
-    set scaled [file rootname $spef]_$corner.spef
-    set count [regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $scale PF" corner_text]
-    if {$count != 1} {
-      error "$spef has no C_UNIT line of 1 PF"
-    }
-    set file [open $scaled w]
-    puts -nonewline $file $corner_text
-    close $file
-    read_spef -corner $corner $scaled
+  set count [regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $scale PF" corner_text]
+  if {$count != 1} {
+    error "$spef has no C_UNIT line of 1 PF"
   }
+  set file [open $scaled w]
+  puts -nonewline $file $corner_text
+  close $file
 }
