@@ -33,12 +33,12 @@
     "files": ["tb/crx_tb.sv"],
     "inc": [],
     "data": ["tests/cases"],
-    "seconds": 30,
+    "seconds": 90,
     "plusargs": [
       "+test=workload",
       "+test=gaps",
       "+test=drift",
-      "+test=ranging",
+      "+test=ranging,count_carry",
       "+test=trace",
       "+test=loop_limits,windup",
       "+test=marker,polarity",

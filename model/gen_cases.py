@@ -693,6 +693,104 @@ def case_latency(order):
     return case
 
 
+# Long cases
+#
+# A long case is written as runs of equal lines in segments.hex, so that it can hold millions
+# of edges. A hold of constant samples is stepped on the model until one more step leaves its
+# state as it was, apart from the symbol count. The rest of the hold would repeat that step,
+# so it is counted forward on the symbol counter instead of stepped.
+
+SEGMENT_EDGE_LIMIT = 1 << 32
+
+
+def steady_state(model):
+    skipped = ("count", "edge", "cover", "pipe")
+    state = {key: value for key, value in vars(model).items() if key not in skipped}
+    state["pipe"] = [None if cyc is None else [getattr(cyc, slot, None) for slot in cyc.__slots__ if slot != "count"]
+                     for cyc in model.pipe]
+    return repr(state)
+
+
+class LongCase(Case):
+    def __init__(self, name, order, seed):
+        super().__init__(name, order, seed)
+        self.repeats = []
+        self.edges = 0
+
+    @property
+    def edge(self):
+        return self.edges
+
+    def clock(self, rst_n, valid, word_i, word_q):
+        super().clock(rst_n, valid, word_i, word_q)
+        self.repeats.append(1)
+        self.edges += 1
+
+    def hold(self, cycles, word_i, word_q):
+        model = self.model
+        stepped = 0
+        while stepped < cycles:
+            before = steady_state(model)
+            self.clock(1, 1, word_i, word_q)
+            stepped += 1
+            if steady_state(model) == before:
+                break
+        rest = cycles - stepped
+        model.count = (model.count + 4 * rest) & crx.MASK48
+        model.edge += rest
+        self.repeats[-1] += rest
+        self.edges += rest
+
+    def write_files(self, folder):
+        os.makedirs(folder, exist_ok=True)
+        runs = []
+        for (rst_n, valid, word_q, word_i), value, count in zip(self.stim, self.expect, self.repeats):
+            require(value >> EXPECT_BITS == 0, "%s: output word %x too wide" % (self.name, value))
+            line = rst_n << 97 | valid << 96 | word_q << 48 | word_i
+            if runs and runs[-1][1:] == [line, value]:
+                runs[-1][0] += count
+            else:
+                runs.append([count, line, value])
+        last = runs[-1][1] & ~(1 << 96)
+        with open(os.path.join(folder, "segments.hex"), "w") as f:
+            for count, line, value in runs:
+                require(count < SEGMENT_EDGE_LIMIT, "%s: run of %d edges" % (self.name, count))
+                f.write("%046x\n" % (count << 152 | line << 52 | value))
+            f.write("%046x\n" % ((1 << 99 | last) << 52))
+        with open(os.path.join(folder, "apb.hex"), "w") as f:
+            for start, kind, err, addr, data in self.apb:
+                f.write("%024x\n" % (start << 64 | kind << 60 | err << 56 | addr << 32 | data))
+            f.write("%024x\n" % (0xF << 60))
+
+
+# The symbol counter keeps the valid-cycle count in two 23-bit halves.
+COUNT_HALF = 1 << 23
+
+
+def case_count_carry(order):
+    case = LongCase("count_carry", order, 23)
+    case.reset()
+    case.idle(12)
+    zero = word([0] * 8)
+
+    # With zero samples every interpolant is 0, both loops rest and every decision is 0. Each
+    # lane's distance is then the marker's weight, 29, so at threshold 31 every valid cycle
+    # writes a tag for lane 0. The FIFO takes the 256 cycles around the carry.
+    before = COUNT_HALF - 128
+    case.hold(before, zero, zero)
+    case.window([("w", crx.MARK_THRESH, 31)])
+    case.hold(256, zero, zero)
+    results = case.final([("r", crx.STATUS), ("r", crx.TAG_DROPPED), ("r", crx.MARK_COUNT)]
+                         + pop_all(256) + [("r", crx.STATUS), ("r", crx.TIM_PHASE)])
+    counts = [tag_fields(t)["count"] for t in tags_of(case)]
+    require(counts == [4 * (before + n) for n in range(256)], "count_carry: tag counts %s" % counts[:4])
+    require(counts[0] < 4 * COUNT_HALF <= counts[-1], "count_carry: tags do not cross the carry")
+    require(results[0][0] == 0x10020 and results[1][0] == 0 and results[2][0] == 768 << 16 | 256,
+            "count_carry: status %x, dropped %d, markers %08x" % tuple(r[0] for r in results[:3]))
+    require(results[-1][0] == 0x20000, "count_carry: timing loop moved")
+    return case
+
+
 CASES = [
     ("workload", case_workload, "closed loops locking from reset, then sustained traffic"),
     ("gaps", case_gaps, "random smp_valid gaps of one to three cycles"),
@@ -707,6 +805,8 @@ CASES = [
     ("latency", case_latency, "one change of smp_q sample 7 on a parked phase"),
     ("windup", case_windup, "command pinned at each end of its range, then the error reversed"),
     ("polarity", case_polarity, "inverted and normal markers ending in each lane, known data"),
+    ("count_carry", case_count_carry, "zero samples past 2**23 valid cycles, tags read across the "
+                                      "symbol counter's carry between its halves"),
 ]
 
 README = """\
@@ -717,6 +817,10 @@ testbench's case format. The latency folder also holds latency.txt, the sample-t
 latency in clk edges, and the polarity folder holds sent.hex, the transmitted symbols. APB
 transfers sit where no valid cycle is in flight, except the two reads that follow the long reset
 in reset_clk, which go to registers that traffic cannot change.
+
+The count_carry case is over 2**23 edges long, so its folder holds segments.hex in place of
+stim.hex and expect.hex. Each line is a run of equal edges: [183:152] the number of edges,
+[151:52] the stim.hex line and [51:0] the expect.hex word.
 
 | case | contents |
 |---|---|

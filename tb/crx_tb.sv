@@ -888,6 +888,125 @@ module crx_tb;
     end
   endtask
 
+  // Long cases (count_carry)
+  //
+  // segments.hex holds runs of equal edges, one a line: [183:152] the number of edges, [151:52]
+  // a stim.hex line and [51:0] an expect.hex word. A stim line with bit 99 set ends it. The
+  // outputs are checked at every edge and apb.hex is played as in the other cases.
+  localparam int MAX_SEGMENTS = 1 << 12;
+
+  logic [183:0] segments [MAX_SEGMENTS];
+
+  task automatic play_segments(input string name);
+    string folder;
+    int descriptor;
+    int segment_count;
+    int segment;
+    longint total;
+    longint held;
+    longint left;
+    logic [51:0] wanted;
+    logic [51:0] seen;
+
+    // load
+    folder = {"tests/cases/", name, "/"};
+    foreach (segments[n]) segments[n] = '0;
+    foreach (transfers[n]) transfers[n] = '1;
+    descriptor = $fopen({folder, "segments.hex"}, "r");
+    if (descriptor == 0) fail({"cannot open ", folder, "segments.hex"});
+    $fclose(descriptor);
+    descriptor = $fopen({folder, "apb.hex"}, "r");
+    if (descriptor == 0) fail({"cannot open ", folder, "apb.hex"});
+    $fclose(descriptor);
+    $readmemh({folder, "segments.hex"}, segments);
+    $readmemh({folder, "apb.hex"}, transfers);
+
+    segment_count = -1;
+    total = 0;
+    for (int n = 0; n < MAX_SEGMENTS; n++) begin
+      if (segments[n][151]) begin
+        segment_count = n;
+        break;
+      end
+      if (segments[n][183:152] == '0 || segments[n][150] || segments[n][51:47] != 5'b00000)
+        fail($sformatf("segments.hex line %0d is malformed", n));
+      total = total + longint'(segments[n][183:152]);
+    end
+    if (segment_count < 1) fail("segments.hex has no end line");
+    held = 0;
+    for (int n = 0; n < segment_count && held < 4; n++) begin
+      if (segments[n][149]) fail("segments.hex does not hold rst_n low for the first four edges");
+      held = held + longint'(segments[n][183:152]);
+    end
+
+    transfer_count = -1;
+    for (int n = 0; n < MAX_TRANSFERS; n++) begin
+      if (transfers[n][63:60] == 4'hF) begin
+        transfer_count = n;
+        break;
+      end
+      if (!(transfers[n][63:60] inside {4'h1, 4'h2, 4'h3}))
+        fail($sformatf("apb.hex line %0d has kind %0h", n, transfers[n][63:60]));
+    end
+    if (transfer_count < 0) fail("apb.hex has no end line");
+    $display("%s: %0d edges in %0d segments, %0d APB transfers", name, total, segment_count, transfer_count);
+
+    clk_edge = -1;
+    transfers_done = 1'b0;
+    stimulus_done = 1'b0;
+    rst_n_released = 1'b0;
+    rst_n_low_pclk_edges = 0;
+    reset_read_done = 1'b0;
+    presetn_pulse_done = 1'b0;
+
+    // Watchdog
+    fork
+      begin
+        #((real'(total) + 20000.0) * period_ns + real'(transfer_count) * 80.0 * PCLK_PERIOD + 10000.0);
+        fail($sformatf("watchdog: %s did not finish, %0d of %0d edges played, %0d of %0d APB transfers ended",
+                       name, clk_edge, total, transfer_index, transfer_count));
+      end
+    join_none
+
+    fork
+      play_transfers();
+    join_none
+
+    segment = 0;
+    left = longint'(segments[0][183:152]);
+    wanted = segments[0][51:0];
+    #1;
+    drive_line(segments[0][151:52]);
+    for (longint n = 0; ; n++) begin
+      @(negedge clk);
+
+      // outputs of edge n
+      seen = output_word();
+      if (seen !== wanted)
+        fail($sformatf("case %s edge %0d: expected %s; seen %s", name, n, output_text(wanted), output_text(seen)));
+
+      // inputs of edge n + 1, the end line's after the last segment
+      if (segment < segment_count) begin
+        left = left - 1;
+        if (left == 0) begin
+          segment = segment + 1;
+          drive_line(segments[segment][151:52]);
+          if (segment < segment_count) begin
+            left = longint'(segments[segment][183:152]);
+            wanted = segments[segment][51:0];
+          end else begin
+            stimulus_done = 1'b1;
+          end
+        end
+      end
+
+      if (n >= total + 16 && transfers_done) break;
+    end
+
+    // this case's watchdog
+    disable fork;
+  endtask
+
   // Directed reset runs
 
   // With all-zero samples every interpolant is 0, both loops stay at rest and every
@@ -1297,7 +1416,7 @@ module crx_tb;
   function automatic bit generated_case(input string name);
     case (name)
       "workload", "gaps", "drift", "ranging", "trace", "loop_limits", "marker", "snapshot", "reset_clk", "latency",
-      "windup", "polarity":
+      "windup", "polarity", "count_carry":
         return 1'b1;
       default:
         return 1'b0;
@@ -1339,6 +1458,10 @@ module crx_tb;
 
     foreach (names[n]) begin
       test_name = names[n];
+      if (test_name == "count_carry") begin
+        play_segments(test_name);
+        continue;
+      end
       if (generated_case(test_name)) begin
         play_case(test_name);
         continue;
