@@ -43,11 +43,19 @@ rst_n_apb       ``rst_n`` held for 100 us with reads issued 0 to 3 cycles after 
 presetn_apb     ``presetn`` at 33 offsets during a pop that waits on a full-rate tag stream, a
                 write in the first cycle after release, no tag lost; ``presetn`` stepped by
                 1 ns across a write and a read (DR-6, DR-7)
+count_carry     2^23 - 128 valid cycles of zero samples, then threshold 31 and the 256 tags
+                around the carry between the halves of the symbol counter, all read over APB
 ==============  ==============================================================================
 
 A run can play several generated cases in turn, each from its own reset, and the sign-off
 allows twelve runs at most. ``windup`` therefore follows ``loop_limits`` in the run
-``+test=loop_limits,windup``, and ``polarity`` follows ``marker`` in ``+test=marker,polarity``.
+``+test=loop_limits,windup``, ``polarity`` follows ``marker`` in ``+test=marker,polarity``,
+and ``count_carry`` follows ``ranging`` in ``+test=ranging,count_carry``.
+
+``count_carry`` is 8,388,821 edges long, so its folder holds runs of equal edges
+(``segments.hex``) instead of one line per edge, and the bench still checks every output at
+every edge. The model steps the hold of zero samples only until one more step leaves its state
+unchanged apart from the symbol count, and counts the rest of the hold forward.
 
 The ``windup`` and ``polarity`` checks work from the specification and from what the case
 sent, not from the model. Each case keeps P at its reset value (b = -2, mu = 0), so every
@@ -58,8 +66,6 @@ case folder. Each check was seen to fail on a broken copy of the RTL. A hold on 
 left ``act_cmd`` at 32767 one command too long, and new polarity applied one cycle late or a
 ``sym_mark_lane`` one lane high were caught at the first marker. With the model broken the same
 way and the cases regenerated, the model comparison passed and only these checks failed.
-
-All twelve runs simulate in about 2.2 s in Verilator.
 
 Coverage and mutants
 --------------------
@@ -75,13 +81,36 @@ late and can raise ``apb_pready`` once while ``presetn`` is low. The testbench n
 every falling ``pclk`` edge that the APB outputs are zero while ``presetn`` is low, and
 ``presetn_apb`` fails with that mutant applied by hand.
 
-Two survivors sit in the carry between the halves of the marker's symbol counter
-(``u_marker.low_full`` stuck at 0, and bit 19 of ``count_low`` stuck at 0 in the compare that
-sets it). The carry first acts after 2^23 valid cycles (62 ms of traffic), which no run within
-the bench's time budget reaches, so both are listed here as a weakness of the bench. The carry
-register is set exactly when the low half is one count short of all ones, which makes the high
-half step when the low half wraps. That argument was checked by reading the RTL, not by a
-proof.
+The r09 draw also left two survivors in the carry between the halves of the marker's symbol
+counter (``u_marker.low_full`` stuck at 0, and bit 19 of ``count_low`` stuck at 0 in the compare
+that sets it). The carry first acts after 2^23 valid cycles (62 ms of traffic), and
+``count_carry`` now reaches it. Bit 19 of 0x7FFFFE is 1, so the second mutant's compare never
+matches either. Both keep the high half from stepping, and tag 128, the first after the carry,
+reads 0 instead of 0x200 in ``TAG_DATA1``. Each was applied by hand to a copy of the RTL
+and failed ``+test=ranging,count_carry`` there, and the sign-off draw with the case in place
+catches 30 of 30 mutants over all modules and 18 of 20 in control logic.
+
+Reaching the carry costs more simulation time than the rest of the bench. We measured it on the
+sign-off build of the bench (Verilator 5.046, one thread per run, ``-O1``):
+
+===============================================  ============================================
+measurement                                      result
+===============================================  ============================================
+design alone, zero samples, ``smp_valid`` high   470,000 valid cycles/s, 2^23 cycles in 18 s
+the bench playing ``count_carry``                150,000 to 205,000 valid cycles/s
+run ``+test=ranging,count_carry``                41 to 56 s
+same run on the synthesized netlist              217 s
+all runs together                                1.5 s before, 42 to 52 s after
+CI sign-off checks at 3 threads                  189 s before, 654 s after
+all CI steps at 3 threads, summed                about 6 minutes before, about 14 after
+===============================================  ============================================
+
+The bench takes over twice as long per cycle as the design alone. Stopping ``pclk`` during the
+hold and dropping the bench's own per-cycle monitors gave 33 s in a trial, still above the old
+budget of 30 s a run, so the bench was left as it is and the budget in ``design.json`` is now
+90 s a run. The design check does not read that figure, and CI stays within its aim of
+20 minutes. Sign-off notes that the runs take more than its aim of 40 s together. The added time falls mostly on the mutant check, because every
+mutant that the shorter runs miss also plays ``count_carry``.
 
 The other two survivors change no output under any input:
 
@@ -90,9 +119,9 @@ The other two survivors change no output under any input:
   ``valid_7`` at the same edge. A stuck enable therefore reloads the value that stage 8 already
   holds.
 - ``u_trace.u_trace.read_enable`` stuck at 1. It adds a read to every trace write, and the
-  SRAM's write-through then shows the written word on ``A_DOUT``. The trace is read over APB
-  only while it is not armed, and every such read issues its own SRAM read two cycles before the
-  data is taken, so the write-through word never reaches ``apb_prdata``.
+  kit's SRAM model then writes through, showing the written word on ``A_DOUT``. The trace is
+  read over APB only while it is not armed, and every such read issues its own SRAM read two
+  cycles before the data is taken, so the write-through word never reaches ``apb_prdata``.
 
 Project checks
 --------------

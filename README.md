@@ -82,8 +82,9 @@ clocking plan, the integration notes, the design review table and the verificati
   their Makefile commands directly, so `build/crx9` holds no rerun stamps for those two stages.
   A stage's rerun stamp also includes the path of its input files, so a renamed build folder
   runs again from the first stage whose input lives in it.
-- Two mutant survivors sit in the carry between the halves of the marker's symbol counter, which
-  first acts after 2^23 valid cycles, beyond the bench's time budget. Two more are argued
-  equivalent in the verification summary.
+- The bench case `count_carry` plays 2^23 valid cycles to reach the carry between the halves of
+  the marker's symbol counter, which takes 41 to 56 s. The bench's budget is therefore 90 s a
+  run, and the runs take more than sign-off's aim of 40 s together. Two mutant survivors are
+  argued equivalent in the verification summary.
 - DRC density was not asked for and was not checked. The SRAMs are the kit's black boxes.
 - The latency on the final netlist comes from the project's own gate-level run of the bench.
