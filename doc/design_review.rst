@@ -151,7 +151,8 @@ the slow corner), and the placement runs report it.
 Layout review
 -------------
 
-Timing review of the routed layouts led to one RTL change after the freeze.
+A later review of the signed-off layout r09, its outline, its Liberty and its flow found the
+cases below. R-3 led to the one RTL change after the freeze.
 
 .. list-table::
    :header-rows: 1
@@ -162,6 +163,28 @@ Timing review of the routed layouts led to one RTL change after the freeze.
      - severity
      - fix
      - test or run
+   * - R-1
+     - The die was 4.85:1, not 5:1. The pin margin was added to a 5:1 core, so the die came out
+       2,621.76 x 540.54 um, 8 um taller than a 5:1 slot of the same area (about 2,662 x
+       532.4 um) that the chip's floorplan keeps between the deserializer and the decoder.
+     - high
+     - The die is a 5:1 rectangle of the frozen area, 2,661.60 x 532.32 um (1,416,823 um2),
+       and the core is the die less the pin margin. SRAM rows, pins and rows are placed by
+       query as before. The strap feed points in the sign-off configuration are written from
+       the power grid by a script.
+     - ``make check-floorplan`` (CI): die aspect 5.000 and area in the frozen range. It fails on
+       the r09 outline (aspect 4.850). ``power_sources`` (own check) holds the feed points to
+       the database.
+   * - R-2
+     - Sign-off read an older cell Liberty than the flow. The flow timed the cells with the
+       kit's Liberty (0.1.4), while sign-off read the flow platform's copy (0.1.3), about 4%
+       faster on long paths, and the loop-filter script and hand-off models followed sign-off.
+       On the kit's data the ECO stage read -0.117 ns for r09.
+     - high
+     - Sign-off lists its three corners on the kit's current cell Liberty, and the flow, the
+       project's scripts and the hand-off models read the same files. Setup and hold are
+       closed on that data.
+     - The sign-off run of the release layout, at every corner and mode.
    * - R-3
      - Stage-6 error sums rest on a fragile skew fix. The worst setup paths ran from the
        interpolators along the north edge to stage 6 of the carrier loop (``prop_6``,
@@ -177,3 +200,30 @@ Timing review of the routed layouts led to one RTL change after the freeze.
        takes the shifts at stage 7, with function and cycle timing unchanged.
      - ``latency``: 10 edges on the RTL and on the synthesized netlist
        (``netlist_latency``). The setup paths of the next layout run.
+   * - R-4
+     - The ECO stage did not check electrical limits. On r10 one SRAM output ended at
+       65.31 fF against 64 fF after the ECO (``u_snapshot.u_snap_hi.u_macro/A_DOUT[44]``), and
+       only sign-off found it.
+     - medium
+     - The ECO stage reads slew, capacitance and fanout misses at each corner on the extracted
+       wires with sign-off's corner capacitance, repairs every driver above 85% of a limit
+       before routing again, and stops on any miss that remains after routing.
+     - ECO report of every layout from r11 on. With three times the extracted capacitance the
+       check reports 19 slew and 17 capacitance misses at the slow corner.
+   * - R-5
+     - The signed-off layout was never rebuilt by the committed flow. r09's ECO and fill stages
+       were run by hand, the clock-tree script changed after it, and the stage stamps held
+       input paths, so a renamed build folder ran again.
+     - medium
+     - Stage stamps hash input contents only. The release layout is built by ``make signoff``
+       from a fresh clone with an empty build folder, and that run is recorded.
+     - The recorded release run.
+   * - R-6
+     - Four mutants survived. Two sit in the carry between the symbol counter's halves, first
+       reached after 2^23 valid cycles, two were argued equivalent.
+     - low
+     - A directed case ``count_carry`` holds ``smp_valid`` high for 2^23 - 128 cycles and reads
+       the tags around the carry. It shares a bench run with ``ranging``, whose time budget
+       went from 30 to 90 s. The two equivalent mutants keep their argument.
+     - ``ranging,count_carry`` kills both carry mutants (each applied by hand and in the
+       sign-off draw).
