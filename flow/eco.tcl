@@ -62,11 +62,11 @@ dict for {net_name sinks} $slow_sinks {
 }
 
 # setup, then hold
-# The wires carry sign-off's corner capacitance, and the flow's slow Liberty
-# reads long paths a few percent slower than sign-off's, so a small margin
-# is enough. Sizing keeps every net, so the repair is judged on the extracted
-# parasitics.
-set setup_margin 0.03
+# The wires carry sign-off's corner capacitance and the cells sign-off's
+# Liberty, so this slack is sign-off's until the wires are routed again, which
+# took about 70 ps on r09 and r11. Sizing keeps every net, so the repair is
+# judged on the extracted parasitics.
+set setup_margin 0.10
 set hold_margin 0.03
 eco_size_up slow $setup_margin fast $hold_margin $dont_use
 

@@ -88,12 +88,12 @@ proc eco_size_up {corner margin hold_corner hold_margin dont_use} {
   set margin [expr {$margin * 1e-9}]
   set hold_margin [expr {$hold_margin * 1e-9}]
   set sized {}
-  for {set round 0} {$round < 10} {incr round} {
+  for {set round 0} {$round < 20} {incr round} {
     if {[sta::worst_slack_scene $scene max] >= $margin} break
     set gained 0
     # Paths go stale at the first change, so their pins are read up front.
     set paths {}
-    foreach path_end [find_timing_paths -path_delay max -scenes $corner -group_path_count 20 \
+    foreach path_end [find_timing_paths -path_delay max -scenes $corner -group_path_count 50 \
                         -endpoint_path_count 1 -slack_max [expr {$margin * 1e9}] -sort_by_slack] {
       set path [$path_end path]
       lappend paths [$path pin] [$path pins]
