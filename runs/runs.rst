@@ -19,6 +19,7 @@ r07  routed-layout ECO           signoff  +0.023    0         met        0      
 r08  reset reports, sym_slip     signoff  -0.410    -9.996    met        0         0      877,703
 r09  request bound, ECO stage    signoff  +0.075    0         met        0         0      880,328
 r10  carrier skew cells          signoff  +0.056    0         met        0         n/a    881,266
+r11  5:1 die, kit Liberty, R-3  signoff  -0.057    -0.336    met        0         0      875,698
 ===  ==========================  =======  ========  ========  =========  ========  =====  ============
 
 Area is the design area that the flow reports after placement repair (r01, r02), at the end
@@ -27,4 +28,6 @@ under way, since each later layout was checked in full. r07 was judged
 on the timing and routing checks only, without DRC, and r10 was stopped after the timing and
 electrical checks. WNS of r09 and r10 is from the project's slow-corner script with sign-off's
 Liberty and SPEF, since sign-off itself reports only whether slack is met. The shift-mode hold of r03 (-1.628 ns)
-came from missing crossing bounds in the shift constraints, fixed in r04.
+came from missing crossing bounds in the shift constraints, fixed in r04. Up to r10 sign-off read the
+flow platform's older cell Liberty (0.1.3). From r11 on it reads the kit's current one (0.1.4), the
+same as the flow, and its report gives WNS, TNS and the cell area directly.
