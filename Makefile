@@ -73,24 +73,97 @@ finish: eco
 gds: finish
 
 # hand-off views, each corner's timing model in a session of its own
-VIEW_CORNERS ?= slow fast typ
+# The SPEF of each corner is sign-off's own extraction, so make signoff runs
+# first. RUN names the layout in the generated files.
+VIEW_CORNERS ?= slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+VIEW_MODES ?= func shift
+VIEWS_OUT ?= $(BUILD)/views
+SIGNOFF_OUT ?= build/signoff/crx
+RUN ?= $(notdir $(BUILD))
+MODEL_DIR ?= $(VIEWS_OUT)
+VIEW_LOGS ?= $(VIEWS_OUT)/check
+VIEW_SESSION = OUT_DIR=$(VIEWS_OUT) IN_DB=$(BUILD)/finish/crx.odb RUN=$(RUN)
+STA := sta -no_init -no_splash -exit
 
-views: finish
-	@mkdir -p $(BUILD)/views
-	OUT_DIR=$(BUILD)/views IN_DB=$(BUILD)/finish/crx.odb VIEW=abstract \
-	  $(OPENROAD) flow/views.tcl > $(BUILD)/views/abstract.log 2>&1 || { tail -5 $(BUILD)/views/abstract.log; exit 1; }
-	@for corner in $(VIEW_CORNERS); do \
-	  echo "views: $$corner"; \
-	  OUT_DIR=$(BUILD)/views IN_DB=$(BUILD)/finish/crx.odb VIEW=$$corner SDC=$(SDC) SPEF=$(BUILD)/finish/crx.spef \
-	    $(OPENROAD) flow/views.tcl > $(BUILD)/views/$$corner.log 2>&1 || { tail -5 $(BUILD)/views/$$corner.log; exit 1; }; \
+.PHONY: views views-check views-fault pin-table scan-table clock-table model-table ir-table integration-tables
+
+views:
+	@for file in $(BUILD)/finish/crx.odb $(BUILD)/finish/crx.gds $(BUILD)/finish/crx.v \
+	  $(foreach corner,$(VIEW_CORNERS),$(SIGNOFF_OUT)/parasitics/$(corner).spef); do \
+	  [ -s $$file ] || { echo "FAIL views: $$file is missing or empty"; exit 1; }; \
 	done
-	cp $(BUILD)/finish/crx.gds $(BUILD)/finish/crx.v $(BUILD)/finish/crx.spef constraints/crx_func.sdc constraints/crx_shift.sdc \
-	  $(BUILD)/views/
+	@mkdir -p $(VIEWS_OUT)/check
+	@rm -rf $(VIEWS_OUT)/check/* $(VIEWS_OUT)/fault $(VIEWS_OUT)/crx.* $(VIEWS_OUT)/crx_*
+	cp $(BUILD)/finish/crx.gds $(BUILD)/finish/crx.v $(VIEWS_OUT)/
+	@for corner in $(VIEW_CORNERS); do \
+	  cp $(SIGNOFF_OUT)/parasitics/$$corner.spef $(VIEWS_OUT)/crx_$$corner.spef || exit 1; \
+	done
+	@echo "views: abstract"; VIEW=abstract $(VIEW_SESSION) $(OPENROAD) flow/views.tcl > $(VIEWS_OUT)/check/abstract.log 2>&1 \
+	  || { tail -5 $(VIEWS_OUT)/check/abstract.log; echo "FAIL views: abstract"; exit 1; }
+	@grep '^abstract:' $(VIEWS_OUT)/check/abstract.log
+	@for corner in $(VIEW_CORNERS); do \
+	  for view in reference model early; do \
+	    echo "views: $$view $$corner"; \
+	    VIEW=$$view CORNER=$$corner $(VIEW_SESSION) $(OPENROAD) flow/views.tcl > $(VIEWS_OUT)/check/$${view}_$$corner.log 2>&1 \
+	      || { tail -5 $(VIEWS_OUT)/check/$${view}_$$corner.log; echo "FAIL views: $$view $$corner"; exit 1; }; \
+	  done; \
+	done
+	@for mode in $(VIEW_MODES); do \
+	  echo "views: sdc $$mode"; \
+	  VIEW=sdc MODE=$$mode $(VIEW_SESSION) $(OPENROAD) flow/views.tcl > $(VIEWS_OUT)/check/sdc_$$mode.log 2>&1 \
+	    || { tail -5 $(VIEWS_OUT)/check/sdc_$$mode.log; echo "FAIL views: sdc $$mode"; exit 1; }; \
+	  VIEW=sdc_check MODE=$$mode OUT_DIR=$(VIEWS_OUT) $(STA) flow/views.tcl > $(VIEWS_OUT)/check/sdc_check_$$mode.log 2>&1 \
+	    || { tail -5 $(VIEWS_OUT)/check/sdc_check_$$mode.log; echo "FAIL views: sdc $$mode in sta"; exit 1; }; \
+	  grep -E '^(PASS|FAIL) ' $(VIEWS_OUT)/check/sdc_check_$$mode.log; \
+	done
+	@$(MAKE) --no-print-directory views-check
+
+# Each corner's models against the full timing of that corner, in a plain
+# OpenSTA. MODEL_DIR points the check at other copies of the models.
+views-check:
+	@mkdir -p $(VIEW_LOGS)
 	@status=0; for corner in $(VIEW_CORNERS); do \
-	  OUT_DIR=$(BUILD)/views CORNER=$$corner VIEW=check sta -no_init -no_splash -exit flow/views.tcl \
-	    > $(BUILD)/views/check_$$corner.log 2>&1 || status=1; \
-	  grep -E '^(PASS|FAIL) ' $(BUILD)/views/check_$$corner.log || { echo "FAIL $$corner: no verdict, see $(BUILD)/views/check_$$corner.log"; status=1; }; \
+	  VIEW=check CORNER=$$corner OUT_DIR=$(VIEWS_OUT) MODEL_DIR=$(MODEL_DIR) $(STA) flow/views.tcl \
+	    > $(VIEW_LOGS)/check_$$corner.log 2>&1 || status=1; \
+	  grep -E '^(PASS|FAIL) |^  ' $(VIEW_LOGS)/check_$$corner.log \
+	    || { echo "FAIL $$corner: no verdict, see $(VIEW_LOGS)/check_$$corner.log"; status=1; }; \
 	done; exit $$status
+
+# The check on a copy of one corner's models with the late arcs of one pin
+# scaled. It must fail.
+FAULT_CORNER ?= slow_1p08V_125C
+FAULT_PIN ?= act_cmd[7]
+FAULT_SCALE ?= 1.01
+
+views-fault:
+	VIEW=fault CORNER=$(FAULT_CORNER) FAULT_PIN='$(FAULT_PIN)' FAULT_SCALE=$(FAULT_SCALE) OUT_DIR=$(VIEWS_OUT) \
+	  $(STA) flow/views.tcl
+	@$(MAKE) --no-print-directory views-check MODEL_DIR=$(VIEWS_OUT)/fault VIEW_LOGS=$(VIEWS_OUT)/fault \
+	  VIEW_CORNERS=$(FAULT_CORNER)
+
+# Generated tables of the integration notes, from the finished database, the
+# views and the sign-off report of one layout
+TABLES_OUT ?= doc/generated
+
+pin-table:
+	ODB=$(BUILD)/finish/crx.odb RUN=$(RUN) OUT_DIR=$(TABLES_OUT) $(OPENROAD) scripts/pin_table.tcl
+
+scan-table:
+	ODB=$(BUILD)/finish/crx.odb RUN=$(RUN) OUT_DIR=$(TABLES_OUT) $(OPENROAD) scripts/scan_table.tcl
+
+clock-table:
+	$(PYTHON) scripts/integration_figures.py clocks $(VIEWS_OUT)/check $(RUN) $(VIEW_CORNERS) > $(TABLES_OUT)/clock_insertion.rst.new \
+	  && mv $(TABLES_OUT)/clock_insertion.rst.new $(TABLES_OUT)/clock_insertion.rst || { rm -f $(TABLES_OUT)/clock_insertion.rst.new; exit 1; }
+
+model-table:
+	$(PYTHON) scripts/integration_figures.py models $(VIEWS_OUT)/check $(RUN) $(VIEW_CORNERS) > $(TABLES_OUT)/model_check.rst.new \
+	  && mv $(TABLES_OUT)/model_check.rst.new $(TABLES_OUT)/model_check.rst || { rm -f $(TABLES_OUT)/model_check.rst.new; exit 1; }
+
+ir-table:
+	$(PYTHON) scripts/integration_figures.py ir $(SIGNOFF_OUT)/report.json $(RUN) > $(TABLES_OUT)/ir_drop.rst.new \
+	  && mv $(TABLES_OUT)/ir_drop.rst.new $(TABLES_OUT)/ir_drop.rst || { rm -f $(TABLES_OUT)/ir_drop.rst.new; exit 1; }
+
+integration-tables: pin-table scan-table clock-table model-table ir-table
 
 # continuous integration, through placement
 flow-ci: place
