@@ -85,7 +85,7 @@ VIEW_LOGS ?= $(VIEWS_OUT)/check
 VIEW_SESSION = OUT_DIR=$(VIEWS_OUT) IN_DB=$(BUILD)/finish/crx.odb RUN=$(RUN)
 STA := sta -no_init -no_splash -exit
 
-.PHONY: views views-check views-fault pin-table scan-table clock-table model-table ir-table integration-tables
+.PHONY: views views-check views-fault pin-table scan-table clock-table model-table ir-table integration-tables splice-tables
 
 views:
 	@for file in $(BUILD)/finish/crx.odb $(BUILD)/finish/crx.gds $(BUILD)/finish/crx.v \
@@ -93,7 +93,7 @@ views:
 	  [ -s $$file ] || { echo "FAIL views: $$file is missing or empty"; exit 1; }; \
 	done
 	@mkdir -p $(VIEWS_OUT)/check
-	@rm -rf $(VIEWS_OUT)/check/* $(VIEWS_OUT)/fault $(VIEWS_OUT)/crx.* $(VIEWS_OUT)/crx_*
+	@rm -rf $(VIEWS_OUT)/check/* $(VIEWS_OUT)/fault $(VIEWS_OUT)/tables $(VIEWS_OUT)/crx.* $(VIEWS_OUT)/crx_*
 	cp $(BUILD)/finish/crx.gds $(BUILD)/finish/crx.v $(VIEWS_OUT)/
 	@for corner in $(VIEW_CORNERS); do \
 	  cp $(SIGNOFF_OUT)/parasitics/$$corner.spef $(VIEWS_OUT)/crx_$$corner.spef || exit 1; \
@@ -142,28 +142,38 @@ views-fault:
 	  VIEW_CORNERS=$(FAULT_CORNER)
 
 # Generated tables of the integration notes, from the finished database, the
-# views and the sign-off report of one layout
-TABLES_OUT ?= doc/generated
+# views and the sign-off report of one layout. splice-tables copies whatever
+# tables there are into doc/integration.rst.
+TABLES_OUT ?= $(VIEWS_OUT)/tables
 
 pin-table:
+	@mkdir -p $(TABLES_OUT)
 	ODB=$(BUILD)/finish/crx.odb RUN=$(RUN) OUT_DIR=$(TABLES_OUT) $(OPENROAD) scripts/pin_table.tcl
 
 scan-table:
+	@mkdir -p $(TABLES_OUT)
 	ODB=$(BUILD)/finish/crx.odb RUN=$(RUN) OUT_DIR=$(TABLES_OUT) $(OPENROAD) scripts/scan_table.tcl
 
 clock-table:
+	@mkdir -p $(TABLES_OUT)
 	$(PYTHON) scripts/integration_figures.py clocks $(VIEWS_OUT)/check $(RUN) $(VIEW_CORNERS) > $(TABLES_OUT)/clock_insertion.rst.new \
 	  && mv $(TABLES_OUT)/clock_insertion.rst.new $(TABLES_OUT)/clock_insertion.rst || { rm -f $(TABLES_OUT)/clock_insertion.rst.new; exit 1; }
 
 model-table:
+	@mkdir -p $(TABLES_OUT)
 	$(PYTHON) scripts/integration_figures.py models $(VIEWS_OUT)/check $(RUN) $(VIEW_CORNERS) > $(TABLES_OUT)/model_check.rst.new \
 	  && mv $(TABLES_OUT)/model_check.rst.new $(TABLES_OUT)/model_check.rst || { rm -f $(TABLES_OUT)/model_check.rst.new; exit 1; }
 
 ir-table:
+	@mkdir -p $(TABLES_OUT)
 	$(PYTHON) scripts/integration_figures.py ir $(SIGNOFF_OUT)/report.json $(RUN) > $(TABLES_OUT)/ir_drop.rst.new \
 	  && mv $(TABLES_OUT)/ir_drop.rst.new $(TABLES_OUT)/ir_drop.rst || { rm -f $(TABLES_OUT)/ir_drop.rst.new; exit 1; }
 
 integration-tables: pin-table scan-table clock-table model-table ir-table
+	$(PYTHON) scripts/integration_figures.py splice doc/integration.rst $(TABLES_OUT)
+
+splice-tables:
+	$(PYTHON) scripts/integration_figures.py splice doc/integration.rst $(TABLES_OUT)
 
 # continuous integration, through placement
 flow-ci: place

@@ -402,16 +402,16 @@ switch $view {
           set replaced 0
           foreach line $lines {
             if {$name ne {}} {
-              append block $line\n
+              append pin_text $line\n
               if {$line ne "    \}"} continue
-              if {[string match "*direction : output;*" $block]} {
-                set block [dict get $early_pins $name]
+              if {[string match "*direction : output;*" $pin_text]} {
+                set pin_text [dict get $early_pins $name]
                 incr replaced
               }
-              append text $block
+              append text $pin_text
               set name {}
             } elseif {[regexp {^    pin\("([^"]+)"\) \{$} $line -> name]} {
-              set block $line\n
+              set pin_text $line\n
             } else {
               regsub {^library \(crx_\w+\)} $line "library (crx_${corner}_early)" line
               append text $line\n
@@ -541,10 +541,10 @@ switch $view {
         set status 1
         continue
       }
-      set ports 0
-      set unread 0
+      set unread {}
       set misses {}
       set worst {}
+      set seen {}
       foreach {model_group name kind model} $model_figures {
         if {$model_group ne $group} continue
         if {![dict exists $reference $group $name $kind]} {
@@ -552,8 +552,9 @@ switch $view {
           continue
         }
         set full [dict get $reference $group $name $kind]
+        dict set seen $name 1
         if {$full eq "unread" && $model eq "none"} {
-          incr unread
+          dict set unread $name 1
           continue
         }
         if {![string is double -strict $full] || ![string is double -strict $model]} {
@@ -570,9 +571,14 @@ switch $view {
         }
       }
       set ports [llength [dict keys [dict get $reference $group]]]
+      foreach name [dict keys [dict get $reference $group]] {
+        if {![dict exists $seen $name]} {
+          lappend misses "$name missing from the model"
+        }
+      }
       set summary [lmap {kind item} $worst { format "%s %+.1f ps (%s)" $kind {*}$item }]
       set verdict [expr {[llength $misses] || ![dict size $worst] ? "FAIL" : "PASS"}]
-      puts [format "%s %s %s: %d ports (%d unread), worst %s, tolerance %.1f ps" $verdict $corner $group $ports $unread \
+      puts [format "%s %s %s: %d ports (%d unread), worst %s, tolerance %.1f ps" $verdict $corner $group $ports [dict size $unread] \
         [join $summary {, }] $tolerance_ps]
       foreach miss [lrange $misses 0 4] {
         puts "  $miss"

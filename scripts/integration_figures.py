@@ -91,6 +91,36 @@ def ir(report, run):
     return header(report, run) + [table(rows), ""]
 
 
+# Each fragment replaces the text between ".. generated NAME" and
+# ".. end generated NAME" in the document. A section with no fragment is kept.
+def splice(document, fragments):
+    lines = Path(document).read_text().splitlines()
+    result = []
+    name = None
+    for line in lines:
+        if name is None:
+            result.append(line)
+            match = re.fullmatch(r"\.\. generated (\w+)", line)
+            if match:
+                name = match.group(1)
+                kept = []
+        elif line == f".. end generated {name}":
+            fragment = Path(fragments) / f"{name}.rst"
+            if fragment.exists():
+                result += ["", *fragment.read_text().rstrip("\n").splitlines(), ""]
+                print(f"{document}: {name} from {fragment}", file=sys.stderr)
+            else:
+                result += kept
+                print(f"{document}: {name} kept, no {fragment}", file=sys.stderr)
+            result.append(line)
+            name = None
+        else:
+            kept.append(line)
+    if name is not None:
+        sys.exit(f"FAIL splice: {document} does not end generated {name}")
+    Path(document).write_text("\n".join(result) + "\n")
+
+
 if __name__ == "__main__":
     kind = sys.argv[1]
     if not Path(sys.argv[2]).exists():
@@ -99,6 +129,8 @@ if __name__ == "__main__":
         print("\n".join(clocks(sys.argv[2], sys.argv[3], sys.argv[4:])), end="")
     elif kind == "models":
         print("\n".join(models(sys.argv[2], sys.argv[3], sys.argv[4:])), end="")
+    elif kind == "splice":
+        splice(sys.argv[2], sys.argv[3])
     elif kind == "ir":
         print("\n".join(ir(sys.argv[2], sys.argv[3])), end="")
     else:
