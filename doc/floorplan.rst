@@ -114,9 +114,15 @@ stage shares its gate's branch of the tree.
 The routed layout then goes through an ECO stage before fill. It reads the routed wires with
 sign-off's corner capacitance, splits or upsizes the drivers of clock pins that see more than
 140 ps of slew at the typical corner (the south-edge symbol registers hang on long leaves),
-upsizes cells on the worst setup paths while fast-corner hold keeps its margin, repairs every
-driver that is above 85% of a slew or capacitance limit, and routes again. The stage stops if
-any slew, capacitance or fanout limit is still broken on the extracted wires after routing.
+repairs every driver that is above 85% of a slew or capacitance limit, upsizes cells on the
+worst setup paths until they have 0.10 ns to spare while fast-corner hold keeps its margin, and
+routes again. Routing again costs about 70 ps of slack. The stage stops if any slew,
+capacitance or fanout limit is still broken on the extracted wires after routing.
+
+After the carrier's product stage, the paths that bind are the interpolators' stage 5, where an
+18 x 9 multiply, the offset and the rounding fill one cycle. The placer puts both loops'
+registers near the register file in the west band rather than beside the lanes (r11), which
+costs nothing now that no long crossing shares a cycle with the error sums.
 
 The only crossing between the clocks is the APB bridge: a four-phase request and acknowledge,
 each through a two-stage synchronizer, and holding registers that stay unchanged while the
