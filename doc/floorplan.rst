@@ -122,7 +122,7 @@ capacitance or fanout limit is still broken on the extracted wires after routing
 After the carrier's product stage, the paths that bind are the interpolators' stage 5, where an
 18 x 9 multiply, the offset and the rounding fill one cycle. The placer puts both loops'
 registers near the register file in the west band rather than beside the lanes (r11), which
-costs nothing now that no long crossing shares a cycle with the error sums.
+leaves the carrier's stage 7 about 0.3 ns short before the ECO, which its sizing recovers.
 
 The only crossing between the clocks is the APB bridge: a four-phase request and acknowledge,
 each through a two-stage synchronizer, and holding registers that stay unchanged while the
