@@ -142,6 +142,16 @@ check                    what it shows
                          on the final netlist
 ``loop_filter_slack``    setup slack of the loop-filter update into the carrier integrator at
                          the slow corner
-``clock_tree_figures``   insertion delay, skew and the useful-skew offsets of the built tree
+``power_sources``        the strap feed points in the sign-off configuration are those of the
+                         database's TopMetal1 straps; it fails on the list of the earlier
+                         outline (136 points listed, 140 read)
+``clock_tree_figures``   utilization, insertion delay and port-register skew of the built tree
 ``netlist_latency``      the ``latency`` run on the final netlist
 =======================  ====================================================================
+
+Two more checks run inside the flow. The floorplan check (``make check-floorplan``, also in CI)
+holds the placed design to the outline, keep-outs, pin sides, routing layers and scan chains,
+and it fails on the earlier 4.85:1 outline with ``FAIL aspect  die 2621.76 x 540.54 um, aspect
+4.8503``. The ECO stage reads slew, capacitance and fanout misses at each corner on the
+extracted wires and stops on any after its routing. Read with three times the extracted
+capacitance, it reports 19 slew and 17 capacitance misses at the slow corner.
