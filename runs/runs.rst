@@ -19,7 +19,8 @@ r07  routed-layout ECO           signoff  +0.023    0         met        0      
 r08  reset reports, sym_slip     signoff  -0.410    -9.996    met        0         0      877,703
 r09  request bound, ECO stage    signoff  +0.075    0         met        0         0      880,328
 r10  carrier skew cells          signoff  +0.056    0         met        0         n/a    881,266
-r11  5:1 die, kit Liberty, R-3  signoff  -0.057    -0.336    met        0         0      875,698
+r11  5:1 die, kit Liberty, R-3   signoff  -0.057    -0.336    met        0         0      875,698
+r12  release, ECO target 0.10    signoff  +0.029    0         met        0         0      877,908
 ===  ==========================  =======  ========  ========  =========  ========  =====  ============
 
 Area is the design area that the flow reports after placement repair (r01, r02), at the end
