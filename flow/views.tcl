@@ -429,7 +429,7 @@ switch $view {
   }
 
   sdc {
-    # Each mode's SDC with the port budgets resolved. The sign-off helper picks
+    # Each mode's SDC with the port budgets resolved. Sign-off's procedure picks
     # the register clock pin nearest the mean arrival at all three corners
     # together, and the hand-off copy names that pin.
     set mode $::env(MODE)
