@@ -184,7 +184,8 @@ cases below. R-3 led to the one RTL change after the freeze.
      - Sign-off lists its three corners on the kit's current cell Liberty, and the flow, the
        project's scripts and the hand-off models read the same files. Setup and hold are
        closed on that data.
-     - The sign-off run of the release layout, at every corner and mode.
+     - r12: slack at every corner and mode on the kit's Liberty, +0.029 ns setup at the slow
+       corner and +0.042 ns hold at the fast one.
    * - R-3
      - Stage-6 error sums rest on a fragile skew fix. The worst setup paths ran from the
        interpolators along the north edge to stage 6 of the carrier loop (``prop_6``,
@@ -198,8 +199,8 @@ cases below. R-3 led to the one RTL change after the freeze.
        is left out. The trace holds the timing loop's values one stage longer, so an entry
        still holds one cycle. The timing loop registers only its 11-bit error at stage 6 and
        takes the shifts at stage 7, with function and cycle timing unchanged.
-     - ``latency``: 10 edges on the RTL and on the synthesized netlist
-       (``netlist_latency``). The setup paths of the next layout run.
+     - ``latency``: 10 edges on the RTL and on the final netlist (``netlist_latency``).
+       r11 and r12: the error sums no longer bind, and r12 meets setup without delay cells.
    * - R-4
      - The ECO stage did not check electrical limits. On r10 one SRAM output ended at
        65.31 fF against 64 fF after the ECO (``u_snapshot.u_snap_hi.u_macro/A_DOUT[44]``), and
@@ -217,7 +218,8 @@ cases below. R-3 led to the one RTL change after the freeze.
      - medium
      - Stage stamps hash input contents only. The release layout is built by ``make signoff``
        from a fresh clone with an empty build folder, and that run is recorded.
-     - The recorded release run.
+     - r12, recorded: a fresh clone of the release commit ran ``make signoff`` to
+       ``SIGNOFF PASS``.
    * - R-6
      - Four mutants survived. Two sit in the carry between the symbol counter's halves, first
        reached after 2^23 valid cycles, two were argued equivalent.

@@ -50,8 +50,8 @@ south, flush with the edge  ``u_trace``, ``u_tags`` (256x64), 1,569 um long     
 Each macro has a 10 um halo, as a placement blockage and cut rows. The band between the rows is
 about 250 um high and holds the APB bridge, register file and memory controllers. The macros'
 pins all lie on one long edge, so every pin faces the band. The SRAM read path (clock to
-``A_DOUT`` of 5.15 to 5.36 ns at the slow corner, into a flop placed at the pin) is the tightest
-path after the loop-filter update, at about 1.0 ns of slack.
+``A_DOUT`` of 5.15 to 5.36 ns at the slow corner, into a flop placed at the pin) keeps about
+1.0 ns of slack after placement (r12).
 
 Pins
 ----
@@ -90,8 +90,8 @@ Clocking
 ``clk`` enters on the west edge at mid-height and is buffered east as a trunk before the leaf
 tree, with ``sg13g2_buf_16`` at the root and a buffer every 100 um. The kit's fanout limit of 8
 binds the clock tree too, so leaf clusters hold at most eight sinks within 60 um. The mean
-clock arrival at the port registers is 2.48 ns at the slow corner and 1.07 ns at the fast one
-in the sign-off run of r09. Every pipeline stage has its own clock gate (``sg13g2_slgcp_1`` behind
+clock arrival at the port registers is 2.13 ns at the slow corner and 0.94 ns at the fast one
+in the sign-off run of r12. Every pipeline stage has its own clock gate (``sg13g2_slgcp_1`` behind
 ``crx_clock_gate``), enabled by the valid of the data entering the stage, with ``scan_en`` as its
 test enable. The gates are held open while their domain's reset is asserted, so that every
 register sees clock edges with its reset low. ``pclk`` reaches only the ``pclk`` half of the APB

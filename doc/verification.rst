@@ -88,7 +88,7 @@ that sets it). The carry first acts after 2^23 valid cycles (62 ms of traffic), 
 matches either. Both keep the high half from stepping, and tag 128, the first after the carry,
 reads 0 instead of 0x200 in ``TAG_DATA1``. Each was applied by hand to a copy of the RTL
 and failed ``+test=ranging,count_carry`` there, and the sign-off draw with the case in place
-catches 30 of 30 mutants over all modules and 18 of 20 in control logic.
+(release run r12) catches 30 of 30 mutants over all modules and 18 of 20 in control logic.
 
 Reaching the carry costs more simulation time than the rest of the bench. We measured it on the
 sign-off build of the bench (Verilator 5.046, one thread per run, ``-O1``):
