@@ -85,7 +85,7 @@ VIEW_LOGS ?= $(VIEWS_OUT)/check
 VIEW_SESSION = OUT_DIR=$(VIEWS_OUT) IN_DB=$(BUILD)/finish/crx.odb RUN=$(RUN)
 STA := sta -no_init -no_splash -exit
 
-.PHONY: views views-check views-fault pin-table scan-table clock-table model-table ir-table integration-tables splice-tables
+.PHONY: views views-check views-fault views-abstract-check pin-table scan-table clock-table model-table ir-table integration-tables splice-tables
 
 views:
 	@for file in $(BUILD)/finish/crx.odb $(BUILD)/finish/crx.gds $(BUILD)/finish/crx.v \
@@ -140,6 +140,15 @@ views-fault:
 	  $(STA) flow/views.tcl
 	@$(MAKE) --no-print-directory views-check MODEL_DIR=$(VIEWS_OUT)/fault VIEW_LOGS=$(VIEWS_OUT)/fault \
 	  VIEW_CORNERS=$(FAULT_CORNER)
+
+# The abstract's check alone on a given LEF, against the finished database.
+# Release 1.0's abstract must fail it, since its TopMetal1 obstruction covers
+# the supply pins.
+ABSTRACT_LEF ?= $(VIEWS_OUT)/crx.lef
+
+views-abstract-check:
+	@VIEW=abstract_check LEF=$(ABSTRACT_LEF) $(VIEW_SESSION) $(OPENROAD) flow/views.tcl \
+	  || { echo "FAIL views: abstract check of $(ABSTRACT_LEF)"; exit 1; }
 
 # Generated tables of the integration notes, from the finished database, the
 # views and the sign-off report of one layout. splice-tables copies whatever

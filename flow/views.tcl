@@ -121,23 +121,125 @@ proc liberty_pins {file} {
   return $pins
 }
 
+# The first point of the rectangle from 0 0 to width height that none of the
+# boxes (x_min y_min x_max y_max) covers, or nothing. The edges of the boxes
+# cut the rectangle into cells, each covered or not as a whole.
+proc uncovered {boxes width height} {
+  set xs [list 0 $width]
+  set ys [list 0 $height]
+  foreach box $boxes {
+    lassign $box x_min y_min x_max y_max
+    lappend xs {*}[lmap x [list $x_min $x_max] { expr {min(max($x, 0), $width)} }]
+    lappend ys {*}[lmap y [list $y_min $y_max] { expr {min(max($y, 0), $height)} }]
+  }
+  set xs [lsort -integer -unique $xs]
+  set ys [lsort -integer -unique $ys]
+  foreach x_min [lrange $xs 0 end-1] x_max [lrange $xs 1 end] {
+    foreach y_min [lrange $ys 0 end-1] y_max [lrange $ys 1 end] {
+      set covered 0
+      foreach box $boxes {
+        lassign $box box_x_min box_y_min box_x_max box_y_max
+        if {$box_x_min <= $x_min && $box_y_min <= $y_min && $box_x_max >= $x_max && $box_y_max >= $y_max} {
+          set covered 1
+          break
+        }
+      }
+      if {!$covered} {
+        return [list $x_min $y_min]
+      }
+    }
+  }
+  return {}
+}
+
 switch $view {
-  abstract {
+  abstract - abstract_check {
+    # abstract_check checks the LEF given in LEF and writes nothing
     read_db $::env(IN_DB)
     set block [ord::get_db_block]
-    set lef $out_dir/crx.lef
-    write_abstract_lef -bloat_occupied_layers $lef
-
-    # read back into a database of its own
+    set die [$block getDieArea]
     set check_db [odb::dbDatabase_create]
     odb::read_lef $check_db $tech_lef
+    set scale [expr {double([$check_db getDbuPerMicron]) / [$block getDbUnitsPerMicron]}]
+
+    # TopMetal1 spacing of the kit at the width of the supply straps. The kit
+    # gives TopMetal1 a single SPACING and no width table, so the width does
+    # not change it.
+    set supply_boxes {}
+    foreach bterm [$block getBTerms] {
+      if {[$bterm getSigType] eq "SIGNAL"} continue
+      foreach bpin [$bterm getBPins] {
+        lappend supply_boxes {*}[$bpin getBoxes]
+      }
+    }
+    set strap_width [tcl::mathfunc::max {*}[lmap box $supply_boxes { expr {min([$box getDX], [$box getDY])} }]]
+    set spacing [[[$check_db getTech] findLayer TopMetal1] getSpacing [expr {round($strap_width * $scale)}]]
+
+    if {$view eq "abstract"} {
+      set lef $out_dir/crx.lef
+      write_abstract_lef -bloat_occupied_layers $lef
+
+      # The writer obstructs TopMetal1 over the whole die, over the supply pins
+      # too, and the chip cannot land TopVia2 on them there. Its rectangle is
+      # replaced by full-height ones between the straps, each strap widened by
+      # the spacing.
+      set block_spacing [expr {round($spacing / $scale)}]
+      set gaps [lsort -integer -index 0 [lmap box $supply_boxes {
+        list [expr {[$box xMin] - [$die xMin] - $block_spacing}] [expr {[$box xMax] - [$die xMin] + $block_spacing}]
+      }]]
+      set dbu [expr {double([$block getDbUnitsPerMicron])}]
+      set die_height [expr {[$die dy] / $dbu}]
+      set rects {}
+      set x 0
+      foreach gap [concat $gaps [list [list [$die dx] [$die dx]]]] {
+        lassign $gap gap_min gap_max
+        if {$gap_min > $x} {
+          lappend rects "     RECT  [expr {$x / $dbu}] 0 [expr {$gap_min / $dbu}] $die_height ;"
+        }
+        set x [expr {max($x, $gap_max)}]
+      }
+
+      set file [open $lef]
+      set lines [split [read $file] \n]
+      close $file
+      set result {}
+      set obstructions 0
+      set layer {}
+      set replaced 0
+      foreach line $lines {
+        if {$line eq "  OBS"} {
+          set obstructions 1
+        } elseif {$line eq "  END"} {
+          set obstructions 0
+        }
+        if {$obstructions && [regexp {^\s*LAYER (\S+) ;$} $line -> layer]} {
+          lappend result $line
+          if {$layer eq "TopMetal1"} {
+            lappend result {*}$rects
+            incr replaced
+          }
+          continue
+        }
+        if {$obstructions && $layer eq "TopMetal1" && [string match "*RECT *" $line]} continue
+        lappend result $line
+      }
+      if {$replaced != 1} {
+        error "$lef has $replaced TopMetal1 obstructions, expected one"
+      }
+      set file [open $lef w]
+      puts -nonewline $file [join $result \n]
+      close $file
+    } else {
+      set lef $::env(LEF)
+    }
+
+    # read back into a database of its own
     odb::read_lef $check_db $lef
     set master [$check_db findMaster crx]
     if {$master eq "NULL"} {
       error "$lef holds no macro crx"
     }
-    set die [$block getDieArea]
-    set scale [expr {double([$check_db getDbuPerMicron]) / [$block getDbUnitsPerMicron]}]
+    set lef_dbu [expr {double([$check_db getDbuPerMicron])}]
     set width [$master getWidth]
     set height [$master getHeight]
     if {$width != round([$die dx] * $scale) || $height != round([$die dy] * $scale)} {
@@ -214,20 +316,41 @@ switch $view {
       error "$lef has supply pins [dict keys $supplies], expected VDD and VSS"
     }
 
-    # obstructions over the whole die on Metal1 to Metal5, and nothing on TopMetal2
-    set covered {}
+    # Obstructions over the whole die on Metal1 to Metal5, on TopMetal1 over
+    # all but a gap around each supply pin, and nothing on TopMetal2
+    set obstructions {Metal1 {} Metal2 {} Metal3 {} Metal4 {} Metal5 {} TopMetal1 {}}
     foreach box [$master getObstructions] {
       set layer [[$box getTechLayer] getName]
-      if {[$box xMin] <= 0 && [$box yMin] <= 0 && [$box xMax] >= $width && [$box yMax] >= $height} {
-        dict set covered $layer 1
-      }
       if {$layer eq "TopMetal2"} {
         error "$lef has an obstruction on TopMetal2"
       }
+      dict lappend obstructions $layer [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
     }
-    foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
-      if {![dict exists $covered $layer]} {
-        error "$lef has no obstruction over the whole die on $layer"
+    set gaps {}
+    dict for {name supply} $supplies {
+      foreach box [lindex $supply 1] {
+        lappend gaps [list $name [expr {[$box xMin] - $spacing}] [expr {[$box yMin] - $spacing}] \
+          [expr {[$box xMax] + $spacing}] [expr {[$box yMax] + $spacing}]]
+      }
+    }
+    foreach obstruction [dict get $obstructions TopMetal1] {
+      lassign $obstruction x_min y_min x_max y_max
+      foreach gap $gaps {
+        lassign $gap name gap_x_min gap_y_min gap_x_max gap_y_max
+        if {$x_min < $gap_x_max && $x_max > $gap_x_min && $y_min < $gap_y_max && $y_max > $gap_y_min} {
+          error "$lef has a TopMetal1 obstruction at ([join [lmap value $obstruction { expr {$value / $lef_dbu} }]]) um\
+            closer than [expr {$spacing / $lef_dbu}] um to supply pin $name"
+        }
+      }
+    }
+    foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1} {
+      set boxes [dict get $obstructions $layer]
+      if {$layer eq "TopMetal1"} {
+        lappend boxes {*}[lmap gap $gaps { lrange $gap 1 end }]
+      }
+      set hole [uncovered $boxes $width $height]
+      if {[llength $hole]} {
+        error "$lef leaves $layer unobstructed at ([join [lmap value $hole { expr {$value / $lef_dbu} }]]) um"
       }
     }
     set file [open $lef]
@@ -236,31 +359,36 @@ switch $view {
     if {[string first TopMetal2 $text] >= 0} {
       error "$lef names TopMetal2"
     }
-    puts "abstract: $pins pins, $strap_count supply straps, obstructions on [join [lsort [dict keys $covered]] {, }]"
-
-    # wrapper of the model for the check, every port of the block
-    set widths {}
-    foreach bterm [$block getBTerms] {
-      if {[$bterm getSigType] ne "SIGNAL"} continue
-      set name [$bterm getName]
-      set direction [dict get {INPUT input OUTPUT output INOUT inout} [$bterm getIoType]]
-      if {[regexp {^(\w+)\[(\d+)\]$} $name -> bus bit]} {
-        set top [expr {[dict exists $widths $bus] ? max($bit, [lindex [dict get $widths $bus] 1]) : $bit}]
-        dict set widths $bus [list $direction $top]
-      } else {
-        dict set widths $name [list $direction {}]
+    puts [format "abstract: %d pins, %d supply straps, obstructions over the die on Metal1 to Metal5,\
+      on TopMetal1 in %d rectangles clear of the supply pins by %s um" \
+      $pins $strap_count [llength [dict get $obstructions TopMetal1]] [expr {$spacing / $lef_dbu}]]
+    if {$view eq "abstract_check"} {
+      puts "PASS abstract check of $lef"
+    } else {
+      # wrapper of the model for the check, every port of the block
+      set widths {}
+      foreach bterm [$block getBTerms] {
+        if {[$bterm getSigType] ne "SIGNAL"} continue
+        set name [$bterm getName]
+        set direction [dict get {INPUT input OUTPUT output INOUT inout} [$bterm getIoType]]
+        if {[regexp {^(\w+)\[(\d+)\]$} $name -> bus bit]} {
+          set top [expr {[dict exists $widths $bus] ? max($bit, [lindex [dict get $widths $bus] 1]) : $bit}]
+          dict set widths $bus [list $direction $top]
+        } else {
+          dict set widths $name [list $direction {}]
+        }
       }
+      set names [lsort [dict keys $widths]]
+      set file [open $check_dir/crx_check.v w]
+      puts $file "module crx_check ([join $names {, }]);"
+      foreach name $names {
+        lassign [dict get $widths $name] direction top
+        puts $file [expr {$top eq {} ? "  $direction $name;" : "  $direction \[$top:0\] $name;"}]
+      }
+      puts $file "  crx block ([join [lmap name $names { format ".%s(%s)" $name $name }] {, }]);"
+      puts $file "endmodule"
+      close $file
     }
-    set names [lsort [dict keys $widths]]
-    set file [open $check_dir/crx_check.v w]
-    puts $file "module crx_check ([join $names {, }]);"
-    foreach name $names {
-      lassign [dict get $widths $name] direction top
-      puts $file [expr {$top eq {} ? "  $direction $name;" : "  $direction \[$top:0\] $name;"}]
-    }
-    puts $file "  crx block ([join [lmap name $names { format ".%s(%s)" $name $name }] {, }]);"
-    puts $file "endmodule"
-    close $file
   }
 
   reference - model - early {
