@@ -59,16 +59,21 @@ foreach inst [$block getInsts] {
 }
 
 # clock tree
-# Both clocks enter on the west edge. The root buffers every 100 um on the
-# way east, and every net of the tree, leaves included, drives at most eight
-# pins because the kit's fanout limit binds clocks as well. Dummy loads are
-# left out, since the builder can stop on them (CTS-0118) with two corners
-# loaded.
-set clock_buffers {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2}
+# Both clocks enter on the west edge. Every net of the tree, leaves included,
+# drives at most eight pins because the kit's fanout limit binds clocks as
+# well. A leaf cluster of eight flops within 60 um loads its buffer with about
+# 40 fF, which sg13g2_buf_4 drives well inside the slew limit, and so does
+# the trunk with a buffer every 100 um. Left to itself the builder derates
+# the buffers' load limits a hundredfold and takes sg13g2_buf_16 everywhere,
+# so root, tree and sink buffers are named. Dummy loads are left out, since
+# the builder can stop on them (CTS-0118) with two corners loaded.
+set clock_buffer sg13g2_buf_4
 repair_clock_inverters
 clock_tree_synthesis \
-  -root_buf sg13g2_buf_16 \
-  -buf_list $clock_buffers \
+  -root_buf $clock_buffer \
+  -tree_buf $clock_buffer \
+  -sink_clustering_buffer $clock_buffer \
+  -buf_list [list sg13g2_buf_2 $clock_buffer] \
   -sink_clustering_enable \
   -sink_clustering_size 8 \
   -sink_clustering_max_diameter 60 \

@@ -38,8 +38,10 @@ global_route -start_incremental
 # clock pin slew
 # A slow sink's driver is first upsized to the largest clock buffer. Where it
 # is that already, or a clock gate, the net is split by a new one halfway to
-# the slow sinks, which then hang on it alone.
-set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+# the slow sinks, which then hang on it alone. The largest is sg13g2_buf_8,
+# since a leaf net of eight pins never needs more, and sg13g2_buf_16 only
+# adds clock power.
+set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 set slow_sinks [dict create]
 foreach item [lsearch -all -inline -index 0 $typical pin] {
   set pin [get_pins [lindex $item 1]]
