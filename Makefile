@@ -44,7 +44,7 @@ pdn: floorplan
 	  OUT_DIR=$(BUILD)/pdn IN_DB=$(BUILD)/floorplan/crx.odb $(OPENROAD) flow/pdn.tcl)
 
 place: pdn
-	$(call stage,place,$(BUILD)/pdn/crx.odb flow/place.tcl flow/scan_chains.tcl flow/load.tcl flow/settings.tcl $(SDC),,\
+	$(call stage,place,$(BUILD)/pdn/crx.odb flow/place.tcl flow/scan_chains.tcl flow/spares.tcl flow/load.tcl flow/settings.tcl $(SDC),,\
 	  OUT_DIR=$(BUILD)/place IN_DB=$(BUILD)/pdn/crx.odb SDC=$(SDC) $(OPENROAD) flow/place.tcl)
 
 groute: place

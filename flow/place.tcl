@@ -12,6 +12,7 @@ estimate_parasitics -placement
 
 # scan chains
 source [file dirname [info script]]/scan_chains.tcl
+source [file dirname [info script]]/spares.tcl
 
 # repair and legalize
 estimate_parasitics -placement

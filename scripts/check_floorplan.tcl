@@ -270,8 +270,14 @@ proc clock_root {inst} {
 }
 set plain {}
 set scan_flops {}
+set spare_flops 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
+  # spare flops stay off the chains
+  if {[string match spare_* [$inst getName]]} {
+    incr spare_flops [string match sg13g2_sdf* $master]
+    continue
+  }
   if {[string match sg13g2_sdf* $master]} {
     dict set scan_flops $inst 0
   } elseif {[string match sg13g2_df* $master]} {
@@ -279,7 +285,7 @@ foreach inst [$block getInsts] {
   }
 }
 result scan_flops [expr {![llength $plain] && [dict size $scan_flops]}] \
-  "[dict size $scan_flops] scan flops, [llength $plain] plain flops"
+  "[dict size $scan_flops] scan flops, [llength $plain] plain flops, $spare_flops spare flops off the chains"
 
 set chains {}
 set problems {}
