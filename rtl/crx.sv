@@ -277,6 +277,7 @@ module crx #(
   crx_tag_fifo u_tag_fifo (
     .clk(clk),
     .reset_n(reset_n),
+    .scan_en(scan_en),
     .scan_mode(scan_mode),
     .tag(tag),
     .tag_valid(tag_valid),
@@ -315,6 +316,7 @@ module crx #(
   crx_regs u_regs (
     .clk(clk),
     .reset_n(reset_n),
+    .scan_en(scan_en),
     .access_valid(access_valid),
     .access_write(access_write),
     .access_address(access_address),

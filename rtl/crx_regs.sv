@@ -7,6 +7,7 @@
 module crx_regs (
   input  logic        clk,
   input  logic        reset_n,
+  input  logic        scan_en,
 
   input  logic        access_valid,
   input  logic        access_write,
@@ -102,6 +103,9 @@ module crx_regs (
   logic [1:0]  memory_wait;
   logic        memory_done;
   logic [31:0] tag_high;
+  logic        config_clk;
+  logic        index_clk;
+  logic        tag_high_clk;
 
   assign offset = {access_address, 2'b00};
 
@@ -215,8 +219,17 @@ module crx_regs (
   assign snap_trigger = write_strobe & (offset == CTRL) & access_write_data[0];
   assign trace_arm = write_strobe & (offset == CTRL) & access_write_data[1];
 
+  // The configuration changes only on a register write, so it is clocked only then.
+  crx_clock_gate u_config_gate (
+    .clk(clk),
+    .reset_n(reset_n),
+    .enable(write_strobe),
+    .test_enable(scan_en),
+    .gated_clk(config_clk)
+  );
+
   // configuration
-  always_ff @(posedge clk or negedge reset_n) begin
+  always_ff @(posedge config_clk or negedge reset_n) begin
     if (!reset_n) begin
       car_kp <= 4'd8;
       car_ki <= 4'd2;
@@ -226,7 +239,7 @@ module crx_regs (
       tim_ki <= 4'd5;
       mark_threshold <= 5'd8;
       trace_decim <= '0;
-    end else if (write_strobe) begin
+    end else begin
       case (offset)
         CAR_GAIN: begin
           car_kp <= access_write_data[3:0];
@@ -245,8 +258,18 @@ module crx_regs (
     end
   end
 
+  // The read indices change only on a write or at the end of a memory read,
+  // so they are clocked only then.
+  crx_clock_gate u_index_gate (
+    .clk(clk),
+    .reset_n(reset_n),
+    .enable(write_strobe | memory_done),
+    .test_enable(scan_en),
+    .gated_clk(index_clk)
+  );
+
   // read indices, incremented after the last word of an entry
-  always_ff @(posedge clk or negedge reset_n) begin
+  always_ff @(posedge index_clk or negedge reset_n) begin
     if (!reset_n) begin
       snap_index <= '0;
       trace_index <= '0;
@@ -264,11 +287,21 @@ module crx_regs (
     end
   end
 
+  // The upper half of a tag is taken only when its pop completes, so its
+  // register is clocked only then.
+  crx_clock_gate u_tag_high_gate (
+    .clk(clk),
+    .reset_n(reset_n),
+    .enable(memory_done & pop_access),
+    .test_enable(scan_en),
+    .gated_clk(tag_high_clk)
+  );
+
   // upper half of the popped tag
-  always_ff @(posedge clk or negedge reset_n) begin
+  always_ff @(posedge tag_high_clk or negedge reset_n) begin
     if (!reset_n) begin
       tag_high <= '0;
-    end else if (memory_done && pop_access) begin
+    end else begin
       tag_high <= tag_data[63:32];
     end
   end

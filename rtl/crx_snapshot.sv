@@ -88,6 +88,7 @@ module crx_snapshot (
   crx_sram_256x48 u_snap_lo (
     .clk(clk),
     .reset_n(reset_n),
+    .scan_en(scan_en),
     .scan_mode(scan_mode),
     .read(read),
     .write(write_pending),
@@ -99,6 +100,7 @@ module crx_snapshot (
   crx_sram_256x48 u_snap_hi (
     .clk(clk),
     .reset_n(reset_n),
+    .scan_en(scan_en),
     .scan_mode(scan_mode),
     .read(read),
     .write(write_pending),

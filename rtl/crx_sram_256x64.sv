@@ -3,6 +3,7 @@
 module crx_sram_256x64 (
   input  logic        clk,
   input  logic        reset_n,
+  input  logic        scan_en,
   input  logic        scan_mode,
   input  logic        read,
   input  logic        write,
@@ -15,6 +16,8 @@ module crx_sram_256x64 (
   logic        read_enable;
   logic        write_enable;
   logic [63:0] macro_data;
+  logic        read_issued;
+  logic        data_clk;
 
   // Enables are held low in scan so that shift patterns never touch the array.
   assign memory_enable = (read | write) & ~scan_mode;
@@ -41,10 +44,28 @@ module crx_sram_256x64 (
     .A_BIST_BM({64{1'b0}})
   );
 
+  // read in the last cycle
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      read_issued <= 1'b0;
+    end else begin
+      read_issued <= read_enable;
+    end
+  end
+
+  // The read data changes only after a read, so its register is clocked only then.
+  crx_clock_gate u_data_gate (
+    .clk(clk),
+    .reset_n(reset_n),
+    .enable(read_issued),
+    .test_enable(scan_en),
+    .gated_clk(data_clk)
+  );
+
   // The macro's clock-to-output takes most of the cycle, so its data is
   // registered at the pins. A_DOUT holds between reads, so this register
   // shows the last word read one cycle after the read.
-  always_ff @(posedge clk or negedge reset_n) begin
+  always_ff @(posedge data_clk or negedge reset_n) begin
     if (!reset_n) begin
       read_data <= '0;
     end else begin

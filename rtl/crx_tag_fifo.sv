@@ -7,6 +7,7 @@
 module crx_tag_fifo (
   input  logic        clk,
   input  logic        reset_n,
+  input  logic        scan_en,
   input  logic        scan_mode,
   input  logic [63:0] tag,
   input  logic        tag_valid,
@@ -24,6 +25,7 @@ module crx_tag_fifo (
   logic [7:0] write_pointer;
   logic [7:0] read_pointer;
   logic [7:0] address;
+  logic       count_clk;
 
   assign empty = (level == 9'd0);
   assign full = level[8];
@@ -31,8 +33,18 @@ module crx_tag_fifo (
   assign served = pop & ~write;
   assign read = served & ~empty;
 
+  // The pointers, level and drop count move only when a tag is offered or
+  // read, so they are clocked only then.
+  crx_clock_gate u_count_gate (
+    .clk(clk),
+    .reset_n(reset_n),
+    .enable(tag_valid | read),
+    .test_enable(scan_en),
+    .gated_clk(count_clk)
+  );
+
   // pointers and level
-  always_ff @(posedge clk or negedge reset_n) begin
+  always_ff @(posedge count_clk or negedge reset_n) begin
     if (!reset_n) begin
       write_pointer <= '0;
       read_pointer <= '0;
@@ -61,6 +73,7 @@ module crx_tag_fifo (
   crx_sram_256x64 u_tags (
     .clk(clk),
     .reset_n(reset_n),
+    .scan_en(scan_en),
     .scan_mode(scan_mode),
     .read(read),
     .write(write),

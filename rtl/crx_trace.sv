@@ -103,6 +103,7 @@ module crx_trace (
   crx_sram_256x64 u_trace (
     .clk(clk),
     .reset_n(reset_n),
+    .scan_en(scan_en),
     .scan_mode(scan_mode),
     .read(read),
     .write(write_pending),
