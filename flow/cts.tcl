@@ -82,6 +82,100 @@ clock_tree_synthesis \
   -repair_clock_nets \
   -dont_use_dummy_load \
   -apply_ndr none
+
+# clock gate balance
+# The builder times each clock gate's subtree from its own estimate, and on
+# the first tree of this netlist the registers behind different gates came
+# out from 3.30 to 4.17 ns at the slow corner, with the carrier's stage-6
+# registers 0.65 ns after its stage-7 ones. Every gate whose registers arrive
+# more than 60 ps before the target gets buffers in front of its clock pin,
+# one for about 130 ps, and a second pass tops up what the first one missed.
+# The target is the 70th percentile of the gates' means, so that a few late
+# gates do not delay the whole block. The free-running registers hang on the
+# tree of clk_regs and are balanced at its root.
+set balance_report $out_dir/clock_balance.rpt
+file delete $balance_report
+set balance_step 0.130
+set balance_tolerance 0.060
+proc crx_clock_groups {block} {
+  set groups [dict create]
+  foreach inst [$block getInsts] {
+    if {![string match sg13g2_sdf* [[$inst getMaster] getName]]} continue
+    set net [[$inst findITerm CLK] getNet]
+    set root {}
+    while {$root eq {}} {
+      set driver NULL
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver $iterm
+        }
+      }
+      if {$driver eq "NULL"} break
+      set driver_inst [$driver getInst]
+      if {[string match sg13g2_slgcp* [[$driver_inst getMaster] getName]]} {
+        set root [$driver_inst findITerm CLK]
+      } elseif {[regexp {^[a-z]+_regs$} [$net getName]]} {
+        set root [$driver_inst findITerm A]
+      } else {
+        set net [[$driver_inst findITerm A] getNet]
+      }
+    }
+    if {$root ne {}} {
+      dict lappend groups $root [get_pins [$inst getName]/CLK]
+    }
+  }
+  return $groups
+}
+proc crx_group_means {groups} {
+  set means [dict create]
+  dict for {root pins} $groups {
+    set sum 0.0
+    foreach pin $pins {
+      set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+    }
+    dict set means $root [expr {$sum / [llength $pins]}]
+  }
+  return $means
+}
+set ::clock_tree_built 1
+crx_read_sdc
+for {set pass 0} {$pass < 2} {incr pass} {
+  estimate_parasitics -placement
+  set groups [crx_clock_groups $block]
+  set means [crx_group_means $groups]
+  set sorted [lsort -real [dict values $means]]
+  if {$pass == 0} {
+    set target [lindex $sorted [expr {int(0.7 * [llength $sorted])}]]
+  }
+  set file [open $balance_report a]
+  puts $file [format "pass %d: %d groups, means %.3f to %.3f ns, target %.3f ns" $pass [dict size $means] \
+    [lindex $sorted 0] [lindex $sorted end] $target]
+  set added 0
+  dict for {root mean} $means {
+    set count [expr {max(1, round(($target - $mean) / $balance_step))}]
+    if {$target - $mean <= $balance_tolerance} continue
+    set inst [$root getInst]
+    set label [string map {[ _ ] _ . _ \\ {}} [$inst getName]]
+    lassign [$inst getLocation] x y
+    set location [list [expr {double($x) / [$block getDbUnitsPerMicron]}] [expr {double($y) / [$block getDbUnitsPerMicron]}]]
+    puts $file [format "  %-60s %6.3f ns  %d buffers" [$inst getName] $mean $count]
+    for {set index 0} {$index < $count} {incr index} {
+      set name balance_${label}_${pass}_$index
+      insert_buffer -buffer_cell $clock_buffer -load_pins [get_pins [$inst getName]/[[$root getMTerm] getName]] \
+        -location $location -buffer_name $name -net_name ${name}_net
+      [$root getNet] setSigType CLOCK
+      incr added
+    }
+  }
+  puts $file "  buffers added: $added"
+  close $file
+}
+estimate_parasitics -placement
+set means [crx_group_means [crx_clock_groups $block]]
+set sorted [lsort -real [dict values $means]]
+set file [open $balance_report a]
+puts $file [format "balanced: means %.3f to %.3f ns" [lindex $sorted 0] [lindex $sorted end]]
+close $file
 detailed_placement
 
 # Port budgets count from the mean register arrival, which only exists now.
