@@ -83,6 +83,27 @@ clock_tree_synthesis \
   -dont_use_dummy_load \
   -apply_ndr none
 
+# long clock wires
+# The builder leaves some branches of the register tree as single wires of
+# 500 um and more from a tree buffer (a sink at 540 um from its driver came
+# out at 219 ps of slew at the typical corner on r13). Clock wires longer
+# than 250 um get repeaters of the tree's own size before the gates are
+# balanced, so that the balance sees them.
+set before_repeaters [dict create]
+foreach inst [$block getInsts] {
+  dict set before_repeaters [$inst getName] 1
+}
+set_dont_use [get_lib_cells {sg13g2_buf_8 sg13g2_buf_16}]
+repair_clock_nets -max_wire_length 250
+unset_dont_use [get_lib_cells {sg13g2_buf_8 sg13g2_buf_16}]
+foreach inst [$block getInsts] {
+  if {[dict exists $before_repeaters [$inst getName]]} continue
+  set input [$inst findITerm A]
+  if {$input ne "NULL" && [$input getNet] ne "NULL" && [[$input getNet] getSigType] eq "CLOCK"} {
+    [[$inst findITerm X] getNet] setSigType CLOCK
+  }
+}
+
 # clock gate balance
 # The builder times each clock gate's subtree from its own estimate, and on
 # the first tree of this netlist the registers behind different gates came

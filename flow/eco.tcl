@@ -47,13 +47,19 @@ foreach item [lsearch -all -inline -index 0 $typical pin] {
   set pin [get_pins [lindex $item 1]]
   dict lappend slow_sinks [get_full_name [get_nets -of_objects $pin]] $pin
 }
+# A sink more than 100 um from its driver is slow from its wire, not from
+# the driver's strength, so its net is split whatever the driver's size.
 set split 0
+set far [expr {100 * [$block getDbUnitsPerMicron]}]
 dict for {net_name sinks} $slow_sinks {
   set net [get_nets $net_name]
   set driver [lindex [get_pins -of_objects $net -filter "direction==output"] 0]
   set inst [sta::sta_to_db_inst [$driver instance]]
   set size [lsearch $clock_buffers [[$inst getMaster] getName]]
-  if {$size >= 0 && $size < [llength $clock_buffers] - 1} {
+  lassign [eco_halfway $inst $sinks] half_x half_y
+  lassign [$inst getLocation] driver_x driver_y
+  set distance [expr {2 * (abs($half_x * [$block getDbUnitsPerMicron] - $driver_x) + abs($half_y * [$block getDbUnitsPerMicron] - $driver_y))}]
+  if {$size >= 0 && $size < [llength $clock_buffers] - 1 && $distance < $far} {
     replace_cell [$inst getName] [lindex $clock_buffers end]
     continue
   }
