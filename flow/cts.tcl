@@ -104,6 +104,39 @@ foreach inst [$block getInsts] {
   }
 }
 
+# clock fanout
+# The builder can hang more than eight buffers on one node of a small H-tree
+# (16 on the root of u_sample_in.history_clk), which breaks the kit's fanout
+# limit. Such a net's loads are split, west to east, into groups of eight,
+# each behind a new buffer at the group's centroid.
+set dbu [$block getDbUnitsPerMicron]
+set split 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set loads [lmap iterm [$net getITerms] {
+    expr {[$iterm isInputSignal] && [[$iterm getInst] getMaster] ne "NULL" ? $iterm : [continue]}
+  }]
+  if {[llength $loads] <= 8} continue
+  set loads [lsort -integer -index 1 [lmap iterm $loads { list $iterm [lindex [[$iterm getInst] getLocation] 0] }]]
+  for {set first 0} {$first < [llength $loads]} {incr first 8} {
+    set group [lmap item [lrange $loads $first [expr {$first + 7}]] { lindex $item 0 }]
+    set x 0.0
+    set y 0.0
+    foreach iterm $group {
+      lassign [[$iterm getInst] getLocation] load_x load_y
+      set x [expr {$x + $load_x}]
+      set y [expr {$y + $load_y}]
+    }
+    set location [list [expr {$x / [llength $group] / $dbu}] [expr {$y / [llength $group] / $dbu}]]
+    set pins [lmap iterm $group { get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName] }]
+    set name clock_fanout_$split
+    insert_buffer -buffer_cell $clock_buffer -load_pins $pins -location $location -buffer_name $name -net_name ${name}_net
+    [[lindex $group 0] getNet] setSigType CLOCK
+    incr split
+  }
+}
+puts "clock fanout: $split buffers"
+
 # clock gate balance
 # The builder times each clock gate's subtree from its own estimate, and on
 # the first tree of this netlist the registers behind different gates came
