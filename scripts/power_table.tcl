@@ -154,6 +154,14 @@ foreach inst [$block getInsts] {
 }
 
 # tables
+# A class that draws nothing can sum to a tiny negative figure, shown as 0.00.
+proc milliwatts {watts} {
+  set text [format %.2f [expr {1e3 * $watts}]]
+  if {$text eq "-0.00"} {
+    return 0.00
+  }
+  return $text
+}
 set grand 0.0
 dict for {class figures} $sums {
   set grand [expr {$grand + [lindex $figures 1]}]
@@ -165,8 +173,8 @@ puts "class                           cells   mW        internal mW  switching m
 puts "=============================  ======  ========  ===========  ============"
 foreach class $classes {
   lassign [dict get $sums $class] count total internal switching
-  puts [format "%-29s  %6d  %8.2f  %11.2f  %12.2f" $class $count [expr {1e3 * $total}] \
-    [expr {1e3 * $internal}] [expr {1e3 * $switching}]]
+  puts [format "%-29s  %6d  %8s  %11s  %12s" $class $count [milliwatts $total] [milliwatts $internal] \
+    [milliwatts $switching]]
 }
 puts [format "%-29s  %6d  %8.2f" total $seen [expr {1e3 * $grand}]]
 puts "=============================  ======  ========  ===========  ============"
