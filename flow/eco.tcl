@@ -72,10 +72,14 @@ dict for {net_name sinks} $slow_sinks {
 # setup, then hold
 # The wires carry sign-off's corner capacitance and the cells sign-off's
 # Liberty, so this slack is sign-off's until the wires are routed again, which
-# took about 70 ps on r09 and r11. Sizing keeps every net, so the repair is
-# judged on the extracted parasitics.
-set setup_margin 0.10
+# took about 70 ps on r09 and r11, so the sizing aims at 0.15 ns. Sizing keeps every net, so the repair is
+# judged on the extracted parasitics. The resizer's own sizing and pin swaps
+# go first and take most of the way in seconds (-0.340 to +0.036 ns on the
+# gated netlist). The cell-by-cell sizing that follows holds fast-corner hold
+# at each step.
+set setup_margin 0.15
 set hold_margin 0.03
+repair_timing -setup -setup_margin $setup_margin -sequence "sizeup,swap" -verbose
 eco_size_up slow $setup_margin fast $hold_margin $dont_use
 
 # The sizing never takes fast hold below its own start or the margin, so

@@ -92,12 +92,21 @@ proc eco_size_up {corner margin hold_corner hold_margin dont_use} {
     if {[sta::worst_slack_scene $scene max] >= $margin} break
     set gained 0
     # Paths go stale at the first change, so their pins are read up front.
+    # Paths from the scan controls are left out. The flow leaves those ports
+    # free and times them against the mean register arrival, while sign-off
+    # holds them at 0 in function mode, and no sizing can bring them under
+    # the deepest clock gates' early clocks anyway.
     set paths {}
-    foreach path_end [find_timing_paths -path_delay max -scenes $corner -group_path_count 50 \
+    foreach path_end [find_timing_paths -path_delay max -scenes $corner -group_path_count 100 \
                         -endpoint_path_count 1 -slack_max [expr {$margin * 1e9}] -sort_by_slack] {
       set path [$path_end path]
-      lappend paths [$path pin] [$path pins]
+      set start [lindex [$path pins] 0]
+      if {[$start is_top_level_port] && [string match scan_* [get_full_name $start]]} continue
+      if {[llength $paths] < 100} {
+        lappend paths [$path pin] [$path pins]
+      }
     }
+    if {![llength $paths]} break
     foreach {endpoint pins} $paths {
       foreach pin $pins {
         if {[get_property $pin direction] ne "output" || [$pin is_top_level_port]} continue
