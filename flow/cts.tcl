@@ -146,7 +146,11 @@ puts "clock fanout: $split buffers"
 # one for about 130 ps, and a second pass tops up what the first one missed.
 # The target is the 70th percentile of the gates' means, so that a few late
 # gates do not delay the whole block. The free-running registers hang on the
-# tree of clk_regs and are balanced at its root.
+# tree of clk_regs, which spans the die with leaves more than 1 ns apart, and
+# are balanced at its root by their latest register rather than their mean.
+# By the mean they got 1.1 ns at the root on r14's first layout, which made
+# the latest leaf launch u_timing.ki_copy 1.2 ns after the integrator's clock
+# and fail the loop by 0.19 ns.
 set balance_report $out_dir/clock_balance.rpt
 file delete $balance_report
 set balance_step 0.130
@@ -184,10 +188,14 @@ proc crx_group_means {groups} {
   set means [dict create]
   dict for {root pins} $groups {
     set sum 0.0
+    set latest 0.0
     foreach pin $pins {
-      set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+      set arrival [get_property $pin arrival_max_rise]
+      set sum [expr {$sum + $arrival}]
+      set latest [expr {max($latest, $arrival)}]
     }
-    dict set means $root [expr {$sum / [llength $pins]}]
+    set gated [string match sg13g2_slgcp* [[[$root getInst] getMaster] getName]]
+    dict set means $root [expr {$gated ? $sum / [llength $pins] : $latest}]
   }
   return $means
 }
@@ -245,6 +253,42 @@ crx_report_slack $report "tree built, before repair"
 # hold margin of 30 ps was used up the same way, so both repairs keep margin.
 repair_design -max_wire_length $max_wire_length -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 0.3 -verbose -repair_tns 100 -max_iterations 100
+
+# useful skew
+# Some stages still miss after the balance and the repair, by up to 0.3 ns
+# on one lane's interpolator stage 5 and the carrier's stage 7, where an
+# 18 x 9 multiply or a four-lane sum fills the cycle. A gate whose registers
+# end such paths, and start paths with slack to spare, gets buffers in front
+# of its clock pin, enough to cover the miss and 50 ps more, but never more
+# than leaves its own outgoing paths 100 ps. Hold repair follows.
+set skew_report $out_dir/useful_skew.rpt
+file delete $skew_report
+estimate_parasitics -placement
+set skew_step 0.130
+set file [open $skew_report w]
+dict for {root pins} [crx_clock_groups $block] {
+  set inst [$root getInst]
+  if {![string match sg13g2_slgcp* [[$inst getMaster] getName]]} continue
+  set registers [lmap pin $pins { get_full_name [get_cells -of_objects $pin] }]
+  set incoming [tcl::mathfunc::min {*}[lmap name $registers { get_property [get_pins $name/D] slack_max }]]
+  if {$incoming >= 0.0} continue
+  set outgoing [lindex [find_timing_paths -path_delay max -from $pins -group_path_count 1 -sort_by_slack] 0]
+  set outgoing [expr {$outgoing eq "" ? 1.0 : [get_property $outgoing slack]}]
+  set count [expr {min(round((0.050 - $incoming) / $skew_step), int(($outgoing - 0.100) / $skew_step))}]
+  puts $file [format "%-60s in %7.3f ns  out %7.3f ns  %d buffers" [$inst getName] $incoming $outgoing [expr {max($count, 0)}]]
+  set label [string map {[ _ ] _ . _ \\ {}} [$inst getName]]
+  lassign [$inst getLocation] x y
+  set location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+  for {set index 0} {$index < $count} {incr index} {
+    set name skew_${label}_$index
+    insert_buffer -buffer_cell $clock_buffer -load_pins [get_pins [$inst getName]/CLK] \
+      -location $location -buffer_name $name -net_name ${name}_net
+    [$root getNet] setSigType CLOCK
+  }
+}
+close $file
+detailed_placement
+estimate_parasitics -placement
 repair_timing -hold -hold_margin 0.08 -verbose
 repair_design -max_wire_length $max_wire_length -slew_margin 20 -cap_margin 20
 detailed_placement
