@@ -65,7 +65,8 @@ if {$spef eq ""} {
     error "$spef does not belong to $database: $partial nets partially annotated"
   }
 
-  # Unread inputs drive nothing and have no SPEF entry.
+  # Unread inputs and the open outputs of spare cells drive nothing and have
+  # no SPEF entry.
   set missing {}
   set listing 0
   foreach line [split $annotation \n] {
@@ -77,6 +78,11 @@ if {$spef eq ""} {
     set driver [string map {\\ {}} [string trim $line]]
     set port [$block findBTerm $driver]
     if {$port ne "NULL" && [$port getNet] ne "NULL" && [llength [[$port getNet] getITerms]] == 0} continue
+    if {[regexp {^(.*)/([^/]+)$} $driver -> instance_name pin_name]} {
+      set instance [$block findInst $instance_name]
+      set output [expr {$instance eq "NULL" ? "NULL" : [$instance findITerm $pin_name]}]
+      if {$output ne "NULL" && ([$output getNet] eq "NULL" || [llength [[$output getNet] getITerms]] == 1)} continue
+    }
     lappend missing $driver
   }
   if {[llength $missing]} {
