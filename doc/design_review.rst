@@ -229,3 +229,66 @@ cases below. R-3 led to the one RTL change after the freeze.
        went from 30 to 90 s. The two equivalent mutants keep their argument.
      - ``ranging,count_carry`` kills both carry mutants (each applied by hand and in the
        sign-off draw).
+
+Power and hand-off review
+-------------------------
+
+A review of release 1.0's power table and hand-off views found the cases below. P-2 led to the
+second RTL change after the freeze, which adds clock gates only and changes no output.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - P-1
+     - The clock tree was built of the kit's largest buffer only. The builder derates each
+       buffer's load limit a hundredfold when it picks one, so root, tree and leaves were all
+       ``sg13g2_buf_16``, and the ECO's slew repair upsized to it too. On r12 its 973 buffers
+       for 2,930 sinks took 24.2 of the block's 62.6 mW.
+     - high
+     - Root, tree and leaf buffers are named ``sg13g2_buf_4``, sized to a leaf of eight flops
+       within 60 um (about 40 fF). The tree stage then repeats long clock wires, splits nets of
+       more than eight loads, balances the gates' groups and adds useful skew, and the ECO
+       delays early port registers. The ECO's slew repair stops at ``sg13g2_buf_8``. The plan
+       and its figures are in the clocking section of the floorplan notes.
+     - r13 (same placement as r12) and the release run r15: buffers by size and level and
+       clock power from ``scripts/power_table.tcl``; clock-pin slew, port skew and hold from
+       sign-off.
+   * - P-2
+     - Registers that hold almost every cycle sat on the free-running clock: 627 flops at about
+       5.9 uW each, the SRAM read data, configuration, read indices and FIFO counters among them.
+     - medium
+     - Eight clock gates with the registers' own load conditions as enables take 398 of them
+       off the free-running clock. The SRAM read data is clocked only in the cycle after a read,
+       since ``A_DOUT`` changes only at a read.
+     - The locked testbench (12 runs, every output bit-exact, latency 10), coverage and the
+       mutant draw. Release run r15: power by class against r12.
+   * - P-3
+     - The kit's SRAM Liberty gives zero internal power, so sign-off's power figure reads
+       0.00 mW for the four macros and the README did not say so.
+     - low
+     - Every power figure states that it leaves the SRAMs out. ``scripts/sram_power.py``
+       estimates their access power from the kit's datasheets (energy per access at
+       1.20 V, 25 C) and the enables of sign-off's workload.
+     - r15: the estimate stands beside sign-off's figure in the README and the integration
+       notes.
+   * - V-1
+     - The abstract LEF obstructed TopMetal1 over the whole die, the supply straps included,
+       so a chip tool that lands no via inside an obstruction could not reach the supply pins.
+     - medium
+     - The TopMetal1 obstruction is cut into rectangles between the straps, each strap widened
+       by the kit's TopMetal1 spacing (1.64 um).
+     - The abstract check in ``make views``. ``make views-abstract-check`` fails on the
+       release 1.0 abstract (obstruction within 1.64 um of ``VSS``).
+   * - V-2
+     - The layout had no spare cells, so a later fix would need new base layers.
+     - medium
+     - 38 groups of 13 spare cells at a pitch of 200 x 121 um over the logic area, placed after
+       scan stitching, inputs tied, outputs open, off the scan chains.
+     - r15: sign-off and the floorplan check on the layout with the spares. The integration
+       notes list them.

@@ -88,15 +88,76 @@ Clocking
 --------
 
 ``clk`` enters on the west edge at mid-height and is buffered east as a trunk before the leaf
-tree, with ``sg13g2_buf_16`` at the root and a buffer every 100 um. The kit's fanout limit of 8
-binds the clock tree too, so leaf clusters hold at most eight sinks within 60 um. The mean
-clock arrival at the port registers is 2.13 ns at the slow corner and 0.94 ns at the fast one
-in the sign-off run of r12. Every pipeline stage has its own clock gate (``sg13g2_slgcp_1`` behind
-``crx_clock_gate``), enabled by the valid of the data entering the stage, with ``scan_en`` as its
-test enable. The gates are held open while their domain's reset is asserted, so that every
-register sees clock edges with its reset low. ``pclk`` reaches only the ``pclk`` half of the APB
-bridge.
+tree. ``pclk`` reaches only the ``pclk`` half of the APB bridge. Every pipeline stage has its
+own clock gate (``sg13g2_slgcp_1`` behind ``crx_clock_gate``), enabled by the valid of the data
+entering the stage, with ``scan_en`` as its test enable. Registers that hold for most cycles
+have gates of their own too, opened only when they load: the SRAM read data in the cycle after
+a read, the configuration registers on a register write, the read indices, the popped tag's
+upper half and the tag FIFO's counters. The gates are held open while their domain's reset is
+asserted, so that every register sees clock edges with its reset low.
 
+The tree is planned from its loads. A flop's clock pin is 2.9 fF, a clock gate's 5.0 fF, and a
+routed clock wire about 0.15 fF/um. The kit's fanout limit of 8 binds clock nets too, so a leaf
+cluster holds at most eight sinks within 60 um, which loads its buffer with about 24 fF of pins
+and 15 to 20 fF of wire. ``sg13g2_buf_4`` (3.7 fF input, 1.2 pF limit) drives that with a slew
+well under the 150 ps that sign-off allows at the typical corner, and so it serves as root,
+tree and leaf buffer. The tree builder would otherwise pick ``sg13g2_buf_16`` everywhere,
+because it derates every buffer's load limit a hundredfold when it chooses (r13). Four steps
+follow the builder in the clock-tree stage, and the ECO stage adds two more:
+
+- Clock wires longer than 250 um get ``sg13g2_buf_4`` repeaters. The builder left some
+  branches as single wires of 500 um and more, whose far end was slow at the typical corner.
+- A clock net with more than eight loads has them split, west to east, into groups of eight
+  behind new buffers. The builder hung 16 buffers on the root of one gate's small H-tree.
+- The registers behind each clock gate, and the free-running registers as one group, are
+  balanced to a common target. The builder times each gate's subtree from its own estimate,
+  and on the first tree of the gated netlist the groups' mean arrivals spread from 3.30 to
+  4.17 ns at the slow corner, with the carrier's stage-6 registers 0.65 ns after its stage-7
+  ones. Each group that arrives more than 60 ps before the 70th percentile of the groups'
+  means gets buffers in front of its gate's clock pin, about one for every 130 ps. The
+  free-running registers hang on one tree that spans the die, whose leaves lie more than
+  1 ns apart, so that group is judged by its latest register. Judged by its mean on r14, it
+  got 1.1 ns at its root, and its latest leaf then launched ``u_timing.ki_copy`` 1.2 ns after
+  the timing integrator's clock.
+- After the stage's setup repair, a gate whose registers still end failing paths, and start
+  paths with slack to spare, gets buffers in front of its clock pin (useful skew). It gets
+  enough to cover the miss and 50 ps more, but never so many that its own outgoing paths
+  keep less than 100 ps. Hold repair follows.
+- The ECO stage splits or upsizes the drivers of clock pins that still see more than 140 ps
+  at the typical corner on the routed wires, with ``sg13g2_buf_8`` as the largest buffer. It
+  also delays every register on a ``clk`` port path that arrives more than 0.35 ns before
+  their mean, since sign-off holds them to 0.5 ns of it and the free-running tree's early
+  leaves carry a few of them (``sym_mark_reg``, ``sym_valid_reg`` and
+  ``u_sample_in.window_valid_reg``, four buffers each on r15).
+
+Clock gates are placed by the placer beside the logic that drives their enable, and they sit
+32 um from the centroid of their registers on average and 142 um at most on r15
+(``scripts/clock_gates.tcl``). Their subtrees therefore start with a short wire, and the
+balance delay goes in front of the gate, where it costs one buffer per gate rather than one per
+leaf.
+
+The table compares the tree of release 1.0 (r12) with that of release 1.1 (r15), from
+sign-off's per-instance power on the workload at the typical corner (``scripts/power_table.tcl``).
+
+=======================================  =====================  =====================
+figure                                   r12                    r15
+=======================================  =====================  =====================
+clock-tree buffers                       973 ``sg13g2_buf_16``  1,194 ``sg13g2_buf_4``,
+                                                                38 ``sg13g2_buf_2``
+levels below a clock port or gate        0 to 16                0 to 14
+power of the clock-tree buffers          24.22 mW               9.75 mW
+power of the scan flops                  21.41 mW               19.30 mW
+flops on the free-running ``clk`` tree   627                    270 (38 of them spares)
+clock gates                              67                     75
+block power on the workload              62.57 mW               46.06 mW
+=======================================  =====================  =====================
+
+The 1,232 buffers of r15 are more than r12's 973, since the balance, the repeaters and the
+fanout split add about 160, but each draws a fifth of the power. The deeper tree takes about
+4.4 to 5.3 ns at the slow corner from the ``clk`` pin to the registers, against about 2 ns on
+r12, so 5% OCV takes more of each cycle, and the useful skew and the ECO's sizing win it back.
+Sign-off's clock checks pass at every corner: clock-pin slew at the typical corner at most
+94.6 ps against 150, and port registers within 0.239 ns of their mean against 0.5.
 Both loops take their inputs from interpolators all along the strip, and the paths that cross
 it to the east end are the longest after routing. Up to r10 the carrier and timing loops summed
 the interpolants and shifted the sums by their gains in that one cycle (stage 6), and the
@@ -113,16 +174,20 @@ stage shares its gate's branch of the tree.
 
 The routed layout then goes through an ECO stage before fill. It reads the routed wires with
 sign-off's corner capacitance, splits or upsizes the drivers of clock pins that see more than
-140 ps of slew at the typical corner (the south-edge symbol registers hang on long leaves),
-repairs every driver that is above 85% of a slew or capacitance limit, upsizes cells on the
-worst setup paths until they have 0.10 ns to spare while fast-corner hold keeps its margin, and
-routes again. Routing again costs about 70 ps of slack. The stage stops if any slew,
-capacitance or fanout limit is still broken on the extracted wires after routing.
+140 ps of slew at the typical corner, repairs every driver that is above 85% of a slew or
+capacitance limit, upsizes cells on the worst setup paths until they have 0.10 ns to spare while
+fast-corner hold keeps its margin, and routes again. A clock driver is upsized only when its
+slow sinks lie within 100 um, and otherwise its net is split, since a long wire stays slow
+behind any driver. Routing again costs about 70 ps of slack. The stage stops if any slew,
+capacitance or fanout limit is still broken on the extracted wires after routing. Like
+sign-off, it leaves antenna diodes out of a net's fanout.
 
 After the carrier's product stage, the paths that bind are the interpolators' stage 5, where an
-18 x 9 multiply, the offset and the rounding fill one cycle. The placer puts both loops'
-registers near the register file in the west band rather than beside the lanes (r11), which
-leaves the carrier's stage 7 about 0.3 ns short before the ECO, which its sizing recovers.
+18 x 9 multiply, the offset and the rounding fill one cycle, and the loops' stage 7. The placer
+puts both loops' registers near the register file in the west band rather than beside the lanes
+(r11). On r15 the routed layout read -0.638 ns in the flow's own timing, whose worst paths start
+at the free scan controls, and -0.274 ns on the worst function path (the carrier's stage 7).
+The ECO's sizing took it to +0.152 ns before routing again, and sign-off read +0.022 ns.
 
 The only crossing between the clocks is the APB bridge: a four-phase request and acknowledge,
 each through a two-stage synchronizer, and holding registers that stay unchanged while the

@@ -112,7 +112,21 @@ budget of 30 s a run, so the bench was left as it is and the budget in ``design.
 20 minutes. Sign-off notes that the runs take more than its aim of 40 s together. The added time falls mostly on the mutant check, because every
 mutant that the shorter runs miss also plays ``count_carry``.
 
-The other two survivors change no output under any input:
+The clock gates of release 1.1 add registers and enables, so the draw moved. In the sign-off
+draw of release run r15, 29 of 30 mutants over all modules and 17 of 20 in control logic are
+caught. Two survivors are those of release 1.0 below. The other two sit in the new code, and
+neither can reach an output:
+
+- ``u_snapshot.u_snap_hi.read_data`` without its reset. The read-data gate is open while reset
+  is asserted, so the register loads ``A_DOUT`` instead of zero, and after reset it holds that
+  word until the first snapshot read. ``apb_prdata`` shows snapshot data only two cycles after
+  a read that the same access issues, and that read reloads the register first.
+- ``u_trace.u_trace.read_issued`` without its reset. Its clock is free-running and it loads
+  ``read_enable``, which is low while the trace controller is in reset, so the first edge in
+  reset clears it. Even a stray one would only reload the unchanged ``A_DOUT`` once.
+
+The testbench is locked for this release, so these two are argued here rather than given a new
+case. The two survivors of release 1.0 change no output under any input:
 
 - ``u_timing.valid_7`` stuck at 1. It only enables the clock gate of stage 8, whose registers
   load from stage-7 registers that change only when a valid cycle enters stage 7, which sets
@@ -123,6 +137,8 @@ The other two survivors change no output under any input:
   kit's SRAM model then writes through, showing the written word on ``A_DOUT``. The trace is
   read over APB only while it is not armed, and every such read issues its own SRAM read two
   cycles before the data is taken, so the write-through word never reaches ``apb_prdata``.
+  Since release 1.1 the stuck read also holds the read-data gate open in every cycle, which is
+  the ungated behaviour of release 1.0.
 
 Project checks
 --------------
@@ -154,4 +170,26 @@ holds the placed design to the outline, keep-outs, pin sides, routing layers and
 and it fails on the earlier 4.85:1 outline with ``FAIL aspect  die 2621.76 x 540.54 um, aspect
 4.8503``. The ECO stage reads slew, capacitance and fanout misses at each corner on the
 extracted wires and stops on any after its routing. Read with three times the extracted
-capacitance, it reports 19 slew and 17 capacitance misses at the slow corner.
+capacitance, it reports 19 slew and 17 capacitance misses at the slow corner. Its fanout count
+leaves antenna diodes out, as sign-off does, and with a fanout limit of 4 set for the test it
+reports 2,380 misses on r13's final database, against none at the kit's limit of 8.
+
+The views check (``make views``) reads the abstract LEF back and holds its pins, supply straps
+and obstructions to the database. It fails when a TopMetal1 obstruction lies within the kit's
+spacing of a supply pin, and ``make views-abstract-check`` fails on the release 1.0 abstract
+with ``TopMetal1 obstruction at (0.0 0.0 2661.6 532.32) um closer than 1.64 um to supply pin
+VSS``. It also fails on copies of the new abstract with one TopMetal1 rectangle removed,
+shortened or moved into a gap, with the Metal3 obstruction removed, or with a TopMetal2
+obstruction added.
+
+``loop_filter_slack`` and ``clock_tree_figures`` read sign-off's SPEF and stop when it does not
+belong to the database, that is when it names pins that the database lacks or leaves a driver
+with loads unannotated. Unread inputs and the open outputs of spare cells have no loads and are
+left out of that test. Both share that test, and ``loop_filter_slack`` read with r12's SPEF
+stops on r15's database with 5,954 warnings.
+
+The power tables of the integration notes come from ``scripts/power_table.tcl``, which classes
+every cell of sign-off's per-instance power table by its connections in the final database, and
+``scripts/sram_power.py``, which estimates the SRAMs' access power. Both stop on a missing file,
+an unread line or a cell that the table lacks. On r12 the first gives sign-off's 62.57 mW to the
+hundredth.

@@ -6,22 +6,25 @@ Each run is recorded in its own file when it decided something. Timing is at the
 ideal and hold figures mean nothing. From r03 on, WNS, TNS and hold are the sign-off run's, on
 extracted parasitics at every corner (hold is the worst over corners and modes).
 
-===  ==========================  =======  ========  ========  =========  ========  =====  ============
-run  change                      stage    WNS (ns)  TNS (ns)  hold (ns)  overflow  DRC    area (um2)
-===  ==========================  =======  ========  ========  =========  ========  =====  ============
-r01  first full RTL              groute   -0.62     -48.9     n/a        0         n/a    775,784
-r02  adders, shifts, repair      place    -0.12     -0.42     n/a        not run   n/a    785,839
-r03  first whole sign-off        signoff  -0.305    -4.95     -1.628     0         0      845,791
-r04  repair margins              signoff  -0.176    -2.00     met        0         killed 874,457
-r05  useful skew                 signoff  -0.081    -0.08     met        0         killed 874,881
-r06  symbol counter split        signoff  -0.060    -0.105    met        0         0      873,680
-r07  routed-layout ECO           signoff  +0.023    0         met        0         n/a    873,961
-r08  reset reports, sym_slip     signoff  -0.410    -9.996    met        0         0      877,703
-r09  request bound, ECO stage    signoff  +0.075    0         met        0         0      880,328
-r10  carrier skew cells          signoff  +0.056    0         met        0         n/a    881,266
-r11  5:1 die, kit Liberty, R-3   signoff  -0.057    -0.336    met        0         0      875,698
-r12  release, ECO target 0.10    signoff  +0.029    0         met        0         0      877,908
-===  ==========================  =======  ========  ========  =========  ========  =====  ============
+===  =========================  =======  ========  ========  =========  ========  ======  ==========
+run  change                     stage    WNS (ns)  TNS (ns)  hold (ns)  overflow  DRC     area (um2)
+===  =========================  =======  ========  ========  =========  ========  ======  ==========
+r01  first full RTL             groute   -0.62     -48.9     n/a        0         n/a     775,784
+r02  adders, shifts, repair     place    -0.12     -0.42     n/a        not run   n/a     785,839
+r03  first whole sign-off       signoff  -0.305    -4.95     -1.628     0         0       845,791
+r04  repair margins             signoff  -0.176    -2.00     met        0         killed  874,457
+r05  useful skew                signoff  -0.081    -0.08     met        0         killed  874,881
+r06  symbol counter split       signoff  -0.060    -0.105    met        0         0       873,680
+r07  routed-layout ECO          signoff  +0.023    0         met        0         n/a     873,961
+r08  reset reports, sym_slip    signoff  -0.410    -9.996    met        0         0       877,703
+r09  request bound, ECO stage   signoff  +0.075    0         met        0         0       880,328
+r10  carrier skew cells         signoff  +0.056    0         met        0         n/a     881,266
+r11  5:1 die, kit Liberty, R-3  signoff  -0.057    -0.336    met        0         0       875,698
+r12  release, ECO target 0.10   signoff  +0.029    0         met        0         0       877,908
+r13  buf_4 tree, r12 placement  eco      +0.018    0         +0.006     0         n/a     n/a
+r14  clock gates, spares        signoff  -0.187    -4.569    met        0         0       858,147
+r15  release 1.1, useful skew   signoff  +0.022    0         met        0         0       858,441
+===  =========================  =======  ========  ========  =========  ========  ======  ==========
 
 Area is the design area that the flow reports after placement repair (r01, r02), at the end
 of routing (r03) or of the finish stage (r04 on), standard cells and SRAMs. In r04 and r05 the DRC step was stopped once the next layout was
@@ -32,3 +35,7 @@ Liberty and SPEF, since sign-off itself reports only whether slack is met. The s
 came from missing crossing bounds in the shift constraints, fixed in r04. Up to r10 sign-off read the
 flow platform's older cell Liberty (0.1.3). From r11 on it reads the kit's current one (0.1.4), the
 same as the flow, and its report gives WNS, TNS and the cell area directly.
+
+r13 was stopped by its own ECO stage on an electrical miss, so its figures are the ECO's own,
+on the extracted wires with sign-off's corner capacitance, and its layout was not filled or
+signed off. From r13 on the clock tree is built of ``sg13g2_buf_4``.
