@@ -144,7 +144,7 @@ figure                                   r12                    r15
 =======================================  =====================  =====================
 clock-tree buffers                       973 ``sg13g2_buf_16``  1,194 ``sg13g2_buf_4``,
                                                                 38 ``sg13g2_buf_2``
-levels below a clock port or gate        0 to 16                0 to 14
+levels below a clock port or gate        0 to 16                0 to 23
 power of the clock-tree buffers          24.22 mW               9.75 mW
 power of the scan flops                  21.41 mW               19.30 mW
 flops on the free-running ``clk`` tree   627                    270 (38 of them spares)
@@ -153,9 +153,10 @@ block power on the workload              62.57 mW               46.06 mW
 =======================================  =====================  =====================
 
 The 1,232 buffers of r15 are more than r12's 973, since the balance, the repeaters and the
-fanout split add about 160, but each draws a fifth of the power. The deeper tree takes about
-4.4 to 5.3 ns at the slow corner from the ``clk`` pin to the registers, against about 2 ns on
-r12, so 5% OCV takes more of each cycle, and the useful skew and the ECO's sizing win it back.
+fanout split add about 160, but each draws about a third of the power. The deeper tree takes
+3.48 to 4.91 ns at the slow corner from the ``clk`` pin to the registers (mean 4.40, without
+derates, from the views check), against 1.78 to 2.15 ns (mean 1.94) on r12, so 5% OCV takes
+more of each cycle, and the useful skew and the ECO's sizing win it back.
 Sign-off's clock checks pass at every corner: clock-pin slew at the typical corner at most
 94.6 ps against 150, and port registers within 0.239 ns of their mean against 0.5.
 Both loops take their inputs from interpolators all along the strip, and the paths that cross

@@ -126,7 +126,8 @@ total                                     62.57               46.06
 =============================  =========  =======  =========  =======
 
 The clock tree of r12 was 973 ``sg13g2_buf_16``. That of r15 is 1,194 ``sg13g2_buf_4`` and 38
-``sg13g2_buf_2``, over 15 levels below a clock port or gate. The free-running ``clk`` tree
+``sg13g2_buf_2``, up to 23 levels below a clock port or gate (16 on r12), most of the
+levels beyond ten being balance and repeater buffers in front of the gates. The free-running ``clk`` tree
 carries 270 flops, 38 of them spares, against 627 on r12, and the 398 flops behind the new gates
 took the scan flops' power from 21.41 to 19.30 mW. The spares cost 0.22 mW, all of it the spare
 flops' clock pins. The SRAMs are not in these figures: estimated from the kit's datasheets and
@@ -148,7 +149,28 @@ The project's own checks, run by ``make signoff`` on the same layout::
     PASS netlist_latency: latency_cycles 10 on build/crx/finish/crx.v, equal to RTL, limit 10
     checks: 7 passed, 0 failed
 
-VIEWS_RESULT
+``make views RUN=r15`` then wrote the hand-off views, and its check passed at every port group
+and corner, within 1.3 ps of the 5 ps tolerance::
+
+    PASS sdc func: reads with crx.v and every corner's SPEF without a warning; worst slack (ns)
+         slow_1p08V_125C setup 0.022 hold 0.086, typ_1p20V_25C setup 1.296 hold 0.046,
+         fast_1p32V_m40C setup 1.991 hold 0.001
+    PASS slow_1p08V_125C samples: 97 ports (0 unread), worst setup +1.2 ps (smp_i[42]),
+         hold -1.3 ps (smp_q[41]), tolerance 5.0 ps
+    abstract: 249 pins, 70 supply straps, obstructions over the die on Metal1 to Metal5, on
+         TopMetal1 in 36 rectangles clear of the supply pins by 1.64 um
+    PASS abstract check of build/crx/views/crx.lef
+
+The abstract check on release 1.0's LEF, run the same way, fails as it must::
+
+    FAIL views: abstract check of .../crx.lef (release 1.0)
+    Error: ... has a TopMetal1 obstruction at (0.0 0.0 2661.6 532.32) um closer than 1.64 um
+    to supply pin VSS
+
+``make integration-tables RUN=r15`` wrote the tables of the integration notes. The release
+commit's notes had no places for the power tables yet, so ``make power-table`` wrote those two
+again afterwards from the same sign-off report, with the tables' column widths mended, and
+they were spliced in.
 
 Not run: DRC density, which was not asked for. The SRAMs are the kit's black boxes, and their
 access energy is an estimate outside sign-off's figure.

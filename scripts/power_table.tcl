@@ -168,16 +168,16 @@ dict for {class figures} $sums {
 }
 puts "Power by cell class, run $::env(RUN), from sign-off's per-instance table ($seen cells, fill left out)."
 puts ""
-puts "=============================  ======  ========  ===========  ============"
-puts "class                           cells   mW        internal mW  switching mW"
-puts "=============================  ======  ========  ===========  ============"
+puts "=============================  ======  ========  ============  ============"
+puts "class                           cells   mW        internal mW   switching mW"
+puts "=============================  ======  ========  ============  ============"
 foreach class $classes {
   lassign [dict get $sums $class] count total internal switching
-  puts [format "%-29s  %6d  %8s  %11s  %12s" $class $count [milliwatts $total] [milliwatts $internal] \
+  puts [format "%-29s  %6d  %8s  %12s  %12s" $class $count [milliwatts $total] [milliwatts $internal] \
     [milliwatts $switching]]
 }
 puts [format "%-29s  %6d  %8.2f" total $seen [expr {1e3 * $grand}]]
-puts "=============================  ======  ========  ===========  ============"
+puts "=============================  ======  ========  ============  ============"
 puts ""
 puts "Clock-tree buffers by size, run $::env(RUN)."
 puts ""

@@ -64,16 +64,16 @@ def main():
 
     print(f"SRAM access power, run {run}, estimate from the kit's datasheets and the workload's enables.")
     print()
-    rule = "============================  ===========  ==========  ========  ========"
+    rule = "============================  ===========  ==========  =========  ======="
     print(rule)
-    print("instance                      enabled (%)  pJ/access   access mW leak uW")
+    print("instance                      enabled (%)  pJ/access   access mW  leak uW")
     print(rule)
     total_mw = 0.0
     for instance, macro in INSTANCES.items():
         energy_pj, leakage_nw = DATASHEET[macro]
         access_mw = duty[instance] * frequency_mhz * energy_pj * 1e-3
         total_mw += access_mw + leakage_nw * 1e-6
-        print(f"{instance:28s}  {100 * duty[instance]:11.3f}  {energy_pj:10.2f}  {access_mw:8.3f}  {leakage_nw * 1e-3:8.3f}")
+        print(f"{instance:28s}  {100 * duty[instance]:11.3f}  {energy_pj:10.2f}  {access_mw:9.3f}  {leakage_nw * 1e-3:7.3f}")
     print(rule)
     print()
     print(f"SRAMs, estimate: {total_mw:.3f} mW beside sign-off's {figures['power_mw']:.2f} mW "

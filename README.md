@@ -109,29 +109,30 @@ clocking plan, the integration notes, the design review table and the verificati
 
 ## Open items
 
-- The setup margin at the slow corner stays small (met, WNS +0.022 ns (typical +1.295, fast +1.990)_SHORT), on the interpolators' stage 5
-  and the loops' stages 7, where a multiply or a four-lane sum fills the cycle. The ECO sizes to
-  +0.15 ns and then routes the whole design again, which cost 0.34 ns on r14's worst path,
-  since the router could not resume from its own wires.
+- The setup margin at the slow corner stays small (+0.022 ns), on the interpolators' stage 5 and
+  the loops' stages 7, where a multiply or a four-lane sum fills the cycle. The ECO sizes to
+  +0.15 ns and then routes the whole design again, which cost 0.34 ns on r14's worst path, since
+  the router could not resume from its own wires.
 - Hold at the fast corner is met by 0.7 ps, on `smp_valid` into `u_sample_in.window_valid_reg`,
   a port register whose clock the ECO delays by four buffers to keep it within 0.5 ns of the
-  port registers' mean. The 50 ps hold uncertainty stands on top of that margin, but a chip
-  that drives `smp_valid` with less than the specified minimum delay of 0 ns would miss.
-- The clock tree of `sg13g2_buf_4` is about 4.4 ns deep at the slow corner, twice r12's, so
-  5% OCV takes more of each cycle. The tree builder leaves the gated subtrees unbalanced and
-  some wires long, and the clock-tree stage repairs both with buffers of its own (repeaters,
-  balance and useful skew). A tree with stronger buffers on its upper levels only would be
-  shallower, but the builder sizes the last H-tree level like the root, which costs most of
-  the saving (r13).
-- Power recovery stopped at the clock tree and the clock gates. Power-aware downsizing of
-  cells with slack to spare was not tried, since the setup margin is small.
-- The timing models give one setup and hold value at each input, taken with the transition of
-  an `sg13g2_buf_4`. A tool that reads only the late model of a corner sees the min
-  clock-to-output late, which is optimistic for hold at the decoder.
+  port registers' mean. The 50 ps hold uncertainty stands on top of that margin, but a chip that
+  drives `smp_valid` with less than the specified minimum delay of 0 ns would miss.
+- The clock tree of `sg13g2_buf_4` is about 4.4 ns deep at the slow corner (mean insertion to
+  the registers), against 1.94 ns on r12, so 5% OCV takes more of each cycle, and the chip must
+  clock the deserializer and the decoder that much later than the block's pin. The tree builder
+  leaves the gated subtrees unbalanced and some wires long, and the clock-tree stage repairs
+  both with buffers of its own (repeaters, balance and useful skew). A tree with stronger
+  buffers on its upper levels only would be shallower, but the builder sizes the last H-tree
+  level like the root, which costs most of the saving (r13).
+- Power recovery stopped at the clock tree and the clock gates. Power-aware downsizing of cells
+  with slack to spare was not tried, since the setup margin is small.
+- The timing models give one setup and hold value at each input, taken with the transition of an
+  `sg13g2_buf_4`. A tool that reads only the late model of a corner sees the min clock-to-output
+  late, which is optimistic for hold at the decoder.
 - The bench case `count_carry` plays 2^23 valid cycles to reach the carry between the halves of
   the marker's symbol counter (41 to 56 s), so the bench's budget is 90 s a run, and the gate
   simulation of that run takes about 217 s. Four mutant survivors are argued equivalent in the
-  verification summary, two of them in the read-data registers that release 1.1 gates, since
-  the testbench is locked for this release.
+  verification summary, two of them in the read-data registers that release 1.1 gates, since the
+  testbench is locked for this release.
 - The SRAMs' access energy is an estimate from the kit's datasheets, outside sign-off's figure.
   DRC density was not asked for and was not checked. The SRAMs are the kit's black boxes.
