@@ -159,6 +159,7 @@ derates, from the views check), against 1.78 to 2.15 ns (mean 1.94) on r12, so 5
 more of each cycle, and the useful skew and the ECO's sizing win it back.
 Sign-off's clock checks pass at every corner: clock-pin slew at the typical corner at most
 94.6 ps against 150, and port registers within 0.239 ns of their mean against 0.5.
+
 Both loops take their inputs from interpolators all along the strip, and the paths that cross
 it to the east end are the longest after routing. Up to r10 the carrier and timing loops summed
 the interpolants and shifted the sums by their gains in that one cycle (stage 6), and the
@@ -176,10 +177,12 @@ stage shares its gate's branch of the tree.
 The routed layout then goes through an ECO stage before fill. It reads the routed wires with
 sign-off's corner capacitance, splits or upsizes the drivers of clock pins that see more than
 140 ps of slew at the typical corner, repairs every driver that is above 85% of a slew or
-capacitance limit, upsizes cells on the worst setup paths until they have 0.10 ns to spare while
-fast-corner hold keeps its margin, and routes again. A clock driver is upsized only when its
-slow sinks lie within 100 um, and otherwise its net is split, since a long wire stays slow
-behind any driver. Routing again costs about 70 ps of slack. The stage stops if any slew,
+capacitance limit, sizes cells on the worst setup paths until they have 0.15 ns to spare, and
+routes again. The resizer's own sizing and pin swaps go first, and a cell-by-cell sizing that
+keeps fast-corner hold above its margin follows, blind to paths from the free scan controls. A
+clock driver is upsized only when its slow sinks lie within 100 um, and otherwise its net is
+split, since a long wire stays slow behind any driver. Routing again cost 70 ps of slack on
+r12, 0.34 ns on r14 and 0.13 ns on r15. The stage stops if any slew,
 capacitance or fanout limit is still broken on the extracted wires after routing. Like
 sign-off, it leaves antenna diodes out of a net's fanout.
 
