@@ -29,6 +29,9 @@ step() {
 step model-selfcheck python3 model/test_model.py
 step model-cases python3 model/gen_cases.py --check
 
+# no placeholder left in the documents
+step placeholders python3 scripts/integration_figures.py placeholders README.md doc/*.rst runs/*.rst
+
 # asynchronous resets stay in their own domain
 step reset-domains scripts/reset_domains.sh
 

@@ -91,23 +91,82 @@ def ir(report, run):
     return header(report, run) + [table(rows), ""]
 
 
+# A placeholder is a word in capitals ending in _TABLE, or @@NAME@@, that an
+# edit left where generated text belongs.
+PLACEHOLDER = re.compile(r"[A-Z0-9_]*_TABLE\b|@@\w+@@")
+
+
+def placeholders(document):
+    found = []
+    for number, line in enumerate(Path(document).read_text().splitlines(), 1):
+        for match in PLACEHOLDER.finditer(line):
+            found.append(f"{document}:{number}: placeholder {match.group(0)}")
+    return found
+
+
+# RST simple tables and comments as Markdown, for the README
+def markdown(lines):
+    result = []
+    index = 0
+    while index < len(lines):
+        line = lines[index]
+        if line.startswith(".. "):
+            result.append(f"<!-- {line[3:]} -->")
+            index += 1
+            continue
+        if re.fullmatch(r"=+( +=+)*", line):
+            edges = [match.span() for match in re.finditer(r"=+", line)]
+            rows = []
+            index += 1
+            while index < len(lines) and lines[index] != line:
+                rows.append(lines[index])
+                index += 1
+            index += 1
+            while index < len(lines) and lines[index] != line:
+                rows.append(lines[index])
+                index += 1
+            index += 1
+            cells = []
+            for row in rows:
+                if re.fullmatch(r"=+( +=+)*", row):
+                    continue
+                fields = [row[start:(edges[number + 1][0] if number + 1 < len(edges) else len(row))].strip()
+                          for number, (start, _) in enumerate(edges)]
+                cells.append(fields)
+            if not cells:
+                sys.exit("FAIL splice: empty table in a fragment")
+            result.append("| " + " | ".join(cells[0]) + " |")
+            result.append("|" + "|".join("---" for _ in edges) + "|")
+            result += ["| " + " | ".join(row) + " |" for row in cells[1:]]
+            continue
+        result.append(line)
+        index += 1
+    return result
+
+
 # Each fragment replaces the text between ".. generated NAME" and
-# ".. end generated NAME" in the document. A section with no fragment is kept.
+# ".. end generated NAME" in an RST document, or between the same words in
+# HTML comments in a Markdown one. A section with no fragment is kept. The
+# document is not written if a placeholder is left anywhere in it.
 def splice(document, fragments):
     lines = Path(document).read_text().splitlines()
+    is_markdown = document.endswith(".md")
+    begin = r"<!-- generated (\w+) -->" if is_markdown else r"\.\. generated (\w+)"
     result = []
     name = None
     for line in lines:
         if name is None:
             result.append(line)
-            match = re.fullmatch(r"\.\. generated (\w+)", line)
+            match = re.fullmatch(begin, line)
             if match:
                 name = match.group(1)
+                finish = f"<!-- end generated {name} -->" if is_markdown else f".. end generated {name}"
                 kept = []
-        elif line == f".. end generated {name}":
+        elif line == finish:
             fragment = Path(fragments) / f"{name}.rst"
             if fragment.exists():
-                result += ["", *fragment.read_text().rstrip("\n").splitlines(), ""]
+                text = fragment.read_text().rstrip("\n").splitlines()
+                result += ["", *(markdown(text) if is_markdown else text), ""]
                 print(f"{document}: {name} from {fragment}", file=sys.stderr)
             else:
                 result += kept
@@ -118,6 +177,10 @@ def splice(document, fragments):
             kept.append(line)
     if name is not None:
         sys.exit(f"FAIL splice: {document} does not end generated {name}")
+    left = [f"{document}:{number}: placeholder {match.group(0)}"
+            for number, line in enumerate(result, 1) for match in PLACEHOLDER.finditer(line)]
+    if left:
+        sys.exit("FAIL splice: " + "; ".join(left))
     Path(document).write_text("\n".join(result) + "\n")
 
 
@@ -131,6 +194,10 @@ if __name__ == "__main__":
         print("\n".join(models(sys.argv[2], sys.argv[3], sys.argv[4:])), end="")
     elif kind == "splice":
         splice(sys.argv[2], sys.argv[3])
+    elif kind == "placeholders":
+        found = [line for document in sys.argv[2:] for line in placeholders(document)]
+        print("\n".join(found or [f"PASS placeholders: none in {len(sys.argv) - 2} documents"]))
+        sys.exit(1 if found else 0)
     elif kind == "ir":
         print("\n".join(ir(sys.argv[2], sys.argv[3])), end="")
     else:
