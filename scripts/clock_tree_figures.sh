@@ -29,7 +29,8 @@ skew_clk=$(figure port_skew_clk_ns 2)
 skew_pclk=$(figure port_skew_pclk_ns 2)
 insertion_clk=$(figure insertion_clk_ns 5)/$(figure insertion_clk_ns 7)/$(figure insertion_clk_ns 9)
 insertion_pclk=$(figure insertion_pclk_ns 5)/$(figure insertion_pclk_ns 7)/$(figure insertion_pclk_ns 9)
-for value in "$start" "$now" "$skew_clk" "$skew_pclk" ${insertion_clk//\// } ${insertion_pclk//\// }; do
+registers_clk=$(figure registers_clk_ns 7)
+for value in "$start" "$now" "$skew_clk" "$skew_pclk" ${insertion_clk//\// } ${insertion_pclk//\// } "$registers_clk"; do
   [[ $value =~ ^[0-9]+\.[0-9]+$ ]] || fail "a figure is missing or unreadable in $work/report.txt"
 done
 
@@ -42,5 +43,13 @@ for minimum in "$(figure insertion_clk_ns 5)" "$(figure insertion_pclk_ns 5)"; d
   awk -v value="$minimum" 'BEGIN { exit !(value > 0) }' || fail "a clock sink has no insertion delay, database $database"
 done
 
+# The clk tree reaches its registers within 2.5 ns on average at the slow
+# corner, so that the chip can match the deserializer's and the decoder's
+# clocks to it.
+insertion_limit=2.5
+awk -v value="$registers_clk" -v limit=$insertion_limit 'BEGIN { exit !(value <= limit) }' \
+  || fail "mean clk insertion at the registers ${registers_clk} ns is over ${insertion_limit} ns, database $database"
+
 pass "utilization start ${start}% now ${now}%, port-register skew clk ${skew_clk} ns pclk ${skew_pclk} ns," \
-  "insertion min/mean/max clk ${insertion_clk} ns pclk ${insertion_pclk} ns, database $database"
+  "insertion min/mean/max clk ${insertion_clk} ns pclk ${insertion_pclk} ns," \
+  "mean clk insertion at the registers ${registers_clk} ns, database $database"

@@ -98,3 +98,21 @@ foreach clock {clk pclk} {
   lassign [statistics $arrivals] low mean high
   puts [format "insertion_%s_ns sinks %d min %.3f mean %.3f max %.3f" $clock [llength $arrivals] $low $mean $high]
 }
+
+# insertion at the registers as the hand-off views measure it
+# The views time the clock pins ideal and without derates, and leave the
+# SRAMs out. OpenSTA cannot drop the SDC's driving cell, so its delay to the
+# first pin of each clock net is taken off instead, which leaves a few ps of
+# slew effect in the root buffer.
+unset_timing_derate
+foreach clock {clk pclk} {
+  set port_pins [get_pins -of_objects [get_nets $clock] -filter "direction==input"]
+  set port_delay [tcl::mathfunc::min {*}[lmap pin $port_pins { get_property $pin arrival_max_rise }]]
+  set arrivals {}
+  foreach pin [all_registers -clock_pins -clock $clock] {
+    if {[string match RM_IHPSG13_* [get_property [get_cells -of_objects $pin] ref_name]]} continue
+    lappend arrivals [expr {[get_property $pin arrival_max_rise] - $port_delay}]
+  }
+  lassign [statistics $arrivals] low mean high
+  puts [format "registers_%s_ns sinks %d min %.3f mean %.3f max %.3f" $clock [llength $arrivals] $low $mean $high]
+}
