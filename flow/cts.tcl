@@ -38,9 +38,10 @@ foreach bterm [$block getBTerms] {
 global_connect
 
 # SRAM read registers
-# Each register after A_DOUT moves to its pin, so that the macro drives a
-# short wire. Placed where the logic wanted them, some loaded the pin with
-# 90 fF against its limit of 64.
+# Each register or buffer after A_DOUT moves to its pin, so that the macro
+# drives a short wire. Placed where the logic wanted them, some loaded the pin
+# with 90 fF against its limit of 64, and a repair buffer 200 um away with
+# 70 fF.
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   set macro [$inst getBBox]
@@ -50,7 +51,7 @@ foreach inst [$block getInsts] {
     set facing_down [expr {[$pin yMin] < ([$macro yMin] + [$macro yMax]) / 2}]
     set gap [expr {round(($macro_halo + 2.0) * [$block getDbUnitsPerMicron])}]
     foreach load [[$iterm getNet] getITerms] {
-      if {[$load isOutputSignal] || [[$load getMTerm] getName] ne "D"} continue
+      if {[$load isOutputSignal] || [$load getInst] eq $inst} continue
       set register [$load getInst]
       set y [expr {$facing_down ? [$macro yMin] - $gap - [[$register getMaster] getHeight] : [$macro yMax] + $gap}]
       $register setLocation [$pin xMin] $y
@@ -58,18 +59,243 @@ foreach inst [$block getInsts] {
   }
 }
 
-# clock tree
-# Both clocks enter on the west edge. Every net of the tree, leaves included,
-# drives at most eight pins because the kit's fanout limit binds clocks as
-# well. A leaf cluster of eight flops within 60 um loads its buffer with about
-# 40 fF, which sg13g2_buf_4 drives well inside the slew limit, and so does
-# the trunk with a buffer every 100 um. Left to itself the builder derates
-# the buffers' load limits a hundredfold and takes sg13g2_buf_16 everywhere,
-# so root, tree and sink buffers are named. Dummy loads are left out, since
-# the builder can stop on them (CTS-0118) with two corners loaded.
+# clock trunk
+# The clock enters at the middle of the west edge. A trunk of sg13g2_buf_16
+# carries it along the die's axis to the centre, where a binary tree of the
+# same buffer splits it into eight columns of 330 um. Each column node feeds
+# two taps, one for the north half of the column's registers and one for the
+# south half. Every path from the pin to a column node passes the same number
+# of buffers over the same length of wire, so the columns are balanced by
+# construction, and no buffer stands more than 350 um from the next.
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set core_left [expr {double([$core xMin]) / $dbu}]
+set core_right [expr {double([$core xMax]) / $dbu}]
+set clock_pin [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
+set trunk_y [expr {([$clock_pin yMin] + [$clock_pin yMax]) / 2.0 / $dbu}]
+set trunk_master [[ord::get_db] findMaster sg13g2_buf_16]
+set tap_master [[ord::get_db] findMaster sg13g2_buf_8]
+set free_master [[ord::get_db] findMaster sg13g2_buf_4]
+set trunk_spacing 700.0
+set trunk_nets {}
+set trunk_buffers {}
+
+proc crx_clock_buffer {master name x y input} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set inst [odb::dbInst_create $block $master $name]
+  set output [odb::dbNet_create $block ${name}_net]
+  $output setSigType CLOCK
+  [$inst findITerm A] connect $input
+  [$inst findITerm X] connect $output
+  $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  $inst setPlacementStatus PLACED
+  lappend ::trunk_buffers $inst
+  return $output
+}
+
+proc crx_trunk_edge {name input from_x from_y to_x to_y} {
+  set length [expr {abs($to_x - $from_x) + abs($to_y - $from_y)}]
+  set steps [expr {max(1, int(ceil($length / $::trunk_spacing)))}]
+  set net $input
+  for {set step 1} {$step <= $steps} {incr step} {
+    set x [expr {$from_x + ($to_x - $from_x) * $step / $steps}]
+    set y [expr {$from_y + ($to_y - $from_y) * $step / $steps}]
+    set label [expr {$step == $steps ? $name : "${name}_repeater$step"}]
+    set net [crx_clock_buffer $::trunk_master $label $x $y $net]
+    lappend ::trunk_nets $net
+  }
+  return $net
+}
+
+# clock gates
+# Each gate moves to the centroid of its registers, so that its own tree
+# starts among them.
+set gate_sizes [dict create]
+foreach inst [$block getInsts] {
+  if {![string match sg13g2_slgcp* [[$inst getMaster] getName]]} continue
+  set loads [lmap iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    expr {[$iterm isInputSignal] ? [$iterm getInst] : [continue]}
+  }]
+  set x [expr {[tcl::mathop::+ {*}[lmap load $loads { lindex [$load getLocation] 0 }]] / [llength $loads]}]
+  set y [expr {[tcl::mathop::+ {*}[lmap load $loads { lindex [$load getLocation] 1 }]] / [llength $loads]}]
+  $inst setLocation $x $y
+  dict set gate_sizes [$inst getName] [llength $loads]
+}
+
+# clock sinks
+set clock_net [[$block findBTerm clk] getNet]
+set sinks {}
+foreach iterm [$clock_net getITerms] {
+  if {[$iterm isInputSignal]} {
+    lappend sinks $iterm
+  }
+}
+
+# trunk and columns
+set root_net [crx_clock_buffer $trunk_master clock_root [expr {$core_left + 2.0}] $trunk_y $clock_net]
+set centre_x [expr {($core_left + $core_right) / 2.0}]
+set nodes [list [list [crx_trunk_edge clock_centre $root_net [expr {$core_left + 2.0}] $trunk_y $centre_x $trunk_y] $centre_x]]
+set half_width [expr {($core_right - $core_left) / 2.0}]
+for {set level 1} {$level <= 3} {incr level} {
+  set half_width [expr {$half_width / 2.0}]
+  set next {}
+  foreach node $nodes {
+    lassign $node net x
+    foreach side {-1 1} label {west east} {
+      set child_x [expr {$x + $side * $half_width}]
+      set name clock_h${level}_[expr {int($child_x)}]
+      lappend next [list [crx_trunk_edge $name $net $x $trunk_y $child_x $trunk_y] $child_x]
+    }
+  }
+  set nodes $next
+}
+set column_width [expr {($core_right - $core_left) / [llength $nodes]}]
+
+# taps
+# A column's registers are split at their median height, and each half gets
+# a tap of sg13g2_buf_8 at its centroid, with the builder's tree below it.
+# Every register sees one cell between the tap's tree and its own: a clock
+# gate, or for the free-running registers one sg13g2_buf_4 that stands in
+# for it and hangs where a gate of their number would. The SRAMs hang on the
+# tap's tree directly, since their read path gains from an early clock.
+# A clock gate's own tree is deeper the more registers it has (0.3 ns for
+# eight, 0.5 ns for 32 and 0.9 ns for 96 at the slow corner), so larger
+# gates hang higher up. Gates of more than 16 registers take their clock from
+# a feed beside the tap, one sg13g2_buf_8 for up to eight gates, gates of
+# more than 60 from the column node itself, as far as its fanout allows, and
+# gates of more than 90, whose registers span more than a column, from the
+# node above it.
+set small_gate 16
+set large_gate 60
+set huge_gate 90
+set tap_nets {}
+set nodes [lsort -real -index 1 $nodes]
+for {set column 0} {$column < [llength $nodes]} {incr column} {
+  lassign [lindex $nodes $column] column_net column_x
+  set leaves {}
+  set gates {}
+  foreach iterm $sinks {
+    lassign [$iterm getAvgXY] found x y
+    set index [expr {min([llength $nodes] - 1, int(($x / $dbu - $core_left) / $column_width))}]
+    if {$index != $column} continue
+    set item [list $iterm [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+    set name [[$iterm getInst] getName]
+    if {[dict exists $gate_sizes $name] && [dict get $gate_sizes $name] > $small_gate} {
+      lappend gates [linsert $item end [dict get $gate_sizes $name]]
+    } else {
+      lappend leaves $item
+    }
+  }
+
+  set leaves [lsort -real -index 2 $leaves]
+  set middle [expr {[llength $leaves] / 2}]
+  set middle_y [lindex $leaves $middle 2]
+  foreach half [list [lrange $leaves 0 [expr {$middle - 1}]] [lrange $leaves $middle end]] label {south north} {
+    if {[llength $half] == 0} continue
+    set x [expr {[tcl::mathop::+ {*}[lmap item $half { lindex $item 1 }]] / [llength $half]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap item $half { lindex $item 2 }]] / [llength $half]}]
+    set tap_net [crx_clock_buffer $tap_master clock_tap_${column}_$label $x $y $column_net]
+    lappend tap_nets $tap_net
+    set free {}
+    foreach item $half {
+      set load [[lindex $item 0] getInst]
+      if {![[$load getMaster] isBlock] && ![dict exists $gate_sizes [$load getName]]} {
+        lappend free $item
+      }
+    }
+    if {[llength $free]} {
+      set x [expr {[tcl::mathop::+ {*}[lmap item $free { lindex $item 1 }]] / [llength $free]}]
+      set y [expr {[tcl::mathop::+ {*}[lmap item $free { lindex $item 2 }]] / [llength $free]}]
+      set free_net [crx_clock_buffer $free_master clock_free_${column}_$label $x $y $tap_net]
+      lappend tap_nets $free_net
+      if {[llength $free] > $small_gate} {
+        lappend gates [list [[lindex $trunk_buffers end] findITerm A] $x $y [llength $free]]
+      }
+    }
+    foreach item $half {
+      [lindex $item 0] disconnect
+      if {[lsearch -exact $free $item] >= 0} {
+        [lindex $item 0] connect $free_net
+      } else {
+        [lindex $item 0] connect $tap_net
+      }
+    }
+  }
+
+  set direct {}
+  set fed {}
+  foreach gate [lsort -integer -decreasing -index 3 $gates] {
+    if {[lindex $gate 3] > $large_gate} {
+      lappend direct $gate
+    } else {
+      lappend fed $gate
+    }
+  }
+  while 1 {
+    set feeds 0
+    foreach label {south north} {
+      set count [llength [lmap gate $fed { expr {(([lindex $gate 2] >= $middle_y) == ($label eq "north")) ? $gate : [continue]} }]]
+      incr feeds [expr {($count + 7) / 8}]
+    }
+    if {2 + $feeds + [llength $direct] <= 8 || [llength $direct] == 0} break
+    lappend fed [lindex $direct end]
+    set direct [lrange $direct 0 end-1]
+  }
+  set parent_net [[[[$column_net getFirstOutput] getInst] findITerm A] getNet]
+  foreach gate $direct {
+    [lindex $gate 0] disconnect
+    if {[lindex $gate 3] > $huge_gate && [llength [$parent_net getITerms]] < 9} {
+      [lindex $gate 0] connect $parent_net
+    } else {
+      [lindex $gate 0] connect $column_net
+    }
+  }
+  foreach label {south north} {
+    set half [lmap gate $fed { expr {(([lindex $gate 2] >= $middle_y) == ($label eq "north")) ? $gate : [continue]} }]
+    set half [lsort -real -index 1 $half]
+    for {set first 0} {$first < [llength $half]} {incr first 8} {
+      set group [lrange $half $first [expr {$first + 7}]]
+      set x [expr {[tcl::mathop::+ {*}[lmap item $group { lindex $item 1 }]] / [llength $group]}]
+      set y [expr {[tcl::mathop::+ {*}[lmap item $group { lindex $item 2 }]] / [llength $group]}]
+      set feed_net [crx_clock_buffer $tap_master clock_feed_${column}_${label}_[expr {$first / 8}] $x $y $column_net]
+      foreach item $group {
+        [lindex $item 0] disconnect
+        [lindex $item 0] connect $feed_net
+      }
+    }
+  }
+}
+puts "clock trunk: [llength $trunk_buffers] buffers, [llength $tap_nets] taps, [llength $sinks] sinks"
+
+# trunk wires
+# The trunk from the pin to the column nodes runs at twice the width and
+# spacing.
+create_ndr -name clock_trunk -spacing 2* -width 2*
+foreach net $trunk_nets {
+  assign_ndr -ndr clock_trunk -net [$net getName]
+}
+
+# leaf trees
+# Below each tap and each clock gate the builder clusters eight registers
+# within 60 um on an sg13g2_buf_4, which loads it with about 40 fF. Every net
+# of the tree drives at most eight pins because the kit's fanout limit binds
+# clocks as well. Left to itself the builder derates the buffers' load limits
+# a hundredfold and takes sg13g2_buf_16 everywhere, so root, tree and sink
+# buffers are named. Dummy loads are left out, since the builder can stop on
+# them (CTS-0118) with two corners loaded.
+set gate_nets {}
+foreach inst [$block getInsts] {
+  if {[string match sg13g2_slgcp* [[$inst getMaster] getName]]} {
+    lappend gate_nets [[$inst findITerm GCLK] getNet]
+  }
+}
+set leaf_nets [lmap net [concat $tap_nets $gate_nets] { $net getName }]
+lappend leaf_nets [[[$block findBTerm pclk] getNet] getName]
 set clock_buffer sg13g2_buf_4
 repair_clock_inverters
 clock_tree_synthesis \
+  -clk_nets [join $leaf_nets " "] \
   -root_buf $clock_buffer \
   -tree_buf $clock_buffer \
   -sink_clustering_buffer $clock_buffer \
@@ -78,37 +304,16 @@ clock_tree_synthesis \
   -sink_clustering_size 8 \
   -sink_clustering_max_diameter 60 \
   -macro_clustering_size 4 \
-  -distance_between_buffers 100 \
+  -distance_between_buffers 200 \
   -repair_clock_nets \
   -dont_use_dummy_load \
   -apply_ndr none
 
-# long clock wires
-# The builder leaves some branches of the register tree as single wires of
-# 500 um and more from a tree buffer (a sink at 540 um from its driver came
-# out at 219 ps of slew at the typical corner on r13). Clock wires longer
-# than 250 um get repeaters of the tree's own size before the gates are
-# balanced, so that the balance sees them.
-set before_repeaters [dict create]
-foreach inst [$block getInsts] {
-  dict set before_repeaters [$inst getName] 1
-}
-set_dont_use [get_lib_cells {sg13g2_buf_8 sg13g2_buf_16}]
-repair_clock_nets -max_wire_length 250
-unset_dont_use [get_lib_cells {sg13g2_buf_8 sg13g2_buf_16}]
-foreach inst [$block getInsts] {
-  if {[dict exists $before_repeaters [$inst getName]]} continue
-  set input [$inst findITerm A]
-  if {$input ne "NULL" && [$input getNet] ne "NULL" && [[$input getNet] getSigType] eq "CLOCK"} {
-    [[$inst findITerm X] getNet] setSigType CLOCK
-  }
-}
-
 # clock fanout
-# The builder can hang more than eight buffers on one node of a small H-tree
-# (16 on the root of u_sample_in.history_clk), which breaks the kit's fanout
-# limit. Such a net's loads are split, west to east, into groups of eight,
-# each behind a new buffer at the group's centroid.
+# The builder can hang sixteen buffers on the root of a tree (eleven nets on
+# the first trunk layout), which breaks the kit's fanout limit. Such a net's
+# loads are split, west to east, into groups of eight, each behind a new
+# buffer at the group's centroid.
 set dbu [$block getDbUnitsPerMicron]
 set split 0
 foreach net [$block getNets] {
@@ -137,24 +342,8 @@ foreach net [$block getNets] {
 }
 puts "clock fanout: $split buffers"
 
-# clock gate balance
-# The builder times each clock gate's subtree from its own estimate, and on
-# the first tree of this netlist the registers behind different gates came
-# out from 3.30 to 4.17 ns at the slow corner, with the carrier's stage-6
-# registers 0.65 ns after its stage-7 ones. Every gate whose registers arrive
-# more than 60 ps before the target gets buffers in front of its clock pin,
-# one for about 130 ps, and a second pass tops up what the first one missed.
-# The target is the 70th percentile of the gates' means, so that a few late
-# gates do not delay the whole block. The free-running registers hang on the
-# tree of clk_regs, which spans the die with leaves more than 1 ns apart, and
-# are balanced at its root by their latest register rather than their mean.
-# By the mean they got 1.1 ns at the root on r14's first layout, which made
-# the latest leaf launch u_timing.ki_copy 1.2 ns after the integrator's clock
-# and fail the loop by 0.19 ns.
-set balance_report $out_dir/clock_balance.rpt
-file delete $balance_report
-set balance_step 0.130
-set balance_tolerance 0.060
+# clock groups
+# Registers are grouped by the gate or buffer whose subtree they hang on.
 proc crx_clock_groups {block} {
   set groups [dict create]
   foreach inst [$block getInsts] {
@@ -172,7 +361,7 @@ proc crx_clock_groups {block} {
       set driver_inst [$driver getInst]
       if {[string match sg13g2_slgcp* [[$driver_inst getMaster] getName]]} {
         set root [$driver_inst findITerm CLK]
-      } elseif {[regexp {^[a-z]+_regs$} [$net getName]]} {
+      } elseif {[regexp {^clock_(tap|free)_} [$driver_inst getName]]} {
         set root [$driver_inst findITerm A]
       } else {
         set net [[$driver_inst findITerm A] getNet]
@@ -187,56 +376,20 @@ proc crx_clock_groups {block} {
 proc crx_group_means {groups} {
   set means [dict create]
   dict for {root pins} $groups {
-    set sum 0.0
-    set latest 0.0
-    foreach pin $pins {
-      set arrival [get_property $pin arrival_max_rise]
-      set sum [expr {$sum + $arrival}]
-      set latest [expr {max($latest, $arrival)}]
-    }
-    set gated [string match sg13g2_slgcp* [[[$root getInst] getMaster] getName]]
-    dict set means $root [expr {$gated ? $sum / [llength $pins] : $latest}]
+    set arrivals [lmap pin $pins { get_property $pin arrival_max_rise }]
+    dict set means $root [list [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}] \
+      [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] [llength $arrivals]]
   }
   return $means
 }
 set ::clock_tree_built 1
 crx_read_sdc
-for {set pass 0} {$pass < 2} {incr pass} {
-  estimate_parasitics -placement
-  set groups [crx_clock_groups $block]
-  set means [crx_group_means $groups]
-  set sorted [lsort -real [dict values $means]]
-  if {$pass == 0} {
-    set target [lindex $sorted [expr {int(0.7 * [llength $sorted])}]]
-  }
-  set file [open $balance_report a]
-  puts $file [format "pass %d: %d groups, means %.3f to %.3f ns, target %.3f ns" $pass [dict size $means] \
-    [lindex $sorted 0] [lindex $sorted end] $target]
-  set added 0
-  dict for {root mean} $means {
-    set count [expr {max(1, round(($target - $mean) / $balance_step))}]
-    if {$target - $mean <= $balance_tolerance} continue
-    set inst [$root getInst]
-    set label [string map {[ _ ] _ . _ \\ {}} [$inst getName]]
-    lassign [$inst getLocation] x y
-    set location [list [expr {double($x) / [$block getDbUnitsPerMicron]}] [expr {double($y) / [$block getDbUnitsPerMicron]}]]
-    puts $file [format "  %-60s %6.3f ns  %d buffers" [$inst getName] $mean $count]
-    for {set index 0} {$index < $count} {incr index} {
-      set name balance_${label}_${pass}_$index
-      insert_buffer -buffer_cell $clock_buffer -load_pins [get_pins [$inst getName]/[[$root getMTerm] getName]] \
-        -location $location -buffer_name $name -net_name ${name}_net
-      [$root getNet] setSigType CLOCK
-      incr added
-    }
-  }
-  puts $file "  buffers added: $added"
-  close $file
-}
 estimate_parasitics -placement
-set means [crx_group_means [crx_clock_groups $block]]
-set sorted [lsort -real [dict values $means]]
-set file [open $balance_report a]
-puts $file [format "balanced: means %.3f to %.3f ns" [lindex $sorted 0] [lindex $sorted end]]
+set balance_report $out_dir/clock_groups.rpt
+set file [open $balance_report w]
+dict for {root figures} [crx_group_means [crx_clock_groups $block]] {
+  puts $file [format "%-60s mean %6.3f min %6.3f max %6.3f ns  %4d registers" [[$root getInst] getName] {*}$figures]
+}
 close $file
 detailed_placement
 

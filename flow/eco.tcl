@@ -71,40 +71,20 @@ dict for {net_name sinks} $slow_sinks {
 
 # port register skew
 # Sign-off holds the registers at the ports to 0.5 ns of their mean clock
-# arrival. The free-running tree is balanced by its latest leaf, which leaves
-# some output registers early (sym_mark_reg 0.74 ns before the mean at the
-# slow corner on the first layout of r15). Each port register more than
-# 0.35 ns early gets buffers in front of its clock pin, one for about 130 ps.
+# arrival. The taps balance them, so this only reports the outliers.
 source [file dirname [info script]]/../scripts/port_registers.tcl
-set clk_registers {}
+set arrivals [dict create]
 foreach inst [dict get [port_registers $block] clk] {
-  dict set clk_registers [$inst getName] [get_pins [$inst getName]/CLK]
+  dict set arrivals [$inst getName] [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]
 }
-set arrivals [dict map {name pin} $clk_registers { get_property $pin arrival_max_rise }]
 set port_mean [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / [dict size $arrivals]}]
 set file [open $report a]
 puts $file [format "port registers of clk: %d, mean arrival %.3f ns" [dict size $arrivals] $port_mean]
-set delayed 0
 dict for {name arrival} $arrivals {
-  set early [expr {$port_mean - $arrival}]
-  if {abs($early) > 0.35} {
-    puts $file [format "  %-50s %6.3f ns from the mean" $name [expr {-$early}]]
-  }
-  if {$early <= 0.35} continue
-  set pin [dict get $clk_registers $name]
-  set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
-  set location [list [expr {double([lindex [$inst getLocation] 0]) / [$block getDbUnitsPerMicron]}] \
-    [expr {double([lindex [$inst getLocation] 1]) / [$block getDbUnitsPerMicron]}]]
-  set count [expr {round(($early - 0.15) / 0.130)}]
-  for {set index 0} {$index < $count} {incr index} {
-    set label [string map {[ _ ] _ . _ \\ {}} $name]_skew$index
-    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $pin -location $location -buffer_name $label \
-      -net_name ${label}_net
-    [[$inst findITerm CLK] getNet] setSigType CLOCK
-    incr delayed
+  if {abs($arrival - $port_mean) > 0.35} {
+    puts $file [format "  %-50s %6.3f ns from the mean" $name [expr {$arrival - $port_mean}]]
   }
 }
-puts $file "port register buffers: $delayed"
 close $file
 
 # setup, then hold
