@@ -136,22 +136,19 @@ foreach inst $locked {
 check_placement -verbose
 
 # wires
-# The router cannot resume from its own wires here. On crx6 an incremental
-# run stopped with DRT-1010 (a non-orthogonal wire) on 35 untouched nets, and
-# with every net that has an extended wire end cleared it stayed at 232,000
-# violations, mostly min-area on Metal2 and shorts on Metal3. Every wire is
-# destroyed, and detailed routing starts again from the global routes.
+# Only the nets with changed pins are routed again. The rest keep the route
+# stage's wires, read back from its database because extraction has rewritten
+# them in this session (see eco_route.tcl).
+source [file dirname [info script]]/eco_route.tcl
+set setup_before [sta::worst_slack_scene [sta::find_scene slow] max]
+set hold_before [sta::worst_slack_scene [sta::find_scene fast] min]
 set touched [eco_touched_nets $block $before]
-foreach net [$block getNets] {
-  set wire [$net getWire]
-  if {![$net isSpecial] && $wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
+set copied [eco_restore_wires $block $in_db $touched]
 global_route -end_incremental -congestion_report_file $out_dir/congestion_eco.rpt
 
 # detailed route
 set_thread_count 8
+set route_start [clock seconds]
 detailed_route \
   -output_drc $out_dir/drc.rpt \
   -output_maze $out_dir/maze.log \
@@ -166,6 +163,8 @@ for {set round 0} {$round < 2 && [check_antennas]} {incr round} {
     -output_maze $out_dir/maze.log \
     -verbose 1
 }
+set route_seconds [expr {[clock seconds] - $route_start}]
+set rerouted [eco_rerouted $block $copied]
 set_thread_count $threads
 check_antennas -report_file $out_dir/antenna.rpt
 if {![design_is_routed]} {
@@ -178,6 +177,12 @@ extract_parasitics -ext_model_file $rules
 write_spef $out_dir/eco.spef
 eco_read_corner_spefs $out_dir/eco.spef
 eco_report_slack $report "after ECO, extracted"
+set file [open $report a]
+puts $file [format "routed again: %d nets in %d s, slow setup wns %+.3f ns and fast hold wns %+.3f ns from before routing" \
+  $rerouted $route_seconds \
+  [expr {1e9 * ([sta::worst_slack_scene [sta::find_scene slow] max] - $setup_before)}] \
+  [expr {1e9 * ([sta::worst_slack_scene [sta::find_scene fast] min] - $hold_before)}]]
+close $file
 set typical [eco_typical $out_dir/crx.odb $out_dir/eco.spef $clock_slew_target $out_dir/clock_slew_eco.txt]
 eco_report_typical $report $typical $clock_slew_target
 eco_report_changes $report $block $before [llength $touched]
