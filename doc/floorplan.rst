@@ -178,8 +178,9 @@ The routed layout then goes through an ECO stage before fill. It reads the route
 sign-off's corner capacitance, splits or upsizes the drivers of clock pins that see more than
 140 ps of slew at the typical corner, repairs every driver that is above 85% of a slew or
 capacitance limit, sizes cells on the worst setup paths until they have 0.15 ns to spare, and
-routes again. The resizer's own sizing and pin swaps go first, and a cell-by-cell sizing that
-keeps fast-corner hold above its margin follows, blind to paths from the free scan controls. A
+routes again the nets whose pins changed, keeping every other wire. The resizer's own sizing
+and pin swaps go first, and a cell-by-cell sizing that keeps fast-corner hold above its margin
+follows, blind to paths from the free scan controls. A
 clock driver is upsized only when its slow sinks lie within 100 um, and otherwise its net is
 split, since a long wire stays slow behind any driver. Routing again cost 70 ps of slack on
 r12, 0.34 ns on r14 and 0.13 ns on r15. The stage stops if any slew,
