@@ -292,3 +292,77 @@ second RTL change after the freeze, which adds clock gates only and changes no o
        scan stitching, inputs tied, outputs open, off the scan chains.
      - r15: sign-off and the floorplan check on the layout with the spares. The integration
        notes list them.
+
+Clock distribution and closure review
+-------------------------------------
+
+A reading of release 1.1 as a block handed to a chip team found the cases below. The function,
+RTL, outline, pins, memories and spare cells stay as released, and so does the clock period.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - C-1
+     - The ``clk`` tree was balanced by delay chains. On r15 it reached the registers 4.40 ns
+       after the pin at the slow corner (3.48 to 4.91 ns, up to 23 levels), against 1.94 ns on
+       r12, because the balance put 78 buffers in front of 76 groups to lift them from 3.80 to
+       4.40 ns, repeaters stood every 250 um, and the ECO padded early port registers. The chip
+       must match its deserializer and decoder clocks to that figure over corners, and 5% OCV
+       acted on 4.4 ns of clock path.
+     - major
+     - A trunk planned for the outline: ``sg13g2_buf_16`` from the west pin to the die centre
+       and an H-tree along the long axis to eight column nodes, on twice the width and spacing.
+       Taps, feeds and the builder's ``sg13g2_buf_4`` leaf trees hang below, and each clock
+       gate sits at the centroid of its registers and hangs higher the more registers it has.
+       No group is delayed to balance it. The plan and its figures are in the clocking section
+       of the floorplan notes.
+     - The clock-figures check holds the mean ``clk`` insertion at the registers to 2.5 ns at
+       the slow corner and fails on r15 (4.45 ns). Release run: insertion at every corner
+       (integration notes), depth by level and buffers by size against r15.
+   * - C-2
+     - Sign-off's port skew was met by four buffers in front of the clock pins of
+       ``sym_mark_reg``, ``sym_valid_reg`` and ``u_sample_in.window_valid_reg`` (12 in all),
+       which the free-running tree delivered 0.65 to 0.73 ns before the port registers' mean.
+       They set the worst hold of the block, +0.0007 ns from ``smp_valid`` at the fast corner.
+     - major
+     - The free-running registers of each tap hang behind one buffer at the level of a clock
+       gate, so they arrive with the gated ones, and the ECO no longer pads clock pins. It
+       only reports port registers more than 0.35 ns from the mean.
+     - ``make corner-figures``: the worst hold of each port group at each corner against r15.
+       The ECO record counts the padding buffers.
+   * - C-3
+     - The flow timed one mode with the scan controls free, so its worst routed path on r15 was
+       a false one (``scan_mode`` into a clock gate's enable, -0.638 ns) that sign-off holds at
+       0, and the ECO had to be kept blind to scan-control paths. The ECO also took the ports'
+       reference arrival from before its own clock buffers and read the worst hold 31 ps better
+       than sign-off.
+     - major
+     - The back-end stages time six scenes, function and shift mode at each of sign-off's
+       corners, each mode with the SDC that sign-off reads. The SDC is read again after every
+       change to the clock network and after the parasitics it is judged with.
+     - The release run record tabulates the ECO's worst setup and hold in each mode and corner
+       against sign-off's (at most 10 ps apart).
+   * - C-4
+     - After sizing, the ECO destroyed every signal wire and routed the whole design again,
+       which cost 70 ps, 0.34 ns and 0.13 ns of setup slack on r12, r14 and r15 and made a fix
+       in metal alone impossible.
+     - minor
+     - Only the nets whose pins changed are routed again. Extraction rewrites every wire of the
+       session into an ordered form that drops the router's min-area patches and that the
+       router misreads as diagonal at extended wire ends (DRT-1010), so the other nets' wires
+       are copied back from the routed database first.
+     - The ECO record gives the nets routed again and the slack lost to routing, per round.
+   * - D-1
+     - The README's power table was missing: a failed splice had left ``_TABLE`` behind the
+       summary line.
+     - minor
+     - The README takes the power table from the same generated fragments as the integration
+       notes, and a splice fails on any placeholder left in the document. CI scans the README,
+       the notes and the run records for placeholders.
+     - The splice failed on the release 1.1 README (``README.md:58: placeholder _TABLE``).

@@ -96,69 +96,90 @@ a read, the configuration registers on a register write, the read indices, the p
 upper half and the tag FIFO's counters. The gates are held open while their domain's reset is
 asserted, so that every register sees clock edges with its reset low.
 
-The tree is planned from its loads. A flop's clock pin is 2.9 fF, a clock gate's 5.0 fF, and a
-routed clock wire about 0.15 fF/um. The kit's fanout limit of 8 binds clock nets too, so a leaf
-cluster holds at most eight sinks within 60 um, which loads its buffer with about 24 fF of pins
-and 15 to 20 fF of wire. ``sg13g2_buf_4`` (3.7 fF input, 1.2 pF limit) drives that with a slew
-well under the 150 ps that sign-off allows at the typical corner, and so it serves as root,
-tree and leaf buffer. The tree builder would otherwise pick ``sg13g2_buf_16`` everywhere,
-because it derates every buffer's load limit a hundredfold when it chooses (r13). Four steps
-follow the builder in the clock-tree stage, and the ECO stage adds two more:
+The tree is planned from the outline. The die is a 5:1 strip, 2.66 mm by 0.53 mm, and ``clk``
+enters at the middle of its west edge, so the farthest register lies about 2.6 mm from the pin.
+A delay balanced by construction needs every register to see the same buffers over the same
+length of wire, and the trunk gives that for the long axis:
 
-- Clock wires longer than 250 um get ``sg13g2_buf_4`` repeaters. The builder left some
-  branches as single wires of 500 um and more, whose far end was slow at the typical corner.
-- A clock net with more than eight loads has them split, west to east, into groups of eight
-  behind new buffers. The builder hung 16 buffers on the root of one gate's small H-tree.
-- The registers behind each clock gate, and the free-running registers as one group, are
-  balanced to a common target. The builder times each gate's subtree from its own estimate,
-  and on the first tree of the gated netlist the groups' mean arrivals spread from 3.30 to
-  4.17 ns at the slow corner, with the carrier's stage-6 registers 0.65 ns after its stage-7
-  ones. Each group that arrives more than 60 ps before the 70th percentile of the groups'
-  means gets buffers in front of its gate's clock pin, about one for every 130 ps. The
-  free-running registers hang on one tree that spans the die, whose leaves lie more than
-  1 ns apart, so that group is judged by its latest register. Judged by its mean on r14, it
-  got 1.1 ns at its root, and its latest leaf then launched ``u_timing.ki_copy`` 1.2 ns after
-  the timing integrator's clock.
-- After the stage's setup repair, a gate whose registers still end failing paths, and start
-  paths with slack to spare, gets buffers in front of its clock pin (useful skew). It gets
-  enough to cover the miss and 50 ps more, but never so many that its own outgoing paths
-  keep less than 100 ps. Hold repair follows.
-- The ECO stage splits or upsizes the drivers of clock pins that still see more than 140 ps
-  at the typical corner on the routed wires, with ``sg13g2_buf_8`` as the largest buffer. It
-  also delays every register on a ``clk`` port path that arrives more than 0.35 ns before
-  their mean, since sign-off holds them to 0.5 ns of it and the free-running tree's early
-  leaves carry a few of them (``sym_mark_reg``, ``sym_valid_reg`` and
-  ``u_sample_in.window_valid_reg``, four buffers each on r15).
+- ``sg13g2_buf_16`` at the pin, a repeater at 660 um and a buffer at the die centre, all on
+  the pin's height (266 um), which runs along the band between the SRAM rows.
+- From the centre, an H-tree along the axis: two nodes at 660 um either side, four at 330 um
+  from those and eight column nodes at 165 um from those, each column 330 um wide. Every path
+  from the pin to a column node passes six ``sg13g2_buf_16`` over 2,475 um of wire.
+- The trunk nets run at twice the width and twice the spacing of a signal wire (rule
+  ``clock_trunk``), which halves their resistance and their coupling. No repeater stands more
+  than 700 um from the next, about 100 fF of wire, which ``sg13g2_buf_16`` drives with a slew
+  of 0.15 ns at the slow corner.
 
-Clock gates are placed by the placer beside the logic that drives their enable, and they sit
-32 um from the centroid of their registers on average and 142 um at most on r15
-(``scripts/clock_gates.tcl``). Their subtrees therefore start with a short wire, and the
-balance delay goes in front of the gate, where it costs one buffer per gate rather than one per
-leaf.
+Below each column node the registers are split at their median height, and each half gets a
+tap (``sg13g2_buf_8``) at its centroid. The tree builder then hangs its own leaf trees below
+the taps and below every clock gate: ``sg13g2_buf_4`` for root, tree and leaf, clusters of
+eight sinks within 60 um (about 24 fF of pins and 15 to 20 fF of wire) and a buffer at most
+every 200 um. The kit's fanout limit of 8 binds clock nets too, and a tree root that the builder
+left with sixteen loads is split into two groups of eight. The builder would otherwise pick
+``sg13g2_buf_16`` everywhere, because it derates every buffer's load limit a hundredfold when it
+chooses (r13).
 
-The table compares the tree of release 1.0 (r12) with that of release 1.1 (r15), from
-sign-off's per-instance power on the workload at the typical corner (``scripts/power_table.tcl``).
+The clock gates decide the balance. Every register sees exactly one cell between the tap's tree
+and its own leaves: its clock gate, or for the free-running registers of a tap one
+``sg13g2_buf_4`` that stands in for it. A gate's own tree is deeper the more registers it has
+(at the slow corner about 0.3 ns for eight, 0.5 ns for 32 and 0.9 ns for 96), so the gate
+hangs higher up the more registers it drives:
 
-=======================================  =====================  =====================
-figure                                   r12                    r15
-=======================================  =====================  =====================
-clock-tree buffers                       973 ``sg13g2_buf_16``  1,194 ``sg13g2_buf_4``,
-                                                                38 ``sg13g2_buf_2``
-levels below a clock port or gate        0 to 16                0 to 23
-power of the clock-tree buffers          24.22 mW               9.75 mW
-power of the scan flops                  21.41 mW               19.30 mW
-flops on the free-running ``clk`` tree   627                    270 (38 of them spares)
-clock gates                              67                     75
-block power on the workload              62.57 mW               46.06 mW
-=======================================  =====================  =====================
+==========================  ==========================================================
+registers behind the gate   clock taken from
+==========================  ==========================================================
+up to 16                    the tap's tree, like a leaf
+17 to 60                    a feed beside the tap (``sg13g2_buf_8``, up to eight gates)
+61 to 90                    the column node, as far as its fanout of eight allows
+more than 90                the node above the column (three gates, whose registers
+                            span more than a column)
+==========================  ==========================================================
 
-The 1,232 buffers of r15 are more than r12's 973, since the balance, the repeaters and the
-fanout split add about 160, but each draws about a third of the power. The deeper tree takes
-3.48 to 4.91 ns at the slow corner from the ``clk`` pin to the registers (mean 4.40, without
-derates, from the views check), against 1.78 to 2.15 ns (mean 1.94) on r12, so 5% OCV takes
-more of each cycle, and the useful skew and the ECO's sizing win it back.
-Sign-off's clock checks pass at every corner: clock-pin slew at the typical corner at most
-94.6 ps against 150, and port registers within 0.239 ns of their mean against 0.5.
+The free-running group of a tap hangs where a gate of its size would. Each gate is moved to the
+centroid of its registers before the tree is built, so its tree starts among them. The SRAMs'
+clock pins hang on the tap's tree without the extra cell, since their read path gains from the
+earlier clock. Nothing is delayed to balance a group, and the stage adds no repeater chains:
+the builder's estimate on r17 put the groups' mean arrivals between 1.99 and 2.44 ns at the
+slow corner with derates, against 3.80 to 4.67 ns before the balance of r15.
+
+After the stage's setup repair, a gate whose registers still end failing paths, and start
+paths with slack to spare, gets buffers in front of its clock pin (useful skew). It gets enough
+to cover the miss and 50 ps more, but never so many that its own outgoing paths keep less than
+100 ps. None was needed on r17. The ECO stage splits or upsizes the drivers of clock pins that
+still see more than 140 ps at the typical corner on the routed wires, with ``sg13g2_buf_8`` as
+the largest buffer. It no longer delays port registers, and only reports those more than
+0.35 ns from their mean.
+
+The table compares the trees of release 1.0 (r12), release 1.1 (r15) and the first trunk
+layout to pass every sign-off check but the record (r17), from sign-off's per-instance power on
+the workload at the typical corner (``scripts/power_table.tcl``), the clock-figures check and
+the corner figures (``make corner-figures``, on sign-off's SPEF).
+
+=======================================  ======================  ======================  ======================
+figure                                   r12                     r15                     r17
+=======================================  ======================  ======================  ======================
+clock-tree buffers                       973 ``sg13g2_buf_16``   1,194 ``sg13g2_buf_4``, 903 ``sg13g2_buf_4``,
+                                                                 38 ``sg13g2_buf_2``     32 ``sg13g2_buf_8``,
+                                                                                         17 ``sg13g2_buf_16``
+levels below a clock port or gate        0 to 16                 0 to 23                 0 to 11
+power of the clock-tree buffers          24.22 mW                9.75 mW                 8.48 mW
+mean ``clk`` insertion at the            1.94 ns                 4.40 ns                 1.98 ns
+registers, slow corner
+clock-pin slew, slow / typical / fast    not recorded            154 / 95 / 61 ps        211 / 128 / 81 ps
+trunk slew, slow / typical / fast        no trunk                no trunk                149 / 104 / 78 ps
+port-register skew (sign-off)            not recorded            0.239 ns                0.223 ns
+clock-pin padding buffers                0                       12                      0
+block power on the workload              62.57 mW                46.06 mW                44.60 mW
+=======================================  ======================  ======================  ======================
+
+The insertion is measured as the hand-off views measure it, without derates and with an ideal
+clock pin (r15 from the views check, r17 from the clock-figures check, which takes the port's
+driving cell off and lands within 50 ps of the views). The clock-figures check holds the mean to
+2.5 ns at the slow corner and fails on r15's database at 4.45 ns. Shorter clock paths also
+leave less for 5% OCV to act on. Sign-off's clock checks pass at every corner, with clock-pin
+slew at the typical corner at most 128 ps against 150. Slew is higher than on r15 because a
+few leaf clusters behind the snapshot gate are spread along the SRAM edge.
 
 Both loops take their inputs from interpolators all along the strip, and the paths that cross
 it to the east end are the longest after routing. Up to r10 the carrier and timing loops summed
