@@ -5,6 +5,7 @@ INTERP_ORDER ?= 2
 DESIGN_JSON ?= design.json
 BUILD ?= build/crx
 SDC := constraints/crx_func.sdc
+SHIFT_SDC := constraints/crx_shift.sdc
 PYTHON ?= python3
 export THREADS PDK_ROOT FLOW_HOME
 
@@ -51,24 +52,24 @@ groute: place
 	$(call stage,groute,$(BUILD)/place/crx.odb flow/groute.tcl flow/load.tcl flow/settings.tcl $(SDC),,\
 	  OUT_DIR=$(BUILD)/groute IN_DB=$(BUILD)/place/crx.odb SDC=$(SDC) QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/groute.tcl)
 
-# back end, at both corners
+# back end, both modes at three corners
 BACKEND_THREADS ?= 8
 
 cts: place
-	$(call stage,cts,$(BUILD)/place/crx.odb flow/cts.tcl flow/load_corners.tcl flow/settings.tcl $(SDC),,\
-	  OUT_DIR=$(BUILD)/cts IN_DB=$(BUILD)/place/crx.odb SDC=$(SDC) THREADS=$(BACKEND_THREADS) $(OPENROAD) flow/cts.tcl)
+	$(call stage,cts,$(BUILD)/place/crx.odb flow/cts.tcl flow/load_corners.tcl flow/settings.tcl $(SDC) $(SHIFT_SDC),,\
+	  OUT_DIR=$(BUILD)/cts IN_DB=$(BUILD)/place/crx.odb SDC=$(SDC) SHIFT_SDC=$(SHIFT_SDC) THREADS=$(BACKEND_THREADS) $(OPENROAD) flow/cts.tcl)
 
 route: cts
-	$(call stage,route,$(BUILD)/cts/crx.odb flow/route.tcl flow/load_corners.tcl flow/settings.tcl $(SDC),,\
-	  OUT_DIR=$(BUILD)/route IN_DB=$(BUILD)/cts/crx.odb SDC=$(SDC) THREADS=$(BACKEND_THREADS) $(OPENROAD) flow/route.tcl)
+	$(call stage,route,$(BUILD)/cts/crx.odb flow/route.tcl flow/load_corners.tcl flow/settings.tcl $(SDC) $(SHIFT_SDC),,\
+	  OUT_DIR=$(BUILD)/route IN_DB=$(BUILD)/cts/crx.odb SDC=$(SDC) SHIFT_SDC=$(SHIFT_SDC) THREADS=$(BACKEND_THREADS) $(OPENROAD) flow/route.tcl)
 
 eco: route
-	$(call stage,eco,$(BUILD)/route/crx.odb flow/eco.tcl flow/eco_procs.tcl flow/clock_slew.tcl flow/electrical.tcl scripts/port_registers.tcl flow/load_corners.tcl flow/settings.tcl $(SDC),,\
-	  OUT_DIR=$(BUILD)/eco IN_DB=$(BUILD)/route/crx.odb SDC=$(SDC) THREADS=$(BACKEND_THREADS) $(OPENROAD) flow/eco.tcl)
+	$(call stage,eco,$(BUILD)/route/crx.odb flow/eco.tcl flow/eco_procs.tcl flow/clock_slew.tcl flow/electrical.tcl scripts/port_registers.tcl flow/load_corners.tcl flow/settings.tcl $(SDC) $(SHIFT_SDC),,\
+	  OUT_DIR=$(BUILD)/eco IN_DB=$(BUILD)/route/crx.odb SDC=$(SDC) SHIFT_SDC=$(SHIFT_SDC) THREADS=$(BACKEND_THREADS) $(OPENROAD) flow/eco.tcl)
 
 finish: eco
-	$(call stage,finish,$(BUILD)/eco/crx.odb flow/finish.tcl flow/stream.py flow/picture.py flow/load_corners.tcl flow/settings.tcl $(SDC),,\
-	  OUT_DIR=$(BUILD)/finish IN_DB=$(BUILD)/eco/crx.odb SDC=$(SDC) THREADS=$(BACKEND_THREADS) $(OPENROAD) flow/finish.tcl)
+	$(call stage,finish,$(BUILD)/eco/crx.odb flow/finish.tcl flow/stream.py flow/picture.py flow/load_corners.tcl flow/settings.tcl $(SDC) $(SHIFT_SDC),,\
+	  OUT_DIR=$(BUILD)/finish IN_DB=$(BUILD)/eco/crx.odb SDC=$(SDC) SHIFT_SDC=$(SHIFT_SDC) THREADS=$(BACKEND_THREADS) $(OPENROAD) flow/finish.tcl)
 
 gds: finish
 
@@ -275,3 +276,4 @@ power-sources:
 
 netlist-latency:
 	scripts/netlist_latency.sh $(CHECK_NETLIST)
+

@@ -1,4 +1,4 @@
-# Clock tree and timing repair at both corners
+# Clock tree and timing repair in both modes at three corners
 source [file dirname [info script]]/load_corners.tcl
 set out_dir $::env(OUT_DIR)
 set block [ord::get_db_block]
@@ -242,8 +242,8 @@ detailed_placement
 
 # Port budgets count from the mean register arrival, which only exists now.
 set ::clock_tree_built 1
-crx_read_sdc
 estimate_parasitics -placement
+crx_read_sdc
 crx_report_slack $report "tree built, before repair"
 
 # timing repair
@@ -303,14 +303,14 @@ tee -append -file $report {report_checks -path_delay max -group_path_count 5 -fi
 tee -append -file $report {report_checks -path_delay min -group_path_count 3 -digits 3}
 tee -append -file $report {report_check_types -max_slew -max_capacitance -max_fanout -violators}
 set clock_report $out_dir/clock.rpt
-tee -file $clock_report {report_clock_skew -corner slow}
-tee -append -file $clock_report {report_clock_skew -corner fast}
+tee -file $clock_report {report_clock_skew -scenes func_slow}
+tee -append -file $clock_report {report_clock_skew -scenes func_fast}
 tee -append -file $clock_report {report_clock_min_period}
 
 # SRAM read paths with both clock arrivals
-foreach corner {slow fast} {
+foreach scene {func_slow func_fast} {
   tee -append -file $clock_report [list report_checks -through [get_pins -quiet */A_DOUT*] -path_delay max \
-    -corner $corner -group_path_count 4 -endpoint_path_count 1 -format full_clock_expanded -digits 3]
+    -scenes $scene -group_path_count 4 -endpoint_path_count 1 -format full_clock_expanded -digits 3]
 }
 tee -file $out_dir/area.rpt {report_design_area}
 

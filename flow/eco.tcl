@@ -113,16 +113,16 @@ close $file
 # took about 70 ps on r09 and r11, so the sizing aims at 0.15 ns. Sizing keeps every net, so the repair is
 # judged on the extracted parasitics. The resizer's own sizing and pin swaps
 # go first and take most of the way in seconds (-0.340 to +0.036 ns on the
-# gated netlist). The cell-by-cell sizing that follows holds fast-corner hold
-# at each step.
+# gated netlist). The cell-by-cell sizing that follows keeps hold in every
+# scene at each step.
 set setup_margin 0.15
 set hold_margin 0.03
 repair_timing -setup -setup_margin $setup_margin -sequence "sizeup,swap" -verbose
-eco_size_up slow $setup_margin fast $hold_margin $dont_use
+eco_size_up [crx_corner_scenes slow] $setup_margin $::crx_scenes $hold_margin $dont_use
 
-# The sizing never takes fast hold below its own start or the margin, so
-# hold is repaired here only where the route stage left a miss.
-if {1e9 * [sta::worst_slack_scene [sta::find_scene fast] min] < 0.0} {
+# The sizing never takes hold below its own start or the margin, so hold is
+# repaired here only where the route stage left a miss.
+if {[crx_worst_slack $::crx_scenes min] < 0.0} {
   repair_timing -hold -hold_margin $hold_margin -verbose
 }
 eco_report_slack $report "repaired, before routing"

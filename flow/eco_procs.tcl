@@ -1,20 +1,9 @@
 # Queries and bookkeeping for the ECO stage
 set ::eco_flow [file dirname [info script]]
 
-# slack at every loaded corner, appended to a report
-proc eco_report_slack {report title} {
-  set file [open $report a]
-  puts $file "== $title"
-  foreach corner [sta::get_scenes] {
-    set scene [sta::find_scene $corner]
-    puts $file [format "%-5s setup wns %7.3f ns  tns %9.3f ns  hold wns %7.3f ns  tns %8.3f ns" $corner \
-      [expr {1e9 * [sta::worst_slack_scene $scene max]}] \
-      [expr {1e9 * [sta::total_negative_slack_scene_cmd $scene max]}] \
-      [expr {1e9 * [sta::worst_slack_scene $scene min]}] \
-      [expr {1e9 * [sta::total_negative_slack_scene_cmd $scene min]}]]
-  }
-  close $file
-}
+# The report and the extraction use the procedures of every stage.
+interp alias {} eco_report_slack {} crx_report_slack
+interp alias {} eco_read_corner_spefs {} crx_read_spef
 
 # Slew, capacitance and fanout misses at each corner, appended to a report,
 # and their count returned. Each corner runs in a session of its own, read
@@ -25,9 +14,9 @@ proc eco_electrical {report title database spef} {
   puts $file "== $title"
   close $file
   set count 0
-  foreach corner {slow typ fast} scale {1.12 1.0 0.88} {
+  dict for {corner scale} $::crx_wire_scales {
     set scaled [file rootname $spef]_electrical_$corner.spef
-    eco_scale_spef $spef $scaled $scale
+    crx_scale_spef $spef $scaled $scale
     set list [file rootname $spef]_electrical_$corner.txt
     set ::env(IN_DB) $database
     set ::env(SPEF) $scaled
@@ -80,28 +69,19 @@ proc eco_report_typical {report lines target} {
 }
 
 # Upsizing on the worst setup paths, one cell at a time. A size stays only
-# if its endpoint gains, the worst setup slack does not drop and fast-corner
-# hold stays above the margin. The wires keep their extracted parasitics.
-proc eco_size_up {corner margin hold_corner hold_margin dont_use} {
-  set scene [sta::find_scene $corner]
-  set hold_scene [sta::find_scene $hold_corner]
-  set margin [expr {$margin * 1e-9}]
-  set hold_margin [expr {$hold_margin * 1e-9}]
+# if its endpoint gains, the worst setup slack does not drop and hold stays
+# above the margin in every hold scene. The wires keep their extracted
+# parasitics.
+proc eco_size_up {scenes margin hold_scenes hold_margin dont_use} {
   set sized {}
   for {set round 0} {$round < 20} {incr round} {
-    if {[sta::worst_slack_scene $scene max] >= $margin} break
+    if {[crx_worst_slack $scenes max] >= $margin} break
     set gained 0
     # Paths go stale at the first change, so their pins are read up front.
-    # Paths from the scan controls are left out. The flow leaves those ports
-    # free and times them against the mean register arrival, while sign-off
-    # holds them at 0 in function mode, and no sizing can bring them under
-    # the deepest clock gates' early clocks anyway.
     set paths {}
-    foreach path_end [find_timing_paths -path_delay max -scenes $corner -group_path_count 100 \
-                        -endpoint_path_count 1 -slack_max [expr {$margin * 1e9}] -sort_by_slack] {
+    foreach path_end [find_timing_paths -path_delay max -scenes $scenes -group_path_count 100 \
+                        -endpoint_path_count 1 -slack_max $margin -sort_by_slack] {
       set path [$path_end path]
-      set start [lindex [$path pins] 0]
-      if {[$start is_top_level_port] && [string match scan_* [get_full_name $start]]} continue
       if {[llength $paths] < 100} {
         lappend paths [$path pin] [$path pins]
       }
@@ -129,13 +109,13 @@ proc eco_size_up {corner margin hold_corner hold_margin dont_use} {
         }
         set best $current
         set best_slack [get_property $endpoint slack_max]
-        set worst [sta::worst_slack_scene $scene max]
-        set hold [expr {min([sta::worst_slack_scene $hold_scene min], $hold_margin)}]
+        set worst [crx_worst_slack $scenes max]
+        set hold [expr {min([crx_worst_slack $hold_scenes min], $hold_margin)}]
         foreach cell $larger {
           replace_cell [$inst getName] $cell
           set slack [get_property $endpoint slack_max]
-          if {$slack > $best_slack + 1e-12 && [sta::worst_slack_scene $scene max] >= $worst - 1e-13
-              && [sta::worst_slack_scene $hold_scene min] >= $hold} {
+          if {$slack > $best_slack + 1e-12 && [crx_worst_slack $scenes max] >= $worst - 1e-4
+              && [crx_worst_slack $hold_scenes min] >= $hold} {
             set best $cell
             set best_slack $slack
           }
@@ -283,30 +263,5 @@ proc eco_report_changes {report block before touched} {
     }
   }
   puts $file "nets with changed pins: $touched"
-  close $file
-}
-
-
-# Nominal extraction, read with the capacitance of sign-off's corners: 1.12
-# times at the slow corner and 0.88 times at the fast one. Only the SPEF's
-# C_UNIT line differs.
-proc eco_read_corner_spefs {spef} {
-  foreach {corner scale} {slow 1.12 fast 0.88} {
-    set scaled [file rootname $spef]_$corner.spef
-    eco_scale_spef $spef $scaled $scale
-    read_spef -corner $corner $scaled
-  }
-}
-
-proc eco_scale_spef {spef scaled scale} {
-  set file [open $spef]
-  set text [read $file]
-  close $file
-  set count [regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $scale PF" corner_text]
-  if {$count != 1} {
-    error "$spef has no C_UNIT line of 1 PF"
-  }
-  set file [open $scaled w]
-  puts -nonewline $file $corner_text
   close $file
 }

@@ -8,6 +8,7 @@ file delete $report
 # global route
 global_route -congestion_report_file $out_dir/congestion.rpt -verbose
 estimate_parasitics -global_routing
+crx_read_sdc
 crx_report_slack $report "global route"
 
 # repair on global-route parasitics
