@@ -107,6 +107,10 @@ dict for {name arrival} $arrivals {
 puts $file "port register buffers: $delayed"
 close $file
 
+# The new clock buffers move the mean register arrival, so the port budgets
+# are measured again.
+crx_read_sdc
+
 # setup, then hold
 # The wires carry sign-off's corner capacitance and the cells sign-off's
 # Liberty, so this slack is sign-off's until the wires are routed again, which
