@@ -64,7 +64,7 @@ route: cts
 	  OUT_DIR=$(BUILD)/route IN_DB=$(BUILD)/cts/crx.odb SDC=$(SDC) SHIFT_SDC=$(SHIFT_SDC) THREADS=$(BACKEND_THREADS) $(OPENROAD) flow/route.tcl)
 
 eco: route
-	$(call stage,eco,$(BUILD)/route/crx.odb flow/eco.tcl flow/eco_procs.tcl flow/clock_slew.tcl flow/electrical.tcl scripts/port_registers.tcl flow/load_corners.tcl flow/settings.tcl $(SDC) $(SHIFT_SDC),,\
+	$(call stage,eco,$(BUILD)/route/crx.odb flow/eco.tcl flow/eco_procs.tcl flow/electrical.tcl scripts/port_registers.tcl flow/load_corners.tcl flow/settings.tcl $(SDC) $(SHIFT_SDC),,\
 	  OUT_DIR=$(BUILD)/eco IN_DB=$(BUILD)/route/crx.odb SDC=$(SDC) SHIFT_SDC=$(SHIFT_SDC) THREADS=$(BACKEND_THREADS) $(OPENROAD) flow/eco.tcl)
 
 finish: eco

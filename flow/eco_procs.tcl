@@ -37,30 +37,31 @@ proc eco_electrical {report title database spef} {
   return $count
 }
 
-# Clock pins over the slew target and slack at the typical corner. That
-# corner runs in a session of its own, since a corner added to this one after
-# the others breaks the resizer's wire estimates.
+# Clock pins over the slew target at the typical corner, written to a list
+# and returned as {pin name slew} items. The session's typical scenes hold
+# the database and SPEF that are named, which the list records.
 proc eco_typical {database spef target list} {
-  set ::env(IN_DB) $database
-  set ::env(SPEF) $spef
-  set ::env(SLEW_TARGET) $target
-  set ::env(SLEW_LIST) $list
-  exec openroad -no_init -exit $::eco_flow/clock_slew.tcl >@ stdout 2>@ stderr
-  set file [open $list]
-  set lines [split [string trim [read $file]] \n]
-  close $file
-  return $lines
-}
-
-proc eco_report_typical {report lines target} {
-  set pins [lsearch -all -inline -index 0 $lines pin]
-  set file [open $report a]
-  foreach line $lines {
-    if {[lindex $line 0] eq "slack"} {
-      puts $file [format "%-5s setup wns %7.3f ns                     hold wns %7.3f ns" typ \
-        [expr {1e9 * [lindex $line 1]}] [expr {1e9 * [lindex $line 2]}]]
+  set scenes [lmap name [crx_corner_scenes typ] { sta::find_scene $name }]
+  set pins {}
+  foreach pin [get_pins -hierarchical *] {
+    if {![get_property $pin is_clock] || [get_property $pin direction] ne "input"} continue
+    set vertex [lindex [$pin vertices] 0]
+    set slew [expr {max([$vertex slew_scenes_string rise $scenes max 0 6], [$vertex slew_scenes_string fall $scenes max 0 6])}]
+    if {$slew > $target} {
+      lappend pins [list pin [get_full_name $pin] $slew]
     }
   }
+  set file [open $list w]
+  puts $file [list database $database spef $spef]
+  foreach item $pins {
+    puts $file $item
+  }
+  close $file
+  return $pins
+}
+
+proc eco_report_typical {report pins target} {
+  set file [open $report a]
   puts $file [format "clock pins over %.0f ps at typ: %d" [expr {1e3 * $target}] [llength $pins]]
   foreach item [lsort -real -decreasing -index 2 $pins] {
     puts $file [format "  %-50s %6.1f ps" [lindex $item 1] [expr {1e3 * [lindex $item 2]}]]
