@@ -11,7 +11,6 @@ read_liberty $pdk/sg13g2_stdcell/lib/sg13g2_stdcell_$cell_corner.lib
 foreach master $sram_masters {
   read_liberty $pdk/sg13g2_sram/lib/${master}_$sram_corner.lib
 }
-set ::scan_free 1
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 read_spef $::env(SPEF)

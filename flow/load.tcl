@@ -8,7 +8,6 @@ foreach lib $sram_slow_libs {
 }
 
 # Every SDC warning stops the stage, since it means a name that matches nothing.
-set ::scan_free 1
 tee -quiet -variable sdc_messages [list read_sdc $::env(SDC)]
 if {[regexp {WARNING|ERROR} $sdc_messages]} {
   puts $sdc_messages
