@@ -277,3 +277,16 @@ power-sources:
 netlist-latency:
 	scripts/netlist_latency.sh $(CHECK_NETLIST)
 
+# The flow's slack in every mode and corner against a sign-off run of the
+# same layout, on sign-off's SPEF and on the flow's own extraction.
+SCENES_DATABASE ?= $(BUILD)/finish/crx.odb
+
+.PHONY: scenes-check
+
+scenes-check:
+	@mkdir -p $(BUILD)/scenes_check; rm -f $(BUILD)/scenes_check/scenes_check.txt
+	IN_DB=$(SCENES_DATABASE) SDC=$(SDC) SHIFT_SDC=$(SHIFT_SDC) SIGNOFF_OUT=$(SIGNOFF_OUT) OUT_DIR=$(BUILD)/scenes_check \
+	  $(OPENROAD) scripts/scenes_check.tcl > $(BUILD)/scenes_check.log 2>&1; status=$$?; \
+	  cat $(BUILD)/scenes_check/scenes_check.txt 2>/dev/null \
+	  || { tail -5 $(BUILD)/scenes_check.log; echo "FAIL scenes-check: no table, see $(BUILD)/scenes_check.log"; }; \
+	  exit $$status

@@ -179,12 +179,21 @@ sign-off's corner capacitance, splits or upsizes the drivers of clock pins that 
 140 ps of slew at the typical corner, repairs every driver that is above 85% of a slew or
 capacitance limit, sizes cells on the worst setup paths until they have 0.15 ns to spare, and
 routes again. The resizer's own sizing and pin swaps go first, and a cell-by-cell sizing that
-keeps fast-corner hold above its margin follows, blind to paths from the free scan controls. A
-clock driver is upsized only when its slow sinks lie within 100 um, and otherwise its net is
+keeps hold above its margin in both modes and at every corner follows. A clock driver is upsized only when its slow sinks lie within 100 um, and otherwise its net is
 split, since a long wire stays slow behind any driver. Routing again cost 70 ps of slack on
 r12, 0.34 ns on r14 and 0.13 ns on r15. The stage stops if any slew,
 capacitance or fanout limit is still broken on the extracted wires after routing. Like
 sign-off, it leaves antenna diodes out of a net's fanout.
+
+From the clock tree on, the flow times the function and shift modes at sign-off's three corners
+in one session, one OpenSTA scene for each pair, and each mode reads the same SDC as in sign-off.
+The scan controls are then held at 0 in function mode, so repair sees only true paths, and the
+shift paths get their hold repair in the shift mode. Port budgets count from a register chosen
+by the mean clock arrival, so the SDCs are read again after the tree is built, once there are
+wires to time it with, and after the ECO adds clock buffers or reads new extracted wires. On
+r18's signed-off layout the flow's worst setup and hold slack agree with sign-off's within
+1.3 ps in every mode and corner. The rest comes from the reference register, which sign-off
+picks for each corner alone and the flow for the three corners together.
 
 After the carrier's product stage, the paths that bind are the interpolators' stage 5, where an
 18 x 9 multiply, the offset and the rounding fill one cycle, and the loops' stage 7. The placer
