@@ -383,8 +383,8 @@ proc crx_group_means {groups} {
   return $means
 }
 set ::clock_tree_built 1
-crx_read_sdc
 estimate_parasitics -placement
+crx_read_sdc
 set balance_report $out_dir/clock_groups.rpt
 set file [open $balance_report w]
 dict for {root figures} [crx_group_means [crx_clock_groups $block]] {

@@ -91,85 +91,101 @@ close $file
 # are measured again.
 crx_read_sdc
 
-# setup, then hold
+# setup, then hold, in rounds
 # The wires carry sign-off's corner capacitance and the cells sign-off's
-# Liberty, so this slack is sign-off's until the wires are routed again, which
-# took about 70 ps on r09 and r11, so the sizing aims at 0.15 ns. Sizing keeps every net, so the repair is
-# judged on the extracted parasitics. The resizer's own sizing and pin swaps
-# go first and take most of the way in seconds (-0.340 to +0.036 ns on the
-# gated netlist). The cell-by-cell sizing that follows keeps hold in every
-# scene at each step.
-set setup_margin 0.15
-set hold_margin 0.03
-repair_timing -setup -setup_margin $setup_margin -sequence "sizeup,swap" -verbose
-eco_size_up [crx_corner_scenes slow] $setup_margin $::crx_scenes $hold_margin $dont_use
-
-# The sizing never takes hold below its own start or the margin, so hold is
-# repaired here only where the route stage left a miss.
-if {[crx_worst_slack $::crx_scenes min] < 0.0} {
-  repair_timing -hold -hold_margin $hold_margin -verbose
-}
-eco_report_slack $report "repaired, before routing"
-
-# legalize new and resized cells only
-set locked [eco_lock_unchanged $block $before]
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-
-# wires
-# Only the nets with changed pins are routed again. The rest keep the route
-# stage's wires, read back from its database because extraction has rewritten
-# them in this session (see eco_route.tcl).
+# Liberty, so this slack is sign-off's until the changed nets are routed
+# again. Those come back slower than the sizing assumed (0.15 ns on r17's
+# first round), since a resized or moved cell's nets are routed from scratch
+# around wires that stay. The first round therefore aims at 0.15 ns, and a
+# second, judged on the first one's extracted wires, mends what routing took
+# with far fewer changes. The resizer's own sizing and pin swaps go first and
+# take most of the way in seconds. The cell-by-cell sizing that follows keeps
+# hold in every scene at each step.
 source [file dirname [info script]]/eco_route.tcl
-set setup_before [sta::worst_slack_scene [sta::find_scene slow] max]
-set hold_before [sta::worst_slack_scene [sta::find_scene fast] min]
-set touched [eco_touched_nets $block $before]
-set copied [eco_restore_wires $block $in_db $touched]
-global_route -end_incremental -congestion_report_file $out_dir/congestion_eco.rpt
+set hold_margin 0.03
+set routed_db $in_db
+set round_before $before
+set round 0
+foreach setup_margin {0.15 0.05} {
+  incr round
+  if {$round > 1} {
+    set round_before [eco_snapshot $block]
+    global_route -start_incremental
+  }
+  repair_timing -setup -setup_margin $setup_margin -sequence "sizeup,swap" -verbose
+  eco_size_up [crx_corner_scenes slow] $setup_margin $::crx_scenes $hold_margin $dont_use
 
-# detailed route
-set_thread_count 8
-set route_start [clock seconds]
-detailed_route \
-  -output_drc $out_dir/drc.rpt \
-  -output_maze $out_dir/maze.log \
-  -verbose 1
+  # The sizing never takes hold below its own start or the margin, so hold is
+  # repaired here only where an earlier stage left a miss.
+  if {[crx_worst_slack $::crx_scenes min] < 0.0} {
+    repair_timing -hold -hold_margin $hold_margin -verbose
+  }
+  eco_report_slack $report "round $round, repaired, before routing"
 
-# antennas, as in the route stage
-for {set round 0} {$round < 2 && [check_antennas]} {incr round} {
-  repair_antennas -ratio_margin 10
-  global_connect
+  # legalize new and resized cells only
+  set locked [eco_lock_unchanged $block $round_before]
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+
+  # wires
+  # Only the nets with changed pins are routed again. The rest keep the last
+  # routing's wires, read back from its database because extraction has
+  # rewritten them in this session (see eco_route.tcl).
+  set setup_before [crx_worst_slack [crx_corner_scenes slow] max]
+  set hold_before [crx_worst_slack $::crx_scenes min]
+  set touched [eco_touched_nets $block $round_before]
+  set copied [eco_restore_wires $block $routed_db $touched]
+  global_route -end_incremental -congestion_report_file $out_dir/congestion_eco$round.rpt
+
+  # detailed route
+  set_thread_count 8
+  set route_start [clock seconds]
   detailed_route \
     -output_drc $out_dir/drc.rpt \
     -output_maze $out_dir/maze.log \
     -verbose 1
-}
-set route_seconds [expr {[clock seconds] - $route_start}]
-set rerouted [eco_rerouted $block $copied]
-set_thread_count $threads
-check_antennas -report_file $out_dir/antenna.rpt
-if {![design_is_routed]} {
-  error "the design has unrouted nets"
-}
-write_db $out_dir/crx.odb
 
-# extracted timing after the ECO
-extract_parasitics -ext_model_file $rules
-write_spef $out_dir/eco.spef
-eco_read_corner_spefs $out_dir/eco.spef
+  # antennas, as in the route stage
+  for {set antenna_round 0} {$antenna_round < 2 && [check_antennas]} {incr antenna_round} {
+    repair_antennas -ratio_margin 10
+    global_connect
+    detailed_route \
+      -output_drc $out_dir/drc.rpt \
+      -output_maze $out_dir/maze.log \
+      -verbose 1
+  }
+  set route_seconds [expr {[clock seconds] - $route_start}]
+  set rerouted [eco_rerouted $block $copied]
+  set_thread_count $threads
+  check_antennas -report_file $out_dir/antenna.rpt
+  if {![design_is_routed]} {
+    error "the design has unrouted nets"
+  }
+  set routed_db $out_dir/round$round.odb
+  write_db $routed_db
+
+  # extracted timing after the round
+  extract_parasitics -ext_model_file $rules
+  write_spef $out_dir/eco.spef
+  eco_read_corner_spefs $out_dir/eco.spef
+  eco_report_slack $report "round $round, routed again, extracted"
+  set file [open $report a]
+  puts $file [format "round %d routed again: %d nets (%d with changed pins) in %d s, setup wns %+.3f ns and hold wns %+.3f ns from before routing" \
+    $round $rerouted [llength $touched] $route_seconds \
+    [expr {[crx_worst_slack [crx_corner_scenes slow] max] - $setup_before}] \
+    [expr {[crx_worst_slack $::crx_scenes min] - $hold_before}]]
+  close $file
+}
+file copy -force $routed_db $out_dir/crx.odb
+
+# after the ECO
 eco_report_slack $report "after ECO, extracted"
-set file [open $report a]
-puts $file [format "routed again: %d nets in %d s, slow setup wns %+.3f ns and fast hold wns %+.3f ns from before routing" \
-  $rerouted $route_seconds \
-  [expr {1e9 * ([sta::worst_slack_scene [sta::find_scene slow] max] - $setup_before)}] \
-  [expr {1e9 * ([sta::worst_slack_scene [sta::find_scene fast] min] - $hold_before)}]]
-close $file
 set typical [eco_typical $out_dir/crx.odb $out_dir/eco.spef $clock_slew_target $out_dir/clock_slew_eco.txt]
 eco_report_typical $report $typical $clock_slew_target
-eco_report_changes $report $block $before [llength $touched]
+eco_report_changes $report $block $before [llength [eco_touched_nets $block $before]]
 set over [eco_electrical $report "after ECO, extracted" $out_dir/crx.odb $out_dir/eco.spef]
 if {$over} {
   error "$over slew, capacitance or fanout limits are still broken after the ECO, see $report"
