@@ -214,7 +214,7 @@ The scan controls are then held at 0 in function mode, so repair sees only true 
 shift paths get their hold repair in the shift mode. Port budgets count from a register chosen
 by the mean clock arrival, so the SDCs are read again after the tree is built, once there are
 wires to time it with, and after the ECO adds clock buffers or reads new extracted wires. On
-r18's signed-off layout the flow's worst setup and hold slack agree with sign-off's within
+r15's signed-off layout the flow's worst setup and hold slack agree with sign-off's within
 1.3 ps in every mode and corner. The rest comes from the reference register, which sign-off
 picks for each corner alone and the flow for the three corners together.
 

@@ -24,6 +24,8 @@ r12  release, ECO target 0.10   signoff  +0.029    0         met        0       
 r13  buf_4 tree, r12 placement  eco      +0.018    0         +0.006     0         n/a     n/a
 r14  clock gates, spares        signoff  -0.187    -4.569    met        0         0       858,147
 r15  release 1.1, useful skew   signoff  +0.022    0         met        0         0       858,441
+r16  clock trunk                eco      -0.004    -0.004    +0.044     0         n/a     n/a
+r17  gate levels on the trunk   signoff  +0.001    0         met        0         0       844,766
 ===  =========================  =======  ========  ========  =========  ========  ======  ==========
 
 Area is the design area that the flow reports after placement repair (r01, r02), at the end
@@ -39,3 +41,7 @@ same as the flow, and its report gives WNS, TNS and the cell area directly.
 r13 was stopped by its own ECO stage on an electrical miss, so its figures are the ECO's own,
 on the extracted wires with sign-off's corner capacitance, and its layout was not filled or
 signed off. From r13 on the clock tree is built of ``sg13g2_buf_4``.
+
+r16 was stopped by its own ECO stage on an electrical miss, as r13 was, and its figures are the
+ECO's own. r17 passed every sign-off check but the record of r15's figures. From r16 on the
+clock tree is a trunk with taps.
