@@ -359,10 +359,11 @@ RTL, outline, pins, memories and spare cells stay as released, and so does the c
        are copied back from the routed database first.
      - The ECO record gives the nets routed again and the slack lost to routing, per round.
    * - D-1
-     - The README's power table was missing: a failed splice had left ``_TABLE`` behind the
-       summary line.
+     - The README's power table was missing. A failed splice had left its placeholder, an
+       underscore and the word TABLE, behind the summary line.
      - minor
      - The README takes the power table from the same generated fragments as the integration
        notes, and a splice fails on any placeholder left in the document. CI scans the README,
        the notes and the run records for placeholders.
-     - The splice failed on the release 1.1 README (``README.md:58: placeholder _TABLE``).
+     - The splice failed on the release 1.1 README, naming line 58 and the placeholder, and
+       wrote nothing.
