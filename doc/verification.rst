@@ -161,7 +161,9 @@ check                    what it shows
 ``power_sources``        the strap feed points in the sign-off configuration are those of the
                          database's TopMetal1 straps; it fails on the list of the earlier
                          outline (136 points listed, 140 read)
-``clock_tree_figures``   utilization, insertion delay and port-register skew of the built tree
+``clock_tree_figures``   utilization, insertion delay and port-register skew of the built tree,
+                         and the mean ``clk`` insertion at the registers, at most 2.5 ns at the
+                         slow corner; it fails on r15's database at 4.45 ns
 ``netlist_latency``      the ``latency`` run on the final netlist
 =======================  ====================================================================
 
@@ -187,6 +189,16 @@ belong to the database, that is when it names pins that the database lacks or le
 with loads unannotated. Unread inputs and the open outputs of spare cells have no loads and are
 left out of that test. Both share that test, and ``loop_filter_slack`` read with r12's SPEF
 stops on r15's database with 5,954 warnings.
+
+Three more scripts hold the flow and the documents. ``make scenes-check`` times the finished
+database with the flow's six scenes, on sign-off's SPEF and on the flow's own extraction, and
+compares each mode's and corner's worst setup and hold with a sign-off run of the same layout,
+within 10 ps. On r15 the gap is at most 1.3 ps. Given the sign-off run of r15's first layout,
+which missed port skew, against r15's final database, it fails with 27.3 ps.
+``make corner-figures`` gives the worst hold of each port group and the clock slew at each
+corner, from sign-off's SPEF. A splice of generated tables into the README or the integration
+notes stops on any placeholder left in the document, and CI scans the README, the notes and the
+run records for one. The splice fails on the release 1.1 README at line 58.
 
 The power tables of the integration notes come from ``scripts/power_table.tcl``, which classes
 every cell of sign-off's per-instance power table by its connections in the final database, and
