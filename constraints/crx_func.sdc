@@ -13,8 +13,13 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 }
 
 # test controls
-# Function mode holds both at 0. Shift paths are timed in the shift mode.
-set_case_analysis 0 [get_ports {scan_mode scan_en}]
+# Function mode holds both at 0, and the flow times shift paths in the shift
+# mode. Placement alone sets ::scan_free to leave them open, because repair
+# skips a net that holds a constant, and the scan enable reaches about 3,000
+# pins (160 ns of slew on the first layout placed with it held).
+if {!([info exists ::scan_free] && $::scan_free)} {
+  set_case_analysis 0 [get_ports {scan_mode scan_en}]
+}
 
 # drivers and loads
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
@@ -73,6 +78,13 @@ set_input_delay {*}$clk_outside -max $clk_scan $scan_controls
 set_input_delay {*}$clk_outside -min 0.0 $scan_controls
 set_input_delay {*}$pclk_outside -max $pclk_scan $scan_controls -add_delay
 set_input_delay {*}$pclk_outside -min 0.0 $scan_controls -add_delay
+if {[info exists ::scan_free] && $::scan_free} {
+  # Placement only, where the controls are free. Each is timed against the
+  # clock of the flops it reaches, so the pairing with the other, asynchronous
+  # clock is cut.
+  set_false_path -from [get_clocks pclk] -through $scan_controls -to [get_clocks clk]
+  set_false_path -from [get_clocks clk] -through $scan_controls -to [get_clocks pclk]
+}
 
 # resets
 # Both are asynchronous and released through synchronizers. Each gets a zero

@@ -8,6 +8,8 @@ foreach lib $sram_slow_libs {
 }
 
 # Every SDC warning stops the stage, since it means a name that matches nothing.
+# The scan controls stay free here, so that repair buffers their nets.
+set ::scan_free 1
 tee -quiet -variable sdc_messages [list read_sdc $::env(SDC)]
 if {[regexp {WARNING|ERROR} $sdc_messages]} {
   puts $sdc_messages
