@@ -408,26 +408,28 @@ repair_design -max_wire_length $max_wire_length -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 0.3 -verbose -repair_tns 100 -max_iterations 100
 
 # useful skew
-# Some stages still miss after the balance and the repair, by up to 0.3 ns
-# on one lane's interpolator stage 5 and the carrier's stage 7, where an
-# 18 x 9 multiply or a four-lane sum fills the cycle. A gate whose registers
-# end such paths, and start paths with slack to spare, gets buffers in front
-# of its clock pin, enough to cover the miss and 50 ps more, but never more
-# than leaves its own outgoing paths 100 ps. Hold repair follows.
+# Some stages keep little slack after the repair, on the interpolators'
+# stage 5 and the loops' stage 7, where an 18 x 9 multiply or a four-lane sum
+# fills the cycle, and the carrier's stage 7 read 0.16 ns worse on the routed
+# wires of the first release 1.2 layout than here. A gate whose registers end
+# paths with less than 0.2 ns, and start paths with slack to spare, gets
+# buffers in front of its clock pin, enough to bring them to 0.2 ns, but
+# never more than leaves its own outgoing paths 100 ps. Hold repair follows.
 set skew_report $out_dir/useful_skew.rpt
 file delete $skew_report
 estimate_parasitics -placement
 set skew_step 0.130
+set skew_target 0.2
 set file [open $skew_report w]
 dict for {root pins} [crx_clock_groups $block] {
   set inst [$root getInst]
   if {![string match sg13g2_slgcp* [[$inst getMaster] getName]]} continue
   set registers [lmap pin $pins { get_full_name [get_cells -of_objects $pin] }]
   set incoming [tcl::mathfunc::min {*}[lmap name $registers { get_property [get_pins $name/D] slack_max }]]
-  if {$incoming >= 0.0} continue
+  if {$incoming >= $skew_target} continue
   set outgoing [lindex [find_timing_paths -path_delay max -from $pins -group_path_count 1 -sort_by_slack] 0]
   set outgoing [expr {$outgoing eq "" ? 1.0 : [get_property $outgoing slack]}]
-  set count [expr {min(round((0.050 - $incoming) / $skew_step), int(($outgoing - 0.100) / $skew_step))}]
+  set count [expr {min(round(($skew_target - $incoming) / $skew_step), int(($outgoing - 0.100) / $skew_step))}]
   puts $file [format "%-60s in %7.3f ns  out %7.3f ns  %d buffers" [$inst getName] $incoming $outgoing [expr {max($count, 0)}]]
   set label [string map {[ _ ] _ . _ \\ {}} [$inst getName]]
   lassign [$inst getLocation] x y

@@ -94,19 +94,22 @@ crx_read_sdc
 # setup, then hold, in rounds
 # The wires carry sign-off's corner capacitance and the cells sign-off's
 # Liberty, so this slack is sign-off's until the changed nets are routed
-# again. Those come back slower than the sizing assumed (0.15 ns on r17's
-# first round), since a resized or moved cell's nets are routed from scratch
-# around wires that stay. The first round therefore aims at 0.15 ns, and a
-# second, judged on the first one's extracted wires, mends what routing took
-# with far fewer changes. The resizer's own sizing and pin swaps go first and
-# take most of the way in seconds. The cell-by-cell sizing that follows keeps
-# hold in every scene at each step.
+# again. Those come back slower than the sizing assumed (0.15 and 0.26 ns in
+# the first round on r17's and r18's routed databases), since a resized or
+# moved cell's nets are routed from scratch around wires that stay. The first
+# round therefore aims at 0.15 ns, and each later one, judged on the last
+# one's extracted wires, aims at 0.05 ns with far fewer changes. The rounds
+# stop once setup is met by 10 ps after routing, or after the fourth. The
+# resizer's own sizing and pin swaps go first and take most of the way in
+# seconds. The cell-by-cell sizing that follows keeps hold in every scene at
+# each step.
 source [file dirname [info script]]/eco_route.tcl
 set hold_margin 0.03
 set routed_db $in_db
 set round_before $before
 set round 0
-foreach setup_margin {0.15 0.05} {
+foreach setup_margin {0.15 0.05 0.05 0.05} {
+  if {$round > 0 && [crx_worst_slack [crx_corner_scenes slow] max] >= 0.010} break
   incr round
   if {$round > 1} {
     set round_before [eco_snapshot $block]
