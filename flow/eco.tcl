@@ -87,6 +87,47 @@ dict for {name arrival} $arrivals {
 }
 close $file
 
+# useful skew
+# A clock gate whose registers end paths with less than 0.1 ns on the routed
+# wires, and start paths with slack to spare, gets buffers in front of its
+# clock pin, about 130 ps each, but never so many that its own outgoing paths
+# keep less than 0.15 ns. On the first release 1.2 layout the carrier's
+# stage-7 registers, which end the loop's longest path, were clocked 0.23 ns
+# before its stage-6 ones at the slow corner with derates, and sizing won
+# back less in each of four rounds than routing again took.
+set skew_target 0.1
+set skew_step 0.130
+set skew_gates [dict create]
+foreach path_end [find_timing_paths -path_delay max -scenes [crx_corner_scenes slow] -group_path_count 200 \
+                    -endpoint_path_count 1 -slack_max $skew_target -sort_by_slack] {
+  # An output port ends a path too, and has no cell.
+  if {[catch {sta::sta_to_db_inst [get_cells -of_objects [get_property $path_end endpoint]]} inst]} continue
+  set gate [eco_clock_gate $inst]
+  if {$gate ne ""} {
+    dict set skew_gates [$gate getName] $gate
+  }
+}
+set file [open $out_dir/useful_skew.rpt w]
+dict for {name gate} $skew_gates {
+  set registers [eco_gate_registers $gate]
+  set incoming [tcl::mathfunc::min {*}[lmap register $registers { get_property [get_pins [$register getName]/D] slack_max }]]
+  set clock_pins [lmap register $registers { get_pins [$register getName]/CLK }]
+  set outgoing [lindex [find_timing_paths -path_delay max -from $clock_pins -group_path_count 1 -sort_by_slack] 0]
+  set outgoing [expr {$outgoing eq "" ? 1.0 : [get_property $outgoing slack]}]
+  set count [expr {min(round(($skew_target - $incoming) / $skew_step), int(($outgoing - 0.150) / $skew_step))}]
+  puts $file [format "%-60s %3d registers  in %7.3f ns  out %7.3f ns  %d buffers" $name [llength $registers] \
+    $incoming $outgoing [expr {max($count, 0)}]]
+  lassign [$gate getLocation] x y
+  set location [list [expr {double($x) / [$block getDbUnitsPerMicron]}] [expr {double($y) / [$block getDbUnitsPerMicron]}]]
+  set label [string map {[ _ ] _ . _ \\ {}} $name]
+  for {set index 0} {$index < $count} {incr index} {
+    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [get_pins $name/CLK] -location $location \
+      -buffer_name ${label}_skew$index -net_name ${label}_skew${index}_net
+    [[$gate findITerm CLK] getNet] setSigType CLOCK
+  }
+}
+close $file
+
 # The new clock buffers move the mean register arrival, so the port budgets
 # are measured again.
 crx_read_sdc

@@ -266,3 +266,48 @@ proc eco_report_changes {report block before touched} {
   puts $file "nets with changed pins: $touched"
   close $file
 }
+
+# the clock gate that a register's clock passes last, or ""
+proc eco_clock_gate {register} {
+  set clock_pin [$register findITerm CLK]
+  if {$clock_pin eq "NULL"} {
+    return ""
+  }
+  set net [$clock_pin getNet]
+  while {$net ne "NULL"} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set inst [$driver getInst]
+    if {[string match sg13g2_slgcp* [[$inst getMaster] getName]]} {
+      return $inst
+    }
+    set input [$inst findITerm A]
+    if {$input eq "NULL"} {
+      return ""
+    }
+    set net [$input getNet]
+  }
+  return ""
+}
+
+# the flops that a clock gate's tree reaches
+proc eco_gate_registers {gate} {
+  set registers {}
+  set nets [list [[$gate findITerm GCLK] getNet]]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match sg13g2_sdf* $master]} {
+        lappend registers $inst
+      } elseif {[string match sg13g2_buf* $master] || [string match sg13g2_inv* $master]} {
+        lappend nets [[$inst findITerm [expr {[string match sg13g2_buf* $master] ? "X" : "Y"}]] getNet]
+      }
+    }
+  }
+  return $registers
+}
