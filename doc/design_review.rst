@@ -323,8 +323,8 @@ RTL, outline, pins, memories and spare cells stay as released, and so does the c
        No group is delayed to balance it. The plan and its figures are in the clocking section
        of the floorplan notes.
      - The clock-figures check holds the mean ``clk`` insertion at the registers to 2.5 ns at
-       the slow corner and fails on r15 (4.45 ns). Release run: insertion at every corner
-       (integration notes), depth by level and buffers by size against r15.
+       the slow corner and fails on r15 (4.45 ns). Release run r18: 1.97 ns, insertion at every
+       corner (integration notes), depth by level and buffers by size against r15.
    * - C-2
      - Sign-off's port skew was met by four buffers in front of the clock pins of
        ``sym_mark_reg``, ``sym_valid_reg`` and ``u_sample_in.window_valid_reg`` (12 in all),
@@ -335,7 +335,8 @@ RTL, outline, pins, memories and spare cells stay as released, and so does the c
        gate, so they arrive with the gated ones, and the ECO no longer pads clock pins. It
        only reports port registers more than 0.35 ns from the mean.
      - ``make corner-figures``: the worst hold of each port group at each corner against r15.
-       The ECO record counts the padding buffers.
+       The ECO record lists port registers more than 0.35 ns from the mean, none on r18, so no
+       padding buffer (r15: 12).
    * - C-3
      - The flow timed one mode with the scan controls free, so its worst routed path on r15 was
        a false one (``scan_mode`` into a clock gate's enable, -0.638 ns) that sign-off holds at
@@ -347,7 +348,8 @@ RTL, outline, pins, memories and spare cells stay as released, and so does the c
        corners, each mode with the SDC that sign-off reads. The SDC is read again after every
        change to the clock network and after the parasitics it is judged with.
      - The release run record tabulates the ECO's worst setup and hold in each mode and corner
-       against sign-off's (at most 10 ps apart).
+       against sign-off's. On r18 they are at most 4.2 ps apart. ``make scenes-check`` does the
+       same on a finished database.
    * - C-4
      - After sizing, the ECO destroyed every signal wire and routed the whole design again,
        which cost 70 ps, 0.34 ns and 0.13 ns of setup slack on r12, r14 and r15 and made a fix
@@ -356,8 +358,11 @@ RTL, outline, pins, memories and spare cells stay as released, and so does the c
      - Only the nets whose pins changed are routed again. Extraction rewrites every wire of the
        session into an ordered form that drops the router's min-area patches and that the
        router misreads as diagonal at extended wire ends (DRT-1010), so the other nets' wires
-       are copied back from the routed database first.
-     - The ECO record gives the nets routed again and the slack lost to routing, per round.
+       are copied back from the routed database first. The sizing runs in rounds, each judged
+       on the last one's extracted wires, after useful skew on the routed wires.
+     - The ECO record gives the nets routed again and the slack lost to routing in each round.
+       On r18, 198 and 11 nets, 0.143 ns and 32 ps. The 20 ps asked for was missed in every
+       attempt (r18 record), and the item stays open in the README.
    * - D-1
      - The README's power table was missing. A failed splice had left its placeholder, an
        underscore and the word TABLE, behind the summary line.

@@ -143,43 +143,47 @@ earlier clock. Nothing is delayed to balance a group, and the stage adds no repe
 the builder's estimate on r17 put the groups' mean arrivals between 1.99 and 2.44 ns at the
 slow corner with derates, against 3.80 to 4.67 ns before the balance of r15.
 
-After the stage's setup repair, a gate whose registers still end failing paths, and start
-paths with slack to spare, gets buffers in front of its clock pin (useful skew). It gets enough
-to cover the miss and 50 ps more, but never so many that its own outgoing paths keep less than
-100 ps. None was needed on r17. The ECO stage splits or upsizes the drivers of clock pins that
-still see more than 140 ps at the typical corner on the routed wires, with ``sg13g2_buf_8`` as
-the largest buffer. It no longer delays port registers, and only reports those more than
-0.35 ns from their mean.
+After the stage's setup repair, a gate whose registers end paths with less than 0.2 ns, and
+start paths with slack to spare, gets buffers in front of its clock pin (useful skew), but never
+so many that its own outgoing paths keep less than 100 ps. None qualified on r17 or r18, since
+the setup repair just before it aims at 0.3 ns on these estimates, and the ECO stage does the
+same on the routed wires (below). The ECO stage also splits or upsizes the drivers of clock pins that still
+see more than 140 ps at the typical corner on the routed wires, with ``sg13g2_buf_8`` as the
+largest buffer. It no longer delays port registers, and only reports those more than 0.35 ns
+from their mean.
 
-The table compares the trees of release 1.0 (r12), release 1.1 (r15) and the first trunk
-layout to pass every sign-off check but the record (r17), from sign-off's per-instance power on
-the workload at the typical corner (``scripts/power_table.tcl``), the clock-figures check and
-the corner figures (``make corner-figures``, on sign-off's SPEF).
+The table compares the trees of release 1.0 (r12), release 1.1 (r15) and release 1.2 (r18),
+from sign-off's per-instance power on the workload at the typical corner
+(``scripts/power_table.tcl``), the views check and the corner figures (``make corner-figures``,
+on sign-off's SPEF).
 
 =======================================  ======================  ======================  ======================
-figure                                   r12                     r15                     r17
+figure                                   r12                     r15                     r18
 =======================================  ======================  ======================  ======================
-clock-tree buffers                       973 ``sg13g2_buf_16``   1,194 ``sg13g2_buf_4``, 903 ``sg13g2_buf_4``,
+clock-tree buffers                       973 ``sg13g2_buf_16``   1,194 ``sg13g2_buf_4``, 909 ``sg13g2_buf_4``,
                                                                  38 ``sg13g2_buf_2``     32 ``sg13g2_buf_8``,
                                                                                          17 ``sg13g2_buf_16``
 levels below a clock port or gate        0 to 16                 0 to 23                 0 to 11
-power of the clock-tree buffers          24.22 mW                9.75 mW                 8.48 mW
-mean ``clk`` insertion at the            1.94 ns                 4.40 ns                 1.98 ns
+power of the clock-tree buffers          24.22 mW                9.75 mW                 8.51 mW
+mean ``clk`` insertion at the            1.94 ns                 4.40 ns                 1.94 ns
 registers, slow corner
-clock-pin slew, slow / typical / fast    not recorded            154 / 95 / 61 ps        211 / 128 / 81 ps
-trunk slew, slow / typical / fast        no trunk                no trunk                149 / 104 / 78 ps
-port-register skew (sign-off)            not recorded            0.239 ns                0.223 ns
+the same, typical and fast corners       not recorded            2.68 and 1.72 ns        1.24 and 0.83 ns
+clock-pin slew, slow / typical / fast    not recorded            154 / 95 / 61 ps        222 / 135 / 84 ps
+trunk slew, slow / typical / fast        no trunk                no trunk                162 / 115 / 88 ps
+port-register skew (sign-off)            0.211 ns                0.239 ns                0.164 ns
 clock-pin padding buffers                0                       12                      0
-block power on the workload              62.57 mW                46.06 mW                44.60 mW
+block power on the workload              62.57 mW                46.06 mW                44.65 mW
 =======================================  ======================  ======================  ======================
 
 The insertion is measured as the hand-off views measure it, without derates and with an ideal
-clock pin (r15 from the views check, r17 from the clock-figures check, which takes the port's
-driving cell off and lands within 50 ps of the views). The clock-figures check holds the mean to
-2.5 ns at the slow corner and fails on r15's database at 4.45 ns. Shorter clock paths also
-leave less for 5% OCV to act on. Sign-off's clock checks pass at every corner, with clock-pin
-slew at the typical corner at most 128 ps against 150. Slew is higher than on r15 because a
-few leaf clusters behind the snapshot gate are spread along the SRAM edge.
+clock pin. The clock-figures check, which takes the port's driving cell off instead, reads
+1.97 ns on r18, holds the mean to 2.5 ns at the slow corner and fails on r15's database at
+4.45 ns. Shorter clock paths also leave less for 5% OCV to act on. Sign-off's clock checks pass
+at every corner, with clock-pin slew at the typical corner at most 135 ps against 150. Slew is
+higher than on r15 because a few leaf clusters behind the snapshot gate are spread along the
+SRAM edge, and the buffers in the ECO's useful skew (below) drive one gate each. The layout
+picture in the run records draws the trunk in white and the taps, feeds and free-register
+buffers in cyan (``make trunk-picture``).
 
 Both loops take their inputs from interpolators all along the strip, and the paths that cross
 it to the east end are the longest after routing. Up to r10 the carrier and timing loops summed
@@ -197,26 +201,45 @@ stage shares its gate's branch of the tree.
 
 The routed layout then goes through an ECO stage before fill. It reads the routed wires with
 sign-off's corner capacitance, splits or upsizes the drivers of clock pins that see more than
-140 ps of slew at the typical corner, repairs every driver that is above 85% of a slew or
-capacitance limit, sizes cells on the worst setup paths until they have 0.15 ns to spare, and
-routes again the nets whose pins changed, keeping every other wire. The resizer's own sizing
-and pin swaps go first, and a cell-by-cell sizing that keeps hold above its margin in both modes
-and at every corner follows. A clock driver is upsized only when its slow sinks lie within
-100 um, and otherwise its net is
-split, since a long wire stays slow behind any driver. Routing again cost 70 ps of slack on
-r12, 0.34 ns on r14 and 0.13 ns on r15. The stage stops if any slew,
-capacitance or fanout limit is still broken on the extracted wires after routing. Like
+140 ps of slew at the typical corner, and repairs every driver that is above 85% of a slew or
+capacitance limit. A clock driver is upsized only when its slow sinks lie within 100 um, and
+otherwise its net is split, since a long wire stays slow behind any driver. A clock gate whose
+registers end paths with less than 0.1 ns on the routed wires, and whose own paths can give it,
+gets buffers in front of its clock pin, one for about 130 ps (useful skew, six gates of one
+buffer each on r18). On the first r18 layout the carrier's stage-7 registers, which end the
+loop's longest path, were clocked 0.23 ns before its stage-6 ones at the slow corner with
+derates, and without the skew four rounds of sizing ended at -0.041 ns. It then sizes cells on
+the worst setup paths in rounds. The resizer's own sizing and pin swaps go first, and a
+cell-by-cell sizing that keeps hold above its margin in both modes and at every corner follows.
+Each round routes again only the nets whose pins changed and keeps every other wire, then
+extracts and reads the new wires. The first round aims at 0.15 ns, and each later one at
+0.05 ns on the last one's wires, until setup is met by 10 ps after routing or four rounds have
+run. The nets of resized and moved cells come back from the router slower than the sizing
+assumed, because they are routed from scratch around wires that stay. The first round lost
+0.149 ns that way on r17's routed database and 0.264 ns on r18's before the useful skew, and
+each later round, with a tenth of the changes, still lost 30 to 120 ps. On r18 with the skew,
+the two rounds lost 0.143 ns and 32 ps and left +0.036 ns. Routing the whole design again had
+cost 70 ps of slack on r12, 0.34 ns on r14 and 0.13 ns on r15. The stage stops if any
+slew, capacitance or fanout limit is still broken on the extracted wires after routing. Like
 sign-off, it leaves antenna diodes out of a net's fanout.
+
+The router could not keep its own wires at first, because extraction rewrites every wire of
+the session into an ordered form. That form drops the router's min-area patches, and the router
+misreads an extended end in it as a diagonal wire (DRT-1010), at the off-grid SRAM pins and
+the ports. The ECO therefore copies the unchanged nets' wires back from the last routed
+database before it routes.
 
 From the clock tree on, the flow times the function and shift modes at sign-off's three corners
 in one session, one OpenSTA scene for each pair, and each mode reads the same SDC as in sign-off.
 The scan controls are then held at 0 in function mode, so repair sees only true paths, and the
-shift paths get their hold repair in the shift mode. Port budgets count from a register chosen
-by the mean clock arrival, so the SDCs are read again after the tree is built, once there are
-wires to time it with, and after the ECO adds clock buffers or reads new extracted wires. On
-r15's signed-off layout the flow's worst setup and hold slack agree with sign-off's within
-1.3 ps in every mode and corner. The rest comes from the reference register, which sign-off
-picks for each corner alone and the flow for the three corners together.
+shift paths get their hold repair in the shift mode. Placement still leaves the controls free,
+because repair skips a net that holds a constant, and the scan enable must be buffered there.
+Port budgets count from a register chosen by the mean clock arrival, so the SDCs are read again
+after the tree is built, once there are wires to time it with, and after the ECO adds clock
+buffers or reads new extracted wires. On r15's signed-off layout the flow's worst setup and
+hold slack agree with sign-off's within 1.3 ps in every mode and corner. The rest comes from the
+reference register, which sign-off picks for each corner alone and the flow for the three
+corners together.
 
 After the carrier's product stage, the paths that bind are the interpolators' stage 5, where an
 18 x 9 multiply, the offset and the rounding fill one cycle, and the loops' stage 7. The placer

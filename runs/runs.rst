@@ -26,6 +26,7 @@ r14  clock gates, spares        signoff  -0.187    -4.569    met        0       
 r15  release 1.1, useful skew   signoff  +0.022    0         met        0         0       858,441
 r16  clock trunk                eco      -0.004    -0.004    +0.044     0         n/a     n/a
 r17  gate levels on the trunk   signoff  +0.001    0         met        0         0       844,766
+r18  release 1.2, scenes, ECO   signoff  +0.036    0         met        0         0       843,793
 ===  =========================  =======  ========  ========  =========  ========  ======  ==========
 
 Area is the design area that the flow reports after placement repair (r01, r02), at the end
@@ -44,4 +45,5 @@ signed off. From r13 on the clock tree is built of ``sg13g2_buf_4``.
 
 r16 was stopped by its own ECO stage on an electrical miss, as r13 was, and its figures are the
 ECO's own. r17 passed every sign-off check but the record of r15's figures. From r16 on the
-clock tree is a trunk with taps.
+clock tree is a trunk with taps, and from r18 on the back end times both modes at all three
+corners.

@@ -1,16 +1,16 @@
 name,figure,value
 crx,bench_latency_cycles,10
 crx,bench_symbols_per_cycle,4
-crx,cell_area_um2,530380
+crx,cell_area_um2,515732
 crx,core_area_um2,1.34793e+06
 crx,die_area_um2,1.41682e+06
 crx,excepted_endpoints,930
 crx,exceptions,21
-crx,hold_slack_ns,0.000706
+crx,hold_slack_ns,0.030056
 crx,max_delays_ns,62.221
 crx,period_ns,7.407
-crx,power_mw,46.0624
-crx,setup_slack_ns,0.022204
+crx,power_mw,44.654
+crx,setup_slack_ns,0.036132
 crx,synth_cells,27836
 crx,timed_endpoints,15174
-crx,wire_length_um,1.68792e+06
+crx,wire_length_um,1.66097e+06

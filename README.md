@@ -10,41 +10,51 @@ with four kit SRAMs, built by our own Yosys and OpenROAD Tcl flow driven by make
 
 ![layout](runs/crx_layout.png)
 
-**Release 1.1: signed off.** Release 1.1 is the block's first power recovery: the same function,
-outline, pins, memories and 135 MHz clock as release 1.0, with a clock tree sized to its loads,
-clock gates on the registers that hold most cycles, spare cells, and an abstract whose supply
-straps lie clear of its obstructions. The release run r15 was made from commit 32c309b in a
-fresh clone with an empty build folder: `make signoff SIGNOFF_FLAGS=--record`, then `make views`
-and `make integration-tables`. It ends `SIGNOFF PASS` with all 29 checks that apply passing, the
-power goal of 50.0 mW among them, and nothing pending. The project's seven own checks pass, and
-so does the views check at every port group and corner. It is recorded in `runs/r15-release.rst`
-and `runs/signoff.csv`.
+**Release 1.2: signed off.** Release 1.2 keeps the function, RTL, outline, pins, memories,
+spare cells and 135 MHz clock of release 1.1 and rebuilds the clock distribution and the closure
+flow around them. `clk` now runs on a trunk of large buffers from the west pin to the die
+centre and an H-tree along the strip to eight column nodes, with the clock gates hung by their
+size and no delay chains, so it reaches the registers about 1.94 ns after the pin at the
+slow corner instead of 4.40 ns. The back-end stages time both modes at sign-off's three corners
+with sign-off's own SDCs, and the ECO routes again only the nets it changes, in two rounds. The
+release run r18 was made from commit 2d1c6c6 in a fresh clone with an empty build folder:
+`make signoff SIGNOFF_FLAGS=--record`, then `make views` and `make integration-tables`.
+It ends `SIGNOFF PASS` with all 29 checks that apply passing, the power goal of 50.0 mW among
+them, and nothing pending. The project's seven own checks pass, and so does the views check at
+every port group and corner. It is recorded in `runs/r18-release.rst` and `runs/signoff.csv`.
 
-Release 1.0 (run r12, commit 0a5b1c9) ended `SIGNOFF PASS` with 29 checks and stays buildable
-from that commit. Its record is `runs/r12-release.rst`, and its figures stand beside 1.1's below.
+Release 1.1 (run r15, commit 32c309b) and release 1.0 (run r12, commit 0a5b1c9) each ended
+`SIGNOFF PASS` with 29 checks and stay buildable from their commits. Their records are
+`runs/r15-release.rst` and `runs/r12-release.rst`. A chip tree balanced for either must be
+balanced again for 1.2 (integration notes, clocks).
 
 ## Targets and results
 
-The 1.1 figures come from the release run r15, the 1.0 figures from r12.
+The 1.2 figures come from the release run r18 and the 1.1 figures from r15. Release 1.0's are in
+`runs/r12-release.rst`.
 
-| target | specification | release 1.1 (r15) | release 1.0 (r12) |
+| target | specification | release 1.2 (r18) | release 1.1 (r15) |
 |---|---|---|---|
-| clock `clk`, setup | 135 MHz (7.407 ns) at the slow corner, 5% OCV, 220 ps uncertainty | met, WNS +0.022 ns (typical +1.295, fast +1.990) | met, WNS +0.029 ns (typical +1.373, fast +2.043) |
-| hold | met at every corner and mode, 50 ps uncertainty | met, +0.0007 ns worst, at the fast corner in both modes | met, +0.042 ns worst, at the fast corner |
-| clock `pclk` | 50 MHz, asynchronous to `clk` | met, every crossing bounded and listed | the same |
-| power | at most 50.0 mW on the workload (release 1.1) | 46.06 mW, 9.75 mW of it in 1,232 clock buffers (SRAMs left out, below) | 62.6 mW, 24.2 mW of it in 973 clock buffers |
-| loop-filter update | one cycle | +0.083 ns register to register into the carrier integrator (`loop_filter_slack`) | +0.269 ns register to register into the carrier integrator (`loop_filter_slack`) |
-| carrier path latency | at most 10 cycles, equal on RTL and netlist | 10 on the RTL (bench `latency`) and 10 on the final netlist (`netlist_latency`) | the same |
-| throughput | four symbols per cycle, no stalls | 4.0 symbols per cycle (bench `workload`) | the same |
-| size | about 31,000 cells, `INTERP_ORDER` 1 to 3 | 27,834 logic cells and 2,933 registers at order 2, with 494 spare cells | 27,744 logic cells and 2,930 registers |
-| outline | 5:1 at 53% starting utilization, frozen at RTL freeze | die 2,661.60 x 532.32 um (1,416,823 um2, 5.000:1), 52.92% at the start from the frozen area, 63.7% after routing | the same die, 52.97% at the start and 65.1% after routing |
-| pins | samples north, symbols south, actuator east, APB, clocks and scan west | as specified (floorplan check) | the same |
-| layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | signals on Metal2 to Metal5, grid on Metal1, Metal5 over the SRAMs and TopMetal1 | the same |
-| static IR drop | 3% per rail | 0.099% (1.19 mV) | 0.106% (1.27 mV) |
-| clock slew, port skew | 150 ps at the typical corner, port registers at most 0.5 ns from the mean | 94.6 ps worst, 0.239 ns | 136.3 ps worst, 0.211 ns |
+| clock `clk`, setup | 135 MHz (7.407 ns) at the slow corner, 5% OCV, 220 ps uncertainty | met, WNS +0.036 ns (typical +1.390, fast +2.045) | met, WNS +0.022 ns (typical +1.295, fast +1.990) |
+| hold | met at every corner and mode, 50 ps uncertainty | met, +0.030 ns worst, at the fast corner in both modes | met, +0.0007 ns worst, at the fast corner in both modes |
+| clock `pclk` | 50 MHz, asynchronous to `clk` | met, every crossing bounded and listed | met, every crossing bounded and listed |
+| power | at most 50.0 mW on the workload (release 1.1) | 44.65 mW, 8.51 mW of it in 958 clock buffers (SRAMs left out, below) | 46.06 mW, 9.75 mW of it in 1,232 clock buffers (SRAMs left out, below) |
+| loop-filter update | one cycle | +0.325 ns register to register into the carrier integrator (`loop_filter_slack`) | +0.083 ns register to register into the carrier integrator (`loop_filter_slack`) |
+| carrier path latency | at most 10 cycles, equal on RTL and netlist | 10 on the RTL (bench `latency`) and 10 on the final netlist (`netlist_latency`) | 10 on the RTL (bench `latency`) and 10 on the final netlist (`netlist_latency`) |
+| throughput | four symbols per cycle, no stalls | 4.0 symbols per cycle (bench `workload`) | 4.0 symbols per cycle (bench `workload`) |
+| size | about 31,000 cells, `INTERP_ORDER` 1 to 3 | 27,834 logic cells and 2,933 registers at order 2, with 494 spare cells | 27,834 logic cells and 2,933 registers at order 2, with 494 spare cells |
+| outline | 5:1 at 53% starting utilization, frozen at RTL freeze | die 2,661.60 x 532.32 um (1,416,823 um2, 5.000:1), 52.92% at the start from the frozen area, 62.6% after routing | die 2,661.60 x 532.32 um (1,416,823 um2, 5.000:1), 52.92% at the start from the frozen area, 63.7% after routing |
+| pins | samples north, symbols south, actuator east, APB, clocks and scan west | as specified (floorplan check) | as specified (floorplan check) |
+| layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | signals on Metal2 to Metal5, grid on Metal1, Metal5 over the SRAMs and TopMetal1 | signals on Metal2 to Metal5, grid on Metal1, Metal5 over the SRAMs and TopMetal1 |
+| static IR drop | 3% per rail | 0.095% (1.14 mV) | 0.099% (1.19 mV) |
+| clock slew, port skew | 150 ps at the typical corner, port registers at most 0.5 ns from the mean | 135.2 ps worst, 0.164 ns | 94.6 ps worst, 0.239 ns |
+| `clk` insertion (release 1.2) | mean at the registers at most 2.5 ns at the slow corner | 1.94 ns (1.69 to 2.35 ns), typical 1.24, fast 0.83 (views check) | 4.40 ns (3.48 to 4.91 ns) |
+| clock-tree power (release 1.2) | at most r15's 9.75 mW on the workload | 8.51 mW in 958 buffers, 0 to 11 levels below a port or gate | 9.75 mW in 1,232 buffers |
+| flow against sign-off (release 1.2) | the ECO's worst setup and hold within 10 ps of sign-off's, each mode and corner | 4.2 ps at most (ECO against sign-off, both modes, three corners) | up to 92 ps apart, one mode |
+| ECO routing (release 1.2) | at most 20 ps of slack lost to routing again | not met: 0.143 ns in the first round and 32 ps in the second, 209 nets routed again (open items) | 0.13 ns, every net routed again |
 | DRC, LVS | clean | 0 markers, LVS clean | 0 markers, LVS clean |
-| coverage, mutants | 90% of lines and branches, 85% and 70% of mutants | 100% and 99.6%, 96.7% and 85% | 100% and 99.6%, 100% and 90% |
-| scan | full scan, with clock gating | 2,933 flops in 8 chains, shift checked through every chain (`scan_shift`), 38 spare flops off the chains | 2,930 flops in 8 chains |
+| coverage, mutants | 90% of lines and branches, 85% and 70% of mutants | 100% and 99.6%, 96.7% and 85% | 100% and 99.6%, 96.7% and 85% |
+| scan | full scan, with clock gating | 2,933 flops in 8 chains, shift checked through every chain (`scan_shift`), 38 spare flops off the chains | 2,933 flops in 8 chains, shift checked through every chain (`scan_shift`), 38 spare flops off the chains |
 
 Sign-off's power figure leaves the four SRAMs out, because the kit's SRAM Liberty gives zero
 internal power. Estimated from the kit's datasheets and the workload's enables, their access
@@ -59,19 +69,19 @@ Power by cell class on the workload, from sign-off's per-instance table
 
 <!-- Generated by scripts/power_table.tcl from build/signoff/crx/power/instances.tsv. Rerun make integration-tables to refresh it. -->
 
-Power by cell class, run r15, from sign-off's per-instance table (36888 cells, fill left out).
+Power by cell class, run r18, from sign-off's per-instance table (35986 cells, fill left out).
 
 | class | cells | mW | internal mW | switching mW |
 |---|---|---|---|---|
-| clock-tree buffers | 1232 | 9.75 | 4.71 | 5.04 |
-| scan flops | 2971 | 19.30 | 17.18 | 2.12 |
+| clock-tree buffers | 958 | 8.51 | 4.02 | 4.49 |
+| scan flops | 2971 | 19.31 | 17.18 | 2.13 |
 | combinational | 25100 | 11.71 | 4.41 | 7.30 |
-| other buffers (repair, hold) | 6549 | 4.96 | 1.77 | 3.19 |
-| clock gates | 75 | 0.34 | 0.27 | 0.07 |
+| other buffers (repair, hold) | 5921 | 4.78 | 1.63 | 3.15 |
+| clock gates | 75 | 0.33 | 0.27 | 0.07 |
 | other sequential | 0 | 0.00 | 0.00 | 0.00 |
 | SRAMs | 4 | 0.00 | 0.00 | 0.00 |
 | tie and antenna cells | 957 | 0.00 | 0.00 | 0.00 |
-| total | 36888 | 46.06 |  |  |
+| total | 35986 | 44.65 |  |  |
 
 <!-- end generated power_summary -->
 
@@ -99,7 +109,7 @@ stream files are read at run time). `build/` may be a link to a cache folder.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model self-checks and case check, the reset-domain check, `signoff run --only lock,design,bench,coverage,mutants`, the flow through placement with its checks, and `signoff run --early` on the placed database |
+| `make ci` | the test command: model self-checks and case check, the placeholder scan of the documents, the reset-domain check, `signoff run --only lock,design,bench,coverage,mutants`, the flow through placement with its checks, and `signoff run --early` on the placed database |
 | `make gds` | synthesis, floorplan, scan, power grid, placement, clock tree, routing, the ECO stage, fill and GDS |
 | `make signoff` | `make gds`, the whole `signoff run`, then the project's own checks (`make checks`) |
 | `make views` | the hand-off views and their check, after `make signoff` |
@@ -109,6 +119,8 @@ stream files are read at run time). `build/` may be a link to a cache folder.
 | `make integration-tables` | regenerates the tables of the integration notes from the database, the views and the sign-off report |
 | `make checks` | reset domains, strap feed points, scan shift through every chain, four-state reset, loop-filter slack, clock figures, netlist latency |
 | `make scenes-check` | the flow's worst setup and hold slack in each mode and corner against the sign-off run in `SIGNOFF_OUT` of the same layout (`SCENES_DATABASE`), on sign-off's SPEF and the flow's own extraction, within 10 ps |
+| `make corner-figures` | the worst hold of each port group and the clock slew at each corner, on sign-off's SPEF (after `make signoff`) |
+| `make trunk-picture` | the layout picture with the clock trunk and its taps drawn over the signal metals |
 | `make check-floorplan` | the floorplan check on the placed database (also in CI) |
 | `make model` | regenerates the test cases from the reference model |
 | `make cellcount` | synthesis at each interpolator order |
@@ -128,21 +140,23 @@ clocking plan, the integration notes, the design review table and the verificati
 
 ## Open items
 
-- The setup margin at the slow corner stays small (+0.022 ns), on the interpolators' stage 5 and
-  the loops' stages 7, where a multiply or a four-lane sum fills the cycle. The ECO sizes to
-  +0.15 ns and then routes the whole design again, which cost 0.34 ns on r14's worst path, since
-  the router could not resume from its own wires.
-- Hold at the fast corner is met by 0.7 ps, on `smp_valid` into `u_sample_in.window_valid_reg`,
-  a port register whose clock the ECO delays by four buffers to keep it within 0.5 ns of the
-  port registers' mean. The 50 ps hold uncertainty stands on top of that margin, but a chip that
-  drives `smp_valid` with less than the specified minimum delay of 0 ns would miss.
-- The clock tree of `sg13g2_buf_4` is about 4.4 ns deep at the slow corner (mean insertion to
-  the registers), against 1.94 ns on r12, so 5% OCV takes more of each cycle, and the chip must
-  clock the deserializer and the decoder that much later than the block's pin. The tree builder
-  leaves the gated subtrees unbalanced and some wires long, and the clock-tree stage repairs
-  both with buffers of its own (repeaters, balance and useful skew). A tree with stronger
-  buffers on its upper levels only would be shallower, but the builder sizes the last H-tree
-  level like the root, which costs most of the saving (r13).
+- Routing again only the changed nets keeps every other wire, but it does not meet the 20 ps
+  asked for. The nets of resized and moved cells are routed from scratch around wires that
+  stay, and come back 10 to 45 ps slower each than the sizing assumed. On r18 the first round
+  lost 0.143 ns and the second 32 ps, and five other attempts, recorded in
+  `runs/r18-release.rst`, lost between 40 ps and 0.264 ns. A sizing that timed its changes on
+  estimated new wires would avoid it, and OpenROAD cannot mix extracted and estimated wires in
+  one session. This is not a sign-off item.
+- The setup margin at the slow corner stays small (+0.036 ns), on the carrier loop's longest
+  path from its stage-6 products to its stage-7 integral, which crosses the strip through a
+  chain of repeaters. The ECO gives it useful skew, one buffer in front of the stage-7 gate,
+  and five more gates get one each. Hold is met by 30 ps at the fast corner, the ECO's margin.
+- Clock-pin slew at the typical corner is 135.2 ps against the limit of 150 (r15: 94.6 ps),
+  on leaf clusters behind the snapshot gate that lie along the SRAM edge.
+- The flow's six scenes make it slower: the clock-tree stage takes about 4 minutes, routing 10
+  and the ECO 11, and each reading of the SDCs about 40 s. Placement still times the function
+  mode with the scan controls free, because repair skips a net held constant and the scan
+  enable must be buffered there.
 - Power recovery stopped at the clock tree and the clock gates. Power-aware downsizing of cells
   with slack to spare was not tried, since the setup margin is small.
 - The timing models give one setup and hold value at each input, taken with the transition of an
@@ -152,6 +166,6 @@ clocking plan, the integration notes, the design review table and the verificati
   the marker's symbol counter (41 to 56 s), so the bench's budget is 90 s a run, and the gate
   simulation of that run takes about 217 s. Four mutant survivors are argued equivalent in the
   verification summary, two of them in the read-data registers that release 1.1 gates, since the
-  testbench is locked for this release.
+  testbench is locked.
 - The SRAMs' access energy is an estimate from the kit's datasheets, outside sign-off's figure.
   DRC density was not asked for and was not checked. The SRAMs are the kit's black boxes.
