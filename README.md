@@ -14,9 +14,9 @@ with four kit SRAMs, built by our own Yosys and OpenROAD Tcl flow driven by make
 spare cells and 135 MHz clock of release 1.1 and rebuilds the clock distribution and the closure
 flow around them. `clk` now runs on a trunk of large buffers from the west pin to the die
 centre and an H-tree along the strip to eight column nodes, with the clock gates hung by their
-size and no delay chains, so it reaches the registers about 1.94 ns after the pin at the
+size and no chains of balance buffers, so it reaches the registers about 1.94 ns after the pin at the
 slow corner instead of 4.40 ns. The back-end stages time both modes at sign-off's three corners
-with sign-off's own SDCs, and the ECO routes again only the nets it changes, in two rounds. The
+with sign-off's own SDCs, and the ECO routes again only the nets it changes, in rounds after useful skew. The
 release run r18 was made from commit 2d1c6c6 in a fresh clone with an empty build folder:
 `make signoff SIGNOFF_FLAGS=--record`, then `make views` and `make integration-tables`.
 It ends `SIGNOFF PASS` with all 29 checks that apply passing, the power goal of 50.0 mW among
