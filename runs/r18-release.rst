@@ -230,5 +230,8 @@ snapshot gate lie along the SRAM edge, and it stays 15 ps under the limit. The v
 passed at every port group and corner, and the abstract check passed.
 
 The layout picture (``runs/crx_layout.png``, ``make trunk-picture``) draws the trunk in white
-and the taps, feeds and free-register buffers in cyan over the signal metals. Not run: DRC
-density, which sign-off does not check, and a fault check of the views (``make views-fault``).
+and the taps, feeds and free-register buffers in cyan over the signal metals. On this layout
+``make views-fault`` fails as it must (``act_cmd[7] max +44.7 ps`` at the slow corner with one
+pin's arcs scaled by 1.01), and ``make views-abstract-check`` fails on the release 1.0 abstract
+(TopMetal1 obstruction closer than 1.64 um to ``VSS``). Not run: DRC density, which sign-off
+does not check.
