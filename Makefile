@@ -73,6 +73,24 @@ finish: eco
 
 gds: finish
 
+# metal revision 1
+# The ECO joins spare cells on the base's finished database and writes
+# revision 1's database, netlist and GDS into a build folder of its own. The
+# patched copy of the RTL is synthesized again as equivalence's reference.
+ECO_BUILD ?= build/crx_eco1
+
+.PHONY: eco1 eco1-synth eco1-finish
+
+eco1-synth: eco-src
+	@$(MAKE) --no-print-directory synth BUILD=$(ECO_BUILD) DESIGN_JSON=$(ECO_BUILD)/src/design.json
+
+eco1: gds eco1-synth
+	@$(MAKE) --no-print-directory eco1-finish BUILD=$(ECO_BUILD) BASE_BUILD=$(BUILD)
+
+eco1-finish:
+	$(call stage,finish,$(BASE_BUILD)/finish/crx.odb eco/metal1.tcl eco/metal1_joins.tcl flow/load_corners.tcl flow/settings.tcl flow/stream.py $(SDC) $(SHIFT_SDC),,\
+	  OUT_DIR=$(BUILD)/finish IN_DB=$(BASE_BUILD)/finish/crx.odb SDC=$(SDC) SHIFT_SDC=$(SHIFT_SDC) THREADS=$(BACKEND_THREADS) $(OPENROAD) eco/metal1.tcl)
+
 # hand-off views, each corner's timing model in a session of its own
 # The SPEF of each corner is sign-off's own extraction, so make signoff runs
 # first. RUN names the layout in the generated files.
