@@ -93,27 +93,29 @@ eco1-finish:
 
 # hand-off views, each corner's timing model in a session of its own
 # The SPEF of each corner is sign-off's own extraction, so make signoff runs
-# first. RUN names the layout in the generated files.
+# first. RUN names the layout in the generated files. The views are revision
+# 1's; VIEW_BUILD=build/crx SIGNOFF_OUT=build/signoff/crx gives the base's.
 VIEW_CORNERS ?= slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 VIEW_MODES ?= func shift
-VIEWS_OUT ?= $(BUILD)/views
-SIGNOFF_OUT ?= build/signoff/crx
-RUN ?= $(notdir $(BUILD))
+VIEW_BUILD ?= $(ECO_BUILD)
+VIEWS_OUT ?= $(VIEW_BUILD)/views
+SIGNOFF_OUT ?= build/signoff/crx_eco1
+RUN ?= $(notdir $(VIEW_BUILD))
 MODEL_DIR ?= $(VIEWS_OUT)
 VIEW_LOGS ?= $(VIEWS_OUT)/check
-VIEW_SESSION = OUT_DIR=$(VIEWS_OUT) IN_DB=$(BUILD)/finish/crx.odb RUN=$(RUN)
+VIEW_SESSION = OUT_DIR=$(VIEWS_OUT) IN_DB=$(VIEW_BUILD)/finish/crx.odb RUN=$(RUN)
 STA := sta -no_init -no_splash -exit
 
 .PHONY: views views-check views-fault views-abstract-check power-table pin-table scan-table clock-table model-table ir-table corner-figures trunk-picture integration-tables splice-tables
 
 views:
-	@for file in $(BUILD)/finish/crx.odb $(BUILD)/finish/crx.gds $(BUILD)/finish/crx.v \
+	@for file in $(VIEW_BUILD)/finish/crx.odb $(VIEW_BUILD)/finish/crx.gds $(VIEW_BUILD)/finish/crx.v \
 	  $(foreach corner,$(VIEW_CORNERS),$(SIGNOFF_OUT)/parasitics/$(corner).spef); do \
 	  [ -s $$file ] || { echo "FAIL views: $$file is missing or empty"; exit 1; }; \
 	done
 	@mkdir -p $(VIEWS_OUT)/check
 	@rm -rf $(VIEWS_OUT)/check/* $(VIEWS_OUT)/fault $(VIEWS_OUT)/tables $(VIEWS_OUT)/crx.* $(VIEWS_OUT)/crx_*
-	cp $(BUILD)/finish/crx.gds $(BUILD)/finish/crx.v $(VIEWS_OUT)/
+	cp $(VIEW_BUILD)/finish/crx.gds $(VIEW_BUILD)/finish/crx.v $(VIEWS_OUT)/
 	@for corner in $(VIEW_CORNERS); do \
 	  cp $(SIGNOFF_OUT)/parasitics/$$corner.spef $(VIEWS_OUT)/crx_$$corner.spef || exit 1; \
 	done
@@ -176,11 +178,11 @@ TABLES_OUT ?= $(VIEWS_OUT)/tables
 
 pin-table:
 	@mkdir -p $(TABLES_OUT)
-	ODB=$(BUILD)/finish/crx.odb RUN=$(RUN) OUT_DIR=$(TABLES_OUT) $(OPENROAD) scripts/pin_table.tcl
+	ODB=$(VIEW_BUILD)/finish/crx.odb RUN=$(RUN) OUT_DIR=$(TABLES_OUT) $(OPENROAD) scripts/pin_table.tcl
 
 scan-table:
 	@mkdir -p $(TABLES_OUT)
-	ODB=$(BUILD)/finish/crx.odb RUN=$(RUN) OUT_DIR=$(TABLES_OUT) $(OPENROAD) scripts/scan_table.tcl
+	ODB=$(VIEW_BUILD)/finish/crx.odb RUN=$(RUN) OUT_DIR=$(TABLES_OUT) $(OPENROAD) scripts/scan_table.tcl
 
 clock-table:
 	@mkdir -p $(TABLES_OUT)
@@ -213,8 +215,8 @@ power-table:
 # the layout picture with the clock trunk drawn over it
 trunk-picture:
 	@mkdir -p $(TABLES_OUT)
-	ODB=$(BUILD)/finish/crx.odb OUT=$(TABLES_OUT)/trunk_segments.txt $(OPENROAD) scripts/trunk_segments.tcl > $(TABLES_OUT)/trunk_picture.log 2>&1
-	klayout -zz -r scripts/trunk_picture.py -rd gds=$(BUILD)/finish/crx.gds -rd segments=$(TABLES_OUT)/trunk_segments.txt \
+	ODB=$(VIEW_BUILD)/finish/crx.odb OUT=$(TABLES_OUT)/trunk_segments.txt $(OPENROAD) scripts/trunk_segments.tcl > $(TABLES_OUT)/trunk_picture.log 2>&1
+	klayout -zz -r scripts/trunk_picture.py -rd gds=$(VIEW_BUILD)/finish/crx.gds -rd segments=$(TABLES_OUT)/trunk_segments.txt \
 	  -rd out=$(TABLES_OUT)/crx_trunk.png -rd width=1200 >> $(TABLES_OUT)/trunk_picture.log 2>&1
 	@echo "trunk-picture: $(TABLES_OUT)/crx_trunk.png"
 
@@ -223,7 +225,7 @@ corner-figures:
 	@mkdir -p $(TABLES_OUT)
 	@rm -f $(TABLES_OUT)/corner_figures.txt
 	@for corner in $(VIEW_CORNERS); do \
-	  CORNER=$$corner ODB=$(BUILD)/finish/crx.odb SPEF=$(SIGNOFF_OUT)/parasitics/$$corner.spef \
+	  CORNER=$$corner ODB=$(VIEW_BUILD)/finish/crx.odb SPEF=$(SIGNOFF_OUT)/parasitics/$$corner.spef \
 	    $(OPENROAD) scripts/corner_figures.tcl > $(TABLES_OUT)/corner_figures_$$corner.log 2>&1 \
 	    || { tail -5 $(TABLES_OUT)/corner_figures_$$corner.log; echo "FAIL corner-figures: $$corner"; exit 1; }; \
 	  grep -E '^(hold|slew) ' $(TABLES_OUT)/corner_figures_$$corner.log | sed "s/^/$$corner /" >> $(TABLES_OUT)/corner_figures.txt; \
@@ -281,10 +283,12 @@ ci:
 SIGNOFF_JOBS ?= 8
 SIGNOFF_FLAGS ?=
 
-signoff: gds
+signoff: gds eco1
 	@status=0; \
 	signoff run signoff/crx.toml -D build=$(BUILD) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/crx_eco1.toml -D base=$(BUILD) -D build=$(ECO_BUILD) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) checks || status=1; \
+	$(MAKE) checks-eco1 || status=1; \
 	exit $$status
 
 # The project's own checks, beside the sign-off command. Each takes the newest
@@ -320,7 +324,7 @@ netlist-latency:
 
 # The flow's slack in every mode and corner against a sign-off run of the
 # same layout, on sign-off's SPEF and on the flow's own extraction.
-SCENES_DATABASE ?= $(BUILD)/finish/crx.odb
+SCENES_DATABASE ?= $(VIEW_BUILD)/finish/crx.odb
 
 .PHONY: scenes-check
 

@@ -7,8 +7,8 @@ Both netlists are evaluated over the same random register states, SRAM
 outputs and inputs, with scan_en and scan_mode low, and the D input of each
 register that both contain must agree on every pattern. The flag flops of
 metal revision 1 are spare cells, so they are matched with the reference's
-u_regs.car_limits registers by name. This is a quick screen before
-sign-off's equivalence proof, not a proof.
+reference's registers through the names of their Q nets. This is a quick
+screen before sign-off's equivalence proof, not a proof.
 """
 import hashlib
 import os
@@ -18,7 +18,6 @@ import sys
 
 LIBERTY = os.path.join(os.environ['PDK_ROOT'], 'ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib')
 PATTERNS = 1 << 14
-FLAG_FLOPS = {'spare_1_01_flop': 'u_regs.car_limits[0]_reg', 'spare_2_01_flop': 'u_regs.car_limits[1]_reg'}
 
 
 def liberty_functions(path):
@@ -63,6 +62,8 @@ class Netlist:
         for match in instance.finditer(body):
             pins = {pin: net.strip().lstrip('\\') for pin, net in connection.findall(match.group(3))}
             self.instances[match.group(2).lstrip('\\')] = (match.group(1), pins)
+        self.renamed = {name: pins['Q'] + '_reg' for name, (cell, pins) in self.instances.items()
+                        if name.startswith('spare_') and pins.get('Q')}
         self.driver = {}
         for name, (cell, pins) in self.instances.items():
             outputs = cells[cell]['outputs'] if cell in cells else {}
@@ -75,7 +76,7 @@ class Netlist:
         return cell.startswith('RM_') or 'sdfrbp' in cell or 'dfrbp' in cell or 'gcp' in cell or 'dll' in cell
 
     def registers(self):
-        return {FLAG_FLOPS.get(name, name): pins['D'] for name, (cell, pins) in self.instances.items()
+        return {self.renamed.get(name, name): pins['D'] for name, (cell, pins) in self.instances.items()
                 if pins.get('D') and not cell.startswith('RM_') and self.sequential(cell)}
 
     def evaluate(self, source):
@@ -84,7 +85,7 @@ class Netlist:
         for net, (name, pin) in self.driver.items():
             cell = self.instances[name][0]
             if self.sequential(cell):
-                values[net] = source(f'{FLAG_FLOPS.get(name, name)}/{pin}')
+                values[net] = source(f'{self.renamed.get(name, name)}/{pin}')
             elif pin == 'L_HI':
                 values[net] = mask
             elif pin == 'L_LO':
