@@ -1,8 +1,15 @@
 # Common settings and functions of the check scripts
 
 cd "$(dirname "${BASH_SOURCE[0]}")/.."
-stages=build/crx
-checks=build/checks
+
+# Layout, results, sign-off output and sources default to the base's. Metal
+# revision 1 points them at its own build, its own sign-off run and the
+# patched copy.
+stages=${CHECK_BUILD:-build/crx}
+checks=${CHECK_OUT:-build/checks}
+signoff_out=${CHECK_SIGNOFF:-build/signoff/crx}
+design_json=${CHECK_DESIGN:-design.json}
+signoff_config=${CHECK_CONFIG:-signoff/crx.toml}
 kit=${PDK_ROOT:?PDK_ROOT is not set}/ihp-sg13g2/libs.ref
 cell_models=$kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v
 cell_primitives=$kit/sg13g2_stdcell/verilog/sg13g2_udp.v
@@ -77,7 +84,22 @@ delayed_cell_models() {
 slow_spef() {
   if [[ -n ${1:-} ]]; then
     echo "$1"
-  elif [[ -f build/signoff/crx/parasitics/slow_1p08V_125C.spef ]]; then
-    echo build/signoff/crx/parasitics/slow_1p08V_125C.spef
+  elif [[ -f $signoff_out/parasitics/slow_1p08V_125C.spef ]]; then
+    echo $signoff_out/parasitics/slow_1p08V_125C.spef
   fi
+}
+
+# RTL or bench files of the design JSON. Its paths are relative to the
+# project root, as sign-off reads them, so a patched copy names its own files.
+design_files() {
+  python3 -c '
+import json, sys
+design = json.load(open(sys.argv[1]))
+files = design["files"] if sys.argv[2] == "rtl" else design["bench"]["files"]
+print(" ".join(files))' "$design_json" "$1"
+}
+
+# first error in a tool's log, without the script and line that raised it
+first_error() {
+  grep -m1 '^Error' "$1" | sed -E 's/^Error: [^ ]+, [0-9]+ //'
 }

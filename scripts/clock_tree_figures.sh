@@ -6,7 +6,7 @@ source "$(dirname "$0")/check_common.sh"
 
 database=${1:-$(newest_database)}
 [[ -n $database ]] || fail "no database under $stages"
-synth_report=$(dirname "$(dirname "$database")")/synth/cells.rpt
+synth_report=${CHECK_SYNTH_REPORT:-$(dirname "$(dirname "$database")")/synth/cells.rpt}
 need "$database" "$synth_report" openroad
 spef=$(slow_spef "${2:-${SPEF:-}}")
 [[ -z $spef ]] || need "$spef"
@@ -18,7 +18,7 @@ ODB=$database SPEF=$spef SYNTH_REPORT=$synth_report timeout 1800 openroad -no_in
 status=$?
 grep -E '^(database|no clock tree|[a-z_]+_(um2|pct|ns)|port_registers|ports_without)' $work/report.txt
 [[ $status -ne 2 ]] || fail "no clock tree in $database"
-[[ $status -eq 0 ]] || { tail -5 $work/report.txt; fail "figures of $database did not run, see $work/report.txt"; }
+[[ $status -eq 0 ]] || { tail -5 $work/report.txt; fail "figures of $database did not run ($(first_error $work/report.txt)), see $work/report.txt"; }
 
 figure() {
   awk -v key="$1" -v field="$2" '$1 == key { print $field }' $work/report.txt
@@ -52,4 +52,4 @@ awk -v value="$registers_clk" -v limit=$insertion_limit 'BEGIN { exit !(value <=
 
 pass "utilization start ${start}% now ${now}%, port-register skew clk ${skew_clk} ns pclk ${skew_pclk} ns," \
   "insertion min/mean/max clk ${insertion_clk} ns pclk ${insertion_pclk} ns," \
-  "mean clk insertion at the registers ${registers_clk} ns, database $database"
+  "mean clk insertion at the registers ${registers_clk} ns, database $database, SPEF ${spef:-none}, synthesis $synth_report"

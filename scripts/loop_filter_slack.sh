@@ -15,7 +15,7 @@ work=$checks/loop_filter_slack
 mkdir -p $work
 
 ODB=$database SPEF=$spef timeout 1800 openroad -no_init -exit scripts/loop_filter_slack.tcl > $work/report.txt 2>&1 \
-  || { tail -5 $work/report.txt; fail "timing of $database did not run, see $work/report.txt"; }
+  || { tail -5 $work/report.txt; fail "timing of $database did not run ($(first_error $work/report.txt)), see $work/report.txt"; }
 grep -E '^(database|worst path|loop_filter_slack_ns)' $work/report.txt
 slack=$(awk '/^loop_filter_slack_ns / { print $2 }' $work/report.txt)
 [[ $slack =~ ^-?[0-9]+\.[0-9]+$ ]] || fail "no loop_filter_slack_ns in $work/report.txt"

@@ -21,7 +21,7 @@ PLAIN_FLOPS = {"$dff", "$dffe", "$sdff", "$sdffe", "$sdffce"}
 CLOCK_GATE = "sg13g2_slgcp_1"
 
 
-def main(path):
+def main(path, label):
     netlist = json.load(open(path))
     module = netlist["modules"].get("crx")
     if module is None:
@@ -109,11 +109,11 @@ def main(path):
     for line in problems[:40]:
         print(line)
     if problems:
-        print(f"FAIL reset_domains: {len(problems)} asynchronous resets cross a domain")
+        print(f"FAIL reset_domains: {len(problems)} asynchronous resets cross a domain, {label}")
         return 1
-    print("PASS reset_domains: every asynchronous reset comes from its own domain")
+    print(f"PASS reset_domains: every asynchronous reset comes from its own domain, {label}")
     return 0
 
 
 if __name__ == "__main__":
-    sys.exit(main(sys.argv[1]))
+    sys.exit(main(sys.argv[1], sys.argv[2]))

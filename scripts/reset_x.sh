@@ -5,13 +5,12 @@ check_name=reset_x
 source "$(dirname "$0")/check_common.sh"
 
 netlist=${1:-$stages/synth/crx.v}
-need iverilog vvp python3 design.json "$netlist" "$cell_models" "$cell_primitives" "${sram_models[@]}"
+need iverilog vvp python3 "$design_json" "$netlist" "$cell_models" "$cell_primitives" "${sram_models[@]}"
 delayed_cell_models
 work=$checks/reset_x
 rm -rf $work
 mkdir -p $work
-rtl_files=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))') \
-  || fail "design.json lists no RTL files"
+rtl_files=$(design_files rtl) || fail "$design_json lists no RTL files"
 
 # One run per view. The RTL takes the kit's models as they are, since its own
 # flops update after every clock edge has spread.
@@ -29,11 +28,12 @@ run() {
   read -r _ _ samples _ unknowns _ transfers _ start <<< "$summary"
   [[ $transfers -ge 9 && $samples -gt 500 ]] || fail "$view ran only $samples samples and $transfers transfers"
   [[ $start -gt 0 ]] || fail "$view outputs were known before reset, so the registers did not start unknown"
-  [[ $unknowns -eq 0 ]] || fail "$unknowns unknown control output values after reset on $view"
+  [[ $unknowns -eq 0 ]] || fail "$unknowns unknown control output values after reset on $view" \
+    "($([[ $view == rtl ]] && echo "RTL of $design_json" || echo "$netlist"))"
   results+=("$samples samples")
 }
 
 results=()
 run rtl $rtl_files "$cell_models"
 run netlist "$netlist" "$delayed_models"
-pass "no control output unknown after reset: ${results[0]} (RTL), ${results[1]} ($netlist)"
+pass "no control output unknown after reset: ${results[0]} (RTL of $design_json), ${results[1]} ($netlist)"
