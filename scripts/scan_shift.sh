@@ -1,12 +1,14 @@
 #!/usr/bin/env bash
 # Scan shift through every chain of a crx database, in Icarus with the kit's cell models
-# usage: scripts/scan_shift.sh [DATABASE]
+# usage: scripts/scan_shift.sh [DATABASE [BASE_DATABASE]]
 check_name=scan_shift
 source "$(dirname "$0")/check_common.sh"
 
 database=${1:-$(newest_database)}
+base=${2:-${CHECK_BASE_DATABASE:-}}
 [[ -n $database ]] || fail "no database under $stages"
 need "$database" openroad iverilog vvp "$cell_primitives" "${sram_models[@]}"
+[[ -z $base ]] || need "$base" python3
 delayed_cell_models
 work=$checks/scan_shift
 rm -rf $work
@@ -38,4 +40,47 @@ grep -q '^SCAN DONE' $work/sim.log || fail "simulation did not finish, see $work
   || fail "a chain shifts with its reset pin low in scan_mode, so the pins do not control the flops, database $database"
 
 lengths=$(awk '{printf "%s%s", sep, $4; sep="/"}' $work/summary.txt)
-pass "8 chains ($lengths flops) shift out after exactly their length with both reset pins high, and none shifts with them low, database $database"
+if [[ -z $base ]]; then
+  pass "8 chains ($lengths flops) shift out after exactly their length with both reset pins high, and none shifts with them low, database $database"
+fi
+
+# against the base layout
+# A metal revision may only add spare flops to the chains, so each chain
+# must read as the base's once its spare flops are taken out.
+mkdir -p $work/base
+ODB=$base OUT_DIR=$work/base timeout 600 openroad -no_init -exit scripts/scan_trace.tcl > $work/base/trace.log 2>&1 \
+  || { tail -5 $work/base/trace.log; fail "chains could not be traced in $base, see $work/base/trace.log"; }
+comparison=$(python3 - $work/base/chains.txt $work/chains.txt <<'PYTHON'
+import re
+import sys
+
+
+def chains(path):
+    found = {}
+    for line in open(path):
+        if line.startswith("chain "):
+            flops = found.setdefault(int(line.split()[1]), [])
+        elif line.strip():
+            flops.append(line.strip())
+    return found
+
+
+base, revision = chains(sys.argv[1]), chains(sys.argv[2])
+problems, added = [], []
+for chain in sorted(set(base) | set(revision)):
+    old, new = base.get(chain, []), revision.get(chain, [])
+    spares = [flop for flop in new if re.fullmatch(r"spare_\d+_\d+_flop", flop)]
+    if [flop for flop in new if flop not in spares] != old:
+        problems.append(f"chain {chain} differs from the base's in more than spare flops ({len(old)} flops on the base, {len(new)} now)")
+    elif spares:
+        added.append(f"chain {chain} +{len(spares)} {' '.join(spares)}")
+if not problems and not added:
+    problems.append("no chain gained a spare flop, so this is the base's layout")
+print(("FAIL " if problems else "PASS ") + "; ".join(problems or added))
+PYTHON
+) || fail "chains of $database could not be compared with $base"
+base_lengths=$(awk '/^chain / {printf "%s%s", sep, $4; sep="/"}' $work/base/chains.txt)
+[[ $comparison == PASS* ]] \
+  || fail "${comparison#FAIL }; chains $lengths flops, base $base_lengths flops, database $database, base $base"
+pass "8 chains ($lengths flops) shift out after exactly their length with both reset pins high, and none shifts with them low;" \
+  "${comparison#PASS }; base $base_lengths flops, database $database, base $base"
