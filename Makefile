@@ -304,9 +304,10 @@ netlist-latency:
 # Metal revision 1's own checks, on its finished database and netlist,
 # sign-off's extraction of that layout, the patched copy of the sources and
 # its own sign-off configuration. Scan shift compares the chains with the
-# base's. Revision 1 keeps the base's floorplan, so its start utilization
-# comes from the base's synthesis. The results go to a folder of their own,
-# beside the base's.
+# base's, and the floorplan check runs on the finished database, the only one
+# with used spare flops. Revision 1 keeps the base's floorplan, so its start
+# utilization comes from the base's synthesis. The results go to a folder of
+# their own, beside the base's.
 ECO1_BUILD ?= build/crx_eco1
 ECO1_SIGNOFF_OUT ?= build/signoff/crx_eco1
 ECO1_CHECKS ?= build/checks_eco1
@@ -317,7 +318,8 @@ checks-eco1:
 	CHECK_BUILD=$(ECO1_BUILD) CHECK_OUT=$(ECO1_CHECKS) CHECK_SIGNOFF=$(ECO1_SIGNOFF_OUT) \
 	  CHECK_DESIGN=$(ECO1_BUILD)/src/design.json CHECK_CONFIG=signoff/crx_eco1.toml \
 	  CHECK_DATABASE=$(ECO1_BUILD)/finish/crx.odb CHECK_NETLIST=$(ECO1_BUILD)/finish/crx.v \
-	  CHECK_BASE_DATABASE=$(BUILD)/finish/crx.odb CHECK_SYNTH_REPORT=$(BUILD)/synth/cells.rpt scripts/run_checks.sh
+	  CHECK_BASE_DATABASE=$(BUILD)/finish/crx.odb CHECK_SYNTH_REPORT=$(BUILD)/synth/cells.rpt \
+	  CHECK_FLOORPLAN=1 scripts/run_checks.sh
 
 # The flow's slack in every mode and corner against a sign-off run of the
 # same layout, on sign-off's SPEF and on the flow's own extraction.

@@ -268,14 +268,54 @@ proc clock_root {inst} {
   }
   return {}
 }
+
+# A register's clock tap is the cell through which it takes its clock from
+# the trunk: a tap buffer, a feed beside it, or a large clock gate on a
+# column node.
+proc clock_tap {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  set below {}
+  for {set depth 0} {$depth < 64 && $net ne {NULL}} {incr depth} {
+    set driver [net_driver $net]
+    if {$driver eq {}} {
+      return {}
+    }
+    if {[regexp {^clock_(root|centre|h[0-9])} [$driver getName]]} {
+      return [expr {$below eq {} ? {} : [$below getName]}]
+    }
+    set below $driver
+    set next [$driver findITerm CLK]
+    if {$next eq {NULL}} {
+      set next [$driver findITerm A]
+    }
+    if {$next eq {NULL}} {
+      return {}
+    }
+    set net [$next getNet]
+  }
+  return {}
+}
+
+# Spare flops stay off the chains with RESET_B on their tie until a metal
+# revision uses one. A used spare takes a reset net in place of the tie and
+# then belongs on a clk chain like every other flop.
 set plain {}
 set scan_flops {}
 set spare_flops 0
+set unused_spares {}
+set used_spares {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
-  # spare flops stay off the chains
   if {[string match spare_* [$inst getName]]} {
-    incr spare_flops [string match sg13g2_sdf* $master]
+    if {![string match sg13g2_sdf* $master]} continue
+    set reset [net_driver [[$inst findITerm RESET_B] getNet]]
+    if {$reset ne {} && [string match sg13g2_tie* [[$reset getMaster] getName]]} {
+      incr spare_flops
+      dict set unused_spares $inst 1
+    } else {
+      lappend used_spares $inst
+      dict set scan_flops $inst 0
+    }
     continue
   }
   if {[string match sg13g2_sdf* $master]} {
@@ -285,10 +325,13 @@ foreach inst [$block getInsts] {
   }
 }
 result scan_flops [expr {![llength $plain] && [dict size $scan_flops]}] \
-  "[dict size $scan_flops] scan flops, [llength $plain] plain flops, $spare_flops spare flops off the chains"
+  "[expr {[dict size $scan_flops] - [llength $used_spares]}] scan flops, [llength $plain] plain flops, $spare_flops spare flops off the chains"
 
+# chains, traced back from each scan_out through repeaters and hold buffers
 set chains {}
 set problems {}
+set spare_problems {}
+set placed_on {}
 for {set chain 0} {$chain < 8} {incr chain} {
   set scan_out [$block findBTerm "scan_out\[$chain\]"]
   set net [expr {$scan_out eq {NULL} ? {NULL} : [$scan_out getNet]}]
@@ -296,13 +339,14 @@ for {set chain 0} {$chain < 8} {incr chain} {
   set domains {}
   set last {}
   set reached 0
+  set order {}
   while {$net ne {NULL}} {
     if {"scan_in\[$chain\]" in [lmap bterm [$net getBTerms] { $bterm getName }]} {
       set reached 1
       break
     }
     set driver [net_driver $net]
-    if {$driver ne {} && [string match sg13g2_buf* [[$driver getMaster] getName]]} {
+    if {$driver ne {} && [regexp {^sg13g2_(buf|dlygate4sd[0-9]|inv)_} [[$driver getMaster] getName]]} {
       set net [[$driver findITerm A] getNet]
       continue
     }
@@ -312,13 +356,17 @@ for {set chain 0} {$chain < 8} {incr chain} {
       set net [[$driver findITerm A] getNet]
       continue
     }
-    if {$driver eq {} || ![dict exists $scan_flops $driver]} {
+    if {$driver ne {} && [dict exists $unused_spares $driver]} {
+      lappend spare_problems "[$driver getName] is on chain $chain with RESET_B still on its tie"
+    } elseif {$driver eq {} || ![dict exists $scan_flops $driver]} {
       break
+    } else {
+      dict set scan_flops $driver [expr {[dict get $scan_flops $driver] + 1}]
     }
     if {$last eq {}} {
       set last $driver
     }
-    dict set scan_flops $driver [expr {[dict get $scan_flops $driver] + 1}]
+    lappend order $driver
     dict set domains [clock_root $driver] 1
     incr length
     set net [[$driver findITerm SCD] getNet]
@@ -339,6 +387,16 @@ for {set chain 0} {$chain < 8} {incr chain} {
     lappend problems "chain $chain ends on the synchronizer stage [$last getName]"
   }
   lappend chains "$chain:[lindex [dict keys $domains] 0]:$length"
+
+  # Each used spare sits between two flops, the one before it further from
+  # scan_out in this trace.
+  for {set index 0} {$index < [llength $order]} {incr index} {
+    set inst [lindex $order $index]
+    if {$inst in $used_spares} {
+      dict set placed_on $inst [list $chain [lindex $order [expr {$index + 1}]] \
+        [expr {$index ? [lindex $order [expr {$index - 1}]] : {}}] [dict keys $domains]]
+    }
+  }
 }
 set clk_count [llength [lsearch -all $chains *:clk:*]]
 set pclk_count [llength [lsearch -all $chains *:pclk:*]]
@@ -356,9 +414,54 @@ if {$outside} {
 }
 result scan_chains [expr {![llength $problems]}] [expr {[llength $problems] ? [join [lrange $problems 0 4] "; "] : [join $chains " "]}]
 
+# used spares
+# A new link is timed in shift mode like any other, and its hold is met
+# without new cells only when both neighbours share the spare's clock tap.
+# The pclk chain is never used, since pclk reaches its registers 0.5 to
+# 0.7 ns before clk at the fast corner.
+set placements {}
+foreach inst $used_spares {
+  set name [$inst getName]
+  set enable [[$inst findITerm SCE] getNet]
+  if {$enable eq {NULL} || ![from_port $enable scan_en]} {
+    lappend spare_problems "$name has SCE off scan_en"
+  }
+  if {[net_driver [[$inst findITerm RESET_B] getNet]] eq {}} {
+    lappend spare_problems "$name has an undriven RESET_B"
+  }
+  if {![dict exists $placed_on $inst]} {
+    lappend spare_problems "$name has RESET_B off its tie but is on no chain"
+    continue
+  }
+  lassign [dict get $placed_on $inst] chain before after domains
+  if {$domains ne {clk}} {
+    lappend spare_problems "$name is on chain $chain, which is in [join $domains { and }]"
+  }
+  set tap [clock_tap $inst]
+  if {$tap eq {}} {
+    lappend spare_problems "$name hangs under no clock tap"
+    continue
+  }
+  foreach neighbour [list $before $after] side {after before} {
+    if {$neighbour eq {}} {
+      lappend spare_problems "$name is next to a scan port on chain $chain"
+      continue
+    }
+    set other [clock_tap $neighbour]
+    if {$other ne $tap} {
+      lappend spare_problems "$name (under $tap) comes $side [$neighbour getName] (under [expr {$other eq {} ? "no tap" : $other}]) on chain $chain"
+    }
+  }
+  if {$before ne {} && $after ne {}} {
+    lappend placements "$name on chain $chain between [$before getName] and [$after getName] under $tap"
+  }
+}
+result spare_flops [expr {![llength $spare_problems]}] [expr {[llength $spare_problems] ? [join [lrange $spare_problems 0 4] "; "] \
+  : "$spare_flops off the chains with RESET_B tied, [llength $used_spares] used[expr {[llength $placements] ? ": [join $placements {; }]" : {}}]"}]
+
 puts [join $results \n]
 if {$failed} {
-  puts "CHECK FLOORPLAN FAIL"
+  puts "CHECK FLOORPLAN FAIL, database $::env(ODB)"
   exit 1
 }
-puts "CHECK FLOORPLAN PASS"
+puts "CHECK FLOORPLAN PASS, database $::env(ODB)"

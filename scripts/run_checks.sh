@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # Runs the project's own checks on the newest database and netlist, and sums them up
-# usage: [CHECK_DATABASE=X.odb] [CHECK_NETLIST=X.v] scripts/run_checks.sh
+# usage: [CHECK_DATABASE=X.odb] [CHECK_NETLIST=X.v] [CHECK_FLOORPLAN=1] scripts/run_checks.sh
 check_name=checks
 source "$(dirname "$0")/check_common.sh"
 
@@ -10,8 +10,10 @@ mkdir -p $checks
 summary=$checks/summary.txt
 : > $summary
 
-for check in reset_domains: power_sources:"$database" scan_shift:"$database" reset_x:"$netlist" loop_filter_slack:"$database" \
-             clock_tree_figures:"$database" netlist_latency:"$netlist"; do
+list=(reset_domains: power_sources:"$database" scan_shift:"$database" reset_x:"$netlist" loop_filter_slack:"$database"
+      clock_tree_figures:"$database" netlist_latency:"$netlist")
+[[ -z ${CHECK_FLOORPLAN:-} ]] || list+=(floorplan:"$database")
+for check in "${list[@]}"; do
   name=${check%%:*}
   input=${check#*:}
   log=$checks/$name.log
