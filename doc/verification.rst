@@ -190,6 +190,31 @@ with loads unannotated. Unread inputs and the open outputs of spare cells have n
 left out of that test. Both share that test, and ``loop_filter_slack`` read with r12's SPEF
 stops on r15's database with 5,954 warnings.
 
+Metal revision 1 runs the same checks with ``make checks-eco1``. They read its finished database
+and netlist in ``build/crx_eco1/finish``, sign-off's slow-corner SPEF of that layout in
+``build/signoff/crx_eco1``, the strap feed points of ``signoff/crx_eco1.toml`` and the patched
+copy of the sources through its design JSON (``build/crx_eco1/src/design.json``), whose paths
+are relative to the project root as sign-off reads them. Every verdict names the database,
+netlist, SPEF or design JSON that it read. The results go to ``build/checks_eco1``, so the
+base's summary in ``build/checks`` stays. The start utilization comes from the base's
+synthesis, since revision 1 keeps the base's floorplan.
+
+Two checks do more on revision 1. Scan shift also traces the base's finished database and
+prints each chain's length beside the base's. Each chain must equal the base's once its spare
+flops are taken out, and at least one spare flop must have been added, so the run fails on the
+base's own layout. The floorplan check runs on the finished database as well, since only that
+one holds used spares, and its chain trace passes the hold buffers there. A spare flop whose
+``RESET_B`` is still on its tie cell must stay off the chains. One whose ``RESET_B`` is on a
+reset net is a used spare, and it must sit on one of the seven ``clk`` chains with ``SCE`` on
+``scan_en``, between two flops that take their clock from the trunk through the same cell as
+the spare. That cell is a tap, a feed beside it (the free-running registers of the two western
+columns hang on one) or a large clock gate on a column node. The new links then share the
+spare's clock path below the trunk, so their shift hold at the fast corner needs no new cells.
+The ``pclk`` chain is refused, because ``pclk`` reaches its registers 0.5 to 0.7 ns before
+``clk`` at the fast corner. With ``spare_2_00_flop`` stitched onto the ``pclk`` chain of a copy
+of r18's database, the check fails with ``FAIL spare_flops spare_2_00_flop is on chain 7, which
+is in pclk and clk``.
+
 Three more scripts hold the flow and the documents. ``make scenes-check`` times the finished
 database with the flow's six scenes, on sign-off's SPEF and on the flow's own extraction, and
 compares each mode's and corner's worst setup and hold with a sign-off run of the same layout,

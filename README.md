@@ -118,6 +118,7 @@ stream files are read at run time). `build/` may be a link to a cache folder.
 | `make power-table` | power by cell class, clock buffers by size and level, and the SRAMs' estimated access power, from sign-off's report (also part of `make integration-tables`) |
 | `make integration-tables` | regenerates the tables of the integration notes from the database, the views and the sign-off report |
 | `make checks` | reset domains, strap feed points, scan shift through every chain, four-state reset, loop-filter slack, clock figures, netlist latency |
+| `make checks-eco1` | the same checks on metal revision 1's finished database, netlist, SPEF and patched sources, with its chains against the base's and the floorplan check with its used spares, into `build/checks_eco1` |
 | `make scenes-check` | the flow's worst setup and hold slack in each mode and corner against the sign-off run in `SIGNOFF_OUT` of the same layout (`SCENES_DATABASE`), on sign-off's SPEF and the flow's own extraction, within 10 ps |
 | `make corner-figures` | the worst hold of each port group and the clock slew at each corner, on sign-off's SPEF (after `make signoff`) |
 | `make trunk-picture` | the layout picture with the clock trunk and its taps drawn over the signal metals |
