@@ -106,7 +106,7 @@ VIEW_LOGS ?= $(VIEWS_OUT)/check
 VIEW_SESSION = OUT_DIR=$(VIEWS_OUT) IN_DB=$(VIEW_BUILD)/finish/crx.odb RUN=$(RUN)
 STA := sta -no_init -no_splash -exit
 
-.PHONY: views views-check views-fault views-abstract-check power-table pin-table scan-table clock-table model-table ir-table corner-figures trunk-picture integration-tables splice-tables
+.PHONY: eco1-picture views views-check views-fault views-abstract-check power-table pin-table scan-table clock-table model-table ir-table corner-figures trunk-picture integration-tables splice-tables
 
 views:
 	@for file in $(VIEW_BUILD)/finish/crx.odb $(VIEW_BUILD)/finish/crx.gds $(VIEW_BUILD)/finish/crx.v \
@@ -220,6 +220,15 @@ trunk-picture:
 	  -rd out=$(TABLES_OUT)/crx_trunk.png -rd width=1200 >> $(TABLES_OUT)/trunk_picture.log 2>&1
 	@echo "trunk-picture: $(TABLES_OUT)/crx_trunk.png"
 
+# the layout picture with revision 1's wires and spares drawn over it
+eco1-picture:
+	@mkdir -p $(TABLES_OUT)
+	ODB=$(ECO_BUILD)/finish/crx.odb REPORT=$(ECO_BUILD)/finish/metal1.rpt OUT=$(TABLES_OUT)/eco1_segments.txt \
+	  $(OPENROAD) eco/wires.tcl > $(TABLES_OUT)/eco1_picture.log 2>&1
+	klayout -zz -r scripts/trunk_picture.py -rd gds=$(ECO_BUILD)/finish/crx.gds -rd segments=$(TABLES_OUT)/eco1_segments.txt \
+	  -rd out=$(TABLES_OUT)/crx_eco1.png -rd width=1200 >> $(TABLES_OUT)/eco1_picture.log 2>&1
+	@echo "eco1-picture: $(TABLES_OUT)/crx_eco1.png"
+
 # worst hold at each port group and clock slew, at each corner
 corner-figures:
 	@mkdir -p $(TABLES_OUT)
@@ -330,7 +339,7 @@ netlist-latency:
 # with used spare flops. Revision 1 keeps the base's floorplan, so its start
 # utilization comes from the base's synthesis. The results go to a folder of
 # their own, beside the base's.
-ECO1_BUILD ?= build/crx_eco1
+ECO1_BUILD ?= $(ECO_BUILD)
 ECO1_SIGNOFF_OUT ?= build/signoff/crx_eco1
 ECO1_CHECKS ?= build/checks_eco1
 

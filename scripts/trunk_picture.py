@@ -1,9 +1,11 @@
-# The layout picture with the clock trunk drawn over the signal metals. Run
-# by klayout -zz -r, with gds, segments, out and width given by -rd.
+# The layout picture with the clock trunk, or metal revision 1's wires and
+# spares, drawn over the signal metals. Run by klayout -zz -r, with gds,
+# segments, out and width given by -rd.
 import pya
 
 metals = {(10, 0): "#304080", (30, 0): "#803030", (50, 0): "#306030", (67, 0): "#605010"}
-overlay = {"trunk": ((255, 0), "#ffffff", 6.0), "tap": ((255, 1), "#00e0ff", 3.0)}
+overlay = {"trunk": ((255, 0), "#ffffff", 6.0), "tap": ((255, 1), "#00e0ff", 3.0),
+           "eco": ((255, 2), "#ffff00", 3.0), "spare": ((255, 3), "#ff00ff", 12.0)}
 
 layout = pya.Layout()
 layout.read(gds)
