@@ -250,9 +250,40 @@ model-check:
 	$(PYTHON) model/test_model.py
 	$(PYTHON) model/gen_cases.py --check
 
+# Metal revision 1 sources: a copy of the frozen RTL, model, bench and cases with
+# eco/rev1.patch applied. The copy's design.json names its files under
+# build/crx_eco1/src, since sign-off reads every path from the project's root.
+ECO_BUILD ?= build/crx_eco1
+ECO_PATCH := eco/rev1.patch
+ECO_SOURCES = $(shell find rtl model tb tests -type f ! -path '*/__pycache__/*' | LC_ALL=C sort) design.json
+
+.PHONY: eco-src eco-patch eco-bench
+
+eco-src:
+	@mkdir -p $(ECO_BUILD)
+	@hash=$$( { sha256sum $(ECO_SOURCES) $(ECO_PATCH); echo '$(ECO_BUILD)'; } | sha256sum | cut -d' ' -f1 ); \
+	if [ -f $(ECO_BUILD)/src/design.json ] && [ "$$(cat $(ECO_BUILD)/src.sha256 2>/dev/null)" = "$$hash" ]; then \
+	  echo "eco-src: inputs unchanged"; \
+	else \
+	  rm -rf $(ECO_BUILD)/src $(ECO_BUILD)/src.sha256; mkdir -p $(ECO_BUILD)/src; \
+	  tar cf - --exclude=__pycache__ rtl model tb tests design.json | tar xf - -C $(ECO_BUILD)/src || exit 1; \
+	  patch -p1 -s --forward --batch --no-backup-if-mismatch -r - -d $(ECO_BUILD)/src < $(ECO_PATCH) \
+	    || { echo "eco-src: $(ECO_PATCH) does not apply"; exit 1; }; \
+	  sed -i 's#build/crx_eco1/src/#$(ECO_BUILD)/src/#g' $(ECO_BUILD)/src/design.json; \
+	  echo $$hash > $(ECO_BUILD)/src.sha256; \
+	  echo "eco-src: $(ECO_PATCH) applied in $(ECO_BUILD)/src"; \
+	fi
+
+# The patch again from a tree that holds the revision 1 sources (ECO_TREE).
+eco-patch:
+	eco/make_patch.sh $(ECO_TREE)
+
 # testbench on the RTL, through the sign-off command
 bench:
 	signoff run signoff/crx.toml --only lock,design,bench -j $(THREADS) --out build/bench-rtl
+
+eco-bench: eco-src
+	signoff run signoff/crx_eco1.toml --only lock,design,bench -j $(THREADS) --out build/bench-eco1
 
 # continuous integration
 ci:
