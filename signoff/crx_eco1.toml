@@ -41,6 +41,11 @@ max = 0
 figure = "cells_moved"
 max = 0
 
+# The CAR_LIMITS flags without their reset, in the patched copy
+[[fault]]
+patch = "eco/car_limits_no_reset.patch"
+fails = "bench"
+
 # corners
 # Sign-off times the cells with the kit's current Liberty, which the flow, the
 # project's scripts and the hand-off models read too.
