@@ -242,6 +242,51 @@ proc in_region {x0 y0 x1 y1} {
   return 0
 }
 
+# The router's patches are RECT entries of the wire, offsets from the last
+# point on the current path's layer, which the path iterator leaves out.
+set layer_numbers [dict create]
+foreach layer [[ord::get_db_tech] getLayers] {
+  dict set layer_numbers [$layer getNumber] $layer
+}
+proc wire_patches {wire} {
+  set patches {}
+  set x 0
+  set y 0
+  set layer {}
+  set length [$wire length]
+  for {set index 0} {$index < $length} {incr index} {
+    set opcode [expr {[$wire getOpcode $index] & 0x1f}]
+    set data [$wire getData $index]
+    switch $opcode {
+      0 {
+        set layer [dict get $::layer_numbers $data]
+      }
+      1 - 2 {
+        set layer {}
+      }
+      4 {
+        set x $data
+      }
+      5 {
+        set y $data
+      }
+      14 {
+        set offsets [list $data]
+        for {set operand 1} {$operand <= 3} {incr operand} {
+          lappend offsets [$wire getData [expr {$index + $operand}]]
+        }
+        incr index 3
+        if {$layer eq {}} {
+          error "a patch of [[$wire getNet] getName] follows a junction, whose layer is not read here"
+        }
+        lassign $offsets x0 y0 x1 y1
+        lappend patches [list $layer [expr {$x + $x0}] [expr {$y + $y0}] [expr {$x + $x1}] [expr {$y + $y1}]]
+      }
+    }
+  }
+  return $patches
+}
+
 set held {}
 set obstructions {}
 set path_iterator [odb::dbWirePathItr]
@@ -274,6 +319,12 @@ foreach net [$block getNets] {
           lappend obstructions [odb::dbObstruction_create $block [$shape getTechLayer] \
             [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
         }
+      }
+    }
+    foreach patch [wire_patches $wire] {
+      lassign $patch layer x0 y0 x1 y1
+      if {[in_region $x0 $y0 $x1 $y1]} {
+        lappend obstructions [odb::dbObstruction_create $block $layer $x0 $y0 $x1 $y1]
       }
     }
     odb::dbWire_destroy $wire
