@@ -93,16 +93,21 @@ Register map
 
 Fields not listed read as zero and ignore writes. RW registers read back what was written, and
 the 28-bit limits read with bits 31:28 zero. A write to ``TAG_DATA0`` is a write to a read-only
-register and does not pop.
+register and does not pop. Metal revision 1 adds ``CAR_LIMITS`` and changes the value of ``ID``,
+so software can tell the two revisions apart by reading ``ID``. In revision 0, offset 0x00C is
+not in the map.
 
 ======  ===============  ====  ==============================================================
 offset  register         type  fields (reset value)
 ======  ===============  ====  ==============================================================
-0x000   ``ID``           RO    [31:0] ``0x43525831``
+0x000   ``ID``           RO    [31:0] ``0x43525831`` in revision 0, ``0x43525832`` in
+                               revision 1
 0x004   ``CTRL``         WO    [0] snapshot trigger, [1] trace arm; write 1 to act, reads 0
 0x008   ``STATUS``       RO    [0] snapshot capturing, [1] snapshot frozen, [2] trace armed,
                                [3] trace frozen, [4] tag FIFO empty (1), [5] tag FIFO full,
                                [16:8] tag FIFO level
+0x00C   ``CAR_LIMITS``   RO    revision 1 only, cleared by a read: [0] ``high_seen`` (0),
+                               [1] ``low_seen`` (0)
 0x010   ``CAR_GAIN``     RW    [3:0] ``kp`` (8), [11:8] ``ki`` (2)
 0x014   ``CAR_LIM_HI``   RW    [27:0] ``lim_hi``, signed (``0x7FFFFFF``)
 0x018   ``CAR_LIM_LO``   RW    [27:0] ``lim_lo``, signed (``0x8000000``)
@@ -131,6 +136,24 @@ offset  register         type  fields (reset value)
 for the trace. Snapshot and trace data are read from the SRAM at the moment of the access, so
 entries that were never written since power-up read whatever the SRAM holds.
 
+``CAR_LIMITS`` tells the control software that the carrier loop has driven the laser actuator
+to the end of its range since the last poll, so that it can re-centre the laser's coarse
+temperature tuning. ``high_seen`` is set in every ``clk`` cycle in which the command on
+``act_cmd`` is clamped to 0x7FFF, and ``low_seen`` in every cycle in which it is clamped to
+0x8000. These are the cycles in which the carrier integrator is held (the ``sat_hi`` and
+``sat_lo`` flags of the Dryas-CRX specification, section Carrier recovery). Because
+``act_cmd`` holds between valid cycles, a flag keeps being set while a clamped command stays on
+the port. Note that a command that reaches 0x7FFF or 0x8000 exactly without a clamp sets
+nothing.
+
+A read returns both flags as they stand when the ``clk`` side carries it out and clears them
+in the same cycle, so the value returned and the clear are one event. A flag whose condition
+holds in that cycle stays set, so an excursion is reported by exactly one read, even one that
+lasts a single cycle. For example, software reads 1, the command clamps again in the three
+cycles that follow, and the next poll reads 1 again. Only a read of ``CAR_LIMITS`` clears the
+flags. A write to it is refused like every write to a read-only register, and ``STATUS`` reads
+leave the flags alone, so a program that polls ``STATUS`` for the tag FIFO can't clear them.
+
 Requests that meet
 ------------------
 
@@ -151,6 +174,11 @@ configuration write while valid cycles are in   the order is free (see APB trans
 flight
 write to ``SNAP_INDEX`` or ``TRACE_INDEX``       the new index wins; it is never incremented
                                                 by that same transfer
+``CAR_LIMITS`` read in a cycle in which the      the read returns the flags as they stood
+command is clamped                              before that cycle, and the flag stays set
+``CAR_LIMITS`` read served by the ``clk`` side,  the flags that the read cleared are lost, as
+then its response withdrawn by ``presetn``       a popped tag is
+write to ``CAR_LIMITS``                         ``apb_pslverr``, no flag cleared
 ==============================================  =============================================
 
 Resets
@@ -159,7 +187,8 @@ Resets
 Each reset can be asserted alone, at any time, with traffic on every port.
 
 ``rst_n`` alone. The ``clk`` domain returns to its reset values: pipeline valid bits, loops,
-counters, configuration, FIFO pointers, capture and trace state. Outputs ``act_cmd``,
+counters, configuration, FIFO pointers, capture and trace state, and in revision 1 both
+``CAR_LIMITS`` flags. Outputs ``act_cmd``,
 ``sym_*`` go to zero while it is held. SRAM contents are kept. The APB side stays up. The
 ``pclk`` half learns of the reset through a flag that the ``clk`` domain sets and that ``pclk``
 samples through two flip-flops, so the ``pclk`` half sees it within about three ``pclk`` cycles
@@ -177,13 +206,21 @@ the first ``pclk`` cycle after the release waits for it within its seven-cycle a
 then carried out normally. The ``clk`` side serves a request only once it has seen the request
 line low, so a request left over from before the reset is never served.
 
+Note that this needs a pulse that the ``pclk`` side has seen. After a pulse shorter than about
+three ``pclk`` cycles, a transfer can start before the flag reaches the ``pclk`` side. The
+``clk`` side, already out of reset, then carries it out, while the ``pclk`` side ends it with
+``apb_pslverr`` once the flag arrives. Such a transfer keeps its effect. For example, a read of
+``CAR_LIMITS`` issued in the first ``pclk`` cycle after a one-cycle ``rst_n`` pulse returns 0,
+with or without ``apb_pslverr``, and the flags are clear either way.
+
 ``presetn`` alone. The ``pclk`` half of the bridge resets, with ``apb_pready`` and
 ``apb_pslverr`` low. The ``clk`` half learns of it through a flag in the same way and clears
 itself synchronously. It drops an access that it has not yet carried out and clears its
 acknowledge. A tag pop that was waiting for a tag is dropped, so no tag is lost. After the
 release, the ``pclk`` half starts no transfer until the ``clk`` half has seen the flag and the
 flag has cleared, so a transfer in the first ``pclk`` cycle after the release is carried out
-normally, with up to five more wait states than usual. The datapath and all configuration are
-untouched.
+normally, with up to five more wait states than usual. The datapath, all configuration and the
+``CAR_LIMITS`` flags are untouched. The only flags lost are those cleared by a ``CAR_LIMITS``
+read that the ``clk`` half had already carried out when ``presetn`` withdrew its response.
 
 An access that the ``clk`` side has already carried out when a reset arrives keeps its effect.

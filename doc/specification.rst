@@ -230,6 +230,19 @@ adds -2,048, so the command of that very cycle is 32,764 or less.
 A positive ``d`` means that the received phase leads the local oscillator, and a positive
 command must raise the laser's frequency.
 
+Metal revision 1 keeps a sticky copy of both flags for the control software in ``CAR_LIMITS``.
+The flags ``high_seen`` and ``low_seen`` live in the register file and are updated at every
+``clk`` edge, valid cycle or not::
+
+    high_seen = sat_hi or (high_seen and not read)
+    low_seen  = sat_lo or (low_seen and not read)
+
+Here ``sat_hi`` and ``sat_lo`` are the values held before the edge, so a flag is set one edge
+after its command reaches ``act_cmd`` and keeps being set while that command stays on the port.
+``read`` is 1 at the edge that ends the cycle in which the ``clk`` side carries out a read of
+``CAR_LIMITS``. That read returns the flags as they stood before the edge. A write to
+``CAR_LIMITS`` is refused and leaves ``read`` at 0. Both flags reset to 0 with ``rst_n``.
+
 Soft symbols and marker
 -----------------------
 
@@ -355,6 +368,24 @@ order, against the limit of 10.
 Note that a measurement needs a nonzero ``mu``. At the reset phase (``mu`` = 0) every
 interpolant equals its tap ``x[m]``, and no on-time interpolant depends on sample 7 of the
 previous cycle. The latency run therefore first moves ``P`` with one cycle of timing error.
+
+Metal revisions
+---------------
+
+Release 1.2 is revision 0. Metal revision 1 is made in metal alone on release 1.2's layout, by
+connecting spare cells, and is told apart by ``ID``:
+
+========  ==============  ==========================================================
+revision  ``ID``          change
+========  ==============  ==========================================================
+0         ``0x43525831``  release 1.2
+1         ``0x43525832``  ``CAR_LIMITS`` at 0x00C, two flags set from ``sat_hi`` and
+                          ``sat_lo`` and cleared by a read (section Carrier recovery)
+========  ==============  ==========================================================
+
+Everything else in this document holds for both revisions. The two flags are the only new
+registers. Each takes a spare scan flip-flop on the free-running ``clk`` tree, reset by the
+register file's reset and stitched into one of the seven ``clk`` chains.
 
 Scan and test
 -------------

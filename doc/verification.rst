@@ -140,6 +140,105 @@ case. The two survivors of release 1.0 change no output under any input:
   Since release 1.1 the stuck read also holds the read-data gate open in every cycle, which is
   the ungated behaviour of release 1.0.
 
+Metal revision 1
+----------------
+
+Revision 1 is verified on a patched copy. The frozen RTL, bench, model and cases stay as
+release 1.2 has them, and ``eco/rev1.patch`` holds every change to them. ``make eco-src`` copies
+``rtl``, ``model``, ``tb``, ``tests`` and ``design.json`` to ``build/crx_eco1/src`` and applies
+the patch there, again only when the content of those files or of the patch changes. Sign-off
+reads every path in a design.json from the project's root, also when the file lies in a
+subfolder, so the copy's ``design.json`` names its RTL, bench, cases and model under
+``build/crx_eco1/src``, and the specification and constraints at the root. The bench reads its
+cases from the folder in the define ``CASE_FOLDER``, which that ``design.json`` sets. To change
+revision 1, we edit a tree that holds the patched files and write the patch again with
+``make eco-patch ECO_TREE=TREE``.
+
+The model and the case generator take the revision as a parameter. With ``--revision 0`` the
+patched generator writes the committed cases of ``tests/cases`` bit for bit, and CI checks
+that. Revision 1 changes three cases, ``loop_limits``, ``windup`` and ``reset_clk``, which the
+patch carries. The bench joins the new cases to existing runs, since it already has the twelve
+runs that sign-off allows:
+
+==========================  ======================================================================
+run                         revision 1 cases
+==========================  ======================================================================
+``loop_limits,windup``      ``CAR_LIMITS`` reads 0 after reset and while only the integrator is
+                            clamped (limits of +-12,000), 3 after the command has hit both ends,
+                            and 0 on a second read at the end. In ``windup`` it reads 1 twice
+                            around a ``STATUS`` read with the command pinned high, since the
+                            condition holds in the cycle of each read. Off the limit, two
+                            ``STATUS`` reads and a refused write leave it at 1, and the next read
+                            gives 0. The low end then reads 2, and a write at the end clears
+                            nothing.
+``loop_limits,windup``      after ``windup``, a single clamped command at each end, stepped one
+                            ``clk`` cycle at a time over 16 steps across a read. Each excursion
+                            must show in exactly one of that read and the next.
+``reset_clk``               ``high_seen`` set by both limits at 0x7FFF000, then ``rst_n`` for 60
+                            cycles in mid-traffic, a read of ``CAR_LIMITS`` in the first ``pclk``
+                            cycle after each release and one during traffic (all 0). The decode
+                            list reads 0x048 in place of 0x00C, ``ID`` reads 0x43525832 and a
+                            write to ``CAR_LIMITS`` is refused.
+``rst_n_apb``               both flags set, a ``STATUS`` read and a refused write, ``rst_n`` held
+                            for about 0.7 us in mid-traffic with a refused read during it, and a
+                            read in the first ``pclk`` cycle after release (0).
+``presetn_apb``             both flags set and the command off both ends, a ``presetn`` pulse in
+                            mid-traffic and a read in the first ``pclk`` cycle after release (3).
+                            Then ``presetn`` is stepped by 3 ns across 80 reads, with
+                            ``low_seen`` set again before each.
+==========================  ======================================================================
+
+The generated cases are checked against the model. The stepped cases are not, since the cycle in
+which a read is served depends on the phase of the two clocks. They hold the integrator at a
+limit by setting both limits to it, keep I at +31 and give Q one sign per cycle, so each valid
+cycle's error takes the sign of its own Q samples and is never zero. ``act_cmd`` is then 0x7FFF
+or 0x8000 exactly when the command was clamped, and the bench counts those cycles. In the
+excursion sweep, the first read reports it in steps 0 to 8 and the second read in steps 9 to 15,
+at both ends. We applied four wrong versions of the flags to copies of the RTL by hand, and the
+``loop_limits,windup`` run failed on each:
+
+=====================================================  ==========================================
+change                                                 first failure
+=====================================================  ==========================================
+the read's clear wins over a set in the same cycle     step 9 of the sweep, both reads 0
+the read returns the stage-9 flags with the register   step 9 of the sweep, both reads 1
+a write clears the flags                               ``windup``, read after the refused write
+                                                       gives 0 instead of 1
+a ``STATUS`` read clears the flags                     ``loop_limits``, 1 instead of 3 after a
+                                                       ``STATUS`` read
+=====================================================  ==========================================
+
+In the ``presetn`` steps, 9 reads were dropped before the ``clk`` side served them and still
+read 2 afterwards, 27 were served and then withdrawn and read 0 afterwards, and 44 completed.
+The bench requires both withdrawn outcomes, which the interface specification states.
+
+``eco/car_limits_no_reset.patch`` removes the flags' reset in the patched copy. It is the fault
+of ``signoff/crx_eco1.toml`` and must fail the bench, and sign-off's faults check finds it
+caught by ``test=reset_clk`` with ``CAR_LIMITS read in the first pclk cycle after rst_n rises
+(low for 13 pclk edges) ended with pslverr 0 and 0x00000001, expected 0``. The ``rst_n_apb``
+run fails on it as well, with ``CAR_LIMITS across rst_n, first pclk cycle after release: APB
+read of 0x00c returned 0x00000003, expected 0x00000000``.
+
+The sign-off draw of revision 1 (``--only mutants,coverage``) catches 29 of 30 mutants over all
+modules and 17 of 20 in control logic, and the runs reach 100% of the lines and 99.6% of the
+branches (253 of 254, the ``scan_mode`` bypass again). The four survivors are those of release
+1.1 and 1.0 argued above (``u_snapshot.u_snap_hi.read_data`` and ``u_trace.u_trace.read_issued``
+without reset, ``u_timing.valid_7`` and ``u_trace.u_trace.read_enable`` stuck at 1). No mutant
+of that draw lies in the flags, and the hand-applied changes above stand in for them.
+
+CI runs ``make eco-src``, the patched model's self-checks, both case checks and
+``signoff run signoff/crx_eco1.toml --only lock,design,bench``, which together took 112 s at four
+threads. Revision 1's mutants and coverage took 11 minutes more at four threads, which would
+carry CI past its aim of 20 minutes, so they run outside CI.
+
+The revision 1 ``reset_clk`` case moved its one-cycle ``rst_n`` pulse to a new phase of
+``pclk``, and the read in the first ``pclk`` cycle after it then ended with ``apb_pslverr``.
+The ``pclk`` half had started the transfer before it saw the pulse, the ``clk`` half served it,
+and the ``pclk`` half then ended it with an error. The bridge is unchanged from release 1.2, so
+the interface specification now states this outcome (section Resets), and the bench accepts
+``apb_pslverr`` in that first cycle only after a pulse that it saw low at fewer than four
+``pclk`` edges.
+
 Project checks
 --------------
 

@@ -38,6 +38,14 @@ step reset-domains scripts/reset_domains.sh
 # sign-off function checks
 step signoff-function signoff run signoff/crx.toml --only lock,design,bench,coverage,mutants -j "$threads" --out build/ci/function
 
+# Metal revision 1 on its patched copy. Its mutants and coverage take about 11
+# minutes more, which would carry CI past its 20, so they run outside CI.
+step eco-src make eco-src
+step eco-model python3 build/crx_eco1/src/model/test_model.py
+step eco-cases python3 build/crx_eco1/src/model/gen_cases.py --check
+step eco-cases-rev0 python3 build/crx_eco1/src/model/gen_cases.py --revision 0 --check --out tests/cases
+step signoff-eco1 signoff run signoff/crx_eco1.toml --only lock,design,bench -j "$threads" --out build/ci/eco1
+
 # flow through global placement, with its own checks and the floorplan check
 step flow-ci make flow-ci THREADS="$threads"
 
