@@ -172,12 +172,12 @@ counter read while it counts                    the value at the moment of the a
                                                 order is free
 configuration write while valid cycles are in   the order is free (see APB transfers)
 flight
-write to ``SNAP_INDEX`` or ``TRACE_INDEX``       the new index wins; it is never incremented
+write to ``SNAP_INDEX`` or ``TRACE_INDEX``      the new index wins; it is never incremented
                                                 by that same transfer
-``CAR_LIMITS`` read in a cycle in which the      the read returns the flags as they stood
+``CAR_LIMITS`` read in a cycle in which the     the read returns the flags as they stood
 command is clamped                              before that cycle, and the flag stays set
-``CAR_LIMITS`` read served by the ``clk`` side,  the flags that the read cleared are lost, as
-then its response withdrawn by ``presetn``       a popped tag is
+served ``CAR_LIMITS`` read whose response       the flags that the read cleared are lost, as
+``presetn`` withdraws                           a popped tag is
 write to ``CAR_LIMITS``                         ``apb_pslverr``, no flag cleared
 ==============================================  =============================================
 
