@@ -282,7 +282,6 @@ model-check:
 # Metal revision 1 sources: a copy of the frozen RTL, model, bench and cases with
 # eco/rev1.patch applied. The copy's design.json names its files under
 # build/crx_eco1/src, since sign-off reads every path from the project's root.
-ECO_BUILD ?= build/crx_eco1
 ECO_PATCH := eco/rev1.patch
 ECO_SOURCES = $(shell find rtl model tb tests -type f ! -path '*/__pycache__/*' | LC_ALL=C sort) design.json
 

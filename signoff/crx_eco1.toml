@@ -16,14 +16,14 @@ odb = "$build/finish/crx.odb"
 gds = "$build/finish/crx.gds"
 
 # metal revision 1
-# The base layers, the clock tree and every pin stay as release 1.2 left
-# them. Only spare cells are joined, and the wires on Metal1 to Metal5 and
-# their vias change.
+# The base layers, the clock tree, every pin and the TopMetal1 straps stay as
+# release 1.2 left them. Only spare cells are joined, and wires change on
+# Metal1 to Metal5 and Via1 to Via4 alone.
 [frozen]
 start = "$base/finish/crx.odb"
 keep = ["base_layers", "placement", "pins", "pin_order", "outline", "ports", "clock_tree"]
-layers = ["Metal1", "Via1", "Metal2", "Via2", "Metal3", "Via3", "Metal4", "Via4", "Metal5"]
-reason = "metal revision 1 joins spare cells on the release 1.2 layout"
+layers = ["TopVia1", "TopMetal1"]
+reason = "metal revision 1 joins spare cells on the release 1.2 layout, with new wires on Metal1 to Metal5 and Via1 to Via4 only"
 
 [[goal]]
 figure = "cells_added"
