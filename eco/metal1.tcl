@@ -243,10 +243,11 @@ proc in_region {x0 y0 x1 y1} {
 }
 
 # The router's patches are RECT entries of the wire, offsets from the last
-# point on the current path's layer, which the path iterator leaves out.
-set layer_numbers [dict create]
+# point on the current path's layer (the path's data is the layer's database
+# id), which the path iterator leaves out.
+set layer_ids [dict create]
 foreach layer [[ord::get_db_tech] getLayers] {
-  dict set layer_numbers [$layer getNumber] $layer
+  dict set layer_ids [$layer getId] $layer
 }
 proc wire_patches {wire} {
   set patches {}
@@ -259,7 +260,7 @@ proc wire_patches {wire} {
     set data [$wire getData $index]
     switch $opcode {
       0 {
-        set layer [dict get $::layer_numbers $data]
+        set layer [dict get $::layer_ids $data]
       }
       1 - 2 {
         set layer {}
