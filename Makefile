@@ -106,7 +106,7 @@ VIEW_LOGS ?= $(VIEWS_OUT)/check
 VIEW_SESSION = OUT_DIR=$(VIEWS_OUT) IN_DB=$(VIEW_BUILD)/finish/crx.odb RUN=$(RUN)
 STA := sta -no_init -no_splash -exit
 
-.PHONY: eco1-picture views views-check views-fault views-abstract-check power-table pin-table scan-table clock-table model-table ir-table corner-figures trunk-picture integration-tables splice-tables
+.PHONY: eco1-picture eco1-links eco1-kept views views-check views-fault views-abstract-check power-table pin-table scan-table clock-table model-table ir-table corner-figures trunk-picture integration-tables splice-tables
 
 views:
 	@for file in $(VIEW_BUILD)/finish/crx.odb $(VIEW_BUILD)/finish/crx.gds $(VIEW_BUILD)/finish/crx.v \
@@ -228,6 +228,19 @@ eco1-picture:
 	klayout -zz -r scripts/trunk_picture.py -rd gds=$(ECO_BUILD)/finish/crx.gds -rd segments=$(TABLES_OUT)/eco1_segments.txt \
 	  -rd out=$(TABLES_OUT)/crx_eco1.png -rd width=1200 >> $(TABLES_OUT)/eco1_picture.log 2>&1
 	@echo "eco1-picture: $(TABLES_OUT)/crx_eco1.png"
+
+# the wires that revision 1 keeps from the base
+eco1-kept:
+	@BASE_DB=$(BUILD)/finish/crx.odb ODB=$(ECO_BUILD)/finish/crx.odb REPORT=$(ECO_BUILD)/finish/metal1.rpt \
+	  $(OPENROAD) eco/kept.tcl > $(ECO_BUILD)/kept.log 2>&1; status=$$?; \
+	  grep -E '^(PASS|FAIL) kept' $(ECO_BUILD)/kept.log || { tail -3 $(ECO_BUILD)/kept.log; echo "FAIL kept: no verdict"; exit 1; }; \
+	  exit $$status
+
+# shift-mode hold of revision 1's new chain links at the fast corner
+eco1-links:
+	@CORNER=fast_1p32V_m40C ODB=$(ECO_BUILD)/finish/crx.odb SPEF=build/signoff/crx_eco1/parasitics/fast_1p32V_m40C.spef \
+	  $(OPENROAD) eco/links.tcl > $(ECO_BUILD)/links.log 2>&1 || { tail -3 $(ECO_BUILD)/links.log; echo "FAIL eco1-links"; exit 1; }
+	@grep '^link' $(ECO_BUILD)/links.log
 
 # worst hold at each port group and clock slew, at each corner
 corner-figures:

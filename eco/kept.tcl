@@ -1,0 +1,55 @@
+# Every net that metal revision 1 did not route again keeps the base's wires
+# exactly, entry for entry
+set base [odb::dbDatabase_create]
+odb::read_db $base $::env(BASE_DB)
+set revision [odb::dbDatabase_create]
+odb::read_db $revision $::env(ODB)
+set base_block [[$base getChip] getBlock]
+set block [[$revision getChip] getBlock]
+
+set report [open $::env(REPORT)]
+set routed {}
+set removed {}
+foreach line [split [read $report] \n] {
+  if {[regexp {^nets routed again: ([^0-9].*)$} $line -> listed]} {
+    set routed [lmap name $listed { string map {[ \\[ ] \\]} $name }]
+  }
+  if {[regexp {^net (\S+) has no load left and is removed$} $line -> name]} {
+    lappend removed $name
+  }
+}
+close $report
+if {![llength $routed]} {
+  error "no list of nets routed again in $::env(REPORT)"
+}
+
+proc encoding {wire} {
+  if {$wire eq "NULL"} {
+    return {}
+  }
+  set data {}
+  for {set index 0} {$index < [$wire length]} {incr index} {
+    lappend data [$wire getOpcode $index] [$wire getData $index]
+  }
+  return $data
+}
+
+set kept 0
+set changed {}
+foreach net [$base_block getNets] {
+  if {[$net isSpecial] || [$net getName] in $routed || [$net getName] in $removed} continue
+  set other [$block findNet [$net getName]]
+  if {$other eq "NULL"} {
+    lappend changed "[$net getName] (removed)"
+  } elseif {[encoding [$net getWire]] ne [encoding [$other getWire]]} {
+    lappend changed [$net getName]
+  } else {
+    incr kept
+  }
+}
+set new [llength [lmap name $routed { expr {[$base_block findNet $name] eq "NULL" ? $name : [continue]} }]]
+if {[llength $changed]} {
+  puts "FAIL kept: [llength $changed] nets not listed as routed again changed their wires: [lrange $changed 0 9]"
+  exit 1
+}
+puts "PASS kept: $kept nets keep r18's wires entry for entry, [llength $routed] routed again ([expr {[llength $routed] - $new}] of the base, $new new), [llength $removed] tie nets removed, database $::env(ODB)"
