@@ -341,6 +341,8 @@ signoff: gds eco1
 	signoff run signoff/crx_eco1.toml -D base=$(BUILD) -D build=$(ECO_BUILD) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) checks || status=1; \
 	$(MAKE) checks-eco1 || status=1; \
+	$(MAKE) eco1-kept || status=1; \
+	$(MAKE) eco1-links || status=1; \
 	exit $$status
 
 # The project's own checks, beside the sign-off command. Each takes the newest

@@ -372,3 +372,74 @@ RTL, outline, pins, memories and spare cells stay as released, and so does the c
        the notes and the run records for placeholders.
      - The splice failed on the release 1.1 README, naming line 58 and the placeholder, and
        wrote nothing.
+
+Metal revision 1 review
+-----------------------
+
+Metal revision 1 adds ``CAR_LIMITS`` and a new ``ID`` to release 1.2 in metal alone, with the
+spare cells that the layout carries. The plan was read for faults that a concrete case can show,
+and each finding below changed it. The revision's run records (r19 for the working layouts and
+r20 for the release run) give the figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - E-1
+     - Near the west end the nearest scan chain is the ``pclk`` chain. At the fast corner
+       ``pclk`` reaches its registers about 0.5 ns before ``clk``, so a link from a ``pclk``
+       flop into a ``clk`` spare flop misses shift hold by about 0.3 ns, which no spare cell
+       can make up. The shift SDC's false paths from the APB holding registers and the ideal
+       clocks of the shift simulation both hide it.
+     - high
+     - Each flag flop is stitched into chain 0, a ``clk`` chain, between two free-running flops
+       that hang below its own clock tap (``clock_free_0_north``), and its ``SCE`` joins the
+       nearest ``scan_en`` leaf. The ECO stops if a link's flops hang below another tap. The
+       floorplan check accepts a used spare only on a ``clk`` chain between flops of its tap.
+     - ``make eco1-links``: shift hold of the four new links at the fast corner on sign-off's
+       SPEF, 0.192 ns at the least, with no exception over them. ``checks-eco1``'s scan shift
+       traces chain 0 two flops longer than on r18 (413 against 411), one for each flag.
+   * - E-2
+     - ``make signoff`` ran the project's own checks on the base's build folder, so scan shift,
+       loop-filter slack, clock figures and the four-state reset would pass on r18's database,
+       and latency and reset domains would read the unpatched RTL and bench.
+     - medium
+     - ``make checks-eco1`` runs every check on revision 1's database, netlist and slow SPEF and
+       on the patched copy, into a folder of its own, and each verdict names what it read.
+       ``make signoff`` runs it after ``make checks``.
+     - The r20 record quotes each check's verdict line with the database, netlist, SPEF or
+       design JSON it read.
+   * - E-3
+     - The bench already had the twelve runs that sign-off allows, so a new run for the flags
+       would fail the design check.
+     - low
+     - The new cases join the runs ``loop_limits,windup``, ``reset_clk``, ``rst_n_apb`` and
+       ``presetn_apb``.
+     - ``signoff run signoff/crx_eco1.toml --only lock,design,bench`` passes with 12 runs (also
+       in CI). The fault ``eco/car_limits_no_reset.patch``, which drops the flags' reset in the
+       patched copy, is caught by ``+test=reset_clk``, and ``+test=rst_n_apb`` fails on it too.
+   * - E-4
+     - A sticky bit in ``STATUS`` cleared by a later ``CTRL`` write loses an excursion: software
+       reads 1, the command clamps again, and the clear lands about 20 ``clk`` cycles after the
+       read, so the next poll reads 0.
+     - medium
+     - The flags live in ``CAR_LIMITS``, which its own served read clears, and a set in the
+       cycle of the read wins. High and low are separate flags.
+     - ``+test=loop_limits,windup``: reads with the command pinned at a limit stay 1, a clamp
+       between two reads shows in the second, a single clamped command stepped one cycle at a
+       time across a read shows in exactly one of two reads, and ``STATUS`` reads and a refused
+       write leave the flags. ``+test=reset_clk``, ``rst_n_apb`` and ``presetn_apb``: each
+       reset alone in mid-traffic with a flag set, and an access in the first cycle after it.
+
+Probing the bridge with the revision 1 cases found one behaviour of release 1.2's APB bridge
+that its interface description did not state. A transfer that the ``pclk`` half starts in the
+same ``pclk`` edge at which a one-cycle ``rst_n`` pulse reaches it is served by the ``clk`` half,
+which is already out of reset, and then ends with ``PSLVERR``. A write or a tag pop issued there
+takes effect although the response says it failed. The interface's section on resets now says
+so, and the bench accepts ``PSLVERR`` on that read. The RTL of the bridge is frozen, so the
+behaviour stays (README, open items).
