@@ -106,7 +106,7 @@ VIEW_LOGS ?= $(VIEWS_OUT)/check
 VIEW_SESSION = OUT_DIR=$(VIEWS_OUT) IN_DB=$(VIEW_BUILD)/finish/crx.odb RUN=$(RUN)
 STA := sta -no_init -no_splash -exit
 
-.PHONY: eco1-picture eco1-links eco1-kept views views-check views-fault views-abstract-check power-table pin-table scan-table clock-table model-table ir-table corner-figures trunk-picture integration-tables splice-tables
+.PHONY: eco1-picture eco1-links eco1-kept eco1-spares views views-check views-fault views-abstract-check power-table pin-table scan-table clock-table model-table ir-table corner-figures trunk-picture integration-tables splice-tables
 
 views:
 	@for file in $(VIEW_BUILD)/finish/crx.odb $(VIEW_BUILD)/finish/crx.gds $(VIEW_BUILD)/finish/crx.v \
@@ -228,6 +228,12 @@ eco1-picture:
 	klayout -zz -r scripts/trunk_picture.py -rd gds=$(ECO_BUILD)/finish/crx.gds -rd segments=$(TABLES_OUT)/eco1_segments.txt \
 	  -rd out=$(TABLES_OUT)/crx_eco1.png -rd width=1200 >> $(TABLES_OUT)/eco1_picture.log 2>&1
 	@echo "eco1-picture: $(TABLES_OUT)/crx_eco1.png"
+
+# the spare cells that revision 1 joined
+eco1-spares:
+	@ODB=$(ECO_BUILD)/finish/crx.odb $(OPENROAD) eco/spares.tcl > $(ECO_BUILD)/spares.log 2>&1 \
+	  || { tail -3 $(ECO_BUILD)/spares.log; echo "FAIL eco1-spares"; exit 1; }
+	@sed -n '/^spares joined/,$$p' $(ECO_BUILD)/spares.log
 
 # the wires that revision 1 keeps from the base
 eco1-kept:
