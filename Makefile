@@ -355,11 +355,12 @@ signoff: gds eco1
 # database or netlist unless CHECK_DATABASE or CHECK_NETLIST names one.
 CHECK_DATABASE ?=
 CHECK_NETLIST ?=
+BASE_SIGNOFF_OUT ?= build/signoff/crx
 
 .PHONY: checks power-sources scan-shift reset-x reset-domains loop-filter-slack clock-tree-figures netlist-latency
 
 checks:
-	CHECK_BUILD=$(BUILD) CHECK_SIGNOFF=$(SIGNOFF_OUT) CHECK_DATABASE=$(CHECK_DATABASE) CHECK_NETLIST=$(CHECK_NETLIST) \
+	CHECK_BUILD=$(BUILD) CHECK_SIGNOFF=$(BASE_SIGNOFF_OUT) CHECK_DATABASE=$(CHECK_DATABASE) CHECK_NETLIST=$(CHECK_NETLIST) \
 	  scripts/run_checks.sh
 
 scan-shift:

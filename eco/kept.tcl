@@ -14,7 +14,7 @@ foreach line [split [read $report] \n] {
   if {[regexp {^nets routed again: ([^0-9].*)$} $line -> listed]} {
     set routed [lmap name $listed { string map {[ \\[ ] \\]} $name }]
   }
-  if {[regexp {^net (\S+) has no load left and is removed$} $line -> name]} {
+  if {[regexp {^net (\S+) has no load left, its wires are removed$} $line -> name]} {
     lappend removed $name
   }
 }
@@ -52,4 +52,4 @@ if {[llength $changed]} {
   puts "FAIL kept: [llength $changed] nets not listed as routed again changed their wires: [lrange $changed 0 9]"
   exit 1
 }
-puts "PASS kept: $kept nets keep r18's wires entry for entry, [llength $routed] routed again ([expr {[llength $routed] - $new}] of the base, $new new), [llength $removed] tie nets removed, database $::env(ODB)"
+puts "PASS kept: $kept nets keep r18's wires entry for entry, [llength $routed] routed again ([expr {[llength $routed] - $new}] of the base, $new new), [llength $removed] tie nets left without loads or wires, database $::env(ODB)"

@@ -171,17 +171,20 @@ foreach {inst_name pin net_name} $joins {
   note [format "join %-28s %-7s %-30s (was %s)" $inst_name $pin $net_name [expr {$old eq "NULL" ? "open" : [$old getName]}]]
 }
 
-# A tie cell that lost its last load is left open, as unused spares are.
+# A tie net that lost its last load keeps its tie cell but loses its wires.
+# Left with no connection at all, the tie cell would read as a removed cell
+# in the netlist.
+set emptied {}
 foreach name [dict keys $changed] {
   set net [$block findNet $name]
   if {[llength [$net getITerms]] < 2 && ![llength [$net getBTerms]]} {
     dict unset changed $name
-    foreach iterm [$net getITerms] {
-      [$iterm getInst] setDoNotTouch 0
-      $iterm disconnect
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
     }
-    odb::dbNet_destroy $net
-    note "net $name has no load left and is removed"
+    lappend emptied $net
+    note "net $name has no load left, its wires are removed"
   }
 }
 set changed_nets [lsort [dict keys $changed]]
@@ -362,6 +365,7 @@ odb::read_db $base $in_db
 set base_block [[$base getChip] getBlock]
 foreach net $held {
   $net clearSpecial
+  if {$net in $emptied} continue
   set old [$base_block findNet [$net getName]]
   if {$old ne "NULL" && [$old getWire] ne "NULL"} {
     set wire [odb::dbWire_create $net]
