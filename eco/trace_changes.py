@@ -7,7 +7,10 @@ For every kind, mode and corner whose worst slack moved by more than LIMIT_PS
 (default 5), both runs' worst paths are timed again on sign-off's SPEF. The
 nets of both paths, clock paths included, whose load changed are listed with
 the nets routed again by metal revision 1 that couple to them in the
-revision's SPEF, or with the note that the net itself was routed again.
+revision's SPEF (or, for a wire that left, in the base's), or with the note
+that the net itself was routed again. The exit status is a failure when a
+change has no such net. The clock nets whose load changed anywhere follow,
+for information.
 """
 import json
 import re
@@ -47,13 +50,20 @@ def path_nets(build, signoff, mode, corner, delay, text, arrivals=()):
     result = subprocess.run(command, capture_output=True, text=True, env={**os.environ, **environment}, timeout=900)
     nets = {}
     slack = None
+    # The load stands on a driver's line, and its net's name on the line after.
+    load = None
     for line in result.stdout.splitlines():
         match = re.match(r'arrival (\S+) ([-\d.]+)', line)
         if match:
             nets['arrival ' + match.group(1)] = float(match.group(2))
-        match = re.match(r'\s*([\d.]+)\s+(\S+) \(net\)', line)
+        match = re.match(r'\s+([\d.]+)\s+[-\d.]+\s+[-\d.]+ [\^v] ', line)
         if match:
-            nets[match.group(2).replace('\\', '')] = float(match.group(1))
+            load = float(match.group(1))
+        match = re.match(r'\s+(\S+) \(net\)$', line)
+        if match:
+            if load is not None:
+                nets[match.group(1).replace('\\', '')] = load
+            load = None
         match = re.match(r'slack ([-\d.]+)', line)
         if match:
             slack = float(match.group(1))
@@ -87,6 +97,15 @@ def couplings(spef, wanted, eco_nets):
     return found
 
 
+def merged(revision, base):
+    """couplings to ECO nets in revision 1's SPEF, and in the base's to wires that were routed again"""
+    found = {net: dict(others) for net, others in revision.items()}
+    for net, others in base.items():
+        for other, cap in others.items():
+            found.setdefault(net, {}).setdefault(f'{other} (r18 wire)', cap)
+    return found
+
+
 def totals(spef):
     text = open(spef).read()
     names = {}
@@ -107,8 +126,9 @@ def clock_nets(base_signoff, eco_signoff, eco_nets, corner='slow_1p08V_125C'):
     after = totals(f'{eco_signoff}/parasitics/{corner}.spef')
     clocks = {net for net in after if re.match(r'(clknet_|clock_|clk$|pclk$|.*_clk$)', net)}
     changed = {net: (before.get(net, 0.0), after[net]) for net in clocks if abs(after[net] - before.get(net, 0.0)) > 0.05}
-    coupled = couplings(f'{eco_signoff}/parasitics/{corner}.spef', set(changed), eco_nets)
-    print(f'clock nets whose load changed at {corner}: {len(changed)}')
+    coupled = merged(couplings(f'{eco_signoff}/parasitics/{corner}.spef', set(changed), eco_nets),
+                     couplings(f'{base_signoff}/parasitics/{corner}.spef', set(changed), eco_nets))
+    print(f'for information, clock nets whose load changed at {corner}: {len(changed)}')
     for net, (old, new) in sorted(changed.items()):
         cause = ', '.join(f'{other} {cap:.2f} fF' for other, cap in sorted(coupled.get(net, {}).items(), key=lambda x: -x[1]))
         print(f'  {net} {old:.2f} -> {new:.2f} fF: {cause or "no coupling to an ECO net"}')
@@ -159,7 +179,8 @@ def main():
                     before = base_nets.get(net)
                 if before is not None and abs(load - before) > 0.0001:
                     changed[net] = (before, load, label)
-        coupled = couplings(f'{eco_signoff}/parasitics/{corner}.spef', set(changed), eco_nets)
+        coupled = merged(couplings(f'{eco_signoff}/parasitics/{corner}.spef', set(changed), eco_nets),
+                         couplings(f'{base_signoff}/parasitics/{corner}.spef', set(changed), eco_nets))
         if not changed:
             print('  no net on either path changed its load')
             untraced += 1
@@ -167,11 +188,11 @@ def main():
             cause = 'routed again by the ECO' if net in eco_nets else \
                 ', '.join(f'{other} {cap:.2f} fF' for other, cap in sorted(coupled.get(net, {}).items(), key=lambda x: -x[1])) \
                 or 'no coupling to an ECO net'
-            if net not in eco_nets and net not in coupled:
+            if net not in eco_nets and not coupled.get(net):
                 untraced += 1
             print(f'  {label}: {net} {before * 1000:.2f} -> {after * 1000:.2f} fF: {cause}')
-    untraced += clock_nets(base_signoff, eco_signoff, eco_nets)
-    print(f'{untraced} changes not traced to a net of the ECO')
+    print(f'{untraced} changes over {limit:g} ps not traced to a net of the ECO')
+    clock_nets(base_signoff, eco_signoff, eco_nets)
     return 1 if untraced else 0
 
 
