@@ -314,6 +314,24 @@ The ``pclk`` chain is refused, because ``pclk`` reaches its registers 0.5 to 0.7
 of r18's database, the check fails with ``FAIL spare_flops spare_2_00_flop is on chain 7, which
 is in pclk and clk``.
 
+The ECO itself has four checks of its own, beside sign-off's equivalence, frozen and timing
+checks. ``eco/functions.py`` evaluates the next-state function of every register of revision
+1's netlist and of the patched RTL's netlist over 16,384 random states, with half of them
+addressing the first 64 bytes of the register map. It is a screen that runs in seconds, not a
+proof. On r18's netlist it fails on the five registers that revision 1 changes
+(``u_apb.error_hold_reg``, ``u_apb.read_data_hold[0]_reg``, ``u_apb.read_data_hold[1]_reg``
+and both flags), and it failed on the first table of joins (run r19). ``make eco1-kept``
+compares the wire of every net that the ECO did not route again with r18's, entry for entry.
+With its list of nets routed again cut to one name it fails and names the other 31.
+``make eco1-links`` times shift hold at the fast corner on sign-off's SPEF into each used spare
+flop and into the flop after it, and stops with ``no used spare flop`` on r18's database.
+``eco/slack_table.py`` sets the worst slack of each kind, mode and corner of two sign-off runs
+side by side, and ``eco/trace_changes.py`` times each path whose slack moved by more than 5 ps
+again in both layouts and names the nets on it, clock paths and port-budget reference pins
+included, whose load changed, each with the ECO nets that couple to it in the SPEF. It exits
+with a failure when a change has no such net. On r20 it traces all nine changes, and with its
+list of the nets routed again cut to one it leaves 15 changed nets untraced and fails.
+
 Three more scripts hold the flow and the documents. ``make scenes-check`` times the finished
 database with the flow's six scenes, on sign-off's SPEF and on the flow's own extraction, and
 compares each mode's and corner's worst setup and hold with a sign-off run of the same layout,

@@ -27,6 +27,8 @@ r15  release 1.1, useful skew   signoff  +0.022    0         met        0       
 r16  clock trunk                eco      -0.004    -0.004    +0.044     0         n/a     n/a
 r17  gate levels on the trunk   signoff  +0.001    0         met        0         0       844,766
 r18  release 1.2, scenes, ECO   signoff  +0.036    0         met        0         0       843,793
+r19  metal revision 1 layouts   signoff  +0.036    0         met        0         5, 0    843,793
+r20  release 1.3, metal rev. 1  signoff  +0.036    0         met        0         0       843,793
 ===  =========================  =======  ========  ========  =========  ========  ======  ==========
 
 Area is the design area that the flow reports after placement repair (r01, r02), at the end
@@ -47,3 +49,7 @@ r16 was stopped by its own ECO stage on an electrical miss, as r13 was, and its 
 ECO's own. r17 passed every sign-off check but the record of r15's figures. From r16 on the
 clock tree is a trunk with taps, and from r18 on the back end times both modes at all three
 corners.
+
+r19 and r20 are metal revision 1, made on r18's finished database with spare cells and new
+wires alone, so their area is r18's. r19's figures are its second layout's sign-off, whose DRC
+found five spacing faults that its fourth layout no longer had (run record).

@@ -14,3 +14,18 @@ crx,setup_slack_ns,0.036132
 crx,synth_cells,27836
 crx,timed_endpoints,15174
 crx,wire_length_um,1.66097e+06
+crx_eco1,bench_latency_cycles,10
+crx_eco1,bench_symbols_per_cycle,4
+crx_eco1,cell_area_um2,515732
+crx_eco1,core_area_um2,1.34793e+06
+crx_eco1,die_area_um2,1.41682e+06
+crx_eco1,excepted_endpoints,938
+crx_eco1,exceptions,21
+crx_eco1,hold_slack_ns,0.030065
+crx_eco1,max_delays_ns,62.221
+crx_eco1,period_ns,7.407
+crx_eco1,power_mw,44.6582
+crx_eco1,setup_slack_ns,0.036174
+crx_eco1,synth_cells,28023
+crx_eco1,timed_endpoints,15184
+crx_eco1,wire_length_um,1.66483e+06
