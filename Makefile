@@ -106,7 +106,7 @@ VIEW_LOGS ?= $(VIEWS_OUT)/check
 VIEW_SESSION = OUT_DIR=$(VIEWS_OUT) IN_DB=$(VIEW_BUILD)/finish/crx.odb RUN=$(RUN)
 STA := sta -no_init -no_splash -exit
 
-.PHONY: eco1-picture eco1-links eco1-kept eco1-spares views views-check views-fault views-abstract-check power-table pin-table scan-table clock-table model-table ir-table corner-figures trunk-picture integration-tables splice-tables
+.PHONY: eco1-picture eco1-links eco1-kept eco1-spares eco1-trace views views-check views-fault views-abstract-check power-table pin-table scan-table clock-table model-table ir-table corner-figures trunk-picture integration-tables splice-tables
 
 views:
 	@for file in $(VIEW_BUILD)/finish/crx.odb $(VIEW_BUILD)/finish/crx.gds $(VIEW_BUILD)/finish/crx.v \
@@ -234,6 +234,14 @@ eco1-spares:
 	@ODB=$(ECO_BUILD)/finish/crx.odb $(OPENROAD) eco/spares.tcl > $(ECO_BUILD)/spares.log 2>&1 \
 	  || { tail -3 $(ECO_BUILD)/spares.log; echo "FAIL eco1-spares"; exit 1; }
 	@sed -n '/^spares joined/,$$p' $(ECO_BUILD)/spares.log
+
+# revision 1's slack in each mode and corner against the base's, each change
+# over 5 ps traced to the ECO's wires
+ECO1_SIGNOFF_OUT ?= build/signoff/crx_eco1
+
+eco1-trace:
+	$(PYTHON) eco/slack_table.py $(BASE_SIGNOFF_OUT)/report.json $(ECO1_SIGNOFF_OUT)/report.json
+	$(PYTHON) eco/trace_changes.py $(BUILD) $(BASE_SIGNOFF_OUT) $(ECO_BUILD) $(ECO1_SIGNOFF_OUT)
 
 # the wires that revision 1 keeps from the base
 eco1-kept:
@@ -392,7 +400,6 @@ netlist-latency:
 # utilization comes from the base's synthesis. The results go to a folder of
 # their own, beside the base's.
 ECO1_BUILD ?= $(ECO_BUILD)
-ECO1_SIGNOFF_OUT ?= build/signoff/crx_eco1
 ECO1_CHECKS ?= build/checks_eco1
 
 .PHONY: checks-eco1

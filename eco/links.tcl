@@ -1,16 +1,7 @@
 # Shift-mode hold of metal revision 1's new chain links at one corner, on
 # sign-off's SPEF, with the flops on each side of every used spare flop
-source [file dirname [info script]]/../flow/settings.tcl
-set corner $::env(CORNER)
-set sram_corner [string map {m40C m55C} $corner]
-read_liberty $pdk/sg13g2_stdcell/lib/sg13g2_stdcell_$corner.lib
-foreach master $sram_masters {
-  read_liberty $pdk/sg13g2_sram/lib/${master}_$sram_corner.lib
-}
-read_db $::env(ODB)
-read_spef $::env(SPEF)
-set ::clock_tree_built 1
-read_sdc constraints/crx_shift.sdc
+set ::env(MODE) shift
+source [file dirname [info script]]/../scripts/signoff_corner.tcl
 set block [ord::get_db_block]
 
 # used spares and the flops that their Q feeds on the chain

@@ -1,16 +1,6 @@
 # The nets of one timed path with their load, clock paths included, on
 # sign-off's SPEF of one corner, for tracing a slack change to its wires
-source [file dirname [info script]]/../flow/settings.tcl
-set corner $::env(CORNER)
-set sram_corner [string map {m40C m55C} $corner]
-read_liberty $pdk/sg13g2_stdcell/lib/sg13g2_stdcell_$corner.lib
-foreach master $sram_masters {
-  read_liberty $pdk/sg13g2_sram/lib/${master}_$sram_corner.lib
-}
-read_db $::env(ODB)
-read_spef $::env(SPEF)
-set ::clock_tree_built 1
-read_sdc constraints/crx_$::env(MODE).sdc
+source [file dirname [info script]]/../scripts/signoff_corner.tcl
 
 # A register's output names the register itself as the start.
 proc endpoint {name} {

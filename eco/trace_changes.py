@@ -72,13 +72,18 @@ def path_nets(build, signoff, mode, corner, delay, text, arrivals=()):
     return slack, nets
 
 
-def couplings(spef, wanted, eco_nets):
+def spef_names(spef):
     text = open(spef).read()
     names = {}
     for line in text.split('*NAME_MAP', 1)[1].split('*D_NET', 1)[0].splitlines():
         parts = line.split()
         if len(parts) == 2:
             names[parts[0]] = parts[1].replace('\\', '')
+    return text, names
+
+
+def couplings(spef, wanted, eco_nets):
+    text, names = spef_names(spef)
     found = {}
     for block in text.split('*D_NET ')[1:]:
         key = block.split(None, 1)[0]
@@ -107,12 +112,7 @@ def merged(revision, base):
 
 
 def totals(spef):
-    text = open(spef).read()
-    names = {}
-    for line in text.split('*NAME_MAP', 1)[1].split('*D_NET', 1)[0].splitlines():
-        parts = line.split()
-        if len(parts) == 2:
-            names[parts[0]] = parts[1].replace('\\', '')
+    text, names = spef_names(spef)
     found = {}
     for block in text.split('*D_NET ')[1:]:
         parts = block.split(None, 2)

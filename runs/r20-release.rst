@@ -12,8 +12,8 @@ with an empty build folder::
     make scenes-check
 
 The tables were then spliced into the integration notes and the README of the working checkout
-with ``make splice-tables``, and ``make eco1-spares`` and ``make eco1-picture`` were run there
-on the clone's build folder.
+with ``make splice-tables``, and ``make eco1-spares``, ``make eco1-picture`` and
+``make eco1-trace`` were run there on the clone's build folder.
 
 ``make signoff`` rebuilt the base, whose finished database came out byte for byte equal to
 r18's, built revision 1 from it (``make eco1``: the patched copy, its synthesis and the ECO

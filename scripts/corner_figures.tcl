@@ -1,18 +1,5 @@
 # Port hold and clock slew of a finished layout at one corner, on sign-off's SPEF
-source [file dirname [info script]]/../flow/settings.tcl
-set corner $::env(CORNER)
-set sram_corner [string map {m40C m55C} $corner]
-read_liberty $pdk/sg13g2_stdcell/lib/sg13g2_stdcell_$corner.lib
-foreach master $sram_masters {
-  read_liberty $pdk/sg13g2_sram/lib/${master}_$sram_corner.lib
-}
-read_db $::env(ODB)
-read_spef $::env(SPEF)
-
-# The SDC picks its reference register from the wires that are loaded, so it
-# comes after the SPEF.
-set ::clock_tree_built 1
-read_sdc constraints/crx_func.sdc
+source [file dirname [info script]]/signoff_corner.tcl
 
 set groups {
   samples     {from {smp_i[*] smp_q[*] smp_valid}}

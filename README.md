@@ -137,6 +137,7 @@ stream files are read at run time). `build/` may be a link to a cache folder.
 | `make eco-bench` | `signoff run signoff/crx_eco1.toml --only lock,design,bench` on the patched copy |
 | `make eco1-kept` | holds every net that revision 1 did not route again to the base's wires, entry for entry |
 | `make eco1-links` | shift hold of the new scan links at the fast corner, on sign-off's SPEF |
+| `make eco1-trace` | revision 1's worst slack in each mode and corner against the base's, with each change over 5 ps traced to the ECO's wires |
 | `make eco1-spares`, `make eco1-picture` | the spare cells that revision 1 joined, and the layout picture with its new wires |
 | `make views` | revision 1's hand-off views and their check, after `make signoff` |
 | `make views-fault` | the views check on a copy of one model with one pin's arcs scaled, which must fail |
