@@ -85,8 +85,25 @@ instance               cell                place            function
 The pins and nets of each are in ``eco/metal1_joins.tcl``. The flag flops' resets joined the
 ``clk`` reset leaves ``net11553`` and ``net11509``, and their scan enables the ``scan_en``
 leaves ``net14242`` and ``net14157``, the nearest with room for a load. The ECO routed 50 nets
-again, 27 of the base's whose pins changed and 23 new, and left four tie nets without loads or
-wires. Every other net kept r18's wires entry for entry::
+again, 27 of the base's whose pins changed and 23 new, and left four tie nets
+(``spare_2_00_high``, ``spare_2_01_high``, ``spare_2_00_low_1``, ``spare_2_01_low_0``) without
+loads or wires. The nets routed again are:
+
+``_00780_``, ``_00781_``, ``_00961_``, ``_17359_``, ``_17383_``, ``_17390_``, ``_17400_``,
+``net10107``, ``net11509``, ``net11553``, ``net14157``, ``net14242``, ``rev1_car_at_high``,
+``rev1_car_at_low``, ``rev1_car_at_low_n``, ``rev1_car_limits_kept_n1``,
+``rev1_car_limits_next0``, ``rev1_car_limits_next1``, ``rev1_car_limits_next_n0``,
+``rev1_done_n``, ``rev1_error_next``, ``rev1_id_read``, ``rev1_id_read_n``,
+``rev1_id_read_n_buf``, ``rev1_limits_clear``, ``rev1_limits_clear_n``, ``rev1_limits_offset``,
+``rev1_limits_read_n``, ``rev1_limits_read_n_buf``, ``rev1_read_data_keep0``,
+``rev1_read_data_keep1``, ``rev1_read_data_next0``, ``rev1_read_data_next1``,
+``spare_1_00_high``, ``spare_1_00_low_0``, ``spare_1_00_low_1``, ``spare_1_00_low_2``,
+``spare_1_01_low_2``, ``spare_2_00_low_0``, ``spare_2_00_low_2``, ``spare_2_01_low_1``,
+``spare_2_01_low_2``, ``spare_2_02_low_2``, ``spare_2_03_low_2``, ``u_carrier.at_high``,
+``u_carrier.at_low``, ``u_carrier.lim_hi_copy[20]``, ``u_regs.car_limits[0]``,
+``u_regs.car_limits[1]``, ``u_trace.skip[6]``
+
+Every other net kept r18's wires entry for entry::
 
     PASS kept: 35990 nets keep r18's wires entry for entry, 50 routed again (27 of the base,
     23 new), 4 tie nets left without loads or wires
