@@ -91,6 +91,65 @@ eco1-finish:
 	$(call stage,finish,$(BASE_BUILD)/finish/crx.odb eco/metal1.tcl eco/metal1_joins.tcl flow/load_corners.tcl flow/settings.tcl flow/stream.py $(SDC) $(SHIFT_SDC),,\
 	  OUT_DIR=$(BUILD)/finish IN_DB=$(BASE_BUILD)/finish/crx.odb SDC=$(SDC) SHIFT_SDC=$(SHIFT_SDC) THREADS=$(BACKEND_THREADS) $(OPENROAD) eco/metal1.tcl)
 
+# compact layout
+# A second layout of revision 1's function in a smaller die. It has stage
+# entries and settings of its own and shares only the base scripts that take
+# every figure from the database or the common settings.
+COMPACT_BUILD ?= build/crx_compact
+COMPACT_OUTLINE ?=
+COMPACT_STAGES := compact-synth compact-floorplan compact-pdn compact-place compact-groute compact-cts compact-route compact-eco compact-finish
+COMPACT_SETTINGS := flow/compact/settings.tcl flow/settings.tcl
+
+.PHONY: compact $(COMPACT_STAGES)
+
+$(COMPACT_STAGES): BUILD = $(COMPACT_BUILD)
+compact-synth: DESIGN_JSON = $(ECO_BUILD)/src/design.json
+
+compact-synth: eco-src
+	$(call stage,synth,$(RTL_FILES) flow/synth.tcl flow/settings.tcl flow/abc_delay.script,order=$(INTERP_ORDER) files=$(RTL_FILES),\
+	  OUT_DIR=$(BUILD)/synth INTERP_ORDER=$(INTERP_ORDER) RTL_FILES="$(RTL_FILES)" yosys -c flow/synth.tcl)
+
+compact-floorplan: compact-synth
+	$(call stage,floorplan,$(BUILD)/synth/crx.v flow/compact/floorplan.tcl $(COMPACT_SETTINGS),outline=$(COMPACT_OUTLINE),\
+	  OUT_DIR=$(BUILD)/floorplan NETLIST=$(BUILD)/synth/crx.v COMPACT_OUTLINE="$(COMPACT_OUTLINE)" $(OPENROAD) flow/compact/floorplan.tcl)
+
+compact-pdn: compact-floorplan
+	$(call stage,pdn,$(BUILD)/floorplan/crx.odb flow/pdn.tcl flow/settings.tcl,,\
+	  OUT_DIR=$(BUILD)/pdn IN_DB=$(BUILD)/floorplan/crx.odb $(OPENROAD) flow/pdn.tcl)
+
+compact-place: compact-pdn
+	$(call stage,place,$(BUILD)/pdn/crx.odb flow/compact/place.tcl flow/scan_chains.tcl flow/spares.tcl flow/load.tcl $(COMPACT_SETTINGS) $(SDC),,\
+	  OUT_DIR=$(BUILD)/place IN_DB=$(BUILD)/pdn/crx.odb SDC=$(SDC) $(OPENROAD) flow/compact/place.tcl)
+
+compact-groute: compact-place
+	$(call stage,groute,$(BUILD)/place/crx.odb flow/groute.tcl flow/load.tcl flow/settings.tcl $(SDC),,\
+	  OUT_DIR=$(BUILD)/groute IN_DB=$(BUILD)/place/crx.odb SDC=$(SDC) QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/groute.tcl)
+
+compact-cts: compact-place
+	$(call stage,cts,$(BUILD)/place/crx.odb flow/cts.tcl flow/load_corners.tcl flow/settings.tcl $(SDC) $(SHIFT_SDC),,\
+	  OUT_DIR=$(BUILD)/cts IN_DB=$(BUILD)/place/crx.odb SDC=$(SDC) SHIFT_SDC=$(SHIFT_SDC) THREADS=$(BACKEND_THREADS) $(OPENROAD) flow/cts.tcl)
+
+compact-route: compact-cts
+	$(call stage,route,$(BUILD)/cts/crx.odb flow/route.tcl flow/load_corners.tcl flow/settings.tcl $(SDC) $(SHIFT_SDC),,\
+	  OUT_DIR=$(BUILD)/route IN_DB=$(BUILD)/cts/crx.odb SDC=$(SDC) SHIFT_SDC=$(SHIFT_SDC) THREADS=$(BACKEND_THREADS) $(OPENROAD) flow/route.tcl)
+
+compact-eco: compact-route
+	$(call stage,eco,$(BUILD)/route/crx.odb flow/eco.tcl flow/eco_procs.tcl flow/eco_route.tcl flow/electrical.tcl scripts/port_registers.tcl flow/load_corners.tcl flow/settings.tcl $(SDC) $(SHIFT_SDC),,\
+	  OUT_DIR=$(BUILD)/eco IN_DB=$(BUILD)/route/crx.odb SDC=$(SDC) SHIFT_SDC=$(SHIFT_SDC) THREADS=$(BACKEND_THREADS) $(OPENROAD) flow/eco.tcl)
+
+compact-finish: compact-eco
+	$(call stage,finish,$(BUILD)/eco/crx.odb flow/finish.tcl flow/stream.py flow/picture.py flow/load_corners.tcl flow/settings.tcl $(SDC) $(SHIFT_SDC),,\
+	  OUT_DIR=$(BUILD)/finish IN_DB=$(BUILD)/eco/crx.odb SDC=$(SDC) SHIFT_SDC=$(SHIFT_SDC) THREADS=$(BACKEND_THREADS) $(OPENROAD) flow/finish.tcl)
+
+compact: compact-finish
+
+# cell area by region, on the base's or the compact's databases
+REGION_DATABASE ?= $(COMPACT_BUILD)/place/crx.odb
+REGION_OUTLINES ?=
+
+region-budget:
+	@ODB=$(REGION_DATABASE) OUTLINES="$(REGION_OUTLINES)" $(OPENROAD) scripts/region_budget.tcl
+
 # hand-off views, each corner's timing model in a session of its own
 # The SPEF of each corner is sign-off's own extraction, so make signoff runs
 # first. RUN names the layout in the generated files. The views are revision
