@@ -100,7 +100,7 @@ COMPACT_OUTLINE ?=
 COMPACT_STAGES := compact-synth compact-floorplan compact-pdn compact-place compact-groute compact-cts compact-route compact-eco compact-finish
 COMPACT_SETTINGS := flow/compact/settings.tcl flow/settings.tcl
 
-.PHONY: compact $(COMPACT_STAGES)
+.PHONY: compact $(COMPACT_STAGES) region-budget congestion-map
 
 $(COMPACT_STAGES): BUILD = $(COMPACT_BUILD)
 compact-synth: DESIGN_JSON = $(ECO_BUILD)/src/design.json
@@ -149,6 +149,19 @@ REGION_OUTLINES ?=
 
 region-budget:
 	@ODB=$(REGION_DATABASE) OUTLINES="$(REGION_OUTLINES)" $(OPENROAD) scripts/region_budget.tcl
+
+# global-route congestion map of a placed database
+CONGESTION_DATABASE ?= $(COMPACT_BUILD)/place/crx.odb
+CONGESTION_OUT ?= $(dir $(CONGESTION_DATABASE))congestion
+
+congestion-map:
+	@mkdir -p $(CONGESTION_OUT)
+	@IN_DB=$(CONGESTION_DATABASE) SDC=$(SDC) OUT_DIR=$(CONGESTION_OUT) QT_QPA_PLATFORM=offscreen \
+	  openroad -gui -no_init scripts/congestion_map.tcl > $(CONGESTION_OUT)/congestion.log 2>&1 \
+	  || { tail -5 $(CONGESTION_OUT)/congestion.log; echo "FAIL congestion-map: see $(CONGESTION_OUT)/congestion.log"; exit 1; }
+	@$(PYTHON) scripts/congestion_picture.py $(CONGESTION_OUT)/routing.csv $(CONGESTION_OUT)/outline.txt $(CONGESTION_OUT)/congestion.png \
+	  | tee $(CONGESTION_OUT)/summary.txt
+	@echo "congestion-map: $(CONGESTION_OUT)/congestion.png, database $(CONGESTION_DATABASE)"
 
 # hand-off views, each corner's timing model in a session of its own
 # The SPEF of each corner is sign-off's own extraction, so make signoff runs
