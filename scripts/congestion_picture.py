@@ -1,9 +1,9 @@
 """Picture and summary of a global-route congestion table from scripts/congestion_map.tcl"""
-import struct
 import sys
-import zlib
 
 import numpy
+
+from png import write_png
 
 table, outline, picture = sys.argv[1:4]
 rows = numpy.loadtxt(table, delimiter=",", skiprows=1)
@@ -31,13 +31,7 @@ for x0, y0, x1, y1 in macros:
         image[int(y0 * scale):int(y1 * scale) + 1, x] = 255
     for y in (int(y0 * scale), min(height - 1, int(y1 * scale))):
         image[y, int(x0 * scale):int(x1 * scale) + 1] = 255
-image = image[::-1]
-raw = b"".join(b"\x00" + image[row].tobytes() for row in range(height))
-chunks = [(b"IHDR", struct.pack(">IIBBBBB", width, height, 8, 2, 0, 0, 0)), (b"IDAT", zlib.compress(raw, 9)), (b"IEND", b"")]
-with open(picture, "wb") as file:
-    file.write(b"\x89PNG\r\n\x1a\n")
-    for kind, data in chunks:
-        file.write(struct.pack(">I", len(data)) + kind + data + struct.pack(">I", zlib.crc32(kind + data) & 0xFFFFFFFF))
+write_png(picture, image)
 
 # summary
 values = rows[:, 4]

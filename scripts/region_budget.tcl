@@ -76,6 +76,7 @@ proc class_of {inst} {
 source [file dirname [info script]]/../flow/compact/units.tcl
 
 # tallies
+set cells {}
 set area [dict create]
 set units [dict create]
 set counts [dict create]
@@ -89,6 +90,7 @@ foreach inst [$block getInsts] {
   dict incr counts $region
   if {$class eq "logic"} {
     set unit [crx_unit_of $inst]
+    lappend cells [list $unit {*}[lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] { expr {double($value) / $dbu} }]]
     dict set units $unit $region [expr {[lookup $units $unit $region 0.0] + $cell_area}]
   }
 }
@@ -156,4 +158,18 @@ if {[info exists ::env(OUTLINES)] && $::env(OUTLINES) ne ""} {
     puts [format "%-20s %9.0f %9.0f %9.0f %9.0f %9s %9s %9s" "$die_width x $die_height" [um2 [expr {double($width) * $height}]] \
       [dict get $other band] [dict get $other east] [dict get $other strip] {*}$densities]
   }
+}
+
+# CELLS names a file for the logic cells' boxes by unit, with the die and SRAMs
+if {[info exists ::env(CELLS)] && $::env(CELLS) ne ""} {
+  set file [open $::env(CELLS) w]
+  set die [$block getDieArea]
+  puts $file [format "die %.2f %.2f %.2f %.2f" {*}[lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] { expr {double($value) / $dbu} }]]
+  foreach box [concat $north $south] {
+    puts $file [format "macro %.2f %.2f %.2f %.2f" {*}[lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] { expr {double($value) / $dbu} }]]
+  }
+  foreach cell $cells {
+    puts $file [format "%s %.2f %.2f %.2f %.2f" {*}$cell]
+  }
+  close $file
 }
