@@ -91,6 +91,32 @@ eco1-finish:
 	$(call stage,finish,$(BASE_BUILD)/finish/crx.odb eco/metal1.tcl eco/metal1_joins.tcl flow/load_corners.tcl flow/settings.tcl flow/stream.py $(SDC) $(SHIFT_SDC),,\
 	  OUT_DIR=$(BUILD)/finish IN_DB=$(BASE_BUILD)/finish/crx.odb SDC=$(SDC) SHIFT_SDC=$(SHIFT_SDC) THREADS=$(BACKEND_THREADS) $(OPENROAD) eco/metal1.tcl)
 
+# base layout digest
+# The finished base is compared with the digest of r18's layout committed in
+# eco/, since revision 1 is made on it and its own sign-off only compares with
+# the base of the same run. DIGEST_OUT keeps the canonical text for a diff.
+BASE_DIGEST := eco/base_layout.digest
+DIGEST_DB ?= $(BUILD)/finish/crx.odb
+DIGEST_OUT ?= $(BUILD)/digest
+
+.PHONY: base-digest base-digest-write
+
+base-digest:
+	@mkdir -p $(DIGEST_OUT)
+	@ODB=$(DIGEST_DB) DIGEST=$(BASE_DIGEST) TEXT=$(DIGEST_OUT)/layout.txt \
+	  $(OPENROAD) scripts/layout_digest.tcl > $(DIGEST_OUT)/base_digest.log 2>&1; status=$$?; \
+	  grep -E '^(PASS|FAIL) base-digest|^  base-digest' $(DIGEST_OUT)/base_digest.log \
+	    || { tail -3 $(DIGEST_OUT)/base_digest.log; echo "FAIL base-digest: no verdict, see $(DIGEST_OUT)/base_digest.log"; exit 1; }; \
+	  [ $$status -eq 0 ] || exit 1; \
+	  grep -q '^PASS base-digest' $(DIGEST_OUT)/base_digest.log || { echo "FAIL base-digest: no PASS verdict"; exit 1; }
+
+base-digest-write:
+	@mkdir -p $(DIGEST_OUT)
+	@ODB=$(DIGEST_DB) DIGEST=$(BASE_DIGEST) TEXT=$(DIGEST_OUT)/layout.txt WRITE=1 \
+	  $(OPENROAD) scripts/layout_digest.tcl > $(DIGEST_OUT)/base_digest_write.log 2>&1 \
+	  || { tail -3 $(DIGEST_OUT)/base_digest_write.log; echo "FAIL base-digest-write: see $(DIGEST_OUT)/base_digest_write.log"; exit 1; }
+	@grep '^wrote ' $(DIGEST_OUT)/base_digest_write.log
+
 # hand-off views, each corner's timing model in a session of its own
 # The SPEF of each corner is sign-off's own extraction, so make signoff runs
 # first. RUN names the layout in the generated files. The views are revision
