@@ -99,7 +99,7 @@ BASE_DIGEST := eco/base_layout.digest
 DIGEST_DB ?= $(BUILD)/finish/crx.odb
 DIGEST_OUT ?= $(BUILD)/digest
 
-.PHONY: base-digest base-digest-write
+.PHONY: base-digest base-digest-write base-digest-fault
 
 base-digest:
 	@mkdir -p $(DIGEST_OUT)
@@ -116,6 +116,22 @@ base-digest-write:
 	  $(OPENROAD) scripts/layout_digest.tcl > $(DIGEST_OUT)/base_digest_write.log 2>&1 \
 	  || { tail -3 $(DIGEST_OUT)/base_digest_write.log; echo "FAIL base-digest-write: see $(DIGEST_OUT)/base_digest_write.log"; exit 1; }
 	@grep '^wrote ' $(DIGEST_OUT)/base_digest_write.log
+
+# The comparison on a copy with every placed instance one site east. It must
+# fail, and name the instances.
+base-digest-fault:
+	@mkdir -p $(DIGEST_OUT)/fault
+	@rm -f $(DIGEST_OUT)/fault/crx.odb
+	@ODB=$(DIGEST_DB) OUT=$(DIGEST_OUT)/fault/crx.odb $(OPENROAD) scripts/move_one_site.tcl > $(DIGEST_OUT)/fault/move.log 2>&1 \
+	  || { tail -3 $(DIGEST_OUT)/fault/move.log; echo "FAIL base-digest-fault: no moved copy of $(DIGEST_DB)"; exit 1; }
+	@grep '^moved ' $(DIGEST_OUT)/fault/move.log
+	@if $(MAKE) --no-print-directory base-digest DIGEST_DB=$(DIGEST_OUT)/fault/crx.odb DIGEST_OUT=$(DIGEST_OUT)/fault \
+	  > $(DIGEST_OUT)/fault/base_digest.out 2>&1; then \
+	  cat $(DIGEST_OUT)/fault/base_digest.out; echo "FAIL base-digest-fault: the base moved by one site passes"; exit 1; \
+	fi; \
+	grep -E '^FAIL base-digest: .* instances \(' $(DIGEST_OUT)/fault/base_digest.out \
+	  || { cat $(DIGEST_OUT)/fault/base_digest.out; echo "FAIL base-digest-fault: the moved instances were not found"; exit 1; }
+	@echo "PASS base-digest-fault: the base moved by one site fails the comparison"
 
 # hand-off views, each corner's timing model in a session of its own
 # The SPEF of each corner is sign-off's own extraction, so make signoff runs
