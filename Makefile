@@ -77,6 +77,8 @@ gds: finish
 # The ECO joins spare cells on the base's finished database and writes
 # revision 1's database, netlist and GDS into a build folder of its own. The
 # patched copy of the RTL is synthesized again as equivalence's reference.
+# base-digest runs between gds and the ECO. It has no prerequisite of its own,
+# so that it can read a finished database in another build folder.
 ECO_BUILD ?= build/crx_eco1
 
 .PHONY: eco1 eco1-synth eco1-finish
@@ -84,7 +86,7 @@ ECO_BUILD ?= build/crx_eco1
 eco1-synth: eco-src
 	@$(MAKE) --no-print-directory synth BUILD=$(ECO_BUILD) DESIGN_JSON=$(ECO_BUILD)/src/design.json
 
-eco1: gds eco1-synth
+eco1: gds base-digest eco1-synth
 	@$(MAKE) --no-print-directory eco1-finish BUILD=$(ECO_BUILD) BASE_BUILD=$(BUILD)
 
 eco1-finish:
