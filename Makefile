@@ -77,6 +77,8 @@ gds: finish
 # The ECO joins spare cells on the base's finished database and writes
 # revision 1's database, netlist and GDS into a build folder of its own. The
 # patched copy of the RTL is synthesized again as equivalence's reference.
+# base-digest runs between gds and the ECO. It has no prerequisite of its own,
+# so that it can read a finished database in another build folder.
 ECO_BUILD ?= build/crx_eco1
 
 .PHONY: eco1 eco1-synth eco1-finish
@@ -84,7 +86,7 @@ ECO_BUILD ?= build/crx_eco1
 eco1-synth: eco-src
 	@$(MAKE) --no-print-directory synth BUILD=$(ECO_BUILD) DESIGN_JSON=$(ECO_BUILD)/src/design.json
 
-eco1: gds eco1-synth
+eco1: gds base-digest eco1-synth
 	@$(MAKE) --no-print-directory eco1-finish BUILD=$(ECO_BUILD) BASE_BUILD=$(BUILD)
 
 eco1-finish:
@@ -162,6 +164,48 @@ congestion-map:
 	@$(PYTHON) scripts/congestion_picture.py $(CONGESTION_OUT)/routing.csv $(CONGESTION_OUT)/outline.txt $(CONGESTION_OUT)/congestion.png \
 	  | tee $(CONGESTION_OUT)/summary.txt
 	@echo "congestion-map: $(CONGESTION_OUT)/congestion.png, database $(CONGESTION_DATABASE)"
+
+# base layout digest
+# The finished base is compared with the digest of r18's layout committed in
+# eco/, since revision 1 is made on it and its own sign-off only compares with
+# the base of the same run. DIGEST_OUT keeps the canonical text for a diff.
+BASE_DIGEST := eco/base_layout.digest
+DIGEST_DB ?= $(BUILD)/finish/crx.odb
+DIGEST_OUT ?= $(BUILD)/digest
+
+.PHONY: base-digest base-digest-write base-digest-fault
+
+base-digest:
+	@mkdir -p $(DIGEST_OUT)
+	@ODB=$(DIGEST_DB) DIGEST=$(BASE_DIGEST) TEXT=$(DIGEST_OUT)/layout.txt \
+	  $(OPENROAD) scripts/layout_digest.tcl > $(DIGEST_OUT)/base_digest.log 2>&1; status=$$?; \
+	  grep -E '^(PASS|FAIL) base-digest|^  base-digest' $(DIGEST_OUT)/base_digest.log \
+	    || { tail -3 $(DIGEST_OUT)/base_digest.log; echo "FAIL base-digest: no verdict, see $(DIGEST_OUT)/base_digest.log"; exit 1; }; \
+	  [ $$status -eq 0 ] || exit 1; \
+	  grep -q '^PASS base-digest' $(DIGEST_OUT)/base_digest.log || { echo "FAIL base-digest: no PASS verdict"; exit 1; }
+
+base-digest-write:
+	@mkdir -p $(DIGEST_OUT)
+	@ODB=$(DIGEST_DB) DIGEST=$(BASE_DIGEST) TEXT=$(DIGEST_OUT)/layout.txt WRITE=1 \
+	  $(OPENROAD) scripts/layout_digest.tcl > $(DIGEST_OUT)/base_digest_write.log 2>&1 \
+	  || { tail -3 $(DIGEST_OUT)/base_digest_write.log; echo "FAIL base-digest-write: see $(DIGEST_OUT)/base_digest_write.log"; exit 1; }
+	@grep '^wrote ' $(DIGEST_OUT)/base_digest_write.log
+
+# The comparison on a copy with every placed instance one site east. It must
+# fail, and name the instances.
+base-digest-fault:
+	@mkdir -p $(DIGEST_OUT)/fault
+	@rm -f $(DIGEST_OUT)/fault/crx.odb
+	@ODB=$(DIGEST_DB) OUT=$(DIGEST_OUT)/fault/crx.odb $(OPENROAD) scripts/move_one_site.tcl > $(DIGEST_OUT)/fault/move.log 2>&1 \
+	  || { tail -3 $(DIGEST_OUT)/fault/move.log; echo "FAIL base-digest-fault: no moved copy of $(DIGEST_DB)"; exit 1; }
+	@grep '^moved ' $(DIGEST_OUT)/fault/move.log
+	@if $(MAKE) --no-print-directory base-digest DIGEST_DB=$(DIGEST_OUT)/fault/crx.odb DIGEST_OUT=$(DIGEST_OUT)/fault \
+	  > $(DIGEST_OUT)/fault/base_digest.out 2>&1; then \
+	  cat $(DIGEST_OUT)/fault/base_digest.out; echo "FAIL base-digest-fault: the base moved by one site passes"; exit 1; \
+	fi; \
+	grep -E '^FAIL base-digest: .* instances \(' $(DIGEST_OUT)/fault/base_digest.out \
+	  || { cat $(DIGEST_OUT)/fault/base_digest.out; echo "FAIL base-digest-fault: the moved instances were not found"; exit 1; }
+	@echo "PASS base-digest-fault: the base moved by one site fails the comparison"
 
 # hand-off views, each corner's timing model in a session of its own
 # The SPEF of each corner is sign-off's own extraction, so make signoff runs
@@ -416,17 +460,26 @@ eco-bench: eco-src
 ci:
 	THREADS=$(THREADS) scripts/ci.sh
 
-# Sign-off from a clean checkout: the command, then the project's own checks,
-# which run even when the command fails.
+# Sign-off from a clean checkout: the command on every level, then the
+# project's own checks, which run even when the command fails. The compact
+# layout's flow runs in the background while the base and revision 1 are
+# built and signed off.
 SIGNOFF_JOBS ?= 8
 SIGNOFF_FLAGS ?=
 
-signoff: gds eco1
+signoff: eco-src
 	@status=0; \
+	echo "compact: the compact layout's flow runs beside the base's, log $(COMPACT_BUILD).log"; \
+	$(MAKE) --no-print-directory compact > $(COMPACT_BUILD).log 2>&1 & compact=$$!; \
+	$(MAKE) --no-print-directory eco1 || { wait $$compact; exit 1; }; \
 	signoff run signoff/crx.toml -D build=$(BUILD) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	signoff run signoff/crx_eco1.toml -D base=$(BUILD) -D build=$(ECO_BUILD) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	wait $$compact || status=1; \
+	cat $(COMPACT_BUILD).log; \
+	signoff run signoff/crx_compact.toml -D build=$(COMPACT_BUILD) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) checks || status=1; \
 	$(MAKE) checks-eco1 || status=1; \
+	$(MAKE) checks-compact || status=1; \
 	$(MAKE) eco1-kept || status=1; \
 	$(MAKE) eco1-links || status=1; \
 	exit $$status
