@@ -262,3 +262,85 @@ Scan
 Every flip-flop is a scan flip-flop, replaced before the power grid is built and stitched by
 location after global placement into eight chains, seven in ``clk`` (about 400 flops each) and
 one in ``pclk`` (82 flops). No chain crosses a domain or ends on a synchronizer's first stage.
+
+Compact layout
+--------------
+
+The compact layout (level ``crx_compact``) is a second layout of revision 1's function, for a
+chip that has less room than the base's slot. It keeps the base's plan at a smaller scale: the
+same SRAM rows, pin edges and orders, grid, clock trunk and spare grid, all derived again from
+its own outline by the same scripts. Only the floorplan and placement stages have scripts of
+their own (``flow/compact/``), and the base's scripts and settings stay as release 1.2 has them.
+
+The die is 85% of the base's. At 1,204,300 um2 a 5:1 die would be 2,454.0 x 490.8 um. We take
+the largest 5:1 die below that whose edges lie on both the 0.48 um and the 0.42 um track
+pitches, so its height is a multiple of 3.36 um. The core is the die less the base's pin margins
+(10.08 um at the west, 11.34 um at the south), rounded down to whole rows and sites.
+
+====================================  =====================================  ====================
+figure                                compact                                base
+====================================  =====================================  ====================
+die                                   2,452.80 x 490.56 um, 1,203,246 um2    2,661.60 x 532.32 um
+share of the base's die               84.93%                                 100%
+core                                  2,432.64 x 468.72 um, 124 rows,        2,641.44 x 510.30 um
+                                      5,068 sites
+margins east and north                10.08 and 10.50 um                     10.08 and 10.68 um
+band between the SRAM rows            211.16 um high                         252.74 um high
+starting utilization                  62.7% (386,854 um2 of cells and        53.0%
+                                      328,061 um2 of SRAMs)
+====================================  =====================================  ====================
+
+The die area is a goal of the compact's sign-off (at most 1,275,140 um2, 90% of the base's),
+and the floorplan check holds the outline to the settings and the starting utilization to
+62.7% within 2 points.
+
+Regions
+~~~~~~~
+
+The SRAM rows cut the core into three regions for standard cells: the band between the rows,
+the east region beyond the north row, and the strip east of the south row. The shorter die
+takes its room out of the east and the band alike. On r18 the interpolator bank, sample input
+and symbol output fill the east and the strip, and the timing, carrier and marker loops sit in
+the band beside the bridge, register file and memory pipelines (r21). The trial placement at
+this outline kept that split without help, so no logic was moved between regions.
+
+========  ===========  ================  ================  ================
+region    room (um2)   placed (r22 t1)   routed (r23)      base routed (r18)
+========  ===========  ================  ================  ================
+band      254,017      64.4%             69.4%             54.8%
+east      418,017      61.3%             64.5%             52.4%
+strip     109,937      56.2%             57.8%             45.0%
+all       781,971      61.6%             65.2%             52.1%
+========  ===========  ================  ================  ================
+
+Room is the region's core area outside the SRAMs and their 10 um halos, and density counts
+every standard cell but fill. The floorplan check holds each region to 72%, the latency-free
+units (snapshot, trace and tag pipelines, register file and bridge) to at least 85% in the band,
+and the interpolator bank and sample registers to at least 95% east of the north row. The
+placer was to be told the band placement by an inclusive region, but it counts the SRAM halos as
+fixed area inside the region and fails (r22), so the check holds the result instead.
+
+Because the east region lost 209 um of length and the band kept its own, the stage-5 to
+stage-6 crossing from the far lanes into the loops became shorter: its longest register pair
+spans 1,252 um against 1,345 um on r18 (``scripts/crossing.tcl``).
+
+Pins, grid, clock and spares
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The pins keep the base's edges and order. The samples spread over the 1,220 um of the north
+edge east of the snapshot row (12.6 um a pin), the symbols over the 844 um of the south edge
+east of the trace row (27.2 um), ``act_cmd`` over 80 um at the middle of the east edge, and the
+west pins over the band at a pitch of 1.86 um on Metal3.
+
+The grid has the base's straps and pitches, 32 TopMetal1 straps of each net at 75.6 um and
+Metal5 over each SRAM, and the sign-off configuration's feed points were generated again from
+the compact's grid (``scripts/power_sources.sh --write``).
+
+The clock trunk and H-tree come from the same script on the shorter core: the trunk runs from
+the west pin to the core's centre at 1,226 um, and the H-tree ends in eight columns of 304 um
+(330 um on the base). The trunk has 63 buffers and 32 taps for 335 sinks, against 64 and 32 for
+349 on r18.
+
+The spare groups stand at the base's pitch of 200 um by 32 rows. The shorter core holds three
+rows of the grid and twelve columns, and 22 of those points lie clear of the SRAMs, so the
+compact carries 22 groups (286 cells) where the base carries 38 (494 cells).
