@@ -3,7 +3,6 @@ source [file dirname [info script]]/../flow/settings.tcl
 read_db $::env(ODB)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set halo [expr {round($macro_halo * $dbu)}]
 
 proc lookup {dictionary args} {
   set keys [lrange $args 0 end-1]
@@ -13,64 +12,10 @@ proc um2 {value} {
   return [expr {double($value) / $::dbu / $::dbu}]
 }
 
-# SRAM rows
-set north {}
-set south {}
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} continue
-  if {[[$inst getMaster] getName] eq "RM_IHPSG13_1P_256x48_c2_bm_bist"} {
-    lappend north [$inst getBBox]
-  } else {
-    lappend south [$inst getBBox]
-  }
-}
-if {[llength $north] != 2 || [llength $south] != 2} {
-  error "expected two SRAMs in each row, found [llength $north] and [llength $south]"
-}
+# regions
+source [file dirname [info script]]/regions.tcl
+set regions [crx_regions $block $macro_halo]
 set core [$block getCoreArea]
-set north_end [tcl::mathfunc::max {*}[lmap box $north { $box xMax }]]
-set north_bottom [tcl::mathfunc::min {*}[lmap box $north { $box yMin }]]
-set south_end [tcl::mathfunc::max {*}[lmap box $south { $box xMax }]]
-set south_top [tcl::mathfunc::max {*}[lmap box $south { $box yMax }]]
-
-# Regions
-# The band lies between the rows, the strip east of the south row below its
-# halo's top, and the east region is the rest east of the north row's halo.
-proc region_of {x y} {
-  global north_end south_end south_top north_bottom halo
-  if {$x < $north_end + $halo} {
-    if {$y >= $south_top + $halo && $y < $north_bottom - $halo} {
-      return band
-    }
-    return macro
-  }
-  if {$y < $south_top + $halo} {
-    return [expr {$x >= $south_end + $halo ? "strip" : "macro"}]
-  }
-  return east
-}
-proc rooms {core_width core_height} {
-  global north_end south_end south_top north_bottom halo core
-  set north_height [expr {[$core yMax] - $north_bottom}]
-  set south_height [expr {$south_top - [$core yMin]}]
-  set north_length [expr {$north_end - [$core xMin]}]
-  set south_length [expr {$south_end - [$core xMin]}]
-  set band [expr {($north_length + $halo) * ($core_height - $north_height - $south_height - 2 * $halo)}]
-  set strip [expr {($core_width - $south_length - $halo) * ($south_height + $halo)}]
-  set east [expr {($core_width - $north_length - $halo) * ($core_height - $south_height - $halo)}]
-  return [list band [um2 $band] east [um2 $east] strip [um2 $strip]]
-}
-
-# cell classes
-proc class_of {inst} {
-  set master [[$inst getMaster] getName]
-  if {[[$inst getMaster] isBlock]} { return macro }
-  if {[regexp {^sg13g2_(fill|decap)_} $master]} { return fill }
-  if {[regexp {^sg13g2_antenna} $master]} { return antenna }
-  if {[string match spare_* [$inst getName]]} { return spare }
-  if {[regexp {^(clock_|clkbuf|clkload|skew_)} [$inst getName]]} { return clock }
-  return logic
-}
 
 # units
 source [file dirname [info script]]/../flow/compact/units.tcl
@@ -80,10 +25,10 @@ set area [dict create]
 set units [dict create]
 set counts [dict create]
 foreach inst [$block getInsts] {
-  set class [class_of $inst]
+  set class [crx_cell_class $inst]
   if {$class in {macro fill}} continue
   set box [$inst getBBox]
-  set region [region_of [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  set region [crx_region_of $regions [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
   set cell_area [um2 [expr {double([$box xMax] - [$box xMin]) * ([$box yMax] - [$box yMin])}]]
   dict set area $region $class [expr {[lookup $area $region $class 0.0] + $cell_area}]
   dict incr counts $region
@@ -96,11 +41,11 @@ foreach inst [$block getInsts] {
 # report
 set core_width [expr {[$core dx]}]
 set core_height [expr {[$core dy]}]
-set room [rooms $core_width $core_height]
+set room [crx_region_rooms $regions $core_width $core_height]
 puts "database $::env(ODB)"
 puts [format "core %.2f x %.2f um, north row ends at %.2f um, south row at %.2f um" \
   [expr {double($core_width) / $dbu}] [expr {double($core_height) / $dbu}] \
-  [expr {double($north_end) / $dbu}] [expr {double($south_end) / $dbu}]]
+  [expr {double([dict get $regions north_end]) / $dbu}] [expr {double([dict get $regions south_end]) / $dbu}]]
 puts ""
 puts [format "%-8s %10s %10s %10s %10s %10s %8s %7s" region room_um2 logic_um2 clock_um2 spare_um2 antenna_um2 cells density]
 set totals [dict create]
@@ -147,7 +92,7 @@ if {[info exists ::env(OUTLINES)] && $::env(OUTLINES) ne ""} {
   foreach {die_width die_height} $::env(OUTLINES) {
     set width [expr {round($die_width * $dbu) - $margin_x}]
     set height [expr {round($die_height * $dbu) - $margin_y}]
-    set other [rooms $width $height]
+    set other [crx_region_rooms $regions $width $height]
     set densities {}
     foreach region {band east strip} {
       set sum [tcl::mathop::+ {*}[lmap class {logic clock spare antenna} { lookup $area $region $class 0.0 }]]
