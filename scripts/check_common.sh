@@ -4,12 +4,14 @@ cd "$(dirname "${BASH_SOURCE[0]}")/.."
 
 # Layout, results, sign-off output and sources default to the base's. Metal
 # revision 1 points them at its own build, its own sign-off run and the
-# patched copy.
+# patched copy. The compact layout does the same and also sets
+# FLOORPLAN_LAYOUT, for its own outline, start utilization and regions.
 stages=${CHECK_BUILD:-build/crx}
 checks=${CHECK_OUT:-build/checks}
 signoff_out=${CHECK_SIGNOFF:-build/signoff/crx}
 design_json=${CHECK_DESIGN:-design.json}
 signoff_config=${CHECK_CONFIG:-signoff/crx.toml}
+floorplan_layout=${FLOORPLAN_LAYOUT:-base}
 kit=${PDK_ROOT:?PDK_ROOT is not set}/ihp-sg13g2/libs.ref
 cell_models=$kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v
 cell_primitives=$kit/sg13g2_stdcell/verilog/sg13g2_udp.v
@@ -28,6 +30,11 @@ pass() {
 fail() {
   echo "FAIL $check_name: $*"
   exit 1
+}
+
+need_layout() {
+  [[ $floorplan_layout == base || $floorplan_layout == compact ]] \
+    || fail "FLOORPLAN_LAYOUT is $floorplan_layout, expected base or compact"
 }
 
 need() {

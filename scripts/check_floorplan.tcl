@@ -1,5 +1,17 @@
 # Holds a placed crx database and the flow settings to the floorplan and scan targets
 source [file dirname [info script]]/../flow/settings.tcl
+
+# FLOORPLAN_LAYOUT names the outline that the database must have. The compact
+# layout is held to the outline in its settings, never to a trial one that
+# COMPACT_OUTLINE gives.
+set layout [expr {[info exists ::env(FLOORPLAN_LAYOUT)] && $::env(FLOORPLAN_LAYOUT) ne "" ? $::env(FLOORPLAN_LAYOUT) : "base"}]
+if {$layout ni {base compact}} {
+  error "FLOORPLAN_LAYOUT is $layout, expected base or compact"
+}
+if {$layout eq "compact"} {
+  unset -nocomplain ::env(COMPACT_OUTLINE)
+  source [file dirname [info script]]/../flow/compact/settings.tcl
+}
 read_db $::env(ODB)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -27,7 +39,25 @@ set die_height [um [$die dy]]
 set die_area [expr {$die_width * $die_height}]
 set aspect [expr {$die_width / $die_height}]
 result aspect [expr {abs($aspect - 5.0) <= 0.002}] [format "die %.2f x %.2f um, aspect %.4f" $die_width $die_height $aspect]
-result die_area [expr {$die_area >= 1416000 && $die_area <= 1417167}] [format "%.0f um2, frozen at 1,416,000 to 1,417,167" $die_area]
+if {$layout eq "base"} {
+  result die_area [expr {$die_area >= 1416000 && $die_area <= 1417167}] [format "%.0f um2, frozen at 1,416,000 to 1,417,167" $die_area]
+} else {
+  # The compact outline is fixed in its settings and bounded by its locked limits.
+  lassign $compact_outline outline_width outline_height
+  result die_outline [expr {abs($die_width - $outline_width) < 0.001 && abs($die_height - $outline_height) < 0.001}] \
+    [format "die %.2f x %.2f um, compact_outline %.2f x %.2f um" $die_width $die_height $outline_width $outline_height]
+  set limits [file normalize [file dirname [info script]]/../signoff/crx_compact.limits.toml]
+  set area_limit {}
+  if {![catch {open $limits} file]} {
+    regexp {figure = "die_area_um2"\s*\nmax = ([0-9.]+)} [read $file] -> area_limit
+    close $file
+  }
+  if {$area_limit eq ""} {
+    result die_area 0 "no die_area_um2 goal read from $limits"
+  } else {
+    result die_area [expr {$die_area <= $area_limit}] [format "%.0f um2, at most %.0f (die_area_um2 goal)" $die_area $area_limit]
+  }
+}
 set margins [list [um [expr {[$core xMin] - [$die xMin]}]] [um [expr {[$core yMin] - [$die yMin]}]] \
   [um [expr {[$die xMax] - [$core xMax]}]] [um [expr {[$die yMax] - [$core yMax]}]]]
 set margin_ok 1
@@ -38,9 +68,11 @@ foreach margin $margins {
 }
 result pin_margin $margin_ok [format "core %.2f x %.2f um, margins west %.2f, south %.2f, east %.2f, north %.2f um" \
   [um [$core dx]] [um [$core dy]] {*}$margins]
-set frozen_area [expr {386001.0 + 328061.0}]
-result frozen_utilization [expr {abs($frozen_area / $core_area - 0.53) <= 0.005}] \
-  [format "%.2f%% of the core from the area frozen with the RTL (714,062 um2)" [expr {100 * $frozen_area / $core_area}]]
+if {$layout eq "base"} {
+  set frozen_area [expr {386001.0 + 328061.0}]
+  result frozen_utilization [expr {abs($frozen_area / $core_area - 0.53) <= 0.005}] \
+    [format "%.2f%% of the core from the area frozen with the RTL (714,062 um2)" [expr {100 * $frozen_area / $core_area}]]
+}
 set synth_area {}
 if {[catch {open $::env(SYNTH_REPORT)} file]} {
   result start_utilization 0 "no synthesis report: $file"
@@ -51,7 +83,13 @@ if {[catch {open $::env(SYNTH_REPORT)} file]} {
     result start_utilization 0 "no chip area in $::env(SYNTH_REPORT)"
   } else {
     set start [expr {$synth_area / $core_area}]
-    result start_utilization [expr {abs($start - 0.53) <= 0.02}] [format "%.1f%% of the core, target 53%%" [expr {100 * $start}]]
+    if {$layout eq "base"} {
+      result start_utilization [expr {abs($start - 0.53) <= 0.02}] [format "%.1f%% of the core, target 53%%" [expr {100 * $start}]]
+    } else {
+      result start_utilization [expr {abs($start - $compact_start_utilization) <= 0.02}] \
+        [format "%.1f%% of the core (%.0f um2 synthesized), target %.1f%% within 2 points" \
+        [expr {100 * $start}] $synth_area [expr {100 * $compact_start_utilization}]]
+    }
   }
 }
 set placed_area 0.0
@@ -125,6 +163,65 @@ foreach inst [concat $north $south] {
   }
 }
 result keep_outs [expr {![llength $problems]}] [expr {[llength $problems] ? [join $problems "; "] : "[format %.0f $macro_halo] um around every SRAM"}]
+
+# regions
+# The compact layout's room is budgeted by region. Its latency-free logic is
+# placed in the band by design, and the interpolators and sample registers
+# stay east of the north row under the sample pins.
+if {$layout eq "compact"} {
+  source [file dirname [info script]]/regions.tcl
+  source [file dirname [info script]]/../flow/compact/units.tcl
+  set regions [crx_regions $block $macro_halo]
+  set rooms [crx_region_rooms $regions [$core dx] [$core dy]]
+  set region_area {band 0.0 east 0.0 strip 0.0 macro 0.0}
+  set unit_area {}
+  set unplaced 0
+  foreach inst [$block getInsts] {
+    set class [crx_cell_class $inst]
+    if {$class in {macro fill}} continue
+    if {![$inst isPlaced]} {
+      incr unplaced
+      continue
+    }
+    set box [$inst getBBox]
+    set region [crx_region_of $regions [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    set cell_area [expr {[um [$box getDX]] * [um [$box getDY]]}]
+    dict set region_area $region [expr {[dict get $region_area $region] + $cell_area}]
+    if {$class eq "logic"} {
+      set unit [crx_unit_of $inst]
+      set sum [expr {[dict exists $unit_area $unit $region] ? [dict get $unit_area $unit $region] : 0.0}]
+      dict set unit_area $unit $region [expr {$sum + $cell_area}]
+    }
+  }
+  set unplaced_note [expr {$unplaced ? "$unplaced standard cells not placed; " : ""}]
+  foreach region {band east strip} {
+    set room [dict get $rooms $region]
+    set density [expr {[dict get $region_area $region] / $room}]
+    result density_$region [expr {!$unplaced && $density <= $compact_region_density}] \
+      [format "%s%.1f%% of the %s's room of %.0f um2, at most %.0f%%" $unplaced_note [expr {100 * $density}] $region $room \
+      [expr {100 * $compact_region_density}]]
+  }
+  foreach {name units home share} {
+    band_units {u_snapshot u_trace u_tag_fifo u_regs u_apb} {band} 0.85
+    east_units {u_interp_bank u_sample_in} {east strip} 0.95
+  } {
+    set inside 0.0
+    set total 0.0
+    foreach unit $units {
+      if {![dict exists $unit_area $unit]} continue
+      dict for {region value} [dict get $unit_area $unit] {
+        set total [expr {$total + $value}]
+        if {$region in $home} {
+          set inside [expr {$inside + $value}]
+        }
+      }
+    }
+    set part [expr {$total > 0 ? $inside / $total : 0.0}]
+    result $name [expr {!$unplaced && $part >= $share}] \
+      [format "%s%.1f%% of the logic of %s (%.0f um2) in the %s, at least %.0f%%" $unplaced_note [expr {100 * $part}] \
+      [join $units {, }] $total [join $home { and }] [expr {100 * $share}]]
+  }
+}
 
 # pins by side
 proc pin_box {name} {
@@ -461,7 +558,7 @@ result spare_flops [expr {![llength $spare_problems]}] [expr {[llength $spare_pr
 
 puts [join $results \n]
 if {$failed} {
-  puts "CHECK FLOORPLAN FAIL, database $::env(ODB)"
+  puts "CHECK FLOORPLAN FAIL, $layout layout, database $::env(ODB)"
   exit 1
 }
-puts "CHECK FLOORPLAN PASS, database $::env(ODB)"
+puts "CHECK FLOORPLAN PASS, $layout layout, database $::env(ODB)"

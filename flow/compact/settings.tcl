@@ -16,3 +16,8 @@ lassign $compact_outline die_urx die_ury
 set place_padding 1
 set place_density_margin 0.07
 
+# floorplan check
+# The start utilization is the chosen outline's, the synthesized cells and
+# SRAMs over the core. The density bound holds in each region on its own.
+set compact_start_utilization 0.627
+set compact_region_density 0.72
