@@ -96,6 +96,7 @@ eco1-finish:
 # entries and settings of its own and shares only the base scripts that take
 # every figure from the database or the common settings.
 COMPACT_BUILD ?= build/crx_compact
+COMPACT_SIGNOFF_OUT ?= build/signoff/crx_compact
 COMPACT_OUTLINE ?=
 COMPACT_STAGES := compact-synth compact-floorplan compact-pdn compact-place compact-groute compact-cts compact-route compact-eco compact-finish
 COMPACT_SETTINGS := flow/compact/settings.tcl flow/settings.tcl
@@ -142,6 +143,13 @@ compact-finish: compact-eco
 	  OUT_DIR=$(BUILD)/finish IN_DB=$(BUILD)/eco/crx.odb SDC=$(SDC) SHIFT_SDC=$(SHIFT_SDC) THREADS=$(BACKEND_THREADS) $(OPENROAD) flow/finish.tcl)
 
 compact: compact-finish
+
+# floorplan check of the compact layout, on its placed database
+.PHONY: compact-check-floorplan
+
+compact-check-floorplan:
+	FLOORPLAN_LAYOUT=compact ODB=$(COMPACT_BUILD)/place/crx.odb SYNTH_REPORT=$(COMPACT_BUILD)/synth/cells.rpt \
+	  $(OPENROAD) scripts/check_floorplan.tcl
 
 # cell area by region, on the base's or the compact's databases
 REGION_DATABASE ?= $(COMPACT_BUILD)/place/crx.odb
@@ -469,6 +477,22 @@ checks-eco1:
 	  CHECK_DATABASE=$(ECO1_BUILD)/finish/crx.odb CHECK_NETLIST=$(ECO1_BUILD)/finish/crx.v \
 	  CHECK_BASE_DATABASE=$(BUILD)/finish/crx.odb CHECK_SYNTH_REPORT=$(BUILD)/synth/cells.rpt \
 	  CHECK_FLOORPLAN=1 scripts/run_checks.sh
+
+# The compact layout's own checks, on its finished database and netlist,
+# sign-off's extraction of that layout, revision 1's patched copy and its own
+# sign-off configuration. The floorplan check and the clock figures hold it to
+# its own outline, start utilization and regions, from its own synthesis.
+# Every layer is new, so scan shift has no base chains to compare with.
+COMPACT_CHECKS ?= build/checks_compact
+
+.PHONY: checks-compact
+
+checks-compact:
+	CHECK_BUILD=$(COMPACT_BUILD) CHECK_OUT=$(COMPACT_CHECKS) CHECK_SIGNOFF=$(COMPACT_SIGNOFF_OUT) \
+	  CHECK_DESIGN=$(ECO_BUILD)/src/design.json CHECK_CONFIG=signoff/crx_compact.toml \
+	  CHECK_DATABASE=$(COMPACT_BUILD)/finish/crx.odb CHECK_NETLIST=$(COMPACT_BUILD)/finish/crx.v \
+	  CHECK_BASE_DATABASE= CHECK_SYNTH_REPORT=$(COMPACT_BUILD)/synth/cells.rpt \
+	  CHECK_FLOORPLAN=1 FLOORPLAN_LAYOUT=compact scripts/run_checks.sh
 
 # The flow's slack in every mode and corner against a sign-off run of the
 # same layout, on sign-off's SPEF and on the flow's own extraction.

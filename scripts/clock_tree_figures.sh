@@ -4,6 +4,7 @@
 check_name=clock_tree_figures
 source "$(dirname "$0")/check_common.sh"
 
+need_layout
 database=${1:-$(newest_database)}
 [[ -n $database ]] || fail "no database under $stages"
 synth_report=${CHECK_SYNTH_REPORT:-$(dirname "$(dirname "$database")")/synth/cells.rpt}
@@ -13,8 +14,8 @@ spef=$(slow_spef "${2:-${SPEF:-}}")
 work=$checks/clock_tree_figures
 mkdir -p $work
 
-ODB=$database SPEF=$spef SYNTH_REPORT=$synth_report timeout 1800 openroad -no_init -exit scripts/clock_tree_figures.tcl \
-  > $work/report.txt 2>&1
+FLOORPLAN_LAYOUT=$floorplan_layout ODB=$database SPEF=$spef SYNTH_REPORT=$synth_report timeout 1800 \
+  openroad -no_init -exit scripts/clock_tree_figures.tcl > $work/report.txt 2>&1
 status=$?
 grep -E '^(database|no clock tree|[a-z_]+_(um2|pct|ns)|port_registers|ports_without)' $work/report.txt
 [[ $status -ne 2 ]] || fail "no clock tree in $database"
@@ -24,19 +25,21 @@ figure() {
   awk -v key="$1" -v field="$2" '$1 == key { print $field }' $work/report.txt
 }
 start=$(figure start_utilization_pct 2)
+start_target=$(figure start_target_pct 2)
 now=$(figure utilization_pct 2)
 skew_clk=$(figure port_skew_clk_ns 2)
 skew_pclk=$(figure port_skew_pclk_ns 2)
 insertion_clk=$(figure insertion_clk_ns 5)/$(figure insertion_clk_ns 7)/$(figure insertion_clk_ns 9)
 insertion_pclk=$(figure insertion_pclk_ns 5)/$(figure insertion_pclk_ns 7)/$(figure insertion_pclk_ns 9)
 registers_clk=$(figure registers_clk_ns 7)
-for value in "$start" "$now" "$skew_clk" "$skew_pclk" ${insertion_clk//\// } ${insertion_pclk//\// } "$registers_clk"; do
+for value in "$start" "$start_target" "$now" "$skew_clk" "$skew_pclk" ${insertion_clk//\// } ${insertion_pclk//\// } "$registers_clk"; do
   [[ $value =~ ^[0-9]+\.[0-9]+$ ]] || fail "a figure is missing or unreadable in $work/report.txt"
 done
 
-# The core was sized for 53% from the synthesized area, cells and SRAMs.
-awk -v value="$start" 'BEGIN { exit !(value >= 51 && value <= 55) }' \
-  || fail "start utilization $start% is not 53% within 2 points, database $database"
+# The core was sized from the synthesized area, cells and SRAMs, for 53% in
+# the base and for the chosen outline's figure in the compact layout.
+awk -v value="$start" -v target="$start_target" 'BEGIN { exit !(value >= target - 2 && value <= target + 2) }' \
+  || fail "start utilization $start% is not ${start_target}% within 2 points ($floorplan_layout layout), database $database"
 
 # A sink at zero latency is one that the tree did not reach.
 for minimum in "$(figure insertion_clk_ns 5)" "$(figure insertion_pclk_ns 5)"; do
@@ -50,6 +53,6 @@ insertion_limit=2.5
 awk -v value="$registers_clk" -v limit=$insertion_limit 'BEGIN { exit !(value <= limit) }' \
   || fail "mean clk insertion at the registers ${registers_clk} ns is over ${insertion_limit} ns, database $database"
 
-pass "utilization start ${start}% now ${now}%, port-register skew clk ${skew_clk} ns pclk ${skew_pclk} ns," \
+pass "utilization start ${start}% (target ${start_target}%, $floorplan_layout layout) now ${now}%, port-register skew clk ${skew_clk} ns pclk ${skew_pclk} ns," \
   "insertion min/mean/max clk ${insertion_clk} ns pclk ${insertion_pclk} ns," \
   "mean clk insertion at the registers ${registers_clk} ns, database $database, SPEF ${spef:-none}, synthesis $synth_report"

@@ -33,6 +33,13 @@ puts [format "cell_area_um2 %.0f" $cell_area]
 puts [format "macro_area_um2 %.0f" $macro_area]
 puts [format "synth_area_um2 %.0f" $synth_area]
 puts [format "start_utilization_pct %.2f" [expr {100.0 * $synth_area / $core_area}]]
+if {[info exists ::env(FLOORPLAN_LAYOUT)] && $::env(FLOORPLAN_LAYOUT) eq "compact"} {
+  source [file dirname [info script]]/../flow/compact/settings.tcl
+  set start_target $compact_start_utilization
+} else {
+  set start_target 0.53
+}
+puts [format "start_target_pct %.2f" [expr {100.0 * $start_target}]]
 puts [format "utilization_pct %.2f" [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]
 
 source [file dirname [info script]]/port_registers.tcl
