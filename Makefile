@@ -144,8 +144,13 @@ compact-finish: compact-eco
 
 compact: compact-finish
 
-# floorplan check of the compact layout, on its placed database
-.PHONY: compact-check-floorplan
+# continuous integration of the compact layout, through placement, with the
+# floorplan check held to the compact's outline and regions
+.PHONY: compact-flow-ci compact-check-floorplan
+
+compact-flow-ci: compact-place
+	IN_DB=$(COMPACT_BUILD)/place/crx.odb SDC=$(SDC) $(OPENROAD) flow/ci_checks.tcl
+	@$(MAKE) --no-print-directory compact-check-floorplan
 
 compact-check-floorplan:
 	FLOORPLAN_LAYOUT=compact ODB=$(COMPACT_BUILD)/place/crx.odb SYNTH_REPORT=$(COMPACT_BUILD)/synth/cells.rpt \

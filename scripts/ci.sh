@@ -52,6 +52,13 @@ step flow-ci make flow-ci THREADS="$threads"
 # constraints and taps on the placed database
 step signoff-early signoff run signoff/crx.toml --early build/crx/place/crx.odb -j "$threads" --out build/ci/early
 
+# compact layout through global placement, with its own floorplan check and
+# its constraints and taps
+step compact-place make compact-place THREADS="$threads"
+step compact-flow-ci make compact-flow-ci THREADS="$threads"
+step compact-early signoff run signoff/crx_compact.toml --early build/crx_compact/place/crx.odb -j "$threads" \
+  --out build/ci/compact_early
+
 echo
 if [ $failed -gt 0 ]; then
   echo "failed steps: ${failures[*]}"
