@@ -314,6 +314,30 @@ The ``pclk`` chain is refused, because ``pclk`` reaches its registers 0.5 to 0.7
 of r18's database, the check fails with ``FAIL spare_flops spare_2_00_flop is on chain 7, which
 is in pclk and clk``.
 
+The compact layout runs the same checks with ``make checks-compact``. They read its finished
+database and netlist in ``build/crx_compact/finish``, sign-off's slow-corner SPEF of that layout
+in ``build/signoff/crx_compact``, the strap feed points of ``signoff/crx_compact.toml`` and
+revision 1's patched copy, whose function the compact layout carries. The results go to
+``build/checks_compact``. Every layer of the compact layout is new, so scan shift checks its
+eight chains without a base to compare them with. With ``FLOORPLAN_LAYOUT=compact`` the floorplan
+check and the clock figures hold the compact's own outline. The die must equal
+``compact_outline`` in ``flow/compact/settings.tcl`` and stay within the die-area goal of the
+locked limits, and the start utilization from the compact's own synthesis must lie within 2
+points of ``compact_start_utilization`` (62.7%).
+
+The floorplan check of the compact layout also counts the regions of the region budget, whose
+geometry ``scripts/regions.tcl`` gives to both scripts. The standard cells of each region, fill
+and decap left out, may fill at most 72% of its room (``compact_region_density``). At least 85%
+of the logic of the latency-free units (``u_snapshot``, ``u_trace``, ``u_tag_fifo``, ``u_regs``
+and ``u_apb``) must lie in the band, and at least 95% of the logic of ``u_interp_bank`` and
+``u_sample_in`` east of the north row, counting the strip. Cells are given to units by
+``flow/compact/units.tcl``, and a cell that is not placed fails every region item. The base's
+finished database fails in compact mode on ``die_outline``, ``die_area`` and
+``start_utilization`` alone, with ``FAIL die_area 1416823 um2, at most 1275140 (die_area_um2
+goal)``. A copy of the compact's placement with the trace, register file, bridge, marker and
+timing cells moved to the east end fails ``density_east`` at 74.5% and ``band_units`` at 55.3%,
+and one with the sample registers moved into the band fails ``east_units`` at 94.5%.
+
 The ECO itself has four checks of its own, beside sign-off's equivalence, frozen and timing
 checks. ``eco/functions.py`` evaluates the next-state function of every register of revision
 1's netlist and of the patched RTL's netlist over 16,384 random states, with half of them

@@ -129,7 +129,7 @@ stream files are read at run time). `build/` may be a link to a cache folder.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model self-checks and case check, the placeholder scan of the documents, the reset-domain check, `signoff run --only lock,design,bench,coverage,mutants`, revision 1's patched copy with its model and case checks and `signoff run signoff/crx_eco1.toml --only lock,design,bench`, the flow through placement with its checks, and `signoff run --early` on the placed database |
+| `make ci` | the test command: model self-checks and case check, the placeholder scan of the documents, the reset-domain check, `signoff run --only lock,design,bench,coverage,mutants`, revision 1's patched copy with its model and case checks and `signoff run signoff/crx_eco1.toml --only lock,design,bench`, the flow through placement with its checks, and `signoff run --early` on the placed database, then the same for the compact layout (`make compact-place`, `make compact-flow-ci`, `signoff run signoff/crx_compact.toml --early`) |
 | `make gds` | synthesis, floorplan, scan, power grid, placement, clock tree, routing, the ECO stage, fill and GDS |
 | `make signoff` | `make gds` and `make eco1`, the whole `signoff run` on `crx` and on `crx_eco1`, then the project's own checks on both (`make checks`, `make checks-eco1`), `make eco1-kept` and `make eco1-links` |
 | `make eco1` | metal revision 1: the patched copy (`make eco-src`), its synthesis, and the ECO on the base's finished database (`eco/metal1.tcl`) into `build/crx_eco1/` |
@@ -140,16 +140,19 @@ stream files are read at run time). `build/` may be a link to a cache folder.
 | `make eco1-trace` | revision 1's worst slack in each mode and corner against the base's, with each change over 5 ps traced to the ECO's wires |
 | `make eco1-spares`, `make eco1-picture` | the spare cells that revision 1 joined, and the layout picture with its new wires |
 | `make views` | revision 1's hand-off views and their check, after `make signoff` |
+| `make views-compact` | the compact layout's hand-off views and their check in `build/crx_compact/views`, from its finished database and its own sign-off SPEF |
 | `make views-fault` | the views check on a copy of one model with one pin's arcs scaled, which must fail |
 | `make views-abstract-check` | the abstract's check alone on the LEF in `ABSTRACT_LEF`, which fails on the release 1.0 abstract |
 | `make power-table` | power by cell class, clock buffers by size and level, and the SRAMs' estimated access power, from sign-off's report (also part of `make integration-tables`) |
 | `make integration-tables` | regenerates the tables of the integration notes from the database, the views and the sign-off report |
 | `make checks` | reset domains, strap feed points, scan shift through every chain, four-state reset, loop-filter slack, clock figures, netlist latency |
 | `make checks-eco1` | the same checks on metal revision 1's finished database, netlist, SPEF and patched sources, with its chains against the base's and the floorplan check with its used spares, into `build/checks_eco1` |
+| `make checks-compact` | the same checks on the compact layout's finished database, netlist, SPEF and revision 1's patched sources, with the floorplan check and the clock figures held to the compact's outline, start utilization and regions, into `build/checks_compact` |
 | `make scenes-check` | the flow's worst setup and hold slack in each mode and corner against the sign-off run in `SIGNOFF_OUT` of the same layout (`SCENES_DATABASE`), on sign-off's SPEF and the flow's own extraction, within 10 ps |
 | `make corner-figures` | the worst hold of each port group and the clock slew at each corner, on sign-off's SPEF (after `make signoff`) |
 | `make trunk-picture` | the layout picture with the clock trunk and its taps drawn over the signal metals |
 | `make check-floorplan` | the floorplan check on the placed database (also in CI) |
+| `make compact-check-floorplan` | the floorplan check of the compact layout on its placed database (also in CI, through `make compact-flow-ci`) |
 | `make model` | regenerates the test cases from the reference model |
 | `make cellcount` | synthesis at each interpolator order |
 
