@@ -443,3 +443,76 @@ which is already out of reset, and then ends with ``PSLVERR``. A write or a tag 
 takes effect although the response says it failed. The interface's section on resets now says
 so, and the bench accepts ``PSLVERR`` on that read. The RTL of the bridge is frozen, so the
 behaviour stays (README, open items).
+
+Compact derivative review
+-------------------------
+
+The compact derivative puts revision 1's function into a second, smaller layout while the base
+and revision 1 keep signing off. Its plan was read for the same kind of concrete failing case,
+and each finding below changed it. The run records r21 to r24 give the figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - A-1
+     - The first plan averaged the room. If most of the datapath sits east of the north SRAM
+       row, the cut comes out of the east, whose density would rise to about 78% at 85% of the
+       die while the band stays near 35%. Spilled lanes would lengthen the stage-5 to stage-6
+       crossing, which holds the worst path, and the RTL can't add a stage.
+     - high
+     - The room is budgeted by region from r18's placed and finished databases, the outline is
+       chosen from a trial placement and global route, and the floorplan check holds each
+       region's density and where the latency-free units and the lanes lie. r18 did not bear
+       the premise out: the loops already sit in the band, the band is the densest region, and
+       r18's own split gives 66%, 69% and 56% at 85%, so no logic had to move.
+     - r21 (regions and units of r18, budget at 85% and 90%), r22 (trials at 85% and 90%: no
+       overflow, placed setup met, global-route setup within 0.05 ns of r18's, densities and
+       crossing length), and the floorplan check in compact mode (each region at most 72%,
+       latency-free units at least 85% in the band, lanes at least 95% east), which fails on a
+       copy with the loops moved east.
+   * - A-2
+     - Serving two layouts from the base's scripts means editing them. A re-expressed figure
+       one site off moves every base cell without renaming a net, and every level still
+       passes, because ``crx_eco1``'s ``[frozen]`` check compares with the base of the same
+       run.
+     - high
+     - The base's scripts and settings are unchanged. The compact has its own floorplan and
+       placement scripts and settings (``flow/compact/``), and shares only scripts that take
+       every figure from the database or the common settings. ``eco/base_layout.digest`` holds
+       r18's finished layout, and ``make signoff`` compares the rebuilt base with it before the
+       ECO.
+     - ``make base-digest`` in the release run r24, and ``make base-digest-fault``, where a
+       copy with every instance one site east fails in all 88 instance chunks.
+   * - A-3
+     - The compact's outline differs from the requirements' 53% start, and a miss on the compact
+       level could be read as the project no longer being signed off.
+     - medium
+     - No requirement is relaxed. The base keeps its outline and its own sign-off, the
+       compact's outline is a goal of its own limits, and its starting utilization is held by
+       the floorplan check in compact mode.
+     - The README and r24 give each level's verdict apart, and the compact's floorplan check
+       holds its start at 62.7% within 2 points.
+   * - A-4
+     - Both layouts keep the cell name ``crx`` and the same pins, so a chip could read the
+       compact's LEF and GDS with revision 1's Liberty, and no tool would object.
+     - low
+     - The name stays, since the bench, gate simulations and equivalence instantiate ``crx``.
+       Each layout's views go to their own folder, every LEF, netlist, Liberty and SDC names
+       its layout in its header, and the views check compares the compact's models with the
+       compact's own flat timing.
+     - ``make views-compact``: every port group at every corner, and a fault case in which
+       revision 1's models, checked against the compact's timing, fail both the header test
+       and every port group.
+   * - A-5
+     - The quoted 85% die, 2,454 x 491 um, is 1,204,914 um2 and so over its own figure.
+     - low
+     - The outline is snapped before it is fixed: the largest 5:1 die under 85% whose edges lie
+       on both track pitches, 2,452.80 x 490.56 um (1,203,246 um2, 84.93%), is in the
+       settings.
+     - Sign-off's die-area goal and the floorplan check's ``die_outline`` and ``die_area``.

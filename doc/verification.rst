@@ -338,6 +338,32 @@ goal)``. A copy of the compact's placement with the trace, register file, bridge
 timing cells moved to the east end fails ``density_east`` at 74.5% and ``band_units`` at 55.3%,
 and one with the sample registers moved into the band fails ``east_units`` at 94.5%.
 
+The base layout is held to r18's by ``make base-digest``, which ``make signoff`` runs after the
+base is rebuilt and before revision 1's ECO. It writes a canonical text of the finished
+database (die, core, rows, vias, blockages, every instance with its master, place, orientation
+and status, block pins, nets with their connections, every wire entry for entry and the special
+wires), sorted by name, and compares the SHA-256 of each section and of each chunk of 1,000
+lines with ``eco/base_layout.digest``. A missing file, an unparsed line or a section of another
+length fails it. ``make base-digest-fault`` moves every instance of a copy one site (0.48 um)
+east and must see the comparison fail, which it does in all 88 chunks of the instances. The
+digest does not cover the tracks, GCell grid, regions, properties or the cells' own layouts.
+
+The findings of the compact derivative's review (design review, compact derivative) are each
+held by a run or a check:
+
+=====  =============================================================================
+id     test or run
+=====  =============================================================================
+A-1    region tables of r18 (r21) and of the trials (r22), and the floorplan check's
+       region densities and unit shares in compact mode
+A-2    ``make base-digest`` in the release run, and ``make base-digest-fault``
+A-3    each level's own sign-off and verdict, and the compact's start utilization in
+       the floorplan check
+A-4    ``make views-compact``, whose check fails on revision 1's models
+A-5    sign-off's die-area goal, and ``die_outline`` and ``die_area`` in the floorplan
+       check
+=====  =============================================================================
+
 The ECO itself has four checks of its own, beside sign-off's equivalence, frozen and timing
 checks. ``eco/functions.py`` evaluates the next-state function of every register of revision
 1's netlist and of the patched RTL's netlist over 16,384 random states, with half of them
