@@ -29,6 +29,10 @@ r17  gate levels on the trunk   signoff  +0.001    0         met        0       
 r18  release 1.2, scenes, ECO   signoff  +0.036    0         met        0         0       843,793
 r19  metal revision 1 layouts   signoff  +0.036    0         met        0         5, 0    843,793
 r20  release 1.3, metal rev. 1  signoff  +0.036    0         met        0         0       843,793
+r21  region budget of r18       finish   n/a       n/a       n/a        n/a       n/a     843,793
+r22  compact trials, 85%, 90%   groute   -0.79     -48.0     n/a        0         n/a     n/a
+r23  compact layout at 85%      signoff  +0.048    0         met        0         0       837,615
+r24  release 1.4, compact       signoff  +0.048    0         met        0         0       837,615
 ===  =========================  =======  ========  ========  =========  ========  ======  ==========
 
 Area is the design area that the flow reports after placement repair (r01, r02), at the end
@@ -53,3 +57,9 @@ corners.
 r19 and r20 are metal revision 1, made on r18's finished database with spare cells and new
 wires alone, so their area is r18's. r19's figures are its second layout's sign-off, whose DRC
 found five spacing faults that its fourth layout no longer had (run record).
+
+r21 to r23 are the compact layout of revision 1's function, in a die of 85% of the base's. r21
+measures r18's cells by region, and r22's figures are the 85% trial's on global-route wires
+(the 90% trial read -0.64 ns and -46.8 ns). r23 passed every sign-off check but the record,
+which had no row for the new level yet. r24 is the release run of all three levels, whose compact
+layout is r23's byte for byte.

@@ -14,6 +14,21 @@ crx,setup_slack_ns,0.036132
 crx,synth_cells,27836
 crx,timed_endpoints,15174
 crx,wire_length_um,1.66097e+06
+crx_compact,bench_latency_cycles,10
+crx_compact,bench_symbols_per_cycle,4
+crx_compact,cell_area_um2,509554
+crx_compact,core_area_um2,1.14023e+06
+crx_compact,die_area_um2,1.20325e+06
+crx_compact,excepted_endpoints,938
+crx_compact,exceptions,21
+crx_compact,hold_slack_ns,0.00734
+crx_compact,max_delays_ns,62.221
+crx_compact,period_ns,7.407
+crx_compact,power_mw,43.82
+crx_compact,setup_slack_ns,0.047995
+crx_compact,synth_cells,28023
+crx_compact,timed_endpoints,15184
+crx_compact,wire_length_um,1.54769e+06
 crx_eco1,bench_latency_cycles,10
 crx_eco1,bench_symbols_per_cycle,4
 crx_eco1,cell_area_um2,515732

@@ -12,7 +12,30 @@ with four kit SRAMs, built by our own Yosys and OpenROAD Tcl flow driven by make
 
 ![revision 1](runs/crx_eco1.png)
 
-**Release 1.3 (metal revision 1): signed off.** Release 1.3 is release 1.2's layout with two
+![compact layout](runs/crx_compact.png)
+
+**Release 1.4 (compact layout): signed off.** Release 1.4 adds a second layout of revision 1's
+function, the compact layout (level `crx_compact`), in a die of 2,452.80 x 490.56 um, 84.93% of
+the base's 1,416,823 um2. It has the same registers, ports and pin order as revision 1, and its
+own floorplan and placement scripts and settings (`flow/compact/`). Every other stage uses the
+base's scripts, which take their figures from the database. The outline was chosen from a region
+budget of r18 (r21) and trial placements at 85% and 90% (r22). The release run r24 was made from
+commit 3cd2d0e in a fresh clone with an empty build folder, with `make signoff
+SIGNOFF_FLAGS=--record`. It rebuilt the base and held it to the committed digest of r18's layout,
+built revision 1 and the compact layout, and signed off all three levels. Each level's verdict
+stands apart:
+
+| level | layout | sign-off in r24 | own checks in r24 |
+|---|---|---|---|
+| `crx` | release 1.2, the base | `SIGNOFF PASS`, 29 checks | 7 of 7, and the base digest |
+| `crx_eco1` | release 1.3, metal revision 1 | `SIGNOFF PASS`, 31 checks | 8 of 8, `eco1-kept`, `eco1-links` |
+| `crx_compact` | release 1.4, the compact layout | `SIGNOFF PASS`, 29 checks | 8 of 8, with the floorplan check in compact mode |
+
+`make views` passes on revision 1 and `make views-compact` on the compact layout, at every port
+group and corner. It is recorded in `runs/r24-release.rst` and `runs/signoff.csv`. Two layouts
+are handed off, revision 1 and the compact layout, and a chip uses one of them.
+
+Release 1.3 (metal revision 1) is release 1.2's layout with two
 functions added in metal alone. `CAR_LIMITS` (0x00C) holds a sticky flag for each end of the
 actuator command's range, set in every cycle in which the carrier loop clamps the command and
 cleared by its own read, so software that polls every few milliseconds sees an excursion shorter
@@ -27,8 +50,8 @@ off both the base and revision 1, then `make views` and the integration tables. 
 `SIGNOFF PASS` for `crx` (29 checks) and for `crx_eco1` (31 checks, the frozen check and the
 goals of zero changed cells among them), with nothing pending. The project's own checks pass on
 both (seven on the base, eight on revision 1), and so does the views check of revision 1 at
-every port group and corner. It is recorded in `runs/r20-release.rst` and `runs/signoff.csv`.
-The layout handed off is revision 1.
+every port group and corner. It is recorded in `runs/r20-release.rst`, and r24 signed it off
+again with the same figures.
 
 Release 1.2 (run r18, commit 2d1c6c6) is revision 1's base. `make gds` still rebuilds its layout
 bit for bit, and its sign-off (`signoff/crx.toml`) passes with its recorded figures. Release 1.1
@@ -73,6 +96,42 @@ to 19 ps. The new wires couple to a few clock nets beside them: the stage-9 gate
 launches `act_cmd`, and the `pclk` tree of the APB bridge, whose mean arrival the APB port
 budgets count from. The loop-filter figure lost 27 ps to the ID decode's wire beside the
 integrator's adder. `runs/r20-release.rst` traces each change to its nets.
+
+The compact layout's targets, from its sign-off in r24, beside release 1.3's from r20. Every
+target of 1.3 holds for it at the same corners, OCV and uncertainty. Its own outline replaces
+the 53% start, and its die area is a goal of its own limits.
+
+| target | specification | compact layout (r24) | release 1.3 (r20) |
+|---|---|---|---|
+| clock `clk`, setup | 135 MHz at the slow corner, 5% OCV, 220 ps uncertainty | met, WNS +0.048 ns (typical +1.437, fast +2.079) | met, WNS +0.036 ns |
+| hold | met at every corner and mode, 50 ps uncertainty | met, +0.0073 ns worst, at the fast corner in both modes (open items) | met, +0.030 ns |
+| power | at most 50.0 mW on the workload | 43.82 mW, 8.36 mW of it in 924 clock buffers | 44.66 mW, 8.52 mW in 958 |
+| loop-filter update | one cycle | +0.516 ns register to register into the carrier integrator (`loop_filter_slack`) | +0.299 ns |
+| latency, throughput | at most 10 cycles, four symbols per cycle | 10 on the RTL and the netlist, 4.0 symbols per cycle | the same |
+| outline | 5:1, at most 1,275,140 um2 (90% of the base), aimed at 85% | 2,452.80 x 490.56 um, 1,203,246 um2 (84.93%), 5.000:1 | 2,661.60 x 532.32 um |
+| pins | the base's edges and order | as the base, on shorter edges (floorplan check) | as specified |
+| static IR drop | 3% per rail | 0.095% (1.14 mV) | 0.095% (1.14 mV) |
+| clock slew, port skew | 150 ps at the typical corner, port registers at most 0.5 ns from the mean | 100.3 ps worst, 0.079 ns | 135.2 ps, 0.163 ns |
+| `clk` insertion | mean at most 2.5 ns at the slow corner | 1.88 ns (1.60 to 2.34 ns), typical 1.19, fast 0.80 (views check) | 1.94 ns |
+| clock-tree power | at most release 1.2's 8.51 mW | 8.36 mW | 8.52 mW |
+| DRC, LVS | clean | 0 markers, LVS clean | 0 markers, LVS clean |
+| coverage, mutants | 90% of lines and branches, 85% and 70% of mutants | 100% and 99.6%, 96.7% and 85% (patched bench, the same four survivors) | 100% and 99.6%, 96.7% and 85% |
+| scan | full scan with clock gating | 2,935 flops in 8 chains (411 to 86), shift checked through every chain, 22 spare flops off the chains | 2,935 flops in 8 chains |
+| regions (release 1.4) | each region at most 72%, latency-free units at least 85% in the band, lanes at least 95% east | band 69.4%, east 64.5%, strip 57.8%; 90.2% in the band, 98.2% east (floorplan check) | band 54.8%, east 52.4%, strip 45.0% (r18) |
+
+The compact layout's area figures against release 1.3's:
+
+| figure | compact layout (r24) | release 1.3 (r20) |
+|---|---|---|
+| die | 1,203,246 um2 | 1,416,823 um2 |
+| core | 2,432.64 x 468.72 um, 1,140,227 um2 | 2,641.44 x 510.30 um, 1,347,927 um2 |
+| starting utilization | 62.7% | 52.9% |
+| routed cell area | 509,554 um2 | 515,732 um2 |
+| utilization after routing | 73.5% | 62.6% |
+| repair and hold buffers | 5,401, 4.34 mW | 5,921, 4.78 mW |
+| routed wire length | 1.548 m | 1.661 m |
+| spare groups | 22 (286 cells) | 38 (494 cells) |
+| power by class: scan flops, logic, clock tree, buffers | 19.16, 11.61, 8.36, 4.34 mW | 19.31, 11.71, 8.52, 4.78 mW |
 
 Sign-off's power figure leaves the four SRAMs out, because the kit's SRAM Liberty gives zero
 internal power. Estimated from the kit's datasheets and the workload's enables, their access
@@ -120,6 +179,12 @@ layout carries 38 groups of spare cells (gates, an inverter, a buffer, a mux and
 each) for fixes in metal alone, listed in the integration notes with the 23 that revision 1
 joined.
 
+`make views-compact` writes the same set of views for the compact layout into
+`build/crx_compact/views/`, from its finished database and its own sign-off SPEF. Every LEF,
+netlist, timing model and SDC names its layout in its header, because both layouts are the cell
+`crx`, and the views check fails a model that names another layout. The compact layout carries
+22 spare groups.
+
 ## Building and testing
 
 Tools needed: the `signoff` command (the project's sign-off), Yosys with `read_slang`, OpenROAD
@@ -131,7 +196,11 @@ stream files are read at run time). `build/` may be a link to a cache folder.
 |---|---|
 | `make ci` | the test command: model self-checks and case check, the placeholder scan of the documents, the reset-domain check, `signoff run --only lock,design,bench,coverage,mutants`, revision 1's patched copy with its model and case checks and `signoff run signoff/crx_eco1.toml --only lock,design,bench`, the flow through placement with its checks, and `signoff run --early` on the placed database, then the same for the compact layout (`make compact-place`, `make compact-flow-ci`, `signoff run signoff/crx_compact.toml --early`) |
 | `make gds` | synthesis, floorplan, scan, power grid, placement, clock tree, routing, the ECO stage, fill and GDS |
-| `make signoff` | `make gds` and `make eco1`, the whole `signoff run` on `crx` and on `crx_eco1`, then the project's own checks on both (`make checks`, `make checks-eco1`), `make eco1-kept` and `make eco1-links` |
+| `make signoff` | `make gds`, the base digest (`make base-digest`), `make eco1` and the compact layout's flow (`make compact`, beside the others), the whole `signoff run` on `crx`, `crx_eco1` and `crx_compact`, then the project's own checks on all three (`make checks`, `make checks-eco1`, `make checks-compact`), `make eco1-kept` and `make eco1-links` |
+| `make compact` | the compact layout's flow into `build/crx_compact/`, from revision 1's patched copy: its own floorplan and placement (`flow/compact/`), then the base's scripts for the power grid, clock tree, routing, the ECO stage, fill and GDS. `make compact-place` and the other `compact-STAGE` targets stop at a stage, and `COMPACT_OUTLINE` and `COMPACT_BUILD` set a trial outline and folder |
+| `make base-digest` | compares the finished base with `eco/base_layout.digest`, the digest of r18's layout; `make base-digest-fault` must see it fail on a copy moved by one site |
+| `make region-budget` | cell area by region and unit of `REGION_DATABASE`, and the same cells on the outlines in `REGION_OUTLINES` |
+| `make congestion-map` | the global router's usage per gcell of `CONGESTION_DATABASE`, as a picture and a summary |
 | `make eco1` | metal revision 1: the patched copy (`make eco-src`), its synthesis, and the ECO on the base's finished database (`eco/metal1.tcl`) into `build/crx_eco1/` |
 | `make eco-src` | copies the frozen RTL, model, bench and cases to `build/crx_eco1/src` and applies `eco/rev1.patch` |
 | `make eco-bench` | `signoff run signoff/crx_eco1.toml --only lock,design,bench` on the patched copy |
@@ -157,7 +226,7 @@ stream files are read at run time). `build/` may be a link to a cache folder.
 | `make cellcount` | synthesis at each interpolator order |
 
 Each flow stage writes its database under `build/crx/STAGE/` (revision 1's under
-`build/crx_eco1/`) and reruns only when the content of its inputs changes. `THREADS` (default 4) and `BACKEND_THREADS` (default 8, clock tree,
+`build/crx_eco1/`, the compact layout's under `build/crx_compact/`) and reruns only when the content of its inputs changes. `THREADS` (default 4) and `BACKEND_THREADS` (default 8, clock tree,
 routing and ECO) pin the thread counts, since the router's result depends on them.
 
 The design is flat, so sign-off's flat timing across a hierarchy does not apply.
@@ -169,9 +238,35 @@ the interface specification (ports, register map, requests that meet, resets), t
 clocking plan, the integration notes, the design review table and the verification summary. The
 specification and the interface give revision 1 beside revision 0. `runs/` holds the run table
 and a record of each run that decided something, and `runs/crx_eco1.png` draws revision 1's new
-wires (yellow) and joined spares (magenta) over the layout.
+wires (yellow) and joined spares (magenta) over the layout. `runs/crx_compact.png` is the compact
+layout with its clock trunk (white) and taps (cyan), and the floorplan document has a section on
+it.
 
 ## Open items
+
+Nothing is pending at any level. These are the figures that are thin, the checks that were not
+run and the weaknesses found, for each release.
+
+Compact layout (release 1.4):
+
+- Hold at the fast corner is met by 7.3 ps (r18 and release 1.3: 30 ps), on a scan link inside
+  lane 0's middle interpolator whose capture gate took two of the ECO stage's useful-skew
+  buffers. The ECO stage is the base's, whose hold margin of 30 ps held before its routing pass
+  (+17 ps after its repair), and it was not changed for one layout (r23).
+- The plan kept the carrier path east of the north SRAM row. r18 already places the timing,
+  carrier and marker loops in the band, and the compact layout does the same (80% to 92% of
+  their logic), so the stage-5 to stage-6 crossing runs from the lanes into the band in both.
+  Its longest register pair is 1,252 um against r18's 1,345 um (r21, r23).
+- The band is the densest region, at 69.4% after routing against the check's bound of 72%.
+- The latency-free units are in the band because the placer puts them there, not by a
+  constraint. An inclusive placement region made the placer diverge (r22, t3), and the floorplan
+  check holds the result instead.
+- The spare grid at the base's pitch gives 22 groups, since the shorter core holds three grid
+  rows where the base held four.
+- The digest of the base does not cover its tracks, GCell grid, regions and properties, and it
+  names chunks by index, so one line added early in a section marks every later chunk.
+
+Metal revision 1 (release 1.3) and the base (release 1.2):
 
 - Release 1.2's APB bridge, frozen since, serves a transfer that its `pclk` half starts in the
   same edge at which a one-cycle `rst_n` pulse reaches it, and then ends the transfer with
