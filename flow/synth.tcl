@@ -49,6 +49,9 @@ setundef -zero
 # logic for delay
 # ABC maps with a delay target of the clk period and adds no buffers.
 set clk_period_ps 7407
+if {[info exists ::env(CLK_PERIOD_PS)] && $::env(CLK_PERIOD_PS) ne ""} {
+  set clk_period_ps $::env(CLK_PERIOD_PS)
+}
 set constr_file $out_dir/abc.constr
 set constr [open $constr_file w]
 puts $constr "set_driving_cell sg13g2_buf_4"

@@ -1,10 +1,15 @@
-# Settings of the compact layout, on top of the base's
+# Settings of the compact layout and the 150 MHz speed grade, on top of the base's
 source [file dirname [info script]]/../settings.tcl
 
+set derivative [expr {[info exists ::env(DERIVATIVE)] && $::env(DERIVATIVE) ne "" ? $::env(DERIVATIVE) : "compact"}]
+if {$derivative ni {compact crx_150}} {
+  error "unknown derivative $derivative"
+}
+
 # outline
-# The die is 5:1 on the site grid. COMPACT_OUTLINE gives a trial outline as
-# die width and height in um.
-set compact_outline {2452.80 490.56}
+# The compact die is 5:1 on the site grid, and the speed grade keeps revision
+# 1's die. COMPACT_OUTLINE gives a trial outline as die width and height in um.
+set compact_outline [dict get {compact {2452.80 490.56} crx_150 {2661.60 532.32}} $derivative]
 if {[info exists ::env(COMPACT_OUTLINE)] && $::env(COMPACT_OUTLINE) ne ""} {
   set compact_outline $::env(COMPACT_OUTLINE)
 }
@@ -19,5 +24,5 @@ set place_density_margin 0.07
 # floorplan check
 # The start utilization is the chosen outline's, the synthesized cells and
 # SRAMs over the core. The density bound holds in each region on its own.
-set compact_start_utilization 0.627
+set compact_start_utilization [dict get {compact 0.627 crx_150 0.53} $derivative]
 set compact_region_density 0.72
