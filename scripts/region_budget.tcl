@@ -110,7 +110,9 @@ if {[info exists ::env(CELLS)] && $::env(CELLS) ne ""} {
   set file [open $::env(CELLS) w]
   set die [$block getDieArea]
   puts $file [format "die %.2f %.2f %.2f %.2f" {*}[lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] { expr {double($value) / $dbu} }]]
-  foreach box [concat $north $south] {
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
     puts $file [format "macro %.2f %.2f %.2f %.2f" {*}[lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] { expr {double($value) / $dbu} }]]
   }
   foreach cell $cells {

@@ -8,6 +8,33 @@ buffer_ports
 
 # global placement
 set block [ord::get_db_block]
+
+# loop regions
+# The speed grade holds its loops by inclusive regions, each drawn clear of
+# the SRAMs and their halos.
+if {[llength $loop_regions]} {
+  source [file dirname [info script]]/units.tcl
+  set dbu [$block getDbUnitsPerMicron]
+  set groups {}
+  foreach {name box include exclude} $loop_regions {
+    set region [odb::dbRegion_create $block $name]
+    $region setRegionType INCLUSIVE
+    odb::dbBox_create $region {*}[lmap value $box { expr {round($value * $dbu)} }]
+    dict set groups $name [odb::dbGroup_create $region $name]
+    lappend patterns $name $include $exclude
+  }
+  set members [dict create]
+  foreach inst [$block getInsts] {
+    set group [crx_group_of $inst $patterns]
+    if {$group ne "none"} {
+      [dict get $groups $group] addInst $inst
+      dict incr members $group
+    }
+  }
+  dict for {name count} $members {
+    puts "region $name: $count cells"
+  }
+}
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
 set row_area 0.0
 foreach row [$block getRows] {

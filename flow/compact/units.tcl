@@ -37,3 +37,51 @@ proc crx_unit_of {inst {depth 0}} {
   dict set ::unit_cache $name $unit
   return $unit
 }
+
+# Group of each cell for a placement region. Registers and clock gates go by
+# name (a list of group, include patterns and exclude patterns), any other cell
+# to a group when every load it reaches belongs to it.
+set ::group_cache [dict create]
+
+proc crx_group_of {inst groups {depth 0}} {
+  set name [$inst getName]
+  if {[dict exists $::group_cache $name]} {
+    return [dict get $::group_cache $name]
+  }
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    return none
+  }
+  if {[string match sg13g2_sdf* [$master getName]] || [string match sg13g2_*lgcp* [$master getName]]} {
+    set group none
+    foreach {candidate include exclude} $groups {
+      if {[llength [lmap pattern $include { expr {[string match $pattern $name] ? 1 : [continue]} }]]
+          && ![llength [lmap pattern $exclude { expr {[string match $pattern $name] ? 1 : [continue]} }]]} {
+        set group $candidate
+        break
+      }
+    }
+    dict set ::group_cache $name $group
+    return $group
+  }
+  if {$depth > 40} {
+    return none
+  }
+  set found {}
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+    set net [$iterm getNet]
+    if {[$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]]} {
+      lappend found none
+      continue
+    }
+    foreach load [$net getITerms] {
+      if {[$load isOutputSignal]} continue
+      lappend found [crx_group_of [$load getInst] $groups [expr {$depth + 1}]]
+    }
+  }
+  set found [lsort -unique $found]
+  set group [expr {[llength $found] == 1 ? [lindex $found 0] : "none"}]
+  dict set ::group_cache $name $group
+  return $group
+}
