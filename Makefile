@@ -474,11 +474,9 @@ corner-figures:
 
 integration-tables: pin-table scan-table clock-table model-table ir-table power-table
 	$(PYTHON) scripts/integration_figures.py splice doc/integration.rst $(TABLES_OUT)
-	$(PYTHON) scripts/integration_figures.py splice README.md $(TABLES_OUT)
 
 splice-tables:
 	$(PYTHON) scripts/integration_figures.py splice doc/integration.rst $(TABLES_OUT)
-	$(PYTHON) scripts/integration_figures.py splice README.md $(TABLES_OUT)
 
 # continuous integration, through placement
 flow-ci: place
