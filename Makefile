@@ -231,44 +231,54 @@ congestion-map:
 # base layout digest
 # The finished base is compared with the digest of r18's layout committed in
 # eco/, since revision 1 is made on it and its own sign-off only compares with
-# the base of the same run. DIGEST_OUT keeps the canonical text for a diff.
+# the base of the same run. DIGEST_OUT keeps the canonical text for a diff. A
+# digest is written only with DIGEST_RUN, the run that made the database.
 BASE_DIGEST := eco/base_layout.digest
 DIGEST_DB ?= $(BUILD)/finish/crx.odb
 DIGEST_OUT ?= $(BUILD)/digest
+DIGEST_RUN ?=
+LAYOUT_DIGESTS := base-digest
 
-.PHONY: base-digest base-digest-write base-digest-fault
+base-digest base-digest-write base-digest-fault: DIGEST_FILE = $(BASE_DIGEST)
+base-digest base-digest-write base-digest-fault: DIGEST_LAYOUT = base
 
-base-digest:
+.PHONY: $(LAYOUT_DIGESTS) $(LAYOUT_DIGESTS:=-write) $(LAYOUT_DIGESTS:=-fault)
+
+$(LAYOUT_DIGESTS):
 	@mkdir -p $(DIGEST_OUT)
-	@ODB=$(DIGEST_DB) DIGEST=$(BASE_DIGEST) TEXT=$(DIGEST_OUT)/layout.txt \
-	  $(OPENROAD) scripts/layout_digest.tcl > $(DIGEST_OUT)/base_digest.log 2>&1; status=$$?; \
-	  grep -E '^(PASS|FAIL) base-digest|^  base-digest' $(DIGEST_OUT)/base_digest.log \
-	    || { tail -3 $(DIGEST_OUT)/base_digest.log; echo "FAIL base-digest: no verdict, see $(DIGEST_OUT)/base_digest.log"; exit 1; }; \
+	@log=$(DIGEST_OUT)/$(subst -,_,$@).log; \
+	  ODB=$(DIGEST_DB) DIGEST=$(DIGEST_FILE) TEXT=$(DIGEST_OUT)/layout.txt DIGEST_NAME=$@ \
+	  $(OPENROAD) scripts/layout_digest.tcl > $$log 2>&1; status=$$?; \
+	  grep -E '^(PASS|FAIL) $@:|^  $@:' $$log \
+	    || { tail -3 $$log; echo "FAIL $@: no verdict, see $$log"; exit 1; }; \
 	  [ $$status -eq 0 ] || exit 1; \
-	  grep -q '^PASS base-digest' $(DIGEST_OUT)/base_digest.log || { echo "FAIL base-digest: no PASS verdict"; exit 1; }
+	  grep -q '^PASS $@:' $$log || { echo "FAIL $@: no PASS verdict"; exit 1; }
 
-base-digest-write:
+$(LAYOUT_DIGESTS:=-write):
 	@mkdir -p $(DIGEST_OUT)
-	@ODB=$(DIGEST_DB) DIGEST=$(BASE_DIGEST) TEXT=$(DIGEST_OUT)/layout.txt WRITE=1 \
-	  $(OPENROAD) scripts/layout_digest.tcl > $(DIGEST_OUT)/base_digest_write.log 2>&1 \
-	  || { tail -3 $(DIGEST_OUT)/base_digest_write.log; echo "FAIL base-digest-write: see $(DIGEST_OUT)/base_digest_write.log"; exit 1; }
-	@grep '^wrote ' $(DIGEST_OUT)/base_digest_write.log
+	@log=$(DIGEST_OUT)/$(subst -,_,$@).log; \
+	  ODB=$(DIGEST_DB) DIGEST=$(DIGEST_FILE) TEXT=$(DIGEST_OUT)/layout.txt WRITE=1 DIGEST_NAME=$@ \
+	  DIGEST_RUN=$(DIGEST_RUN) REGENERATE="make $@ DIGEST_DB=$(DIGEST_DB) DIGEST_RUN=$(DIGEST_RUN)" \
+	  $(OPENROAD) scripts/layout_digest.tcl > $$log 2>&1 \
+	  || { tail -3 $$log; echo "FAIL $@: see $$log"; exit 1; }; \
+	  grep '^wrote ' $$log
 
 # The comparison on a copy with every placed instance one site east. It must
-# fail, and name the instances.
-base-digest-fault:
+# fail in every chunk of the instances, and name them.
+$(LAYOUT_DIGESTS:=-fault):
 	@mkdir -p $(DIGEST_OUT)/fault
 	@rm -f $(DIGEST_OUT)/fault/crx.odb
 	@ODB=$(DIGEST_DB) OUT=$(DIGEST_OUT)/fault/crx.odb $(OPENROAD) scripts/move_one_site.tcl > $(DIGEST_OUT)/fault/move.log 2>&1 \
-	  || { tail -3 $(DIGEST_OUT)/fault/move.log; echo "FAIL base-digest-fault: no moved copy of $(DIGEST_DB)"; exit 1; }
+	  || { tail -3 $(DIGEST_OUT)/fault/move.log; echo "FAIL $@: no moved copy of $(DIGEST_DB)"; exit 1; }
 	@grep '^moved ' $(DIGEST_OUT)/fault/move.log
-	@if $(MAKE) --no-print-directory base-digest DIGEST_DB=$(DIGEST_OUT)/fault/crx.odb DIGEST_OUT=$(DIGEST_OUT)/fault \
-	  > $(DIGEST_OUT)/fault/base_digest.out 2>&1; then \
-	  cat $(DIGEST_OUT)/fault/base_digest.out; echo "FAIL base-digest-fault: the base moved by one site passes"; exit 1; \
+	@out=$(DIGEST_OUT)/fault/$(subst -,_,$(@:-fault=)).out; \
+	if $(MAKE) --no-print-directory $(@:-fault=) DIGEST_DB=$(DIGEST_OUT)/fault/crx.odb DIGEST_OUT=$(DIGEST_OUT)/fault \
+	  > $$out 2>&1; then \
+	  cat $$out; echo "FAIL $@: the $(DIGEST_LAYOUT) moved by one site passes"; exit 1; \
 	fi; \
-	grep -E '^FAIL base-digest: .* instances \(' $(DIGEST_OUT)/fault/base_digest.out \
-	  || { cat $(DIGEST_OUT)/fault/base_digest.out; echo "FAIL base-digest-fault: the moved instances were not found"; exit 1; }
-	@echo "PASS base-digest-fault: the base moved by one site fails the comparison"
+	grep -E '^FAIL $(@:-fault=): .* instances \([0-9]+ lines, digest [0-9]+, ([0-9]+) of \1 chunks differ' $$out \
+	  || { cat $$out; echo "FAIL $@: the moved instances were not found in every chunk"; exit 1; }
+	@echo "PASS $@: the $(DIGEST_LAYOUT) moved by one site fails the comparison"
 
 # hand-off views, each corner's timing model in a session of its own
 # The SPEF of each corner is sign-off's own extraction, so make signoff runs

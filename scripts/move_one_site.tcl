@@ -1,5 +1,5 @@
 # A copy of a finished database with every placed instance one site east, for
-# the base digest's fault test
+# the fault tests of the layout digests
 set db [odb::dbDatabase_create]
 odb::read_db $db $::env(ODB)
 set block [[$db getChip] getBlock]
