@@ -228,19 +228,25 @@ congestion-map:
 	  | tee $(CONGESTION_OUT)/summary.txt
 	@echo "congestion-map: $(CONGESTION_OUT)/congestion.png, database $(CONGESTION_DATABASE)"
 
-# base layout digest
+# layout digests
 # The finished base is compared with the digest of r18's layout committed in
 # eco/, since revision 1 is made on it and its own sign-off only compares with
-# the base of the same run. DIGEST_OUT keeps the canonical text for a diff. A
-# digest is written only with DIGEST_RUN, the run that made the database.
+# the base of the same run. The compact layout is compared with the digest of
+# r24's, since the speed grade shares its floorplan and placement scripts.
+# DIGEST_OUT keeps the canonical text for a diff. A digest is written only with
+# DIGEST_RUN, the run that made the database.
 BASE_DIGEST := eco/base_layout.digest
+COMPACT_DIGEST := eco/compact_layout.digest
 DIGEST_DB ?= $(BUILD)/finish/crx.odb
 DIGEST_OUT ?= $(BUILD)/digest
 DIGEST_RUN ?=
-LAYOUT_DIGESTS := base-digest
+LAYOUT_DIGESTS := base-digest compact-digest
 
 base-digest base-digest-write base-digest-fault: DIGEST_FILE = $(BASE_DIGEST)
 base-digest base-digest-write base-digest-fault: DIGEST_LAYOUT = base
+compact-digest compact-digest-write compact-digest-fault: BUILD = $(COMPACT_BUILD)
+compact-digest compact-digest-write compact-digest-fault: DIGEST_FILE = $(COMPACT_DIGEST)
+compact-digest compact-digest-write compact-digest-fault: DIGEST_LAYOUT = compact layout
 
 .PHONY: $(LAYOUT_DIGESTS) $(LAYOUT_DIGESTS:=-write) $(LAYOUT_DIGESTS:=-fault)
 

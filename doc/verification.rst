@@ -345,8 +345,12 @@ and status, block pins, nets with their connections, every wire entry for entry 
 wires), sorted by name, and compares the SHA-256 of each section and of each chunk of 1,000
 lines with ``eco/base_layout.digest``. A missing file, an unparsed line or a section of another
 length fails it. ``make base-digest-fault`` moves every instance of a copy one site (0.48 um)
-east and must see the comparison fail, which it does in all 88 chunks of the instances. The
-digest does not cover the tracks, GCell grid, regions, properties or the cells' own layouts.
+east and must see the comparison fail, which it does in all 88 chunks of the instances.
+The compact layout is held to r24's in the same way by ``make compact-digest`` and
+``eco/compact_layout.digest``, because the speed grade shares its floorplan and placement
+scripts. It passes on r24's database and on r23's, which is the same file, and its fault case
+``make compact-digest-fault`` fails on r24's in all 71 chunks of the instances. Neither digest
+covers the tracks, GCell grid, regions, properties or the cells' own layouts.
 
 The findings of the compact derivative's review (design review, compact derivative) are each
 held by a run or a check:

@@ -199,6 +199,7 @@ stream files are read at run time). `build/` may be a link to a cache folder.
 | `make signoff` | `make gds`, the base digest (`make base-digest`), `make eco1` and the compact layout's flow (`make compact`, beside the others), the whole `signoff run` on `crx`, `crx_eco1` and `crx_compact`, then the project's own checks on all three (`make checks`, `make checks-eco1`, `make checks-compact`), `make eco1-kept` and `make eco1-links` |
 | `make compact` | the compact layout's flow into `build/crx_compact/`, from revision 1's patched copy: its own floorplan and placement (`flow/compact/`), then the base's scripts for the power grid, clock tree, routing, the ECO stage, fill and GDS. `make compact-place` and the other `compact-STAGE` targets stop at a stage, and `COMPACT_OUTLINE` and `COMPACT_BUILD` set a trial outline and folder |
 | `make base-digest` | compares the finished base with `eco/base_layout.digest`, the digest of r18's layout; `make base-digest-fault` must see it fail on a copy moved by one site |
+| `make compact-digest` | compares the finished compact layout with `eco/compact_layout.digest`, the digest of r24's; `make compact-digest-fault` must see it fail on a copy moved by one site |
 | `make region-budget` | cell area by region and unit of `REGION_DATABASE`, and the same cells on the outlines in `REGION_OUTLINES` |
 | `make congestion-map` | the global router's usage per gcell of `CONGESTION_DATABASE`, as a picture and a summary |
 | `make eco1` | metal revision 1: the patched copy (`make eco-src`), its synthesis, and the ECO on the base's finished database (`eco/metal1.tcl`) into `build/crx_eco1/` |
@@ -263,8 +264,9 @@ Compact layout (release 1.4):
   check holds the result instead.
 - The spare grid at the base's pitch gives 22 groups, since the shorter core holds three grid
   rows where the base held four.
-- The digest of the base does not cover its tracks, GCell grid, regions and properties, and it
-  names chunks by index, so one line added early in a section marks every later chunk.
+- The digests of the base and of the compact layout do not cover the tracks, GCell grid,
+  regions and properties, and they name chunks by index, so one line added early in a section
+  marks every later chunk.
 
 Metal revision 1 (release 1.3) and the base (release 1.2):
 
