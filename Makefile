@@ -196,6 +196,24 @@ grade-synth grade-place grade-groute grade-cts grade-route grade-eco grade-finis
 
 grade: grade-finish
 
+# The grade's pins, supply straps and size against revision 1's, from an
+# abstract of each finished database, or from LEF files given in
+# FOOTPRINT_REF_LEF and FOOTPRINT_LEF. footprint-fault moves a pin of a copy of
+# the reference by one routing track and must see the comparison fail.
+FOOTPRINT_REF ?= $(ECO_BUILD)/finish/crx.odb
+FOOTPRINT_DB ?= $(GRADE_BUILD)/finish/crx.odb
+FOOTPRINT_REF_LEF ?=
+FOOTPRINT_LEF ?=
+FOOTPRINT_FAULT_PINS ?= 'smp_i[0]' 'act_cmd[0]'
+
+.PHONY: footprint footprint-fault
+
+footprint:
+	@CHECK_FOOTPRINT_REF=$(or $(FOOTPRINT_REF_LEF),$(FOOTPRINT_REF)) scripts/footprint.sh $(or $(FOOTPRINT_LEF),$(FOOTPRINT_DB))
+
+footprint-fault:
+	@scripts/footprint.sh --fault $(or $(FOOTPRINT_REF_LEF),$(FOOTPRINT_REF)) $(FOOTPRINT_FAULT_PINS)
+
 # continuous integration of the compact layout, through placement, with the
 # floorplan check held to the compact's outline and regions
 .PHONY: compact-flow-ci compact-check-floorplan
