@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # Runs the project's own checks on the newest database and netlist, and sums them up
-# usage: [CHECK_DATABASE=X.odb] [CHECK_NETLIST=X.v] [CHECK_FLOORPLAN=1] scripts/run_checks.sh
+# usage: [CHECK_DATABASE=X.odb] [CHECK_NETLIST=X.v] [CHECK_FLOORPLAN=1] [CHECK_FOOTPRINT=1 CHECK_FOOTPRINT_REF=R.odb] scripts/run_checks.sh
 check_name=checks
 source "$(dirname "$0")/check_common.sh"
 
@@ -13,6 +13,7 @@ summary=$checks/summary.txt
 list=(reset_domains: power_sources:"$database" scan_shift:"$database" reset_x:"$netlist" loop_filter_slack:"$database"
       clock_tree_figures:"$database" netlist_latency:"$netlist")
 [[ -z ${CHECK_FLOORPLAN:-} ]] || list+=(floorplan:"$database")
+[[ -z ${CHECK_FOOTPRINT:-} ]] || list+=(footprint:"$database")
 for check in "${list[@]}"; do
   name=${check%%:*}
   input=${check#*:}
