@@ -348,6 +348,23 @@ length fails it. ``make base-digest-fault`` moves every instance of a copy one s
 east and must see the comparison fail, which it does in all 88 chunks of the instances. The
 digest does not cover the tracks, GCell grid, regions, properties or the cells' own layouts.
 
+The 150 MHz grade must keep revision 1's footprint, so that a chip can take either macro.
+``make footprint`` writes a LEF abstract of each finished database as ``make views`` does and
+compares the grade's with revision 1's: the macro's ``SIZE``, ``ORIGIN``, ``CLASS`` and
+``FOREIGN``, and every pin's name, direction, use and ``PORT`` rectangles by layer, the
+TopMetal1 straps of ``VDD`` and ``VSS`` included. Obstructions are not compared, because the
+layout inside the core is new. A statement that the parser does not know inside a pin
+(``ANTENNAGATEAREA``, ``POLYGON``, ``MASK``) fails the check. ``FOOTPRINT_REF_LEF`` and
+``FOOTPRINT_LEF`` compare LEF files, such as the hand-off views, instead. On r24's finished
+databases revision 1 passes against itself, the base and its own hand-off abstract (249 pins,
+457 shapes, 210 of them on the supply pins), and the compact layout fails on its ``SIZE`` and
+248 of the 249 pins. ``make footprint-fault`` moves ``smp_i[0]`` one Metal2 track (0.48 um)
+along the north edge and ``act_cmd[0]`` one Metal3 track (0.42 um) along the east edge, each in
+a copy of the reference, and each copy must fail with the pin named. The grade's own checks run
+it with ``CHECK_FOOTPRINT=1`` and the reference database in ``CHECK_FOOTPRINT_REF``. The check
+does not see the GDS, and whether the layout's straps match its supply pins is left to the
+abstract check of ``make views``.
+
 The findings of the compact derivative's review (design review, compact derivative) are each
 held by a run or a check:
 
