@@ -61,7 +61,7 @@ for {set lane 0} {$lane < 4} {incr lane} {
   }
   crx_worst "stage 6 to 7, lane $lane" [crx_clocks $products] [crx_data $stage_7]
 }
-crx_worst "stage 7 to 8 (loop filter)" [all_registers -clock_pins] [crx_data u_carrier.integ*_reg]
+crx_worst "stage 7 to 8 (loop filter)" [all_registers -clock_pins] [crx_data {u_carrier.integ[*]_reg}]
 crx_worst "stage 8 to 9" [crx_clocks {u_carrier.integ*_reg u_carrier.prop_8*_reg}] \
   [crx_data {u_carrier.act_cmd*_reg u_carrier.at_high_reg u_carrier.at_low_reg}]
 crx_worst "flags to stage 8" [crx_clocks {u_carrier.at_high_reg u_carrier.at_low_reg}] [all_registers -data_pins]

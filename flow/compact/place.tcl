@@ -9,32 +9,6 @@ buffer_ports
 # global placement
 set block [ord::get_db_block]
 
-# loop regions
-# The speed grade holds its loops by inclusive regions, each drawn clear of
-# the SRAMs and their halos.
-if {[llength $loop_regions]} {
-  source [file dirname [info script]]/units.tcl
-  set dbu [$block getDbUnitsPerMicron]
-  set groups {}
-  foreach {name box include exclude} $loop_regions {
-    set region [odb::dbRegion_create $block $name]
-    $region setRegionType INCLUSIVE
-    odb::dbBox_create $region {*}[lmap value $box { expr {round($value * $dbu)} }]
-    dict set groups $name [odb::dbGroup_create $region $name]
-    lappend patterns $name $include $exclude
-  }
-  set members [dict create]
-  foreach inst [$block getInsts] {
-    set group [crx_group_of $inst $patterns]
-    if {$group ne "none"} {
-      [dict get $groups $group] addInst $inst
-      dict incr members $group
-    }
-  }
-  dict for {name count} $members {
-    puts "region $name: $count cells"
-  }
-}
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
 set row_area 0.0
 foreach row [$block getRows] {
@@ -50,6 +24,64 @@ foreach inst [$block getInsts] {
 set place_density [expr {min(0.95, $padded_area / $row_area + $place_density_margin)}]
 puts [format "placement density %.3f, padded cells %.1f%% of the rows" $place_density [expr {100 * $padded_area / $row_area}]]
 global_placement -timing_driven -density $place_density -pad_left $place_padding -pad_right $place_padding
+
+# loop regions
+# The global placer counts every fixed cell of the die inside each placement
+# region, so regions clear of the SRAMs still come out overfull. The speed
+# grade therefore moves each loop's registers and clock gates into its region
+# instead, keeping their arrangement from the first pass, and holds them there
+# while a second pass pulls the logic between them.
+if {[llength $loop_regions]} {
+  source [file dirname [info script]]/units.tcl
+  set dbu [$block getDbUnitsPerMicron]
+  set patterns {}
+  foreach {name box include exclude} $loop_regions {
+    lappend patterns $name $include $exclude
+  }
+  set anchors {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || !([string match sg13g2_sdf* [$master getName]] || [string match sg13g2_*lgcp* [$master getName]])} continue
+    set group [crx_group_of $inst $patterns]
+    if {$group ne "none"} {
+      dict lappend anchors $group $inst
+    }
+  }
+  set rows [lsort -command {apply {{a b} {expr {[[$a getBBox] yMin] - [[$b getBBox] yMin]}}}} [$block getRows]]
+  set row_height [[lindex $rows 0] getBBox]
+  set row_height [expr {[$row_height yMax] - [$row_height yMin]}]
+  set core_south [[lindex $rows 0] getBBox]
+  set core_south [$core_south yMin]
+  set site [[[lindex $rows 0] getSite] getWidth]
+  set fixed {}
+  foreach {name box include exclude} $loop_regions {
+    lassign [lmap value $box { expr {round($value * $dbu)} }] region_west region_south region_east region_north
+    set insts [dict get $anchors $name]
+    set xs [lmap inst $insts { lindex [$inst getLocation] 0 }]
+    set ys [lmap inst $insts { lindex [$inst getLocation] 1 }]
+    set west [tcl::mathfunc::min {*}$xs]
+    set east [expr {max([tcl::mathfunc::max {*}$xs], $west + 1)}]
+    set south [tcl::mathfunc::min {*}$ys]
+    set north [expr {max([tcl::mathfunc::max {*}$ys], $south + 1)}]
+    foreach inst $insts x $xs y $ys {
+      set width [[$inst getMaster] getWidth]
+      set new_x [expr {$region_west + double($x - $west) / ($east - $west) * ($region_east - $region_west - $width)}]
+      set new_y [expr {$region_south + double($y - $south) / ($north - $south) * ($region_north - $region_south - $row_height)}]
+      set row [lindex $rows [expr {int(round(($new_y - $core_south) / $row_height))}]]
+      set new_x [expr {int(round($new_x / $site)) * $site}]
+      $inst setLocation $new_x [[$row getBBox] yMin]
+      $inst setOrient [$row getOrient]
+      $inst setPlacementStatus FIRM
+      lappend fixed $inst
+    }
+    puts [format "region %s: %d registers and clock gates moved from %.0f..%.0f x %.0f..%.0f um" $name [llength $insts] \
+      [expr {double($west) / $dbu}] [expr {double($east) / $dbu}] [expr {double($south) / $dbu}] [expr {double($north) / $dbu}]]
+  }
+  global_placement -skip_initial_place -timing_driven -density $place_density -pad_left $place_padding -pad_right $place_padding
+  foreach inst $fixed {
+    $inst setPlacementStatus PLACED
+  }
+}
 estimate_parasitics -placement
 
 # scan chains
