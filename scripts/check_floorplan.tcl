@@ -2,15 +2,20 @@
 source [file dirname [info script]]/../flow/settings.tcl
 
 # FLOORPLAN_LAYOUT names the outline that the database must have. The compact
-# layout is held to the outline in its settings, never to a trial one that
-# COMPACT_OUTLINE gives.
+# layout and the speed grade are held to the outline in their settings, never
+# to a trial one that COMPACT_OUTLINE gives.
 set layout [expr {[info exists ::env(FLOORPLAN_LAYOUT)] && $::env(FLOORPLAN_LAYOUT) ne "" ? $::env(FLOORPLAN_LAYOUT) : "base"}]
-if {$layout ni {base compact}} {
-  error "FLOORPLAN_LAYOUT is $layout, expected base or compact"
+if {$layout ni {base compact crx_150}} {
+  error "FLOORPLAN_LAYOUT is $layout, expected base, compact or crx_150"
 }
-if {$layout eq "compact"} {
+if {$layout ne "base"} {
   unset -nocomplain ::env(COMPACT_OUTLINE)
+  set ::env(DERIVATIVE) $layout
   source [file dirname [info script]]/../flow/compact/settings.tcl
+  set loop_regions_boxes {}
+  foreach {name box include exclude} $loop_regions {
+    dict set loop_regions_boxes $name $box
+  }
 }
 read_db $::env(ODB)
 set block [ord::get_db_block]
@@ -42,20 +47,26 @@ result aspect [expr {abs($aspect - 5.0) <= 0.002}] [format "die %.2f x %.2f um, 
 if {$layout eq "base"} {
   result die_area [expr {$die_area >= 1416000 && $die_area <= 1417167}] [format "%.0f um2, frozen at 1,416,000 to 1,417,167" $die_area]
 } else {
-  # The compact outline is fixed in its settings and bounded by its locked limits.
+  # The outline is fixed in the settings and bounded by the locked limits.
   lassign $compact_outline outline_width outline_height
   result die_outline [expr {abs($die_width - $outline_width) < 0.001 && abs($die_height - $outline_height) < 0.001}] \
     [format "die %.2f x %.2f um, compact_outline %.2f x %.2f um" $die_width $die_height $outline_width $outline_height]
-  set limits [file normalize [file dirname [info script]]/../signoff/crx_compact.limits.toml]
+  set limits [file normalize [file dirname [info script]]/../signoff/[expr {$layout eq "compact" ? "crx_compact" : $layout}].limits.toml]
   set area_limit {}
+  set area_floor 0
   if {![catch {open $limits} file]} {
-    regexp {figure = "die_area_um2"\s*\nmax = ([0-9.]+)} [read $file] -> area_limit
+    set text [read $file]
+    regexp {figure = "die_area_um2"\s*\n(?:min = ([0-9.]+)\s*\n)?max = ([0-9.]+)} $text -> area_floor area_limit
     close $file
+    if {$area_floor eq ""} {
+      set area_floor 0
+    }
   }
   if {$area_limit eq ""} {
     result die_area 0 "no die_area_um2 goal read from $limits"
   } else {
-    result die_area [expr {$die_area <= $area_limit}] [format "%.0f um2, at most %.0f (die_area_um2 goal)" $die_area $area_limit]
+    result die_area [expr {$die_area >= $area_floor && $die_area <= $area_limit}] \
+      [format "%.0f um2, from %.0f to %.0f (die_area_um2 goal)" $die_area $area_floor $area_limit]
   }
 }
 set margins [list [um [expr {[$core xMin] - [$die xMin]}]] [um [expr {[$core yMin] - [$die yMin]}]] \
@@ -168,7 +179,7 @@ result keep_outs [expr {![llength $problems]}] [expr {[llength $problems] ? [joi
 # The compact layout's room is budgeted by region. Its latency-free logic is
 # placed in the band by design, and the interpolators and sample registers
 # stay east of the north row under the sample pins.
-if {$layout eq "compact"} {
+if {$layout ne "base"} {
   source [file dirname [info script]]/regions.tcl
   source [file dirname [info script]]/../flow/compact/units.tcl
   set regions [crx_regions $block $macro_halo]
@@ -201,10 +212,11 @@ if {$layout eq "compact"} {
       [format "%s%.1f%% of the %s's room of %.0f um2, at most %.0f%%" $unplaced_note [expr {100 * $density}] $region $room \
       [expr {100 * $compact_region_density}]]
   }
-  foreach {name units home share} {
-    band_units {u_snapshot u_trace u_tag_fifo u_regs u_apb} {band} 0.85
-    east_units {u_interp_bank u_sample_in} {east strip} 0.95
-  } {
+  set unit_checks {band_units {u_snapshot u_trace u_tag_fifo u_regs u_apb} {band} 0.85}
+  if {$layout eq "compact"} {
+    lappend unit_checks east_units {u_interp_bank u_sample_in} {east strip} 0.95
+  }
+  foreach {name units home share} $unit_checks {
     set inside 0.0
     set total 0.0
     foreach unit $units {
@@ -220,6 +232,49 @@ if {$layout eq "compact"} {
     result $name [expr {!$unplaced && $part >= $share}] \
       [format "%s%.1f%% of the logic of %s (%.0f um2) in the %s, at least %.0f%%" $unplaced_note [expr {100 * $part}] \
       [join $units {, }] $total [join $home { and }] [expr {100 * $share}]]
+  }
+}
+
+# loop regions
+# The speed grade's loops are placed by design. Each loop's registers and
+# clock gates must lie in its region, and its logic (every cell whose loads
+# all belong to the loop) near it, within the margin that repair and
+# legalization need.
+if {$layout ne "base" && [llength $loop_regions]} {
+  set patterns {}
+  foreach {name box include exclude} $loop_regions {
+    lappend patterns $name $include $exclude
+  }
+  set loop_area {}
+  foreach inst [$block getInsts] {
+    if {[crx_cell_class $inst] ne "logic" || ![$inst isPlaced]} continue
+    set group [crx_group_of $inst $patterns]
+    if {$group eq "none"} continue
+    set master [[$inst getMaster] getName]
+    set kind [expr {[string match sg13g2_sdf* $master] || [string match sg13g2_*lgcp* $master] ? "registers" : "logic"}]
+    set box [$inst getBBox]
+    lassign [dict get $loop_regions_boxes $group] region_west region_south region_east region_north
+    set x [um [expr {([$box xMin] + [$box xMax]) / 2}]]
+    set y [um [expr {([$box yMin] + [$box yMax]) / 2}]]
+    set margin $loop_region_margin
+    set where [expr {$x >= $region_west - $margin && $x <= $region_east + $margin
+      && $y >= $region_south - $margin && $y <= $region_north + $margin ? "inside" : "outside"}]
+    dict set loop_area $group $kind $where [expr {([dict exists $loop_area $group $kind $where] ? [dict get $loop_area $group $kind $where] : 0.0) \
+      + [um [$box getDX]] * [um [$box getDY]]}]
+  }
+  foreach {name box include exclude} $loop_regions {
+    set parts {}
+    foreach kind {registers logic} {
+      set inside [expr {[dict exists $loop_area $name $kind inside] ? [dict get $loop_area $name $kind inside] : 0.0}]
+      set outside [expr {[dict exists $loop_area $name $kind outside] ? [dict get $loop_area $name $kind outside] : 0.0}]
+      dict set parts $kind [expr {$inside + $outside > 0 ? $inside / ($inside + $outside) : 0.0}]
+      dict set parts ${kind}_area [expr {$inside + $outside}]
+    }
+    set share [dict get $loop_region_share $name]
+    result loop_$name [expr {[dict get $parts registers] >= 0.99 && [dict get $parts logic] >= $share}] \
+      [format "registers %.1f%% (%.0f um2, at least 99%%) and logic %.1f%% (%.0f um2, at least %.0f%%) within %.0f um of %s um" \
+      [expr {100 * [dict get $parts registers]}] [dict get $parts registers_area] [expr {100 * [dict get $parts logic]}] \
+      [dict get $parts logic_area] [expr {100 * $share}] $loop_region_margin [join $box { }]]
   }
 }
 

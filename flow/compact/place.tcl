@@ -94,6 +94,33 @@ repair_design -max_wire_length $max_wire_length
 detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 0.05 -sequence "unbuffer,sizeup,swap,buffer"
+
+# rebuffer chains
+# Repair can string dozens of single-fanout buffers on one side input and then
+# fail on it. Where it did, the chains go and repair runs again without
+# buffering.
+if {$remove_rebuffer_chains} {
+  set chained {}
+  foreach inst [$block getInsts] {
+    if {![string match rebuffer* [$inst getName]]} continue
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ne "SIGNAL"} continue
+      foreach other [[$iterm getNet] getITerms] {
+        if {[$other getInst] ne $inst && [string match rebuffer* [[$other getInst] getName]]} {
+          lappend chained [$inst getName]
+          break
+        }
+      }
+    }
+  }
+  set chained [lsort -unique $chained]
+  puts "rebuffer chains: [llength $chained] buffers"
+  if {[llength $chained]} {
+    remove_buffers {*}$chained
+    estimate_parasitics -placement
+    repair_timing -setup -setup_margin 0.05 -sequence "unbuffer,sizeup,swap"
+  }
+}
 detailed_placement
 optimize_mirroring
 global_connect

@@ -21,6 +21,9 @@ lassign $compact_outline die_urx die_ury
 set place_padding 1
 set place_density_margin 0.07
 
+# Placement repair strings long buffer chains on the speed grade's timing loop.
+set remove_rebuffer_chains [dict get {compact 0 crx_150 1} $derivative]
+
 # loop regions
 # Each entry is a name, a box in um, and the register and clock-gate name
 # patterns that it takes and leaves out. The speed grade places the carrier's
@@ -40,3 +43,8 @@ set loop_regions [dict get {
 # SRAMs over the core. The density bound holds in each region on its own.
 set compact_start_utilization [dict get {compact 0.627 crx_150 0.53} $derivative]
 set compact_region_density 0.72
+
+# The command stage's logic lies along the hop from stage 8 to the act_cmd
+# pins, so only its registers are held to its region.
+set loop_region_margin 100
+set loop_region_share {loops 0.75 command 0.0}
