@@ -165,8 +165,10 @@ GRADE_PATCH := grade/crx_150.patch
 GRADE_SDC := $(GRADE_BUILD)/constraints/crx_func.sdc
 GRADE_PERIOD := 6.666
 GRADE_SIGNOFF_OUT ?= build/signoff/crx_150
+GRADE_THREADS := 7
 GRADE_MAKE = $(MAKE) --no-print-directory COMPACT_BUILD=$(GRADE_BUILD) DERIVATIVE=crx_150 \
-  DERIVED_SRC=grade-src DERIVED_JSON=$(GRADE_BUILD)/src/design.json SDC=$(GRADE_SDC) CLK_PERIOD_PS=6666
+  DERIVED_SRC=grade-src DERIVED_JSON=$(GRADE_BUILD)/src/design.json SDC=$(GRADE_SDC) CLK_PERIOD_PS=6666 \
+  BACKEND_THREADS=$(GRADE_THREADS)
 
 .PHONY: grade grade-src grade-synth grade-place grade-groute grade-cts grade-route grade-eco grade-finish
 
@@ -195,6 +197,21 @@ grade-synth grade-place grade-groute grade-cts grade-route grade-eco grade-finis
 	@$(GRADE_MAKE) compact-$(patsubst grade-%,%,$@)
 
 grade: grade-finish
+
+# continuous integration of the grade, through placement, with the floorplan
+# check held to its outline and loop regions
+.PHONY: grade-flow-ci grade-check-floorplan grade-early checks-150 views-150
+
+grade-flow-ci: grade-place
+	IN_DB=$(GRADE_BUILD)/place/crx.odb SDC=$(GRADE_SDC) $(OPENROAD) flow/ci_checks.tcl
+	@$(MAKE) --no-print-directory grade-check-floorplan
+
+grade-check-floorplan:
+	FLOORPLAN_LAYOUT=crx_150 ODB=$(GRADE_BUILD)/place/crx.odb SYNTH_REPORT=$(GRADE_BUILD)/synth/cells.rpt \
+	  $(OPENROAD) scripts/check_floorplan.tcl
+
+grade-early:
+	signoff run signoff/crx_150.toml --early $(GRADE_BUILD)/place/crx.odb -j $(THREADS) --out build/signoff-early-150
 
 # The grade's pins, supply straps and size against revision 1's, from an
 # abstract of each finished database, or from LEF files given in
@@ -317,7 +334,8 @@ SIGNOFF_OUT ?= build/signoff/crx_eco1
 RUN ?= $(notdir $(VIEW_BUILD))
 MODEL_DIR ?= $(VIEWS_OUT)
 VIEW_LOGS ?= $(VIEWS_OUT)/check
-VIEW_SESSION = OUT_DIR=$(VIEWS_OUT) IN_DB=$(VIEW_BUILD)/finish/crx.odb RUN=$(RUN)
+VIEW_SDC ?= $(FUNC_SDC)
+VIEW_SESSION = OUT_DIR=$(VIEWS_OUT) IN_DB=$(VIEW_BUILD)/finish/crx.odb RUN=$(RUN) FUNC_SDC=$(VIEW_SDC)
 STA := sta -no_init -no_splash -exit
 
 .PHONY: eco1-picture eco1-links eco1-kept eco1-spares eco1-trace views views-check views-fault views-abstract-check power-table pin-table scan-table clock-table model-table ir-table corner-figures trunk-picture integration-tables splice-tables
@@ -387,6 +405,9 @@ views-check:
 
 views-compact:
 	@$(MAKE) --no-print-directory views VIEW_BUILD=$(COMPACT_BUILD) SIGNOFF_OUT=$(COMPACT_SIGNOFF_OUT) RUN=crx_compact
+
+views-150:
+	@$(MAKE) --no-print-directory views VIEW_BUILD=$(GRADE_BUILD) SIGNOFF_OUT=$(GRADE_SIGNOFF_OUT) RUN=crx_150 VIEW_SDC=$(GRADE_SDC)
 
 # The check on a copy of one corner's models with the late arcs of one pin
 # scaled. It must fail.
@@ -580,29 +601,13 @@ eco-bench: eco-src
 ci:
 	THREADS=$(THREADS) scripts/ci.sh
 
-# Sign-off from a clean checkout: the command on every level, then the
-# project's own checks, which run even when the command fails. The compact
-# layout's flow runs in the background while the base and revision 1 are
-# built and signed off.
-SIGNOFF_JOBS ?= 8
+# Sign-off from a clean checkout: every level's flow, the digests, the command
+# on every level and the project's own checks, in two lanes of pinned threads
+# (scripts/release.sh). Wall times by step go to build/release/times.txt.
 SIGNOFF_FLAGS ?=
 
-signoff: eco-src
-	@status=0; \
-	echo "compact: the compact layout's flow runs beside the base's, log $(COMPACT_BUILD).log"; \
-	$(MAKE) --no-print-directory compact > $(COMPACT_BUILD).log 2>&1 & compact=$$!; \
-	$(MAKE) --no-print-directory eco1 || { wait $$compact; exit 1; }; \
-	signoff run signoff/crx.toml -D build=$(BUILD) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
-	signoff run signoff/crx_eco1.toml -D base=$(BUILD) -D build=$(ECO_BUILD) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
-	wait $$compact || status=1; \
-	cat $(COMPACT_BUILD).log; \
-	signoff run signoff/crx_compact.toml -D build=$(COMPACT_BUILD) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) checks || status=1; \
-	$(MAKE) checks-eco1 || status=1; \
-	$(MAKE) checks-compact || status=1; \
-	$(MAKE) eco1-kept || status=1; \
-	$(MAKE) eco1-links || status=1; \
-	exit $$status
+signoff: eco-src grade-src
+	scripts/release.sh $(SIGNOFF_FLAGS)
 
 # The project's own checks, beside the sign-off command. Each takes the newest
 # database or netlist unless CHECK_DATABASE or CHECK_NETLIST names one.
@@ -671,6 +676,19 @@ checks-compact:
 	  CHECK_DATABASE=$(COMPACT_BUILD)/finish/crx.odb CHECK_NETLIST=$(COMPACT_BUILD)/finish/crx.v \
 	  CHECK_BASE_DATABASE= CHECK_SYNTH_REPORT=$(COMPACT_BUILD)/synth/cells.rpt \
 	  CHECK_FLOORPLAN=1 FLOORPLAN_LAYOUT=compact scripts/run_checks.sh
+
+# The speed grade's own checks, on its finished database and netlist, its own
+# sign-off extraction, its sources and SDC, with the floorplan check held to
+# its outline and loop regions and its footprint compared with revision 1's.
+GRADE_CHECKS ?= build/checks_150
+
+checks-150:
+	CHECK_BUILD=$(GRADE_BUILD) CHECK_OUT=$(GRADE_CHECKS) CHECK_SIGNOFF=$(GRADE_SIGNOFF_OUT) \
+	  CHECK_DESIGN=$(GRADE_BUILD)/src/design.json CHECK_CONFIG=signoff/crx_150.toml CHECK_SDC=$(GRADE_SDC) \
+	  CHECK_DATABASE=$(GRADE_BUILD)/finish/crx.odb CHECK_NETLIST=$(GRADE_BUILD)/finish/crx.v \
+	  CHECK_BASE_DATABASE= CHECK_SYNTH_REPORT=$(GRADE_BUILD)/synth/cells.rpt \
+	  CHECK_FLOORPLAN=1 FLOORPLAN_LAYOUT=crx_150 CHECK_FOOTPRINT=1 CHECK_FOOTPRINT_REF=$(ECO_BUILD)/finish/crx.odb \
+	  scripts/run_checks.sh
 
 # The flow's slack in every mode and corner against a sign-off run of the
 # same layout, on sign-off's SPEF and on the flow's own extraction.

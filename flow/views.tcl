@@ -3,6 +3,7 @@ source [file dirname [info script]]/settings.tcl
 set out_dir $::env(OUT_DIR)
 set check_dir $out_dir/check
 set view $::env(VIEW)
+set func_sdc [expr {[info exists ::env(FUNC_SDC)] && $::env(FUNC_SDC) ne "" ? $::env(FUNC_SDC) : "constraints/crx_func.sdc"}]
 
 # kit Liberty by corner
 # The SRAMs have no -40 C view, so their -55 C view stands in at the fast corner.
@@ -429,7 +430,7 @@ switch $view {
     # driver, which write_timing_model would put into every arc. Derates,
     # uncertainty, port budgets and loads are left to the top, which applies
     # them to the block as to any cell.
-    set file [open constraints/crx_func.sdc]
+    set file [open $func_sdc]
     set constraints [read $file]
     close $file
     set dropped {set_driving_cell|set_timing_derate|set_clock_uncertainty|set_load|set_input_delay|set_output_delay}
@@ -574,7 +575,7 @@ switch $view {
       without_warnings "read_spef -corner $corner" $out_dir/crx_$corner.spef
     }
     set ::clock_tree_built 1
-    set committed constraints/crx_$mode.sdc
+    set committed [expr {$mode eq "func" ? $func_sdc : "constraints/crx_$mode.sdc"}]
     without_warnings read_sdc $committed
 
     set file [open $committed]

@@ -12,6 +12,9 @@ signoff_out=${CHECK_SIGNOFF:-build/signoff/crx}
 design_json=${CHECK_DESIGN:-design.json}
 signoff_config=${CHECK_CONFIG:-signoff/crx.toml}
 floorplan_layout=${FLOORPLAN_LAYOUT:-base}
+func_sdc=${CHECK_SDC:-constraints/crx_func.sdc}
+clk_period=$(awk '$1 == "set" && $2 == "clk_period" { print $3 }' $func_sdc 2>/dev/null)
+export FUNC_SDC=$func_sdc
 kit=${PDK_ROOT:?PDK_ROOT is not set}/ihp-sg13g2/libs.ref
 cell_models=$kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v
 cell_primitives=$kit/sg13g2_stdcell/verilog/sg13g2_udp.v
@@ -33,8 +36,8 @@ fail() {
 }
 
 need_layout() {
-  [[ $floorplan_layout == base || $floorplan_layout == compact ]] \
-    || fail "FLOORPLAN_LAYOUT is $floorplan_layout, expected base or compact"
+  [[ $floorplan_layout == base || $floorplan_layout == compact || $floorplan_layout == crx_150 ]] \
+    || fail "FLOORPLAN_LAYOUT is $floorplan_layout, expected base, compact or crx_150"
 }
 
 need() {

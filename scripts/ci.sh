@@ -59,6 +59,13 @@ step compact-flow-ci make compact-flow-ci THREADS="$threads"
 step compact-early signoff run signoff/crx_compact.toml --early build/crx_compact/place/crx.odb -j "$threads" \
   --out build/ci/compact_early
 
+# 150 MHz grade through global placement, with its floorplan check and its
+# constraints and taps
+step grade-place make grade-place THREADS="$threads"
+step grade-flow-ci make grade-flow-ci THREADS="$threads"
+step grade-early signoff run signoff/crx_150.toml --early build/crx_150/place/crx.odb -j "$threads" \
+  --out build/ci/grade_early
+
 echo
 if [ $failed -gt 0 ]; then
   echo "failed steps: ${failures[*]}"

@@ -33,7 +33,9 @@ puts [format "cell_area_um2 %.0f" $cell_area]
 puts [format "macro_area_um2 %.0f" $macro_area]
 puts [format "synth_area_um2 %.0f" $synth_area]
 puts [format "start_utilization_pct %.2f" [expr {100.0 * $synth_area / $core_area}]]
-if {[info exists ::env(FLOORPLAN_LAYOUT)] && $::env(FLOORPLAN_LAYOUT) eq "compact"} {
+if {[info exists ::env(FLOORPLAN_LAYOUT)] && $::env(FLOORPLAN_LAYOUT) in {compact crx_150}} {
+  unset -nocomplain ::env(COMPACT_OUTLINE)
+  set ::env(DERIVATIVE) $::env(FLOORPLAN_LAYOUT)
   source [file dirname [info script]]/../flow/compact/settings.tcl
   set start_target $compact_start_utilization
 } else {

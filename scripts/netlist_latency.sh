@@ -9,6 +9,7 @@ netlist=${1:-$(newest_netlist)}
 limit=10
 liberty=$kit/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 need "$netlist" "$liberty" verilator yosys python3 "$design_json" "${sram_models[@]}"
+[[ $clk_period =~ ^[0-9]+\.[0-9]+$ ]] || fail "no clk period in $func_sdc"
 work=$checks/netlist_latency
 rm -rf $work/rtl $work/netlist
 mkdir -p $work $checks/models
@@ -34,7 +35,7 @@ run() {
     --timescale 1ns/1ps --top-module crx_tb --Mdir $work/$view -o crx_tb \
     $bench_files "$@" scripts/sg13g2_slgcp_1.v "${sram_models[@]}" > $work/$view.build.log 2>&1 \
     || { tail -5 $work/$view.build.log; fail "$view does not build, see $work/$view.build.log"; }
-  timeout 300 $work/$view/crx_tb +test=latency +period_ns=7.407 > $work/$view.log 2>&1
+  timeout 300 $work/$view/crx_tb +test=latency +period_ns=$clk_period > $work/$view.log 2>&1
   local status=$?
   grep -E '^(FIGURE|BENCH|latency)' $work/$view.log | sed "s/^/$view: /"
   [[ $status -eq 0 ]] || fail "$view latency run ended with status $status, see $work/$view.log"

@@ -26,7 +26,7 @@ foreach inst [$block getInsts] {
 }
 set clock_tree_built [expr {$largest_clock_net > 0 && $largest_clock_net <= 32}]
 set ::clock_tree_built $clock_tree_built
-read_sdc constraints/crx_func.sdc
+read_sdc [expr {[info exists ::env(FUNC_SDC)] ? $::env(FUNC_SDC) : "constraints/crx_func.sdc"}]
 source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 
 # parasitics
