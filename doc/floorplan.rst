@@ -344,3 +344,70 @@ the west pin to the core's centre at 1,226 um, and the H-tree ends in eight colu
 The spare groups stand at the base's pitch of 200 um by 32 rows. The shorter core holds three
 rows of the grid and twelve columns, and 22 of those points lie clear of the SRAMs, so the
 compact carries 22 groups (286 cells) where the base carries 38 (494 cells).
+
+150 MHz speed grade
+-------------------
+
+The speed grade (level ``crx_150``) is revision 1's function at a ``clk`` period of 6.666 ns on
+revision 1's footprint. Its floorplan and placement run the compact layout's scripts with the
+grade's settings (``DERIVATIVE=crx_150`` in ``flow/compact/settings.tcl``): the outline is the
+base's die of 2,661.60 x 532.32 um, and the same script that derives the compact's core from its
+die gives the base's core, rows, SRAM rows, pins and grid here. The footprint check compares
+the grade's abstract with revision 1's, pin for pin and strap for strap.
+
+What changes is where the loops sit. Since r11 the placer has put the timing, carrier and
+marker loops in the band beside the register file, because each has more wires to the register
+file than to the lanes. At 135 MHz that cost little, but at 6.666 ns the carrier's cycle from
+the lane products to the error sum crossed the strip (about 1.5 mm) and ``act_cmd`` left from
+the band. The grade places the loops by the data flow instead.
+
+Region budget
+~~~~~~~~~~~~~
+
+Moving the carrier and timing loops east takes about 41,700 um2 out of the band. On r18's
+finished figures the east region goes from 53.3% to about 60.9% and the band from 57.8% to about
+44.1% (logic, clock tree and spares over room, r25). Both stay under the 72% that the
+floorplan check allows, so the marker stays in the band with the latency-free logic, where its
+paths to the register file are short.
+
+Loop regions
+~~~~~~~~~~~~
+
+=========  ===============================  ==================================================
+region     box (um)                         contents
+=========  ===============================  ==================================================
+loops      x 1,780 to 2,100, y 110 to 420   carrier stages 7 and 8 with their configuration
+                                            copies, the timing loop and the NCO
+command    x 2,530 to 2,651, y 196 to 336   ``act_cmd``, the at-limit flags and their gate
+=========  ===============================  ==================================================
+
+The loops region sits at the centre of the lane bank, so the stage 6 to 7 hop from the farthest
+lane is about half the bank's length. The lane products (stage 6), the timing detector's
+registered error and the trace registers stay free, beside the lanes and the trace pipeline.
+
+The global placer can't hold these regions. It counts every fixed cell of the die, the SRAMs
+and their halos, inside each placement region, so a region clear of the SRAMs still comes out
+overfull and the placer diverges (as in r22). The placement script therefore runs a first
+global pass, moves each loop's registers and clock gates into its box with their arrangement
+from that pass scaled to fit, and holds them there through a second pass, which pulls the logic
+between them. The registers are free again for repair and legalization. The floorplan check
+holds every loop register within 100 um of its box and at least 75% of the loops' logic (cells
+whose loads all belong to the loop) within the same margin. The command stage's adder and
+saturation lie along the hop from stage 8 to the pins, so only its registers are held there.
+
+Hops
+~~~~
+
+=========================  ============================================================
+hop                        budget at 6.666 ns
+=========================  ============================================================
+stage 6 to 7               the lane products to the error sum and shifts, one cycle
+stage 8 to 9               the integrator and proportional term to the command sum (a
+                           28-bit add and 16-bit saturation) at the pins, one cycle
+flags to stage 8           ``at_high`` and ``at_low`` back to the integrator's clock-gate
+                           enable, one cycle
+``act_cmd`` out            2.446 ns from the mean clock arrival to the pins (4.0 ns port
+                           budget, 0.22 ns uncertainty)
+=========================  ============================================================
+
+The run records give each hop's slack and length at placement.
