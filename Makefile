@@ -196,6 +196,23 @@ grade-synth grade-place grade-groute grade-cts grade-route grade-eco grade-finis
 
 grade: grade-finish
 
+# The grade's patch again from a tree whose rtl/ holds the grade's sources
+# (GRADE_TREE), and the equivalence of every module it changes against
+# revision 1's, with its fault case
+.PHONY: grade-patch grade-formal grade-formal-fault grade-bench
+
+grade-patch: eco-src
+	grade/make_patch.sh $(GRADE_TREE) $(ECO_BUILD)/src
+
+grade-formal: grade-src
+	INTERP_ORDER=$(INTERP_ORDER) grade/formal.sh $(ECO_BUILD)/src $(GRADE_BUILD)/src $(GRADE_BUILD)/formal
+
+grade-formal-fault: grade-src
+	INTERP_ORDER=$(INTERP_ORDER) grade/formal.sh $(ECO_BUILD)/src $(GRADE_BUILD)/src $(GRADE_BUILD)/formal-fault fault
+
+grade-bench: grade-src
+	signoff run signoff/crx_150.toml --only lock,design,bench -j $(THREADS) --out build/bench-150
+
 # The grade's pins, supply straps and size against revision 1's, from an
 # abstract of each finished database, or from LEF files given in
 # FOOTPRINT_REF_LEF and FOOTPRINT_LEF. footprint-fault moves a pin of a copy of
