@@ -387,6 +387,32 @@ Everything else in this document holds for both revisions. The two flags are the
 registers. Each takes a spare scan flip-flop on the free-running ``clk`` tree, reset by the
 register file's reset and stitched into one of the seven ``clk`` chains.
 
+150 MHz speed grade
+-------------------
+
+The speed grade ``crx_150`` is revision 1's function with ``clk`` at 6.666 ns. Every port keeps
+the cycle timing of this document, and no stage boundary moves. The grade's RTL is revision 1's
+with a patch to ``rtl/`` that rewrites the logic inside single stages where the shorter period
+needs it, keeping every register and its name:
+
+=====  ===================  ====================================================================
+stage  unit                 change for 6.666 ns
+=====  ===================  ====================================================================
+8      ``crx_carrier``      both limit tests of the loop-filter update in carry-save form
+=====  ===================  ====================================================================
+
+At 7.407 ns each limit test subtracted the integrator and the shifted error from the limit in
+two adds in series, so the select waited for both. In the grade each test is the sign of one
+three-operand sum, reduced by a row of 3:2 compressors and added once, beside the update sum
+``s = I + ei``::
+
+    above = not sign(I + ei + ~lim_hi)        # s - lim_hi - 1 >= 0, that is s > lim_hi
+    below = sign(I + ei + ~lim_lo + 1)         # s - lim_lo < 0
+
+The +1 goes into the compressor's free carry bit. The update keeps the order of section Carrier
+recovery (``lim_hi`` first), and the hold still closes the integrator's clock gate, so the
+function is unchanged for every value of the limits, ``lim_lo > lim_hi`` included.
+
 Scan and test
 -------------
 

@@ -239,6 +239,31 @@ the interface specification now states this outcome (section Resets), and the be
 ``apb_pslverr`` in that first cycle only after a pulse that it saw low at fewer than four
 ``pclk`` edges.
 
+150 MHz speed grade
+-------------------
+
+The grade runs revision 1's bench, model and cases unchanged on its own sources
+(``build/crx_150/src``, revision 1's copy with the grade's patch). ``make grade-bench`` runs the
+sign-off command's lock, design and bench checks on them. On the first grade patch (stage 8 of
+the carrier) all three pass, with ``bench_symbols_per_cycle=4`` and ``bench_latency_cycles=10``
+in the report of that run (``build/bench-150``).
+
+A locked bench cannot gain a case for a rewritten module, so ``make grade-formal`` also proves
+every module that the patch changes equivalent to revision 1's. Both versions are elaborated
+with yosys under the same parameters, and every register is cut, so that its present state is
+a free input and its next-state function, reset included, is an output. Each clock gate's
+enable becomes an output too. The two are joined in a miter, which ``&cec`` in yosys-abc must
+prove constant. The proof is therefore combinational over every register value, not only the
+reachable ones. It needs the same registers under the same names on both sides, and a miter
+that cannot be built, a time-out (600 s) or an undecided proof fails.
+
+===============  ================================  =============================================
+module           ``make grade-formal``             ``make grade-formal-fault``
+===============  ================================  =============================================
+``crx_carrier``  equivalent, 409 inputs, 2,367     the compressor's sum against ``lim_hi`` with
+                 AND nodes, 2 s                    its first XOR made an OR fails, 2 s
+===============  ================================  =============================================
+
 Project checks
 --------------
 
