@@ -378,11 +378,14 @@ region     box (um)                         contents
 =========  ===============================  ==================================================
 loops      x 1,780 to 2,100, y 110 to 420   carrier stages 7 and 8 with their configuration
                                             copies, the timing loop and the NCO
-command    x 2,530 to 2,651, y 196 to 336   ``act_cmd``, the at-limit flags and their gate
+command    x 2,300 to 2,420, y 196 to 336   ``act_cmd``, the at-limit flags and their gate
 =========  ===============================  ==================================================
 
 The loops region sits at the centre of the lane bank, so the stage 6 to 7 hop from the farthest
-lane is about half the bank's length. The lane products (stage 6), the timing detector's
+lane is about half the bank's length. The command region stands about 230 um short of the
+``act_cmd`` pins rather than at them. With it at the pins (r26, t2), the routed layout had
+1.29 ns left on ``act_cmd`` out and missed the stage 8 to 9 hop by 0.24 ns, so the registers
+moved back along the hop until both had room. The lane products (stage 6), the timing detector's
 registered error and the trace registers stay free, beside the lanes and the trace pipeline.
 
 The global placer can't hold these regions. It counts every fixed cell of the die, the SRAMs

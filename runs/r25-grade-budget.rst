@@ -39,8 +39,8 @@ figures the east region goes from 53.3% to about 60.9% and the band from 57.8% t
 both well under the 72% that the floorplan check allows, so the marker can stay in the band
 with the latency-free logic. The loops go to a region at the centre of the lane bank
 (x 1,780 to 2,100 um, y 110 to 420 um) and the command stage (``act_cmd`` and the at-limit
-flags) to a region at the ``act_cmd`` pins (x 2,530 to 2,651 um, y 196 to 336 um). The floorplan
-document gives the same budget.
+flags) to a region at the ``act_cmd`` pins (x 2,530 to 2,651 um, y 196 to 336 um), which r26
+later moved 230 um back along the hop. The floorplan document gives the same budget.
 
 Trial t0: revision 1's RTL as it is
 -----------------------------------

@@ -1,6 +1,16 @@
 # Paths of the 150 MHz grade at placement: failing endpoints by unit and register, and the carrier's hops
+# SPEF names a routed database's extraction, whose clocks are propagated.
+set spef [expr {[info exists ::env(SPEF)] ? $::env(SPEF) : ""}]
+if {$spef ne ""} {
+  set ::clock_tree_built 1
+}
 source [file dirname [info script]]/../flow/load.tcl
-estimate_parasitics -placement
+if {$spef ne ""} {
+  read_spef $spef
+  set_case_analysis 0 [get_ports {scan_mode scan_en}]
+} else {
+  estimate_parasitics -placement
+}
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 

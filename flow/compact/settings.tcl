@@ -28,13 +28,13 @@ set remove_rebuffer_chains [dict get {compact 0 crx_150 1} $derivative]
 # Each entry is a name, a box in um, and the register and clock-gate name
 # patterns that it takes and leaves out. The speed grade places the carrier's
 # stages 7 and 8, the timing loop and the NCO at the centre of the lane bank,
-# and the command stage at the act_cmd pins.
+# and the command stage between them and the act_cmd pins.
 set loop_regions [dict get {
   compact {}
   crx_150 {
     loops {1780 110 2100 420} {u_carrier.* u_timing.*}
       {u_carrier.product* u_carrier.at_* u_carrier.u_gate_9* u_carrier.trace_* u_timing.trace_* u_timing.ted_error_6*}
-    command {2530 196 2651 336} {act_cmd* u_carrier.at_high* u_carrier.at_low* u_carrier.u_gate_9*} {}
+    command {2300 196 2420 336} {act_cmd* u_carrier.at_high* u_carrier.at_low* u_carrier.u_gate_9*} {}
   }
 } $derivative]
 
