@@ -516,3 +516,66 @@ and each finding below changed it. The run records r21 to r24 give the figures.
        on both track pitches, 2,452.80 x 490.56 um (1,203,246 um2, 84.93%), is in the
        settings.
      - Sign-off's die-area goal and the floorplan check's ``die_outline`` and ``die_area``.
+
+150 MHz speed grade review
+--------------------------
+
+The speed grade puts revision 1's function at 6.666 ns on revision 1's footprint, while the three
+135 MHz levels keep signing off. Its plan and the hand-off of release 1.4 were read for concrete
+failing cases. The run records r25 to r28 give the figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - F-1
+     - The README of release 1.4 had 311 lines, three pictures, two targets tables and the
+       history of every release, where a short README is asked for.
+     - medium
+     - The README gives the design, one picture, one targets table with a column for each
+       layout, the open items in brief and the commands in brief. The history moved to the
+       release notes, the area and power tables and the command list to the integration notes.
+     - The README as landed with each release.
+   * - F-2
+     - No record gave the wall time of ``make signoff``, and a fourth level could push a
+       release run past a working session.
+     - medium
+     - ``scripts/release.sh`` runs two lanes of pinned threads (base, revision 1 and the
+       compact at 8, the grade at 7) and writes each step's wall time.
+     - The release run's record, with the times by level and the total.
+   * - F-3
+     - The placer has put the timing, carrier and marker loops in the band since r11, so the
+       carrier's cycle crossed the strip twice and ``act_cmd`` left from the band.
+     - high
+     - The grade places the carrier's stages 7 and 8 with the timing loop at the centre of
+       the lane bank, and the command stage on the hop to the ``act_cmd`` pins. The placer
+       can't hold placement regions here, so the loops' registers are moved into their boxes
+       and held through a second global pass.
+     - r26 (trials), and the floorplan check's loop regions in ``crx_150`` mode.
+   * - S-1
+     - With the whole carrier at the east end, the stage 6 to 7 hop from lane 0 stays about
+       1.4 mm long and 0.7 ns short.
+     - high
+     - Stages 7 and 8 at the centre of the bank, stage 9 alone towards the pins.
+     - Stage 6 to 7 hop lane by lane and the stage 8 to 9 hop in r25 and r26, sign-off's setup.
+   * - S-2
+     - A one-sided clamp keyed by the error's sign returns 990 where revision 1 returns 500
+       (integrator 1,000, ``lim_hi`` written to 500, error -10), and the locked bench has no
+       such case.
+     - medium
+     - Both limit tests stay, in their order, each formed in carry-save form beside the sum.
+       Every changed module is proven equivalent to revision 1's with registers cut.
+     - ``make grade-formal`` and its fault case, the locked bench on the grade's RTL (r27).
+   * - S-3
+     - The footprint is fixed, and moving the loops east without a budget could take the east
+       region near the 72% that the floorplan check allows.
+     - medium
+     - The budget of r25 moves about 41,700 um2 east (east about 61%, band about 44% on r18's
+       figures) and leaves the marker in the band.
+     - r25, and the floorplan check's region densities on the grade's placed and finished
+       databases.

@@ -410,6 +410,27 @@ A-5    sign-off's die-area goal, and ``die_outline`` and ``die_area`` in the flo
        check
 =====  =============================================================================
 
+The findings of the speed grade's review and of the reading of release 1.4 (design review,
+150 MHz speed grade) are held the same way:
+
+=====  =============================================================================
+id     test or run
+=====  =============================================================================
+F-1    the README's own form, read at each release; the tables it gave up are in the
+       release notes and the integration notes
+F-2    ``make signoff`` writes each step's wall time to ``build/release/times.txt``,
+       and the release run's record gives them by level
+F-3    the loop regions of the grade's floorplan check (``loop_loops``,
+       ``loop_command``) on its placed and finished databases, and the hops of
+       ``scripts/grade_paths.tcl`` in r25 and r26
+S-1    the stage 6 to 7 hop lane by lane and the stage 8 to 9 hop in r25 and r26,
+       and sign-off's setup at the slow corner
+S-2    ``make grade-formal`` and ``make grade-formal-fault``, and the locked bench on
+       the grade's RTL (``make grade-bench``) and netlist (sign-off)
+S-3    the region budget of r25, and the floorplan check's region densities in
+       ``crx_150`` mode
+=====  =============================================================================
+
 The ECO itself has four checks of its own, beside sign-off's equivalence, frozen and timing
 checks. ``eco/functions.py`` evaluates the next-state function of every register of revision
 1's netlist and of the patched RTL's netlist over 16,384 random states, with half of them
