@@ -704,7 +704,7 @@ checks-150:
 	  CHECK_DESIGN=$(GRADE_BUILD)/src/design.json CHECK_CONFIG=signoff/crx_150.toml CHECK_SDC=$(GRADE_SDC) \
 	  CHECK_DATABASE=$(GRADE_BUILD)/finish/crx.odb CHECK_NETLIST=$(GRADE_BUILD)/finish/crx.v \
 	  CHECK_BASE_DATABASE= CHECK_SYNTH_REPORT=$(GRADE_BUILD)/synth/cells.rpt \
-	  CHECK_FLOORPLAN=1 FLOORPLAN_LAYOUT=crx_150 CHECK_FOOTPRINT=1 CHECK_FOOTPRINT_REF=$(ECO_BUILD)/finish/crx.odb \
+	  CHECK_FLOORPLAN=1 FLOORPLAN_LAYOUT=crx_150 CHECK_FOOTPRINT=1 CHECK_FOOTPRINT_REF=$(ECO_BUILD)/finish/crx.odb CHECK_LEVEL=crx_150 \
 	  scripts/run_checks.sh
 
 # The flow's slack in every mode and corner against a sign-off run of the

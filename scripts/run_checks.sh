@@ -23,11 +23,23 @@ for check in "${list[@]}"; do
   scripts/$name.sh $input > $log 2>&1
   status=$?
   verdict=$(grep -E "^(PASS|FAIL) $name:" $log | tail -1)
+  # A level's miss that signoff/pending lists as CHECK_LEVEL:name stays open
+  # rather than failing, and a listed check that passes fails, as in sign-off.
+  listed=""
+  if [[ -n ${CHECK_LEVEL:-} && -f signoff/pending ]]; then
+    listed=$(grep -E "^$CHECK_LEVEL:$name[[:space:]]" signoff/pending)
+  fi
   if [[ $status -eq 0 && $verdict == PASS* ]]; then
+    if [[ -n $listed ]]; then
+      verdict="FAIL $name: passes, but signoff/pending still lists $CHECK_LEVEL:$name"
+    fi
     echo "$verdict" | tee -a $summary
   else
     # A crash or a run that printed no verdict counts as a failure.
     [[ $verdict == FAIL* ]] || verdict="FAIL $name: ended with status $status and no verdict, see $log"
+    if [[ -n $listed ]]; then
+      verdict="OPEN ${verdict#FAIL } (listed in signoff/pending)"
+    fi
     echo "$verdict" | tee -a $summary
   fi
   echo "   ($((SECONDS - start)) s, log $log)"
@@ -35,6 +47,7 @@ done
 
 passed=$(grep -c '^PASS' $summary)
 failed=$(grep -c '^FAIL' $summary)
+listed=$(grep -c '^OPEN' $summary)
 echo
-echo "checks: $passed passed, $failed failed"
+echo "checks: $passed passed, $failed failed, $listed open and listed"
 [[ $failed -eq 0 ]]
