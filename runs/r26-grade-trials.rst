@@ -52,6 +52,10 @@ SRAM read, worst            +0.074           +0.054           +0.054           +
 The interpolators' stage 5 is the only placed failure left in t2 and t3. It is logic depth, and
 r27 gives what the RTL could and could not do about it.
 
+``runs/r26-grade-units.png`` colours each logic cell of t3's placement by its unit: the carrier
+(red) and timing loop (orange) at the centre of the lane bank, the interpolator bank (blue)
+reaching west into the band, and the marker (purple) in the band with the memory pipelines.
+
 Region densities at placement (t2): band 54.7%, east 55.3%, strip 44.8%. The floorplan check in
 ``crx_150`` mode passes on t2 except the loops' logic share, which was 57% inside the box itself
 and 78% within 100 um of it. The check holds the registers within 100 um and the logic at 75%

@@ -29,6 +29,27 @@ script keeps the last round rather than the best. D moved every cell of each loo
 and held them through the second pass. Its placement failed by 2.3 ns in the timing loop, where
 the compressed arrangement left the integrator's adder stretched, so it went no further.
 
+Sign-off of C
+-------------
+
+``signoff run signoff/crx_150.toml`` on C's finished layout (before the pending list existed)
+passed 27 checks and failed three: slack, clocks, and the record, which had no row for the new
+level yet::
+
+    fail setup/func/slow_1p08V_125C: -1.2252 ns (at least 0), u_timing.ki_copy[0]_reg/Q to
+      u_timing.integ[7]_reg/D; 48 of 6212 endpoints miss, by 25.9 ns in all
+    fail port_skew/func/slow_1p08V_125C/clk: 0.77264 ns (at most 0.5), act_cmd[1]_reg/CLK at
+      2.906, mean 2.134; 16 of 149 port registers over
+    fail slew/func/typ_1p20V_25C: 152.87 ps (at most 150), u_timing.trace_error_8[0]_reg/CLK;
+      2 of 2973 pins over
+
+Hold was +0.023 ns, power on the workload at 6.666 ns 53.97 mW (goal 55.5 mW), routed cell area
+569,790 um2 and wire 2.089 m, against revision 1's 1.665 m. DRC, LVS, IR drop, equivalence,
+gate-level simulation, coverage and mutants passed. The project's own checks passed but the
+floorplan check, whose loop regions read 73.9% of the loops' logic and 97.4% of the command
+registers within their margins on the finished layout. These four items stand in the pending
+list with their figures.
+
 Classes that stay
 -----------------
 

@@ -33,6 +33,10 @@ r21  region budget of r18       finish   n/a       n/a       n/a        n/a     
 r22  compact trials, 85%, 90%   groute   -0.79     -48.0     n/a        0         n/a     n/a
 r23  compact layout at 85%      signoff  +0.048    0         met        0         0       837,615
 r24  release 1.4, compact       signoff  +0.048    0         met        0         0       837,615
+r25  grade t0, revision 1 RTL   place    -0.165    -1.16     n/a        n/a       n/a     835,507
+r26  grade trials, loops placed place    -0.255    -1.64     n/a        n/a       n/a     856,111
+r27  grade RTL, loop filter     synth    n/a       n/a       n/a        n/a       n/a     n/a
+r28  grade closure attempts     signoff  -1.225    -25.9     +0.023     0         0       897,846
 ===  =========================  =======  ========  ========  =========  ========  ======  ==========
 
 Area is the design area that the flow reports after placement repair (r01, r02), at the end
@@ -63,3 +67,8 @@ measures r18's cells by region, and r22's figures are the 85% trial's on global-
 (the 90% trial read -0.64 ns and -46.8 ns). r23 passed every sign-off check but the record,
 which had no row for the new level yet. r24 is the release run of all three levels, whose compact
 layout is r23's byte for byte.
+
+r25 to r28 are the 150 MHz grade, revision 1's function at 6.666 ns on revision 1's footprint,
+with WNS and TNS against that period. r25 is the first trial with revision 1's RTL as it is,
+r26's figures are trial t3's (the loops placed by design, the grade's RTL), and r28's are layout
+C's, which the release run rebuilds. Its best layout (B, revision 1's RTL) finished at -0.307 ns.
