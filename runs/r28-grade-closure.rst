@@ -47,8 +47,8 @@ Hold was +0.023 ns, power on the workload at 6.666 ns 53.97 mW (goal 55.5 mW), r
 569,790 um2 and wire 2.089 m, against revision 1's 1.665 m. DRC, LVS, IR drop, equivalence,
 gate-level simulation, coverage and mutants passed. The project's own checks passed but the
 floorplan check, whose loop regions read 73.9% of the loops' logic and 97.4% of the command
-registers within their margins on the finished layout. These four items stand in the pending
-list with their figures.
+registers within their margins on the finished layout. The three sign-off items stand in
+``signoff/pending`` and the floorplan check in ``scripts/open_checks``, each with its figure.
 
 Classes that stay
 -----------------

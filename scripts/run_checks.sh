@@ -23,22 +23,24 @@ for check in "${list[@]}"; do
   scripts/$name.sh $input > $log 2>&1
   status=$?
   verdict=$(grep -E "^(PASS|FAIL) $name:" $log | tail -1)
-  # A level's miss that signoff/pending lists as CHECK_LEVEL:name stays open
-  # rather than failing, and a listed check that passes fails, as in sign-off.
+  # A level's miss that scripts/open_checks lists as CHECK_LEVEL:name stays
+  # open rather than failing, and a listed check that passes fails, as sign-off
+  # treats its own pending list. Sign-off refuses rows for checks it does not
+  # know, so the project's own checks keep a list of their own.
   listed=""
-  if [[ -n ${CHECK_LEVEL:-} && -f signoff/pending ]]; then
-    listed=$(grep -E "^$CHECK_LEVEL:$name[[:space:]]" signoff/pending)
+  if [[ -n ${CHECK_LEVEL:-} && -f scripts/open_checks ]]; then
+    listed=$(grep -E "^$CHECK_LEVEL:$name[[:space:]]" scripts/open_checks)
   fi
   if [[ $status -eq 0 && $verdict == PASS* ]]; then
     if [[ -n $listed ]]; then
-      verdict="FAIL $name: passes, but signoff/pending still lists $CHECK_LEVEL:$name"
+      verdict="FAIL $name: passes, but scripts/open_checks still lists $CHECK_LEVEL:$name"
     fi
     echo "$verdict" | tee -a $summary
   else
     # A crash or a run that printed no verdict counts as a failure.
     [[ $verdict == FAIL* ]] || verdict="FAIL $name: ended with status $status and no verdict, see $log"
     if [[ -n $listed ]]; then
-      verdict="OPEN ${verdict#FAIL } (listed in signoff/pending)"
+      verdict="OPEN ${verdict#FAIL } (listed in scripts/open_checks)"
     fi
     echo "$verdict" | tee -a $summary
   fi
