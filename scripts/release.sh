@@ -18,7 +18,7 @@ step() {
   local status=$?
   local end=$(( $(date +%s) - start ))
   printf "%-6s %-18s %6.1f %6.1f min  %s\n" $lane $name $(awk "BEGIN { print $begin / 60 }") $(awk "BEGIN { print $end / 60 }") \
-    $([[ $status -eq 0 ]] && echo pass || echo "FAIL ($status)") >> $times
+    "$([[ $status -eq 0 ]] && echo pass || echo "FAIL ($status)")" >> $times
   tail -3 build/release/$name.log | sed "s/^/$lane: $name: /"
   return $status
 }
