@@ -3,18 +3,57 @@ Dryas-CRX release notes
 
 Every release of Dryas-CRX is one flat hard macro of the receive channel's DSP in IHP SG13G2,
 and each signed-off release stays buildable from its commit. Release 1.2 is the frozen base,
-release 1.3 changes it in metal alone, and release 1.4 puts revision 1's function into a smaller
-die. Nothing is pending at any signed-off level. The open items of each release are the figures
+release 1.3 changes it in metal alone, release 1.4 puts revision 1's function into a smaller
+die, and release 1.5 adds a 150 MHz speed grade that is not yet signed off. Nothing is pending
+at any signed-off level. The open items of each release are the figures
 that are thin, the checks that were not run and the weaknesses found.
 
 Release 1.5, 150 MHz speed grade
 --------------------------------
 
-Release 1.5 is under way and is not signed off, so it has no figures yet. It adds the level
-``crx_150``, revision 1's function at a ``clk`` period of 6.666 ns on revision 1's footprint
-(die 2,661.60 x 532.32 um, the same pins and TopMetal1 supply straps), with a power goal of
-55.5 mW on the workload. ``make grade`` builds it into its own folder from revision 1's patched
-copy with ``grade/crx_150.patch`` applied to the RTL, through the compact layout's stages.
+Release 1.5 adds the level ``crx_150``, revision 1's function at a ``clk`` period of 6.666 ns on
+revision 1's footprint (die 2,661.60 x 532.32 um, the same pins and TopMetal1 supply straps),
+with a power goal of 55.5 mW on the workload. ``make grade`` builds it into its own folder from
+revision 1's patched copy with ``grade/crx_150.patch`` applied to the RTL, through the compact
+layout's stages with the grade's settings. The grade is not signed off: it misses setup at the
+slow corner, port skew and clock-pin slew, listed in ``signoff/pending``, and its floorplan
+check's loop regions, listed in ``scripts/open_checks``, each with its figure and cause. The
+three 135 MHz levels sign off as before, with their layouts held to the digests of r18 and r24.
+
+The release run r29 was made from commit 32f4eae in a fresh clone in 118 minutes, two lanes of
+pinned threads side by side. It gave ``SIGNOFF PASS`` for ``crx`` (29 checks), ``crx_eco1`` (31)
+and ``crx_compact`` (29), each with its own checks passing, and ``SIGNOFF OPEN`` for
+``crx_150`` (27 passed, slack and clocks open). The grade's first sign-off in that run stopped
+on a pending row for the project's own floorplan check, which sign-off does not know. Commit
+36e498e moved the row to ``scripts/open_checks``, and the grade's sign-off and checks were run
+again in the same clone (r29 run record).
+
+The grade's RTL changes only the carrier's loop-filter margins, into carry-save form, proven
+equivalent to revision 1's next-state function (r27). Its floorplan places the carrier's stages
+7 and 8 and the timing loop at the centre of the lane bank and the command stage on the hop to
+the ``act_cmd`` pins (floorplan and clocking, 150 MHz speed grade). Four layouts were tried
+(r25, r26, r28). The best finished at -0.307 ns, and the one that the release run rebuilds at
+-1.225 ns.
+
+.. image:: ../runs/crx_150.png
+   :alt: 150 MHz grade
+
+The picture shows the grade's finished layout. The long Metal5 wires over the band join the
+loops at the centre of the lane bank to the register file, the memory pipelines and the
+interpolator lanes that moved west.
+
+Open items of release 1.5:
+
+- Setup at the slow corner: -1.225 ns on the rebuilt layout, -0.307 ns at best (r28). The
+  clock tree, built by the base's script, leaves up to 1.0 ns of skew between gated branches
+  once the lanes spread into the band, and the ECO stage ends on its last round, not its best.
+- Port skew (0.773 ns, the ``act_cmd`` registers) and clock-pin slew (152.9 ps at the typical
+  corner, two pins of the timing loop's trace registers).
+- The floorplan check's loop regions on the finished layout (73.9% of the loops' logic and 97.4%
+  of the command registers within their margins).
+- The interpolators' stage 5 in carry-save form stays out, since no proof of it finished (r27).
+- The grade's RTL had no mutant run of its own before sign-off; sign-off's mutant check passed on
+  it (96.7% and 85%).
 
 Release 1.4, compact layout
 ---------------------------

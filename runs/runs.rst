@@ -37,6 +37,7 @@ r25  grade t0, revision 1 RTL   place    -0.165    -1.16     n/a        n/a     
 r26  grade trials, loops placed place    -0.255    -1.64     n/a        n/a       n/a     856,111
 r27  grade RTL, loop filter     synth    n/a       n/a       n/a        n/a       n/a     n/a
 r28  grade closure attempts     signoff  -1.225    -25.9     +0.023     0         0       897,846
+r29  release 1.5, 150 MHz       signoff  -1.225    -25.9     +0.023     0         0       897,846
 ===  =========================  =======  ========  ========  =========  ========  ======  ==========
 
 Area is the design area that the flow reports after placement repair (r01, r02), at the end
@@ -72,3 +73,5 @@ r25 to r28 are the 150 MHz grade, revision 1's function at 6.666 ns on revision 
 with WNS and TNS against that period. r25 is the first trial with revision 1's RTL as it is,
 r26's figures are trial t3's (the loops placed by design, the grade's RTL), and r28's are layout
 C's, which the release run rebuilds. Its best layout (B, revision 1's RTL) finished at -0.307 ns.
+r29 is the release run of all four levels. Its row gives the grade, whose layout is C's byte for
+byte, and the three 135 MHz levels signed off again with r24's layouts.

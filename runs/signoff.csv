@@ -14,6 +14,21 @@ crx,setup_slack_ns,0.036132
 crx,synth_cells,27836
 crx,timed_endpoints,15174
 crx,wire_length_um,1.66097e+06
+crx_150,bench_latency_cycles,10
+crx_150,bench_symbols_per_cycle,4
+crx_150,cell_area_um2,569785
+crx_150,core_area_um2,1.34793e+06
+crx_150,die_area_um2,1.41682e+06
+crx_150,excepted_endpoints,938
+crx_150,exceptions,21
+crx_150,hold_slack_ns,0.023396
+crx_150,max_delays_ns,59.998
+crx_150,period_ns,6.666
+crx_150,power_mw,53.9732
+crx_150,setup_slack_ns,-1.22515
+crx_150,synth_cells,27761
+crx_150,timed_endpoints,15186
+crx_150,wire_length_um,2.08903e+06
 crx_compact,bench_latency_cycles,10
 crx_compact,bench_symbols_per_cycle,4
 crx_compact,cell_area_um2,509554

@@ -20,49 +20,63 @@ grade (`crx_150`, release 1.5) of revision 1's function on revision 1's footprin
 
 ## Targets and results
 
-| target | specification | `crx`, release 1.2, base | `crx_eco1`, release 1.3, metal revision 1 | `crx_compact`, release 1.4, compact layout | `crx_150`, release 1.5, 150 MHz grade (under way) |
+| target | specification | `crx`, release 1.2, base | `crx_eco1`, release 1.3, metal revision 1 | `crx_compact`, release 1.4, compact layout | `crx_150`, release 1.5, 150 MHz grade, not signed off |
 |---|---|---|---|---|---|
-| sign-off verdict (run) | `SIGNOFF PASS` at every level | SIGNOFF PASS (r24), 29 checks | SIGNOFF PASS (r24), 31 checks | SIGNOFF PASS (r24), 29 checks | open |
-| project's own checks | all pass | 7 of 7, and the base digest | 8 of 8, `eco1-kept`, `eco1-links` | 8 of 8, floorplan check in compact mode | open |
-| clock `clk`, setup | 135 MHz (7.407 ns) at the slow corner, 5% OCV, 220 ps uncertainty | WNS +0.036 ns (typical +1.390, fast +2.045) | WNS +0.036 ns (typical +1.380, fast +2.038) | WNS +0.048 ns (typical +1.437, fast +2.079) | open |
-| hold | met at every corner and mode, 50 ps uncertainty | +0.030 ns, fast corner | +0.030 ns, fast corner | +0.0073 ns, fast corner | open |
-| power on the workload, SRAMs left out | at most 50.0 mW | 44.65 mW, 8.51 mW of it in 958 clock buffers | 44.66 mW, 8.52 mW in 958 | 43.82 mW, 8.36 mW in 924 | open |
-| loop-filter update | one cycle | +0.325 ns | +0.299 ns | +0.516 ns | open |
-| carrier latency, throughput | at most 10 cycles, equal on RTL and netlist, four symbols per cycle | 10 and 10, 4.0 | 10 and 10, 4.0 | 10 and 10, 4.0 | open |
-| outline | 5:1 at 53% starting utilization (compact at most 90% of the base's die) | 2,661.60 x 532.32 um, 1,416,823 um2, 52.92% at the start | the same | 2,452.80 x 490.56 um, 1,203,246 um2, 62.7% at the start | open |
-| static IR drop | 3% per rail | 0.095% (1.14 mV) | 0.095% (1.14 mV) | 0.095% (1.14 mV) | open |
-| clock-pin slew, port-register skew | 150 ps at the typical corner, 0.5 ns from the mean | 135.2 ps, 0.164 ns | 135.2 ps, 0.163 ns | 100.3 ps, 0.079 ns | open |
-| `clk` insertion | mean at most 2.5 ns at the slow corner | 1.94 ns | 1.94 ns | 1.88 ns | open |
-| DRC, LVS | clean | 0 markers, LVS clean | 0 markers, LVS clean | 0 markers, LVS clean | open |
-| coverage, mutants | 90% of lines and branches, 85% and 70% of mutants | 100% and 99.6%, 96.7% and 85% | the same, patched bench | the same, patched bench | open |
-| scan | full scan with clock gating | 2,933 flops in 8 chains | 2,935 flops in 8 chains | 2,935 flops in 8 chains | open |
+| sign-off verdict (run) | `SIGNOFF PASS` at every level | SIGNOFF PASS (r29), 29 checks | SIGNOFF PASS (r29), 31 checks | SIGNOFF PASS (r29), 29 checks | SIGNOFF OPEN (r29), 27 checks pass, setup and clocks listed as open |
+| project's own checks | all pass | 7 of 7, and the base digest | 8 of 8, `eco1-kept`, `eco1-links` | 8 of 8, floorplan check in compact mode, and the compact digest | 8 of 9 with the footprint check, the floorplan check's loop regions listed as open |
+| clock `clk`, setup | 135 MHz (7.407 ns) at the slow corner, 5% OCV, 220 ps uncertainty | WNS +0.036 ns (typical +1.390, fast +2.045) | WNS +0.036 ns (typical +1.380, fast +2.038) | WNS +0.048 ns (typical +1.437, fast +2.079) | WNS -1.225 ns at 6.666 ns, missed (typical +1.242, fast +1.671); best layout -0.307 ns (r28) |
+| hold | met at every corner and mode, 50 ps uncertainty | +0.030 ns, fast corner | +0.030 ns, fast corner | +0.0073 ns, fast corner | +0.023 ns, fast corner |
+| power on the workload, SRAMs left out | at most 50.0 mW | 44.65 mW, 8.51 mW of it in 958 clock buffers | 44.66 mW, 8.52 mW in 958 | 43.82 mW, 8.36 mW in 924 | 53.97 mW at 150 MHz (goal 55.5 mW), 10.73 mW of it in the clock tree |
+| loop-filter update | one cycle | +0.325 ns | +0.299 ns | +0.516 ns | +0.076 ns |
+| carrier latency, throughput | at most 10 cycles, equal on RTL and netlist, four symbols per cycle | 10 and 10, 4.0 | 10 and 10, 4.0 | 10 and 10, 4.0 | 10 and 10, 4.0 |
+| outline | 5:1 at 53% starting utilization (compact at most 90% of the base's die) | 2,661.60 x 532.32 um, 1,416,823 um2, 52.92% at the start | the same | 2,452.80 x 490.56 um, 1,203,246 um2, 62.7% at the start | revision 1's die, pins and straps (footprint check passes) |
+| static IR drop | 3% per rail | 0.095% (1.14 mV) | 0.095% (1.14 mV) | 0.095% (1.14 mV) | 0.105% (1.26 mV) |
+| clock-pin slew, port-register skew | 150 ps at the typical corner, 0.5 ns from the mean | 135.2 ps, 0.164 ns | 135.2 ps, 0.163 ns | 100.3 ps, 0.079 ns | 152.9 ps and 0.773 ns, both missed |
+| `clk` insertion | mean at most 2.5 ns at the slow corner | 1.94 ns | 1.94 ns | 1.88 ns | 2.26 ns |
+| DRC, LVS | clean | 0 markers, LVS clean | 0 markers, LVS clean | 0 markers, LVS clean | 0 markers, LVS clean |
+| coverage, mutants | 90% of lines and branches, 85% and 70% of mutants | 100% and 99.6%, 96.7% and 85% | the same, patched bench | the same, patched bench | 100% and 99.6%, 96.7% and 85%, revision 1's bench |
+| scan | full scan with clock gating | 2,933 flops in 8 chains | 2,935 flops in 8 chains | 2,935 flops in 8 chains | 2,935 flops in 8 chains |
 
-The figures come from the release run r24, made from commit 3cd2d0e in a fresh clone, and those
-of `crx` and `crx_eco1` are unchanged from their own release runs (r18 and r20). Insertion
-delays are from each layout's views check. The 150 MHz grade is not yet signed off. Its targets
-differ from the others in a `clk` period of 6.666 ns, a power limit of 55.5 mW and revision 1's
-footprint (die 2,661.60 x 532.32 um, the same pins and TopMetal1 supply straps) in place of an
-outline of its own.
+The release run r29, from commit 32f4eae in a fresh clone, rebuilt all four levels. The
+135 MHz layouts came out equal to release 1.4's (the base and the compact layout held to the
+digests of r18 and r24), so their figures are those of r24, and those of `crx` and `crx_eco1`
+are unchanged from their own release runs (r18 and r20). The grade's figures are r29's.
+Insertion delays are from each layout's views check, the grade's from its own clock check. The
+150 MHz grade is not signed off: it misses setup, port skew and clock-pin slew, listed in
+`signoff/pending`, and its floorplan check's loop regions, listed in `scripts/open_checks`. Its
+targets differ from the others in a `clk` period of 6.666 ns, a power limit of 55.5 mW and
+revision 1's footprint (die 2,661.60 x 532.32 um, the same pins and TopMetal1 supply straps) in
+place of an outline of its own.
 
 ## Closed and open items
 
 Closed:
 
-- All three 135 MHz levels signed off in one run (r24) with nothing pending, and each level's
-  own checks passed.
-- The rebuilt base matches the digest of release 1.2's layout (`eco/base_layout.digest`).
+- All three 135 MHz levels signed off again in r29 with nothing pending, and each level's own
+  checks passed.
+- The rebuilt base matches the digest of release 1.2's layout (`eco/base_layout.digest`), and
+  the rebuilt compact layout the digest of release 1.4's (`eco/compact_layout.digest`).
 - Revision 1 changed no cell, place, pin, clock tree or TopMetal1 shape of the base, and 35,990
   nets keep the base's wires entry for entry.
-- The views of revision 1 and of the compact layout match their flat timing at every port group
-  and corner.
+- The grade keeps revision 1's footprint (footprint check), its RTL change is proven equivalent
+  to revision 1's, and it passes the locked bench, gate simulation, equivalence, DRC, LVS, IR
+  drop and its 55.5 mW power goal.
+- The views of revision 1, the compact layout and the grade match their flat timing at every
+  port group and corner.
 
 Open:
 
-- The 150 MHz grade has no figures yet.
+- The 150 MHz grade misses setup at the slow corner by 1.225 ns (-0.307 ns on its best layout,
+  r28), port skew (0.773 ns) and clock-pin slew (152.9 ps). Placing the loops at the centre of
+  the lane bank shortens the carrier's hops but spreads the lanes into the band, and the base's
+  clock tree then leaves up to 1.0 ns of skew between gated branches.
+- The release run's first sign-off of the grade stopped on a pending row for a check that
+  sign-off does not know. That row moved to `scripts/open_checks`, and the grade's sign-off and
+  checks were run again in the same clone (r29).
 - The compact layout meets hold at the fast corner by only 7.3 ps, on one scan link.
 - The setup margin at the slow corner of the base and revision 1 stays small (+0.036 ns).
-- The base flow's timing ECO loses more than the 20 ps asked for when it routes again. This is
-  not a sign-off item.
+- The ECO stage keeps its last round rather than its best, and loses about 0.3 ns when it routes
+  again at 6.666 ns.
 - Release 1.2's APB bridge can end a transfer with `PSLVERR` although it took effect, when a
   one-cycle `rst_n` pulse reaches it as the transfer starts (interface specification, resets).
 - Revision 1's mutants and coverage run in sign-off but not in CI.
@@ -80,11 +94,11 @@ platform's RC and stream files are read at run time.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command, run on every landing: model and case checks, `signoff run --only lock,design,bench,coverage,mutants`, revision 1's patched copy with its bench, and for both the base and the compact layout the flow through placement with its checks and `signoff run --early` |
+| `make ci` | the test command, run on every landing: model and case checks, `signoff run --only lock,design,bench,coverage,mutants`, revision 1's patched copy with its bench, and for the base, the compact layout and the grade the flow through placement with its checks and `signoff run --early` |
 | `make gds` | the base's flow from synthesis to GDS |
-| `make signoff` | rebuilds and signs off `crx`, `crx_eco1` and `crx_compact` from a clean checkout, then runs the project's own checks on each (hours, outside CI) |
+| `make signoff` | rebuilds and signs off all four levels from a clean checkout in two lanes of pinned threads, with the digests and each level's own checks, and writes the wall times to `build/release/times.txt` (about 2.5 hours, outside CI) |
 | `make eco1`, `make compact`, `make grade` | revision 1, the compact layout and the 150 MHz grade |
-| `make views`, `make views-compact` | the hand-off views of revision 1 and of the compact layout, with their check, after `make signoff` |
+| `make views`, `make views-compact`, `make views-150` | the hand-off views of revision 1, the compact layout and the grade, with their check, after `make signoff` |
 | `make integration-tables` | regenerates the tables of the integration notes |
 
 Every target is described in the integration notes, section Make targets.
