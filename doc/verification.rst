@@ -410,6 +410,13 @@ A-5    sign-off's die-area goal, and ``die_outline`` and ``die_area`` in the flo
        check
 =====  =============================================================================
 
+A level that is not signed off keeps its open items in two lists. Sign-off's own items stand in
+``signoff/pending``, and the project's own checks read ``scripts/open_checks``, since sign-off
+refuses a row for a check that it does not know. ``scripts/run_checks.sh`` with ``CHECK_LEVEL``
+reports a listed miss as open rather than failed, and fails a listed check that passes: with
+``crx_150:reset_domains`` listed, it printed ``FAIL reset_domains: passes, but
+scripts/open_checks still lists crx_150:reset_domains``.
+
 The findings of the speed grade's review and of the reading of release 1.4 (design review,
 150 MHz speed grade) are held the same way:
 
