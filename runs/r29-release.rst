@@ -100,3 +100,26 @@ hold::
 Slack and clocks are open, each with its row in ``signoff/pending``; lock, design, bench,
 coverage, mutants, gate simulation, equivalence, structure, crossings, DRC, LVS, antenna, IR
 drop (1.26 mV), power (53.97 mW against the 55.5 mW goal) and the rest passed.
+
+Views
+-----
+
+``make views``, ``make views-compact`` and ``make views-150`` passed every port group at every
+corner, and the abstract and SDC checks (18 verdict lines each). Each views-fault case failed as
+required, on ``act_cmd[7]`` at the slow corner: +44.9 ps (revision 1), +42.4 ps (compact) and
++37.7 ps (grade). The grade's LEF, Liberty and SDC name the layout ``crx_150`` in their headers,
+and its SDC carries the 6.666 ns period. The footprint check on the hand-off LEFs
+(``make footprint FOOTPRINT_REF_LEF=build/crx_eco1/views/crx.lef
+FOOTPRINT_LEF=build/crx_150/views/crx.lef``) passed: 249 pins, 457 shapes and 210 supply
+TopMetal1 shapes equal.
+
+The grade's own checks, run again after its sign-off::
+
+    PASS loop_filter_slack: loop_filter_slack_ns 0.076, ... SPEF build/signoff/crx_150/parasitics/slow_1p08V_125C.spef
+    PASS clock_tree_figures: utilization start 52.94% (target 53.00%, crx_150 layout) now 66.61%,
+      port-register skew clk 0.827 ns pclk 0.049 ns, insertion min/mean/max clk 1.624/2.256/3.300 ns ...
+    OPEN floorplan: loop_loops, loop_command, crx_150 layout, ... (listed in scripts/open_checks)
+    PASS footprint: SIZE 2661.6 BY 532.32, 249 pins, 457 shapes and 210 supply TopMetal1 shapes equal ...
+    checks: 8 passed, 0 failed, 1 open and listed
+
+Not run in r29: the scenes check, the integration tables and the corner figures of the grade.
