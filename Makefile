@@ -94,6 +94,51 @@ eco1-finish:
 	$(call stage,finish,$(BASE_BUILD)/finish/crx.odb eco/metal1.tcl eco/metal1_joins.tcl flow/load_corners.tcl flow/settings.tcl flow/stream.py $(SDC) $(SHIFT_SDC),,\
 	  OUT_DIR=$(BUILD)/finish IN_DB=$(BASE_BUILD)/finish/crx.odb SDC=$(SDC) SHIFT_SDC=$(SHIFT_SDC) THREADS=$(BACKEND_THREADS) $(OPENROAD) eco/metal1.tcl)
 
+# revision 2
+# Revision 1's function with three repairs, laid out again by the base's stages
+# at the frozen outline in a build folder of its own. Its sources are revision
+# 1's patched copy, with the paths of design.json moved to this folder, and
+# eco/rev2.patch applied (rtl, model, bench and cases).
+REV2_BUILD ?= build/crx_rev2
+REV2_PATCH := eco/rev2.patch
+REV2_SIGNOFF_OUT ?= build/signoff/crx_rev2
+REV2_STAGES := rev2-synth rev2-floorplan rev2-pdn rev2-place rev2-groute rev2-cts rev2-route rev2-eco rev2-finish
+REV2_MAKE = $(MAKE) --no-print-directory BUILD=$(REV2_BUILD) DESIGN_JSON=$(REV2_BUILD)/src/design.json
+
+.PHONY: rev2 rev2-src rev2-patch rev2-bench $(REV2_STAGES)
+
+rev2-src: eco-src
+	@mkdir -p $(REV2_BUILD)
+	@hash=$$( { sha256sum $(ECO_BUILD)/src.sha256 $(REV2_PATCH); echo '$(REV2_BUILD)'; } | sha256sum | cut -d' ' -f1 ); \
+	if [ -f $(REV2_BUILD)/src/design.json ] && [ "$$(cat $(REV2_BUILD)/src.sha256 2>/dev/null)" = "$$hash" ]; then \
+	  echo "rev2-src: inputs unchanged"; \
+	else \
+	  rm -rf $(REV2_BUILD)/src $(REV2_BUILD)/src.sha256; mkdir -p $(REV2_BUILD)/src; \
+	  cp -r $(ECO_BUILD)/src/. $(REV2_BUILD)/src/ || exit 1; \
+	  sed -i 's#$(ECO_BUILD)/src/#$(REV2_BUILD)/src/#g' $(REV2_BUILD)/src/design.json; \
+	  if grep -q '^+++ ' $(REV2_PATCH); then \
+	    patch -p1 -s --forward --batch --no-backup-if-mismatch -r - -d $(REV2_BUILD)/src < $(REV2_PATCH) \
+	      || { echo "rev2-src: $(REV2_PATCH) does not apply"; exit 1; }; \
+	  fi; \
+	  echo $$hash > $(REV2_BUILD)/src.sha256; \
+	  echo "rev2-src: $(REV2_PATCH) applied in $(REV2_BUILD)/src"; \
+	fi
+
+# The patch again from a tree that holds revision 2's sources (REV2_TREE)
+rev2-patch: eco-src
+	eco/make_patch.sh $(REV2_TREE) $(ECO_BUILD)/src $(REV2_PATCH) $(REV2_BUILD)/src
+
+rev2-bench: rev2-src
+	signoff run signoff/crx_rev2.toml --only lock,design,bench -j $(THREADS) --out build/bench-rev2
+
+rev2-synth: rev2-src
+	@$(REV2_MAKE) synth
+
+rev2-floorplan rev2-pdn rev2-place rev2-groute rev2-cts rev2-route rev2-eco rev2-finish: rev2-synth
+	@$(REV2_MAKE) $(patsubst rev2-%,%,$@)
+
+rev2: rev2-finish
+
 # compact layout
 # A second layout of revision 1's function in a smaller die. It has stage
 # entries and settings of its own and shares only the base scripts that take
