@@ -195,7 +195,7 @@ samples through two flip-flops, so the ``pclk`` half sees it within about three 
 and changes state only on its own clock edges. From then on, a transfer already handed to the
 ``clk`` side ends at once with ``apb_pslverr``, and a transfer not yet handed over waits seven
 ``pclk`` cycles for the reset to end and then ends with ``apb_pslverr``. Either way it has no
-effect, so a transfer issued while ``rst_n`` is held ends within nine ``pclk`` cycles of its
+effect, so a transfer issued while ``rst_n`` is held ends within ten ``pclk`` cycles of its
 setup edge. The one exception is a transfer that the ``clk`` side had already carried out
 before the reset. It keeps its effect, and it ends with ``apb_pslverr`` unless its acknowledge
 had already reached the ``pclk`` side.
@@ -219,7 +219,7 @@ itself synchronously. It drops an access that it has not yet carried out and cle
 acknowledge. A tag pop that was waiting for a tag is dropped, so no tag is lost. After the
 release, the ``pclk`` half starts no transfer until the ``clk`` half has seen the flag and the
 flag has cleared, so a transfer in the first ``pclk`` cycle after the release is carried out
-normally, with up to five more wait states than usual. The datapath, all configuration and the
+normally, with up to seven more wait states than usual. The datapath, all configuration and the
 ``CAR_LIMITS`` flags are untouched. The only flags lost are those cleared by a ``CAR_LIMITS``
 read that the ``clk`` half had already carried out when ``presetn`` withdrew its response.
 

@@ -225,7 +225,7 @@ so with ``lim_lo > lim_hi`` a sum above ``lim_hi`` gives ``lim_hi``.
 The hold never outlasts the error's direction. The first valid cycle whose error points back
 into the range updates the integrator, whatever the flags say. With ``ki`` = 4, ``kp`` = 2 and
 the command pinned at 32,767, an error of -512 lowers ``I`` by 8,192 and the proportional term
-adds -2,048, so the command of that very cycle is 32,764 or less.
+adds -2,048, so the command of that very cycle is 32,765 or less.
 
 A positive ``d`` means that the received phase leads the local oscillator, and a positive
 command must raise the laser's frequency.
