@@ -72,9 +72,13 @@ APB transfers
 The block is an APB3 completer with 32-bit data and byte addresses. Only word-aligned
 addresses are decoded (``apb_paddr[1:0]`` is ignored). Every transfer is handed to the ``clk``
 domain through a four-phase request and acknowledge handshake and is carried out there exactly
-once, in order. ``apb_pready`` therefore stays low for several ``pclk`` cycles, three or four for
-an isolated access and a few more for back-to-back transfers. ``apb_prdata`` is defined only in the cycle in which ``apb_pready`` is high in the access
-phase of a read, and ``apb_pslverr`` only in a cycle in which ``apb_pready`` is high.
+once, in order. The request and the acknowledge each cross two flip-flops, so the ``clk`` side
+carries out a transfer at the third ``clk`` edge after its setup edge at the earliest.
+``apb_pready`` therefore stays low for several ``pclk`` cycles, three or four for an isolated
+access and up to six for back-to-back transfers, in which the setup phase follows the end of the
+previous transfer at once. A tag pop that waits for tag writes can take longer. ``apb_prdata`` is
+defined only in the cycle in which ``apb_pready`` is high in the access phase of a read, and
+``apb_pslverr`` only in a cycle in which ``apb_pready`` is high.
 
 A transfer ends with ``apb_pslverr`` high, read data zero and no effect when:
 
@@ -169,7 +173,10 @@ snapshot trigger during a capture               ignored
 trace arm while armed                           ignored
 snapshot or trace read during its capture       ``apb_pslverr``, no effect, index unchanged
 counter read while it counts                    the value at the moment of the access; the
-                                                order is free
+                                                order is free. Each counter (``MARK_COUNT``,
+                                                ``TIM_SLIPS``, ``TAG_DROPPED``) counts its
+                                                event at some stage between the one that
+                                                finds it and stage 10.
 configuration write while valid cycles are in   the order is free (see APB transfers)
 flight
 write to ``SNAP_INDEX`` or ``TRACE_INDEX``      the new index wins; it is never incremented
@@ -191,12 +198,12 @@ counters, configuration, FIFO pointers, capture and trace state, and in revision
 ``CAR_LIMITS`` flags. Outputs ``act_cmd``,
 ``sym_*`` go to zero while it is held. SRAM contents are kept. The APB side stays up. The
 ``pclk`` half learns of the reset through a flag that the ``clk`` domain sets and that ``pclk``
-samples through two flip-flops, so the ``pclk`` half sees it within about three ``pclk`` cycles
-and changes state only on its own clock edges. From then on, a transfer already handed to the
-``clk`` side ends at once with ``apb_pslverr``, and a transfer not yet handed over waits seven
-``pclk`` cycles for the reset to end and then ends with ``apb_pslverr``. Either way it has no
-effect, so a transfer issued while ``rst_n`` is held ends within ten ``pclk`` cycles of its
-setup edge. The one exception is a transfer that the ``clk`` side had already carried out
+samples through two flip-flops, so the ``pclk`` half sees it from the second ``pclk`` edge after
+the pin falls and changes state only on its own clock edges. From then on, a transfer already
+handed to the ``clk`` side ends at once with ``apb_pslverr``, and a transfer not yet handed over
+waits seven ``pclk`` cycles for the reset to end and then ends with ``apb_pslverr``. Either way
+it has no effect, so a transfer issued while ``rst_n`` is held ends within ten ``pclk`` cycles
+of its setup edge. The one exception is a transfer that the ``clk`` side had already carried out
 before the reset. It keeps its effect, and it ends with ``apb_pslverr`` unless its acknowledge
 had already reached the ``pclk`` side.
 

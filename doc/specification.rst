@@ -324,17 +324,18 @@ bits       field
 =========  ==================================================================
 
 The phase fields are those of the ``P`` that the cycle's interpolants used. Together with the
-count they give the marker's arrival to 1/64 of a sample. Tags are written to the tag FIFO at
-stage 10. A tag that finds the FIFO full is dropped and counted in ``TAG_DROPPED``.
+count they give the marker's arrival to 1/64 of a sample. Tags are written at stage 10 to the
+tag FIFO, which holds 256 tags. A tag that finds the FIFO full is dropped and counted in
+``TAG_DROPPED``.
 
 Loop trace
 ----------
 
 Once armed, the trace records one valid cycle in every ``decim + 1`` at stage 9, starting with
 the first valid cycle that reaches stage 9 after the arm takes effect, until 256 entries are
-written. It then stops and is frozen until armed again. Arming clears the frozen state and
-leaves ``TRACE_INDEX`` as it is. An entry holds values of one and the same
-cycle:
+written into entries 0 to 255. It then stops and is frozen until armed again. Arming clears the
+frozen state and leaves ``TRACE_INDEX`` as it is. A ``decim`` written while the trace is armed
+takes effect after the next entry. An entry holds values of one and the same cycle:
 
 =========  ===========================================
 bits       field
@@ -354,6 +355,11 @@ each, into entries 0 to 255. Bits 47:0 of an entry are ``smp_i`` (in ``u_snap_lo
 95:48 ``smp_q`` (in ``u_snap_hi``). The capture then stops, and the snapshot is frozen until the
 next trigger. A trigger during a capture is ignored. A trigger clears the frozen state and
 leaves ``SNAP_INDEX`` as it is.
+
+Each entry of the snapshot and of the trace is written into its SRAM two ``clk`` edges after its
+cycle loads the stage that it records (stage 1 for the snapshot, the ``act_cmd`` stage for the
+trace). A capture or trace counts as running until its last entry is written, and a ``clk``
+reset loses the entries not yet written.
 
 Latency
 -------
