@@ -139,6 +139,17 @@ rev2-floorplan rev2-pdn rev2-place rev2-groute rev2-cts rev2-route rev2-eco rev2
 
 rev2: rev2-finish
 
+# continuous integration of revision 2, through placement, with the floorplan
+# check held to the base's targets
+.PHONY: rev2-flow-ci rev2-early
+
+rev2-flow-ci: rev2-place
+	IN_DB=$(REV2_BUILD)/place/crx.odb SDC=$(SDC) $(OPENROAD) flow/ci_checks.tcl
+	ODB=$(REV2_BUILD)/place/crx.odb SYNTH_REPORT=$(REV2_BUILD)/synth/cells.rpt $(OPENROAD) scripts/check_floorplan.tcl
+
+rev2-early:
+	signoff run signoff/crx_rev2.toml --early $(REV2_BUILD)/place/crx.odb -j $(THREADS) --out build/signoff-early-rev2
+
 # compact layout
 # A second layout of revision 1's function in a smaller die. It has stage
 # entries and settings of its own and shares only the base scripts that take
@@ -334,16 +345,20 @@ congestion-map:
 # DIGEST_RUN, the run that made the database.
 BASE_DIGEST := eco/base_layout.digest
 COMPACT_DIGEST := eco/compact_layout.digest
+REV2_DIGEST := eco/rev2_layout.digest
 DIGEST_DB ?= $(BUILD)/finish/crx.odb
 DIGEST_OUT ?= $(BUILD)/digest
 DIGEST_RUN ?=
-LAYOUT_DIGESTS := base-digest compact-digest
+LAYOUT_DIGESTS := base-digest compact-digest rev2-digest
 
 base-digest base-digest-write base-digest-fault: DIGEST_FILE = $(BASE_DIGEST)
 base-digest base-digest-write base-digest-fault: DIGEST_LAYOUT = base
 compact-digest compact-digest-write compact-digest-fault: BUILD = $(COMPACT_BUILD)
 compact-digest compact-digest-write compact-digest-fault: DIGEST_FILE = $(COMPACT_DIGEST)
 compact-digest compact-digest-write compact-digest-fault: DIGEST_LAYOUT = compact layout
+rev2-digest rev2-digest-write rev2-digest-fault: BUILD = $(REV2_BUILD)
+rev2-digest rev2-digest-write rev2-digest-fault: DIGEST_FILE = $(REV2_DIGEST)
+rev2-digest rev2-digest-write rev2-digest-fault: DIGEST_LAYOUT = revision 2 layout
 
 .PHONY: $(LAYOUT_DIGESTS) $(LAYOUT_DIGESTS:=-write) $(LAYOUT_DIGESTS:=-fault)
 
@@ -463,10 +478,13 @@ views-check:
 	done; exit $$status
 
 # the compact layout's views, from its own finished database and sign-off run
-.PHONY: views-compact
+.PHONY: views-compact views-rev2 views-150
 
 views-compact:
 	@$(MAKE) --no-print-directory views VIEW_BUILD=$(COMPACT_BUILD) SIGNOFF_OUT=$(COMPACT_SIGNOFF_OUT) RUN=crx_compact
+
+views-rev2:
+	@$(MAKE) --no-print-directory views VIEW_BUILD=$(REV2_BUILD) SIGNOFF_OUT=$(REV2_SIGNOFF_OUT) RUN=crx_rev2
 
 views-150:
 	@$(MAKE) --no-print-directory views VIEW_BUILD=$(GRADE_BUILD) SIGNOFF_OUT=$(GRADE_SIGNOFF_OUT) RUN=crx_150 VIEW_SDC=$(GRADE_SDC)
@@ -738,6 +756,21 @@ checks-compact:
 	  CHECK_DATABASE=$(COMPACT_BUILD)/finish/crx.odb CHECK_NETLIST=$(COMPACT_BUILD)/finish/crx.v \
 	  CHECK_BASE_DATABASE= CHECK_SYNTH_REPORT=$(COMPACT_BUILD)/synth/cells.rpt \
 	  CHECK_FLOORPLAN=1 FLOORPLAN_LAYOUT=compact scripts/run_checks.sh
+
+# Revision 2's own checks, on its finished database and netlist, its own
+# sign-off extraction, its sources and sign-off configuration. It is a new run
+# at the base's outline, so the floorplan check holds it to the base's targets
+# from its own synthesis, and scan shift has no base chains to compare with.
+REV2_CHECKS ?= build/checks_rev2
+
+.PHONY: checks-rev2
+
+checks-rev2:
+	CHECK_BUILD=$(REV2_BUILD) CHECK_OUT=$(REV2_CHECKS) CHECK_SIGNOFF=$(REV2_SIGNOFF_OUT) \
+	  CHECK_DESIGN=$(REV2_BUILD)/src/design.json CHECK_CONFIG=signoff/crx_rev2.toml \
+	  CHECK_DATABASE=$(REV2_BUILD)/finish/crx.odb CHECK_NETLIST=$(REV2_BUILD)/finish/crx.v \
+	  CHECK_BASE_DATABASE= CHECK_SYNTH_REPORT=$(REV2_BUILD)/synth/cells.rpt \
+	  CHECK_FLOORPLAN=1 scripts/run_checks.sh
 
 # The speed grade's own checks, on its finished database and netlist, its own
 # sign-off extraction, its sources and SDC, with the floorplan check held to

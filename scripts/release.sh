@@ -23,22 +23,37 @@ step() {
   return $status
 }
 
-# Lane a holds the base, revision 1 and the compact layout, each backend at
-# the 8 threads that their digests were made with. Lane b holds the grade at
-# its own 7 and signs off the base once lane a has built it.
+# Lane a holds the base, revision 1, the compact layout and revision 2, each
+# backend at the 8 threads that its digest was made with. Lane b holds the
+# grade at its own 7, and signs off the compact layout and the base once lane
+# a has built them.
 lane_a() {
   local status=0
   step a eco1 make --no-print-directory eco1 || return 1
   touch build/release/base.done
   step a compact make --no-print-directory compact || return 1
   step a compact-digest make --no-print-directory compact-digest || status=1
-  step a signoff-compact signoff run signoff/crx_compact.toml -D build=build/crx_compact -j 8 $flags || status=1
+  touch build/release/compact.done
+  if step a rev2 make --no-print-directory rev2; then
+    step a rev2-digest make --no-print-directory rev2-digest || status=1
+    step a signoff-rev2 signoff run signoff/crx_rev2.toml -D build=build/crx_rev2 -j 8 $flags || status=1
+    step a checks-rev2 make --no-print-directory checks-rev2 || status=1
+  else
+    status=1
+  fi
   step a signoff-eco1 signoff run signoff/crx_eco1.toml -D base=build/crx -D build=build/crx_eco1 -j 8 $flags || status=1
   step a checks-eco1 make --no-print-directory checks-eco1 || status=1
-  step a checks-compact make --no-print-directory checks-compact || status=1
   step a eco1-kept make --no-print-directory eco1-kept || status=1
   step a eco1-links make --no-print-directory eco1-links || status=1
   return $status
+}
+
+# waits for a step of lane a
+wait_for() {
+  while [[ ! -f build/release/$1.done ]]; do
+    [[ -f build/release/lane_a.ended ]] && { echo "b: lane a ended before $1"; return 1; }
+    sleep 30
+  done
 }
 
 lane_b() {
@@ -47,19 +62,19 @@ lane_b() {
   if [[ $status -eq 0 ]]; then
     step b signoff-150 signoff run signoff/crx_150.toml -D build=build/crx_150 -j 7 $flags || status=1
   fi
-  while [[ ! -f build/release/base.done ]]; do
-    [[ -f build/release/lane_a.ended ]] && { echo "b: the base was not built"; return 1; }
-    sleep 30
-  done
+  wait_for base || return 1
   step b signoff-crx signoff run signoff/crx.toml -D build=build/crx -j 7 $flags || status=1
   step b checks make --no-print-directory checks || status=1
+  wait_for compact || return 1
+  step b signoff-compact signoff run signoff/crx_compact.toml -D build=build/crx_compact -j 7 $flags || status=1
+  step b checks-compact make --no-print-directory checks-compact || status=1
   if [[ -f build/crx_150/finish/crx.odb ]]; then
     step b checks-150 make --no-print-directory checks-150 || status=1
   fi
   return $status
 }
 
-rm -f build/release/base.done build/release/lane_a.ended
+rm -f build/release/base.done build/release/compact.done build/release/lane_a.ended
 { lane_a; echo $? > build/release/lane_a.status; touch build/release/lane_a.ended; } &
 lane_b
 status_b=$?
