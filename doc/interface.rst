@@ -161,32 +161,31 @@ leave the flags alone, so a program that polls ``STATUS`` for the tag FIFO can't
 Requests that meet
 ------------------
 
-==============================================  =============================================
-case                                            outcome
-==============================================  =============================================
-tag pop and tag write in the same cycle         the write goes first; the pop is served in the
-                                                first cycle without a write
-pop requested while a tag arrives               emptiness is judged when the pop is served
-tag arrives at a full FIFO                      dropped, ``TAG_DROPPED`` counts it, no effect
-                                                on a waiting pop
-snapshot trigger during a capture               ignored
-trace arm while armed                           ignored
-snapshot or trace read during its capture       ``apb_pslverr``, no effect, index unchanged
-counter read while it counts                    the value at the moment of the access; the
-                                                order is free. Each counter (``MARK_COUNT``,
-                                                ``TIM_SLIPS``, ``TAG_DROPPED``) counts its
-                                                event at some stage between the one that
-                                                finds it and stage 10.
-configuration write while valid cycles are in   the order is free (see APB transfers)
-flight
-write to ``SNAP_INDEX`` or ``TRACE_INDEX``      the new index wins; it is never incremented
-                                                by that same transfer
-``CAR_LIMITS`` read in a cycle in which the     the read returns the flags as they stood
-command is clamped                              before that cycle, and the flag stays set
-served ``CAR_LIMITS`` read whose response       the flags that the read cleared are lost, as
-``presetn`` withdraws                           a popped tag is
-write to ``CAR_LIMITS``                         ``apb_pslverr``, no flag cleared
-==============================================  =============================================
+================================================  ==============================================
+case                                              outcome
+================================================  ==============================================
+tag pop and tag write in the same cycle           the write goes first; the pop is served in the
+                                                  first cycle without a write
+pop requested while a tag arrives                 emptiness is judged when the pop is served
+tag arrives at a full FIFO                        dropped, ``TAG_DROPPED`` counts it, no effect
+                                                  on a waiting pop
+snapshot trigger during a capture                 ignored
+trace arm while armed                             ignored
+snapshot or trace read during its capture         ``apb_pslverr``, no effect, index unchanged
+counter read while it counts                      the value at the moment of the access; the
+                                                  order is free. Each counter (``MARK_COUNT``,
+                                                  ``TIM_SLIPS``, ``TAG_DROPPED``) counts its
+                                                  event at some stage between the one that finds
+                                                  it and stage 10.
+configuration write with valid cycles in flight   the order is free (see APB transfers)
+write to ``SNAP_INDEX`` or ``TRACE_INDEX``        the new index wins; it is never incremented by
+                                                  that same transfer
+``CAR_LIMITS`` read while the command is clamped  the read returns the flags as they stood
+                                                  before that cycle, and the flag stays set
+served ``CAR_LIMITS`` read lost to ``presetn``    the flags that the read cleared are lost, as a
+                                                  popped tag is
+write to ``CAR_LIMITS``                           ``apb_pslverr``, no flag cleared
+================================================  ==============================================
 
 Resets
 ------

@@ -8,9 +8,12 @@ marker and hands four soft symbols per cycle to the LDPC decoder. The optical Co
 outside the block, through the laser. The block is one flat hard macro in IHP SG13G2 with four
 kit SRAMs, clocked at 135 MHz (the ADC sample clock divided by eight).
 
-This document fixes the arithmetic and the cycle timing of every port to the bit. The reference
-model implements exactly what is written here, and the RTL must match
-it cycle by cycle at every output port. Ports and registers are listed in the Dryas-CRX
+This document fixes the arithmetic and the cycle timing of every port to the bit. The RTL must
+match the reference model cycle by cycle at every output port. The model implements what is
+written here with two simplifications: it writes a snapshot or trace entry at the edge that loads
+the recorded stage, so a ``clk`` reset loses none of them, and a ``decim`` written while the
+trace is armed takes effect at once. The testbench's cases reset and write ``TRACE_CTRL`` only
+where neither shows. Ports and registers are listed in the Dryas-CRX
 interface specification.
 
 Clocks, resets and modes
