@@ -1,0 +1,70 @@
+#!/usr/bin/env bash
+# Skewed reset trees on RTL: every APB case must end as it does without skew
+# usage: scripts/reset_skew.sh [SOURCES]
+#        scripts/reset_skew.sh --fault SOURCES
+check_name=reset_skew
+source "$(dirname "$0")/check_common.sh"
+
+cases=(served_read served_pop presetn_write unseen_request)
+
+# fault case
+# Revision 1's bridge forms both load enables from flops that one reset moves
+# in opposite directions, so skew must change the outcome of every case there.
+if [[ ${1:-} == --fault ]]; then
+  check_name=reset_skew_fault
+  [[ $# -eq 2 ]] || fail "usage: scripts/reset_skew.sh --fault SOURCES"
+  mkdir -p $checks/fault
+  log=$checks/fault/reset_skew.log
+  if CHECK_OUT=$checks/fault "$0" "$2" > $log 2>&1; then
+    cat $log
+    fail "$2 passes"
+  fi
+  cat $log
+  for name in "${cases[@]}"; do
+    grep -q "^$name .* differs$" $log || fail "$2 fails, but not on $name"
+  done
+  grep -q "^FAIL reset_skew: skew changes the outcome of ${cases[*]} (" $log || fail "$2 fails for another reason"
+  pass "$2 fails on every case, as expected of revision 1"
+fi
+
+sources=${1:-build/crx_rev2/src}
+design_json=$sources/design.json
+need iverilog vvp python3 "$design_json" "$cell_models" "$cell_primitives" "${sram_models[@]}"
+work=$checks/reset_skew
+rm -rf $work
+mkdir -p $work
+rtl_files=$(design_files rtl) || fail "$design_json lists no RTL files"
+need $rtl_files
+
+iverilog -g2012 -DFUNCTIONAL -o $work/bench.vvp -s reset_skew_tb scripts/reset_skew_tb.sv $rtl_files \
+  "$cell_models" "$cell_primitives" "${sram_models[@]}" > $work/compile.log 2>&1 \
+  || { tail -5 $work/compile.log; fail "the bench does not compile on $design_json, see $work/compile.log"; }
+
+# Each case without and with skew, three runs at a time
+for name in "${cases[@]}"; do
+  for skew in 0 1; do
+    echo "$name $skew"
+  done
+done | xargs -P 3 -L 1 sh -c 'timeout 300 vvp -n "$0/bench.vvp" +case=$1 +skew=$2 > "$0/$1.$2.log" 2>&1' $work
+
+outcome() {
+  local log=$work/$1.$2.log
+  grep -i -m1 'error' $log >&2 && return 1
+  grep -q '^SKEW DONE' $log || { echo "$log: the run did not finish" >&2; return 1; }
+  grep '^SKEW outcome' $log | sed 's/^SKEW outcome //'
+}
+
+differing=()
+for name in "${cases[@]}"; do
+  plain=$(outcome $name 0) || fail "$name did not run as planned without skew, see $work/$name.0.log"
+  skewed=$(outcome $name 1) || fail "$name did not run as planned with skew, see $work/$name.1.log"
+  if [[ $plain == "$skewed" ]]; then
+    echo "$name without skew: $plain, with skew: $skewed, same"
+  else
+    echo "$name without skew: $plain, with skew: $skewed, differs"
+    differing+=($name)
+  fi
+done
+
+[[ ${#differing[@]} -eq 0 ]] || fail "skew changes the outcome of ${differing[*]} (RTL of $design_json)"
+pass "${#cases[@]} cases end as without skew (RTL of $design_json)"
