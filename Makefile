@@ -131,6 +131,19 @@ rev2-patch: eco-src
 rev2-bench: rev2-src
 	signoff run signoff/crx_rev2.toml --only lock,design,bench -j $(THREADS) --out build/bench-rev2
 
+# Skewed reset trees against the bridge's holding registers on revision 2's
+# sources. The fault target runs the same bench on revision 1's, which must
+# fail on every case.
+RESET_SKEW_SOURCES ?= $(REV2_BUILD)/src
+
+.PHONY: reset-skew reset-skew-fault
+
+reset-skew: rev2-src
+	scripts/reset_skew.sh $(RESET_SKEW_SOURCES)
+
+reset-skew-fault: eco-src
+	scripts/reset_skew.sh --fault $(ECO_BUILD)/src
+
 rev2-synth: rev2-src
 	@$(REV2_MAKE) synth
 
