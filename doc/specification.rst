@@ -162,9 +162,15 @@ Order 3, cubic Lagrange, one stage longer::
     u  = c3*mu + c2*256                                   # stage 4
     w  = u*mu + c1*65536                                  # stage 4b
     z  = w*mu                                             # = 6*2**24*(y - x[m])
-    y8 = sat8(4*x[m] + ((z*21845 + 2**38) >>> 39))        # stage 5
+    r  = (z + 3*2**22) >>> 23                             # stage 5
+    y8 = sat8(4*x[m] + ((r*683 + 256) >>> 11))
 
-The constant 21845 is ``2**16 / 3`` rounded down. It stands in for a division by three.
+Because ``4y = 4*x[m] + z/(3*2**23)``, ``4y`` rounded half up is ``4*x[m]`` plus ``r/3`` rounded
+down. With 6-bit taps and ``mu`` from 0 to 255, ``z`` lies between -6329304765 and 6329304765, so
+``r`` lies between -754 and 756. Over that range the product with 683 (``2**11 / 3`` rounded up)
+and the offset 256 give ``r/3`` rounded down exactly. Revisions 0 and 1 compute
+``y8 = sat8(4*x[m] + ((z*21845 + 2**38) >>> 39))`` in place of the last two lines, which is one
+step off in about one interpolant in 800.
 
 In the following, ``on_i[k]``, ``on_q[k]`` and ``mid_i[k]`` are the stage-5 interpolants of lane
 ``k``, and ``sgn(x)`` is +1 for ``x >= 0`` and -1 otherwise.
