@@ -704,6 +704,17 @@ power-sources:
 netlist-latency:
 	scripts/netlist_latency.sh $(CHECK_NETLIST)
 
+# The order-3 interpolator's own testbench on one source tree (INTERP3_SRC),
+# which must print its pass line. INTERP3_BENCH can name another tree's
+# bench, for example revision 2's on revision 1's RTL.
+INTERP3_SRC ?= $(REV2_BUILD)/src
+INTERP3_BENCH ?= $(INTERP3_SRC)/tb/crx_interp_tb.sv
+
+.PHONY: interp3-check
+
+interp3-check: rev2-src
+	scripts/interp3_check.sh $(INTERP3_SRC) $(INTERP3_BENCH)
+
 # Metal revision 1's own checks, on its finished database and netlist,
 # sign-off's extraction of that layout, the patched copy of the sources and
 # its own sign-off configuration. Scan shift compares the chains with the
