@@ -741,10 +741,20 @@ netlist-latency:
 INTERP3_SRC ?= $(REV2_BUILD)/src
 INTERP3_BENCH ?= $(INTERP3_SRC)/tb/crx_interp_tb.sv
 
-.PHONY: interp3-check
+.PHONY: interp3-check interp3-check-fault
 
 interp3-check: rev2-src
 	scripts/interp3_check.sh $(INTERP3_SRC) $(INTERP3_BENCH)
+
+# Revision 2's unit bench on revision 1's interpolator, which must fail it
+interp3-check-fault: rev2-src
+	@out=build/interp3_check/fault.out; mkdir -p build/interp3_check; \
+	if scripts/interp3_check.sh $(ECO_BUILD)/src $(REV2_BUILD)/src/tb/crx_interp_tb.sv > $$out 2>&1; then \
+	  cat $$out; echo "FAIL interp3_check_fault: revision 1's interpolator passes"; exit 1; \
+	fi; \
+	grep -E '^FAIL crx_interp order 3: [0-9]+ of [0-9]+ interpolants differ' $$out \
+	  || { cat $$out; echo "FAIL interp3_check_fault: no count of differing interpolants"; exit 1; }; \
+	echo "PASS interp3_check_fault: revision 1's interpolator fails the bench"
 
 # Metal revision 1's own checks, on its finished database and netlist,
 # sign-off's extraction of that layout, the patched copy of the sources and
