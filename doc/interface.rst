@@ -97,20 +97,19 @@ Register map
 
 Fields not listed read as zero and ignore writes. RW registers read back what was written, and
 the 28-bit limits read with bits 31:28 zero. A write to ``TAG_DATA0`` is a write to a read-only
-register and does not pop. Metal revision 1 adds ``CAR_LIMITS`` and changes the value of ``ID``,
-so software can tell the two revisions apart by reading ``ID``. In revision 0, offset 0x00C is
-not in the map.
+register and does not pop. Metal revision 1 adds ``CAR_LIMITS``, and each revision has its own
+value of ``ID``, so software can tell them apart. In revision 0, offset 0x00C is not in the map.
 
 ======  ===============  ====  ==============================================================
 offset  register         type  fields (reset value)
 ======  ===============  ====  ==============================================================
 0x000   ``ID``           RO    [31:0] ``0x43525831`` in revision 0, ``0x43525832`` in
-                               revision 1
+                               revision 1, ``0x43525833`` in revision 2
 0x004   ``CTRL``         WO    [0] snapshot trigger, [1] trace arm; write 1 to act, reads 0
 0x008   ``STATUS``       RO    [0] snapshot capturing, [1] snapshot frozen, [2] trace armed,
                                [3] trace frozen, [4] tag FIFO empty (1), [5] tag FIFO full,
                                [16:8] tag FIFO level
-0x00C   ``CAR_LIMITS``   RO    revision 1 only, cleared by a read: [0] ``high_seen`` (0),
+0x00C   ``CAR_LIMITS``   RO    from revision 1, cleared by a read: [0] ``high_seen`` (0),
                                [1] ``low_seen`` (0)
 0x010   ``CAR_GAIN``     RW    [3:0] ``kp`` (8), [11:8] ``ki`` (2)
 0x014   ``CAR_LIM_HI``   RW    [27:0] ``lim_hi``, signed (``0x7FFFFFF``)
@@ -193,7 +192,7 @@ Resets
 Each reset can be asserted alone, at any time, with traffic on every port.
 
 ``rst_n`` alone. The ``clk`` domain returns to its reset values: pipeline valid bits, loops,
-counters, configuration, FIFO pointers, capture and trace state, and in revision 1 both
+counters, configuration, FIFO pointers, capture and trace state, and from revision 1 both
 ``CAR_LIMITS`` flags. Outputs ``act_cmd``,
 ``sym_*`` go to zero while it is held. SRAM contents are kept. The APB side stays up. The
 ``pclk`` half learns of the reset through a flag that the ``clk`` domain sets and that ``pclk``

@@ -384,11 +384,12 @@ Note that a measurement needs a nonzero ``mu``. At the reset phase (``mu`` = 0) 
 interpolant equals its tap ``x[m]``, and no on-time interpolant depends on sample 7 of the
 previous cycle. The latency run therefore first moves ``P`` with one cycle of timing error.
 
-Metal revisions
----------------
+Revisions
+---------
 
 Release 1.2 is revision 0. Metal revision 1 is made in metal alone on release 1.2's layout, by
-connecting spare cells, and is told apart by ``ID``:
+connecting spare cells. Revision 2 repairs three faults of revision 1 and is laid out again at
+the same outline. Software tells them apart by ``ID``:
 
 ========  ==============  ==========================================================
 revision  ``ID``          change
@@ -396,11 +397,17 @@ revision  ``ID``          change
 0         ``0x43525831``  release 1.2
 1         ``0x43525832``  ``CAR_LIMITS`` at 0x00C, two flags set from ``sat_hi`` and
                           ``sat_lo`` and cleared by a read (section Carrier recovery)
+2         ``0x43525833``  the correlator tests the decisions with each slip applied
+                          (section Soft symbols and marker), order-3 interpolants
+                          are ``4y`` rounded half up (section Interpolators), and
+                          no reset can load the APB bridge's holding registers
+                          (interface specification, Resets)
 ========  ==============  ==========================================================
 
-Everything else in this document holds for both revisions. The two flags are the only new
-registers. Each takes a spare scan flip-flop on the free-running ``clk`` tree, reset by the
-register file's reset and stitched into one of the seven ``clk`` chains.
+Everything else in this document holds for every revision. The two flags of revision 1 are its
+only new registers. Each takes a spare scan flip-flop on the free-running ``clk`` tree, reset by
+the register file's reset and stitched into one of the seven ``clk`` chains. Revision 2 adds two
+registers to the APB bridge and the erasure flags of the correlator's history.
 
 150 MHz speed grade
 -------------------
