@@ -55,6 +55,9 @@ its codeword alignment:
 - With bit 1 set, one symbol was lost between lane 3 of the previous valid output cycle and
   lane 0, and the decoder inserts one erasure ahead of lane 0.
 
+The marker correlator searches the symbols as the decoder keeps them after these two rules, so
+a marker with a slip inside it is still reported at its last symbol.
+
 The cycle timing of the flag is given in the Dryas-CRX specification, sections NCO and
 interpolation controller and Output port timing. Note that the symbol count in the ranging tags
 counts symbols as they leave the block, repeats included and dropped symbols left out.
@@ -62,9 +65,9 @@ counts symbols as they leave the block, repeats included and dropped symbols lef
 The symbol ports hand the decoder data that is ready to use. The block inverts ``sym_data``
 itself from the symbol after an inverted marker on, including the later lanes of the marker's
 own cycle, so the decoder must not invert it again when ``sym_mark_inv`` is 1. The codeword
-starts right after the lane given by ``sym_mark_lane``, or in lane 0 of the next cycle with
-``sym_valid`` high when that lane is 3. The Dryas-CRX specification, section Soft symbols and
-marker, gives an example.
+starts with the first symbol that the decoder keeps after the lane given by ``sym_mark_lane``.
+When that lane is 3, it lies in the next cycle with ``sym_valid`` high. The Dryas-CRX
+specification, section Soft symbols and marker, gives an example.
 
 APB transfers
 -------------

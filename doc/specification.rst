@@ -250,16 +250,45 @@ Soft symbols are the on-time I interpolants scaled back to sample units::
 
     soft[k] = sat6((on_i[k] + 2) >>> 2)                  # stage 6, -32..31
 
-The correlator works on hard decisions, ``1`` where ``on_i[k] < 0`` and ``0`` otherwise. It
-keeps the 67 most recent decisions, shifted by four when a valid cycle moves from stage 5 to
-stage 6 (reset: all zero). The marker is the 64-bit attached sync marker ``0x034776C7272895B0``,
-sent most significant bit first. For each lane ``a`` of the cycle, the candidate is the 64
-decisions that end with lane ``a``, and its distance ``dist[a]`` is the number of positions at
-which the candidate and the marker differ. With the threshold ``thr`` from ``MARK_THRESH``
-(0 to 31):
+The correlator looks for the 64-bit attached sync marker ``0x034776C7272895B0``, sent most
+significant bit first, in the symbols as the decoder keeps them after it has applied
+``sym_slip``. It keeps the 67 most recent entries of a history in which every entry is either a
+hard decision (``1`` where ``on_i[k] < 0``, ``0`` otherwise) or an erasure. When a valid cycle
+moves from stage 5 to stage 6, it appends in this order:
 
-- ``dist[a] <= thr`` is a hit with normal polarity and distance ``dist[a]``;
-- ``64 - dist[a] <= thr`` is a hit with inverted polarity and distance ``64 - dist[a]``.
+- an erasure, if the cycle's slip flag is a drop (bit 1)
+- the decisions of lanes 0 to 3, without lane 0 if the flag is a repeat (bit 0)
+
+A valid cycle therefore appends three, four or five entries. The flag is the cycle's own, the
+one that ``sym_slip`` shows with the cycle's symbols at stage 9. After reset the history holds
+67 decisions of value 0 and no erasure. Note that the four newest entries are always decisions,
+and that two erasures always lie at least five entries apart.
+
+Every lane that the cycle appended is then tested as the last symbol of the marker. Lane 0 of a
+repeat cycle is not tested, since it repeats the symbol in lane 3 of the previous cycle. For
+lane ``a`` the candidate is the 64 entries that end with lane ``a``, and an erasure counts in
+neither polarity:
+
+- ``dist_n[a]`` is the number of positions without an erasure at which the candidate differs
+  from the marker
+- ``dist_i[a]`` is the number of positions without an erasure at which the candidate equals the
+  marker
+
+The two add up to 64 less the erasures in the candidate, so without erasures
+``dist_i[a] = 64 - dist_n[a]``. With the threshold ``thr`` from ``MARK_THRESH`` (0 to 31), lane
+``a`` hits with normal polarity at distance ``dist_n[a]`` when ``dist_n[a] <= thr`` and
+``dist_n[a] <= dist_i[a]``, and with inverted polarity at distance ``dist_i[a]`` when
+``dist_i[a] <= thr`` and ``dist_i[a] < dist_n[a]``. Equal distances therefore count as normal
+polarity.
+
+As an example, take a marker whose symbol m62 is repeated. Lane 3 of one valid output cycle
+shows m62, and the next cycle has ``sym_slip`` = 01 with m62 again in lane 0 and m63 in lane 1.
+Lane 0 stays out of the history, so the candidate of lane 1 is m0 to m63, and the marker is
+reported in lane 1 at distance 0. Had m61 been dropped instead, the next cycle would have
+``sym_slip`` = 10 with m62 and m63 in lanes 0 and 1, the history would hold an erasure between
+m60 and m62, and lane 1 would again hit at distance 0. A symbol flipped on the way and then
+dropped adds nothing to the distance. When the marker's last symbol is itself repeated, the
+marker is reported at its first copy, in lane 3.
 
 Note that the marker has 29 ones, so an all-zero history (after reset, or with a constant
 positive I) is a normal hit at distance 29 for thresholds of 29 to 31.
@@ -278,11 +307,14 @@ corrected::
 ``sym_data`` is therefore already corrected from the symbol after the marker on, and that
 includes the later lanes of the marker's own cycle. ``sym_mark_inv`` is status only, and the
 decoder must not invert the data again. ``sym_mark_lane`` gives the lane of the marker's last
-symbol, so the first codeword symbol is in the next lane, or in lane 0 of the next valid output
-cycle when ``sym_mark_lane`` is 3. Take a loop locked at 180 degrees and a marker whose last
-symbol falls in lane 1. That cycle shows ``sym_mark`` = 1, ``sym_mark_lane`` = 1 and
-``sym_mark_inv`` = 1. Lanes 0 and 1 keep the old polarity, and lanes 2 and 3 carry the first two
-codeword symbols, already inverted back.
+symbol, so the first codeword symbol is the next one that the decoder keeps. That is the next
+lane, or lane 0 of the next valid output cycle when ``sym_mark_lane`` is 3. If that cycle
+repeats the last symbol in lane 0, the decoder deletes it and the codeword starts in lane 1. If
+it follows a drop, the erasure that the decoder inserts stands for the first codeword symbol.
+
+Take a loop locked at 180 degrees and a marker whose last symbol falls in lane 1. That cycle
+shows ``sym_mark`` = 1, ``sym_mark_lane`` = 1 and ``sym_mark_inv`` = 1. Lanes 0 and 1 keep the
+old polarity, and lanes 2 and 3 carry the first two codeword symbols, already inverted back.
 
 Output port timing
 ------------------
