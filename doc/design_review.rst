@@ -579,3 +579,67 @@ failing cases. The run records r25 to r28 give the figures.
        figures) and leaves the marker in the band.
      - r25, and the floorplan check's region densities on the grade's placed and finished
        databases.
+
+Revision 2 review
+-----------------
+
+Revision 2 changes the correlator's definition, the order-3 rounding and the APB bridge's
+holding-register enables, so its plan was read for concrete failing cases like the others. R-1 to
+R-3 are the faults that it repairs, each found on revision 1. R-4 and R-5 come from the reading
+of the repairs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - R-1
+     - At +3,000 and -3,000 ppm with a marker every 256 symbols, 60 to 63 of 328 markers hold a
+       slip, and 12 to 15 of them are reported a symbol or two off and 25 to 30 not at all. Lane
+       0 repeating m62 gives a candidate ending with m63 at distance 32, and one ending with the
+       repeat at distance 0.
+     - high
+     - The correlator tests the symbols as the decoder keeps them after ``sym_slip``: a repeated
+       lane 0 is left out of the history and is no candidate, and a drop puts in an erasure,
+       which counts in neither polarity.
+     - ``+test=marker,polarity,marker_slip`` (repeats and drops near m0, in the middle and near
+       m63, both polarities), and the model's ``test_marker_slips`` and
+       ``test_erasure_distances``.
+   * - R-2
+     - A read served at ``clk`` edge c0, with ``rst_n`` falling between ``pclk`` edges p1 and
+       p3, and the reset reaching ``acknowledge`` before ``request_seen_low``: ``access_valid``
+       pulses, and a ``clk`` edge inside the pulse reloads the response holding registers from
+       a register file in mid-reset.
+     - medium
+     - Every term of the holding registers' load enables holds or falls when its reset asserts:
+       ``acknowledge_low`` and ``request_low`` are registers of their own that reset to 0, and
+       the request synchronizer resets to 0.
+     - ``make reset-skew`` (a served read, a served pop, a write under ``presetn`` and a
+       request not yet seen, each with the skew forced) and ``make reset-skew-fault``.
+   * - R-3
+     - Order 3 with taps 10, 30, -5, 30 and ``mu`` = 205: ``4y`` = 1.4990, and the constant
+       21845 gives 2.
+     - low
+     - ``r = (z + 3*2**22) >>> 23`` and ``(r*683 + 256) >>> 11``, exact over the whole range of
+       ``z``.
+     - ``make interp3-check`` and ``make interp3-check-fault``, and the model's
+       ``test_interp3_example``, ``test_interp3_every_mu`` and ``test_interp3_division``.
+   * - R-4
+     - The erasure count is one OR per group of four entries, which is right only if two
+       erasures never share a group.
+     - medium
+     - A valid cycle appends at most one erasure followed by four decisions, so two erasures lie
+       at least five entries apart, which the specification states.
+     - The ``marker_slip`` case's final stretch at -4%, which puts erasures into entries 65 and
+       66, and the model's cover points.
+   * - R-5
+     - A new correlator at stages 7 and 8, and ``y_slip`` fanning out to about 130 shift
+       multiplexers, on a base whose setup margin was +0.036 ns.
+     - medium
+     - One erasure count per lane at stage 7, and the two polarities' threshold compares in
+       parallel at stage 8.
+     - Revision 2's layout (run record r30) and sign-off's setup at the slow corner.

@@ -45,12 +45,16 @@ presetn_apb     ``presetn`` at 33 offsets during a pop that waits on a full-rate
                 1 ns across a write and a read (DR-6, DR-7)
 count_carry     2^23 - 128 valid cycles of zero samples, then threshold 31 and the 256 tags
                 around the carry between the halves of the symbol counter, all read over APB
+marker_slip     revision 2: 16 markers with a repeat or a drop inside them, at +3,000 and
+                -3,000 ppm, near m0, in the middle and near m63 in both polarities, each
+                reported at its last symbol with its tag's count, then -4% at threshold 31
 ==============  ==============================================================================
 
 A run can play several generated cases in turn, each from its own reset, and the sign-off
 allows twelve runs at most. ``windup`` therefore follows ``loop_limits`` in the run
-``+test=loop_limits,windup``, ``polarity`` follows ``marker`` in ``+test=marker,polarity``,
-and ``count_carry`` follows ``ranging`` in ``+test=ranging,count_carry``.
+``+test=loop_limits,windup``, ``polarity`` follows ``marker`` in ``+test=marker,polarity``
+(and ``marker_slip`` follows both in revision 2), and ``count_carry`` follows ``ranging`` in
+``+test=ranging,count_carry``.
 
 ``count_carry`` is 8,388,821 edges long, so its folder holds runs of equal edges
 (``segments.hex``) instead of one line per edge, and the bench still checks every output at
@@ -263,6 +267,79 @@ module           ``make grade-formal``             ``make grade-formal-fault``
 ``crx_carrier``  equivalent, 409 inputs, 2,367     the compressor's sum against ``lim_hi`` with
                  AND nodes, 2 s                    its first XOR made an OR fails, 2 s
 ===============  ================================  =============================================
+
+Revision 2
+----------
+
+Revision 2 is verified on a patched copy in the same way. ``eco/rev2.patch`` holds every change
+to revision 1's patched copy, whose ``design.json`` paths are first moved to
+``build/crx_rev2/src``, and ``make rev2-src`` writes the copy there. To change it, we edit a
+tree that holds revision 2's files and write the patch again with
+``make rev2-patch REV2_TREE=TREE``. The model takes revision 2 as its default and still writes
+revision 1's cases bit for bit with ``--revision 1``, which CI checks. Revision 2 changes the
+``workload``, ``drift``, ``loop_limits`` and ``reset_clk`` cases and adds ``marker_slip``.
+
+Each repair has a test that fails on revision 1 and passes on revision 2:
+
+========================  ==========================================================================
+repair                    test, and its result on revision 1
+========================  ==========================================================================
+marker with a slip        ``marker_slip`` in ``+test=marker,polarity,marker_slip``. Revision 1's RTL
+                          misses the marker with a repeat of m31 at edge 268 (``expected ...
+                          sym_mark 1 ... seen ... sym_mark 0``), and revision 1's model tags 12 of
+                          the 16 markers, four of them a symbol off. The model's
+                          ``test_marker_slips`` and ``test_erasure_distances``.
+holding-register enables  ``make reset-skew``, an Icarus bench of the RTL that forces registers to
+                          their reset values ahead of the pin, with a ``clk`` edge in between: a
+                          served read, a served pop, a write under ``presetn`` and a request not
+                          yet seen by the ``clk`` half. Each must end as it does without skew.
+                          ``make reset-skew-fault`` runs it on revision 1, which changes the
+                          outcome of all four (the pop ends with ``apb_pslverr`` and data 0).
+order-3 rounding          ``make interp3-check``, a unit bench of ``crx_interp`` at order 3 over the
+                          example, 16 corner tap sets and 2,000 random ones at every ``mu``
+                          (516,097 interpolants) against ``4y`` rounded half up. Revision 1's
+                          interpolator gives 672 wrong ones (``make interp3-check-fault``). The
+                          model's ``test_interp3_example``, ``test_interp3_every_mu`` and
+                          ``test_interp3_division``, which checks the division over the whole
+                          range of ``r``.
+========================  ==========================================================================
+
+Sign-off's fault case for revision 2 lets the correlator test lane 0 of a repeat cycle
+(``eco/rev2_repeat_fault.patch``), and the bench must fail on it. The sign-off draw of revision 2
+(``--only lock,design,bench,coverage,mutants``) catches 29 of 30 mutants over all modules and 17
+of 20 in control logic, one of them in the correlator's erasure flags, and the runs reach
+100% of the lines and 99.6% of the branches (256 of 257, the ``scan_mode`` bypass again). The
+four survivors are the ones argued above. Twelve mutants of the new correlator logic, applied by
+hand, all fail the marker run. The orders 1 and 2 netlists of the interpolator are byte for byte
+those of revision 1, and an equivalence proof of ``crx_interp`` at both orders, old against new,
+passed (with a fault case that fails it).
+
+What these tests leave out:
+
+- The tie of the two polarities (equal distances count as normal) is tested only by the model's
+  self-test. A mutant that flips only exact ties passes every bench run, since a tie that wins
+  needs two or more erasures and every other lane at 31 or more.
+- With the timing loop unlocked (``loop_limits`` at its largest timing gains), the slip flags
+  no longer describe the symbols, and revision 2 finds 23 markers where revision 1 found 29. The
+  specification defines the outcome, and the bench follows the model there.
+- The reset-skew bench forces the orders that the repaired faults need. It is no proof over
+  every order of every register.
+- The order-3 unit bench holds every stage valid, so bubbles and clock gating at order 3 are not
+  exercised there, and no layout times order 3.
+- The marker_slip case places its markers on slips measured in the model, so a change of the
+  timing loop moves them and the generator then stops with an error.
+
+Two weaknesses of the same kind as the bridge's were found by reading the RTL and are not
+repaired in revision 2:
+
+- A snapshot or trace write whose ``clk`` reset reaches the write address or data before the
+  write enable can write one entry at address 0, or zeros into its own entry, at a ``clk`` edge
+  inside the skew. The interface specification keeps SRAM contents across a reset, so the entry
+  at address 0 of a frozen snapshot or trace can be lost that way.
+- A read that the ``clk`` side serves at the very edge at which the reset reaches the register
+  file can load the holding registers from a register file in mid-reset. If its acknowledge
+  still reaches the ``pclk`` side, the read ends without ``apb_pslverr`` and with a wrong value.
+  No order of resets in the bridge prevents it.
 
 Project checks
 --------------
