@@ -52,6 +52,22 @@ Open items of release 1.5:
 - The floorplan check's loop regions on the finished layout (73.9% of the loops' logic and 97.4%
   of the command registers within their margins).
 - The interpolators' stage 5 in carry-save form stays out, since no proof of it finished (r27).
+- Three faults of revision 1's function, repaired in revision 2 (release 1.6), which the grade
+  keeps:
+
+  - A timing slip inside an attached sync marker moves the marker by a symbol or hides it,
+    because the correlator tests the decisions as they leave the block, with a repeated symbol
+    in and a dropped one missing. Of the 16 markers of revision 2's ``marker_slip`` case, each
+    with a slip inside, revision 1's model misses four and tags four a symbol off. At 10 ppm the
+    timing loop slips about once in 100,000 symbols, so about one marker in 1,600 holds a slip.
+  - A ``rst_n`` assertion during a read's completion can reload the APB bridge's response
+    holding registers from a register file in mid-reset, for the skew of the reset tree,
+    because the reset raises ``~acknowledge`` while it lowers the other terms of their load
+    enable. The read then returns a value that the register never held, and a served
+    ``TAG_DATA0`` pop can lose its tag. A ``presetn`` assertion can reload the request holding
+    registers in the same way.
+  - At ``INTERP_ORDER`` = 3, about one interpolant in 800 is one step off ``4y`` rounded half
+    up, because the constant 21845 stands in for 2^16/3. No layout carries order 3.
 - The grade's RTL had no mutant run of its own before sign-off; sign-off's mutant check passed on
   it (96.7% and 85%).
 
@@ -200,6 +216,21 @@ integration notes too.
 Open items of release 1.4
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
+- Three faults, repaired in revision 2 (release 1.6) and not in this release:
+
+  - A timing slip inside an attached sync marker moves the marker by a symbol or hides it,
+    because the correlator tests the decisions as they leave the block, with a repeated symbol
+    in and a dropped one missing. Of the 16 markers of revision 2's ``marker_slip`` case, each
+    with a slip inside, revision 1's model misses four and tags four a symbol off. At 10 ppm the
+    timing loop slips about once in 100,000 symbols, so about one marker in 1,600 holds a slip.
+  - A ``rst_n`` assertion during a read's completion can reload the APB bridge's response
+    holding registers from a register file in mid-reset, for the skew of the reset tree,
+    because the reset raises ``~acknowledge`` while it lowers the other terms of their load
+    enable. The read then returns a value that the register never held, and a served
+    ``TAG_DATA0`` pop can lose its tag. A ``presetn`` assertion can reload the request holding
+    registers in the same way.
+  - At ``INTERP_ORDER`` = 3, about one interpolant in 800 is one step off ``4y`` rounded half
+    up, because the constant 21845 stands in for 2^16/3. No layout carries order 3.
 - Hold at the fast corner is met by 7.3 ps (r18 and release 1.3: 30 ps), on a scan link inside
   lane 0's middle interpolator whose capture gate took two of the ECO stage's useful-skew
   buffers. The ECO stage is the base's, whose hold margin of 30 ps held before its routing pass
@@ -381,6 +412,21 @@ integrator's adder. The r20 run record traces each change to its nets.
 Open items of release 1.3
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
+- Three faults, repaired in revision 2 (release 1.6) and not in this release:
+
+  - A timing slip inside an attached sync marker moves the marker by a symbol or hides it,
+    because the correlator tests the decisions as they leave the block, with a repeated symbol
+    in and a dropped one missing. Of the 16 markers of revision 2's ``marker_slip`` case, each
+    with a slip inside, revision 1's model misses four and tags four a symbol off. At 10 ppm the
+    timing loop slips about once in 100,000 symbols, so about one marker in 1,600 holds a slip.
+  - A ``rst_n`` assertion during a read's completion can reload the APB bridge's response
+    holding registers from a register file in mid-reset, for the skew of the reset tree,
+    because the reset raises ``~acknowledge`` while it lowers the other terms of their load
+    enable. The read then returns a value that the register never held, and a served
+    ``TAG_DATA0`` pop can lose its tag. A ``presetn`` assertion can reload the request holding
+    registers in the same way.
+  - At ``INTERP_ORDER`` = 3, about one interpolant in 800 is one step off ``4y`` rounded half
+    up, because the constant 21845 stands in for 2^16/3. No layout carries order 3.
 - Release 1.2's APB bridge, frozen since, serves a transfer that its ``pclk`` half starts in the
   same edge at which a one-cycle ``rst_n`` pulse reaches it, and then ends the transfer with
   ``PSLVERR``. A write or a tag pop issued there takes effect although the response says it
@@ -414,6 +460,21 @@ Open items of release 1.2
 
 These hold for release 1.3 too, since it keeps 1.2's layout.
 
+- Three faults, repaired in revision 2 (release 1.6) and not in this release:
+
+  - A timing slip inside an attached sync marker moves the marker by a symbol or hides it,
+    because the correlator tests the decisions as they leave the block, with a repeated symbol
+    in and a dropped one missing. Of the 16 markers of revision 2's ``marker_slip`` case, each
+    with a slip inside, revision 1's model misses four and tags four a symbol off. At 10 ppm the
+    timing loop slips about once in 100,000 symbols, so about one marker in 1,600 holds a slip.
+  - A ``rst_n`` assertion during a read's completion can reload the APB bridge's response
+    holding registers from a register file in mid-reset, for the skew of the reset tree,
+    because the reset raises ``~acknowledge`` while it lowers the other terms of their load
+    enable. The read then returns a value that the register never held, and a served
+    ``TAG_DATA0`` pop can lose its tag. A ``presetn`` assertion can reload the request holding
+    registers in the same way.
+  - At ``INTERP_ORDER`` = 3, about one interpolant in 800 is one step off ``4y`` rounded half
+    up, because the constant 21845 stands in for 2^16/3. No layout carries order 3.
 - The base flow's timing ECO, which routes again only the changed nets, does not meet the
   20 ps asked for. The nets of resized and moved cells are routed from scratch around wires
   that stay, and come back 10 to 45 ps slower each than the sizing assumed. On r18 the first
