@@ -59,3 +59,18 @@ crx_eco1,setup_slack_ns,0.036174
 crx_eco1,synth_cells,28023
 crx_eco1,timed_endpoints,15184
 crx_eco1,wire_length_um,1.66483e+06
+crx_rev2,bench_latency_cycles,10
+crx_rev2,bench_symbols_per_cycle,4
+crx_rev2,cell_area_um2,529219
+crx_rev2,core_area_um2,1.34793e+06
+crx_rev2,die_area_um2,1.41682e+06
+crx_rev2,excepted_endpoints,942
+crx_rev2,exceptions,21
+crx_rev2,hold_slack_ns,0.034444
+crx_rev2,max_delays_ns,62.221
+crx_rev2,period_ns,7.407
+crx_rev2,power_mw,45.2205
+crx_rev2,setup_slack_ns,0.09639
+crx_rev2,synth_cells,28982
+crx_rev2,timed_endpoints,15604
+crx_rev2,wire_length_um,1.67835e+06

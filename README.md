@@ -8,40 +8,46 @@ command, finds the 64-bit attached sync marker with ranging tags, and hands four
 symbols to the decoder (540 Mbaud), with a flag for each timing slip. It is one flat hard macro
 in IHP SG13G2 with four kit SRAMs, built by our own Yosys and OpenROAD Tcl flow driven by make.
 
-![revision 1](runs/crx_eco1.png)
+![revision 2](runs/crx_rev2.png)
 
-Revision 1 (release 1.3), with its new wires in yellow and the joined spare cells in magenta.
+Revision 2 (release 1.6), laid out at the frozen outline with the SRAMs along the north and south
+edges and the datapath in the band between them.
 
-Three layouts are signed off at 135 MHz. The base (`crx`, release 1.2) is frozen, metal
+Four layouts are signed off at 135 MHz. The base (`crx`, release 1.2) is frozen, metal
 revision 1 (`crx_eco1`, release 1.3) adds the `CAR_LIMITS` register and a new `ID` to it in metal
-alone, and the compact layout (`crx_compact`, release 1.4) puts revision 1's function into a die
-of 84.93% of the base's area. Revision 1 and the compact layout are handed off. A 150 MHz speed
-grade (`crx_150`, release 1.5) of revision 1's function on revision 1's footprint is under way.
+alone, the compact layout (`crx_compact`, release 1.4) puts revision 1's function into a die of
+84.93% of the base's area, and revision 2 (`crx_rev2`, release 1.6) repairs three faults of
+revision 1 (a slip inside a sync marker, a reset-skew hazard in the APB bridge and the order-3
+rounding) in a new layout at the frozen outline. Revision 1, the compact layout and revision 2
+are handed off. A 150 MHz speed grade (`crx_150`, release 1.5) of revision 1's function on
+revision 1's footprint is under way.
 
 ## Targets and results
 
-| target | specification | `crx`, release 1.2, base | `crx_eco1`, release 1.3, metal revision 1 | `crx_compact`, release 1.4, compact layout | `crx_150`, release 1.5, 150 MHz grade, not signed off |
-|---|---|---|---|---|---|
-| sign-off verdict (run) | `SIGNOFF PASS` at every level | SIGNOFF PASS (r29), 29 checks | SIGNOFF PASS (r29), 31 checks | SIGNOFF PASS (r29), 29 checks | SIGNOFF OPEN (r29), 27 checks pass, setup and clocks listed as open |
-| project's own checks | all pass | 7 of 7, and the base digest | 8 of 8, `eco1-kept`, `eco1-links` | 8 of 8, floorplan check in compact mode, and the compact digest | 8 of 9 with the footprint check, the floorplan check's loop regions listed as open |
-| clock `clk`, setup | 135 MHz (7.407 ns) at the slow corner, 5% OCV, 220 ps uncertainty | WNS +0.036 ns (typical +1.390, fast +2.045) | WNS +0.036 ns (typical +1.380, fast +2.038) | WNS +0.048 ns (typical +1.437, fast +2.079) | WNS -1.225 ns at 6.666 ns, missed (typical +1.242, fast +1.671); best layout -0.307 ns (r28) |
-| hold | met at every corner and mode, 50 ps uncertainty | +0.030 ns, fast corner | +0.030 ns, fast corner | +0.0073 ns, fast corner | +0.023 ns, fast corner |
-| power on the workload, SRAMs left out | at most 50.0 mW | 44.65 mW, 8.51 mW of it in 958 clock buffers | 44.66 mW, 8.52 mW in 958 | 43.82 mW, 8.36 mW in 924 | 53.97 mW at 150 MHz (goal 55.5 mW), 10.73 mW of it in the clock tree |
-| loop-filter update | one cycle | +0.325 ns | +0.299 ns | +0.516 ns | +0.076 ns |
-| carrier latency, throughput | at most 10 cycles, equal on RTL and netlist, four symbols per cycle | 10 and 10, 4.0 | 10 and 10, 4.0 | 10 and 10, 4.0 | 10 and 10, 4.0 |
-| outline | 5:1 at 53% starting utilization (compact at most 90% of the base's die) | 2,661.60 x 532.32 um, 1,416,823 um2, 52.92% at the start | the same | 2,452.80 x 490.56 um, 1,203,246 um2, 62.7% at the start | revision 1's die, pins and straps (footprint check passes) |
-| static IR drop | 3% per rail | 0.095% (1.14 mV) | 0.095% (1.14 mV) | 0.095% (1.14 mV) | 0.105% (1.26 mV) |
-| clock-pin slew, port-register skew | 150 ps at the typical corner, 0.5 ns from the mean | 135.2 ps, 0.164 ns | 135.2 ps, 0.163 ns | 100.3 ps, 0.079 ns | 152.9 ps and 0.773 ns, both missed |
-| `clk` insertion | mean at most 2.5 ns at the slow corner | 1.94 ns | 1.94 ns | 1.88 ns | 2.26 ns |
-| DRC, LVS | clean | 0 markers, LVS clean | 0 markers, LVS clean | 0 markers, LVS clean | 0 markers, LVS clean |
-| coverage, mutants | 90% of lines and branches, 85% and 70% of mutants | 100% and 99.6%, 96.7% and 85% | the same, patched bench | the same, patched bench | 100% and 99.6%, 96.7% and 85%, revision 1's bench |
-| scan | full scan with clock gating | 2,933 flops in 8 chains | 2,935 flops in 8 chains | 2,935 flops in 8 chains | 2,935 flops in 8 chains |
+| target | specification | `crx`, release 1.2, base | `crx_eco1`, release 1.3, metal revision 1 | `crx_rev2`, release 1.6, revision 2 | `crx_compact`, release 1.4, compact layout | `crx_150`, release 1.5, 150 MHz grade, not signed off |
+|---|---|---|---|---|---|---|
+| sign-off verdict (run) | `SIGNOFF PASS` at every level | SIGNOFF PASS (r29), 29 checks | SIGNOFF PASS (r29), 31 checks | SIGNOFF PASS (r30), 30 checks | SIGNOFF PASS (r29), 29 checks | SIGNOFF OPEN (r29), 27 checks pass, setup and clocks listed as open |
+| project's own checks | all pass | 7 of 7, and the base digest | 8 of 8, `eco1-kept`, `eco1-links` | 8 of 8, the revision 2 digest, `reset-skew` and `interp3-check` with their faults | 8 of 8, floorplan check in compact mode, and the compact digest | 8 of 9 with the footprint check, the floorplan check's loop regions listed as open |
+| clock `clk`, setup | 135 MHz (7.407 ns) at the slow corner, 5% OCV, 220 ps uncertainty | WNS +0.036 ns (typical +1.390, fast +2.045) | WNS +0.036 ns (typical +1.380, fast +2.038) | WNS +0.096 ns (typical +1.416, fast +2.079) | WNS +0.048 ns (typical +1.437, fast +2.079) | WNS -1.225 ns at 6.666 ns, missed (typical +1.242, fast +1.671); best layout -0.307 ns (r28) |
+| hold | met at every corner and mode, 50 ps uncertainty | +0.030 ns, fast corner | +0.030 ns, fast corner | +0.034 ns, fast corner | +0.0073 ns, fast corner | +0.023 ns, fast corner |
+| power on the workload, SRAMs left out | at most 50.0 mW | 44.65 mW, 8.51 mW of it in 958 clock buffers | 44.66 mW, 8.52 mW in 958 | 45.22 mW, 8.81 mW in 983 | 43.82 mW, 8.36 mW in 924 | 53.97 mW at 150 MHz (goal 55.5 mW), 10.73 mW of it in the clock tree |
+| loop-filter update | one cycle | +0.325 ns | +0.299 ns | +0.419 ns | +0.516 ns | +0.076 ns |
+| carrier latency, throughput | at most 10 cycles, equal on RTL and netlist, four symbols per cycle | 10 and 10, 4.0 | 10 and 10, 4.0 | 10 and 10, 4.0 | 10 and 10, 4.0 | 10 and 10, 4.0 |
+| outline | 5:1 at 53% starting utilization (compact at most 90% of the base's die) | 2,661.60 x 532.32 um, 1,416,823 um2, 52.92% at the start | the same | the base's frozen die, 53.96% at the start with revision 2's cells | 2,452.80 x 490.56 um, 1,203,246 um2, 62.7% at the start | revision 1's die, pins and straps (footprint check passes) |
+| static IR drop | 3% per rail | 0.095% (1.14 mV) | 0.095% (1.14 mV) | 0.085% (1.02 mV) | 0.095% (1.14 mV) | 0.105% (1.26 mV) |
+| clock-pin slew, port-register skew | 150 ps at the typical corner, 0.5 ns from the mean | 135.2 ps, 0.164 ns | 135.2 ps, 0.163 ns | 121.3 ps, 0.242 ns | 100.3 ps, 0.079 ns | 152.9 ps and 0.773 ns, both missed |
+| `clk` insertion | mean at most 2.5 ns at the slow corner | 1.94 ns | 1.94 ns | 1.94 ns | 1.88 ns | 2.26 ns |
+| DRC, LVS | clean | 0 markers, LVS clean | 0 markers, LVS clean | 0 markers, LVS clean | 0 markers, LVS clean | 0 markers, LVS clean |
+| coverage, mutants | 90% of lines and branches, 85% and 70% of mutants | 100% and 99.6%, 96.7% and 85% | the same, patched bench | 100% and 99.6%, 96.7% and 85%, revision 2's bench | the same, patched bench | 100% and 99.6%, 96.7% and 85%, revision 1's bench |
+| scan | full scan with clock gating | 2,933 flops in 8 chains | 2,935 flops in 8 chains | 3,019 flops in 8 chains | 2,935 flops in 8 chains | 2,935 flops in 8 chains |
 
-The release run r29, from commit 32f4eae in a fresh clone, rebuilt all four levels. The
-135 MHz layouts came out equal to release 1.4's (the base and the compact layout held to the
-digests of r18 and r24), so their figures are those of r24, and those of `crx` and `crx_eco1`
-are unchanged from their own release runs (r18 and r20). The grade's figures are r29's.
-Insertion delays are from each layout's views check, the grade's from its own clock check. The
+The release run r29, from commit 32f4eae in a fresh clone, rebuilt the four levels of release
+1.5. The 135 MHz layouts came out equal to release 1.4's (the base and the compact layout held
+to the digests of r18 and r24), so their figures are those of r24, and those of `crx` and
+`crx_eco1` are unchanged from their own release runs (r18 and r20). The grade's figures are
+r29's. Revision 2's figures are those of run r30, its first layout and sign-off, whose layout
+`eco/rev2_layout.digest` holds. Insertion delays are from each layout's views check, the
+grade's from its own clock check. The
 150 MHz grade is not signed off: it misses setup, port skew and clock-pin slew, listed in
 `signoff/pending`, and its floorplan check's loop regions, listed in `scripts/open_checks`. Its
 targets differ from the others in a `clk` period of 6.666 ns, a power limit of 55.5 mW and
@@ -61,10 +67,26 @@ Closed:
 - The grade keeps revision 1's footprint (footprint check), its RTL change is proven equivalent
   to revision 1's, and it passes the locked bench, gate simulation, equivalence, DRC, LVS, IR
   drop and its 55.5 mW power goal.
+- Revision 2 repairs three faults of revision 1 and signs off with nothing pending (r30): a
+  marker with a timing slip inside it is reported at its last symbol, no reset skew can reload
+  the APB bridge's holding registers, and order-3 interpolants are `4y` rounded half up. Each
+  repair has a test that fails on revision 1, and its setup margin is +0.096 ns.
 - The views of revision 1, the compact layout and the grade match their flat timing at every
   port group and corner.
 
 Open:
+
+- Revision 2's timing models differ from its flat timing by 5.4 ps (setup) and 5.8 ps (hold) at
+  `smp_i[44]`, at the slow corner, against the views check's tolerance of 5 ps (r30). Two
+  neighbouring inputs are at 4.0 and 4.7 ps, and every other port is within 1.6 ps. The cause
+  was not found, and until it is, those inputs should be timed from the netlist and SPEF or
+  given 6 ps more margin.
+- The base, revision 1, the compact layout and the grade keep the three faults that revision 2
+  repairs.
+- Two weaknesses of the kind repaired in the APB bridge stay in revision 2: a `clk` reset that
+  reaches a snapshot or trace write's address before its write enable can overwrite entry 0,
+  and a read served at the very edge at which the reset reaches the register file can end
+  without `apb_pslverr` and with a wrong value.
 
 - The 150 MHz grade misses setup at the slow corner by 1.225 ns (-0.307 ns on its best layout,
   r28), port skew (0.773 ns) and clock-pin slew (152.9 ps). Placing the loops at the centre of
@@ -79,7 +101,7 @@ Open:
   again at 6.666 ns.
 - Release 1.2's APB bridge can end a transfer with `PSLVERR` although it took effect, when a
   one-cycle `rst_n` pulse reaches it as the transfer starts (interface specification, resets).
-- Revision 1's mutants and coverage run in sign-off but not in CI.
+- The mutants and coverage of revisions 1 and 2 run in sign-off but not in CI.
 - The SRAMs' access power is an estimate outside sign-off's figure, and DRC density was not
   checked.
 
@@ -94,11 +116,11 @@ platform's RC and stream files are read at run time.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command, run on every landing: model and case checks, `signoff run --only lock,design,bench,coverage,mutants`, revision 1's patched copy with its bench, and for the base, the compact layout and the grade the flow through placement with its checks and `signoff run --early` |
+| `make ci` | the test command, run on every landing: model and case checks, `signoff run --only lock,design,bench,coverage,mutants`, the patched copies of revisions 1 and 2 with their benches and revision 2's own repair checks, and for the base, the compact layout, the grade and revision 2 the flow through placement with its checks and `signoff run --early` |
 | `make gds` | the base's flow from synthesis to GDS |
-| `make signoff` | rebuilds and signs off all four levels from a clean checkout in two lanes of pinned threads, with the digests and each level's own checks, and writes the wall times to `build/release/times.txt` (about 2.5 hours, outside CI) |
-| `make eco1`, `make compact`, `make grade` | revision 1, the compact layout and the 150 MHz grade |
-| `make views`, `make views-compact`, `make views-150` | the hand-off views of revision 1, the compact layout and the grade, with their check, after `make signoff` |
+| `make signoff` | rebuilds and signs off all five levels from a clean checkout in two lanes of pinned threads, with the digests and each level's own checks, and writes the wall times to `build/release/times.txt` (outside CI) |
+| `make eco1`, `make compact`, `make rev2`, `make grade` | revision 1, the compact layout, revision 2 and the 150 MHz grade |
+| `make views`, `make views-compact`, `make views-rev2`, `make views-150` | the hand-off views of revision 1, the compact layout, revision 2 and the grade, with their check, after `make signoff` |
 | `make integration-tables` | regenerates the tables of the integration notes |
 
 Every target is described in the integration notes, section Make targets.
@@ -114,7 +136,8 @@ Every target is described in the integration notes, section Make targets.
 - Design review (`doc/design_review.rst`) and Dryas-CRX verification (`doc/verification.rst`)
 - Runs (`runs/runs.rst`), the run table, with a record of each run that decided something
 
-The specification and the interface give revision 1 beside revision 0.
+The specification and the interface describe revision 2. The specification's section
+Revisions says what revisions 0 and 1 lack, and the release notes give their faults.
 
 The bit-exact model (`model/`), the testbench (`tb/`) with its cases (`tests/cases/`) and the
 integration notes are handed off with the views.
