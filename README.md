@@ -77,10 +77,12 @@ Closed:
 Open:
 
 - Revision 2's timing models differ from its flat timing by 5.4 ps (setup) and 5.8 ps (hold) at
-  `smp_i[44]`, at the slow corner, against the views check's tolerance of 5 ps (r30). Two
-  neighbouring inputs are at 4.0 and 4.7 ps, and every other port is within 1.6 ps. The cause
-  was not found, and until it is, those inputs should be timed from the netlist and SPEF or
-  given 6 ps more margin.
+  `smp_i[44]`, at the slow corner, against the views check's tolerance of 5 ps (r30). The pin
+  nets of `smp_i[43]` and `smp_i[44]` run about 150 um to their first repeater and carry 46 and
+  43 fF, where the other inputs carry 14 to 33 fF. The model puts that load at the pin, so the
+  driver is slower into the model than into the routed wire, whose resistance shields part of
+  it, and the model's hold is 5.8 ps optimistic there. Those inputs should be timed from the
+  netlist and SPEF, or given 6 ps more hold margin.
 - The base, revision 1, the compact layout and the grade keep the three faults that revision 2
   repairs.
 - Two weaknesses of the kind repaired in the APB bridge stay in revision 2: a `clk` reset that
