@@ -77,9 +77,9 @@ Closed:
 Open:
 
 - Revision 2's timing models differ from its flat timing by 5.4 ps (setup) and 5.8 ps (hold) at
-  `smp_i[44]`, at the slow corner, against the views check's tolerance of 5 ps (r30). The pin
-  nets of `smp_i[43]` and `smp_i[44]` run about 150 um to their first repeater and carry 46 and
-  43 fF, where the other inputs carry 14 to 33 fF. The model puts that load at the pin, so the
+  `smp_i[44]`, at the slow corner, against the views check's tolerance of 5 ps (r30). The routed
+  pin nets of `smp_i[43]` and `smp_i[44]` carry 46 and 43 fF to their first repeater, where the
+  other sample inputs carry 14 to 33 fF. The model puts that load at the pin, so the
   driver is slower into the model than into the routed wire, whose resistance shields part of
   it, and the model's hold is 5.8 ps optimistic there. Those inputs should be timed from the
   netlist and SPEF, or given 6 ps more hold margin.
