@@ -76,13 +76,14 @@ Closed:
 
 Open:
 
-- Revision 2's timing models differ from its flat timing by 5.4 ps (setup) and 5.8 ps (hold) at
-  `smp_i[44]`, at the slow corner, against the views check's tolerance of 5 ps (r30). The routed
-  pin nets of `smp_i[43]` and `smp_i[44]` carry 46 and 43 fF to their first repeater, where the
-  other sample inputs carry 14 to 33 fF. The model puts that load at the pin, so the
-  driver is slower into the model than into the routed wire, whose resistance shields part of
-  it, and the model's hold is 5.8 ps optimistic there. Those inputs should be timed from the
-  netlist and SPEF, or given 6 ps more hold margin.
+- Revision 2's timing models differ from its flat timing at the slow corner by up to 5.4 ps
+  (setup, `smp_i[44]`) and 5.8 ps (hold, `smp_i[44]` and `smp_q[42]` at 5.6 ps), against the
+  views check's tolerance of 5 ps (r30). The routed pin nets of `smp_i[43]`, `smp_i[44]` and
+  `smp_q[42]` carry 46, 43 and 49 fF to their first repeater, where every other input carries
+  33 fF or less and is within 3.2 ps. The model puts that load at the pin, so the driver is
+  slower into the model than into the routed wire, whose resistance shields part of it, and the
+  model's hold is optimistic there. Those three inputs should be timed from the netlist and
+  SPEF, or given 6 ps more hold margin.
 - The base, revision 1, the compact layout and the grade keep the three faults that revision 2
   repairs.
 - Two weaknesses of the kind repaired in the APB bridge stay in revision 2: a `clk` reset that
