@@ -34,10 +34,11 @@ r22  compact trials, 85%, 90%   groute   -0.79     -48.0     n/a        0       
 r23  compact layout at 85%      signoff  +0.048    0         met        0         0       837,615
 r24  release 1.4, compact       signoff  +0.048    0         met        0         0       837,615
 r25  grade t0, revision 1 RTL   place    -0.165    -1.16     n/a        n/a       n/a     835,507
-r26  grade trials, loops placed place    -0.255    -1.64     n/a        n/a       n/a     856,111
+r26  grade trials with loops    place    -0.255    -1.64     n/a        n/a       n/a     856,111
 r27  grade RTL, loop filter     synth    n/a       n/a       n/a        n/a       n/a     n/a
 r28  grade closure attempts     signoff  -1.225    -25.9     +0.023     0         0       897,846
 r29  release 1.5, 150 MHz       signoff  -1.225    -25.9     +0.023     0         0       897,846
+r30  revision 2 layout          signoff  +0.096    0         +0.034     0         0       857,280
 ===  =========================  =======  ========  ========  =========  ========  ======  ==========
 
 Area is the design area that the flow reports after placement repair (r01, r02), at the end
@@ -75,3 +76,7 @@ r26's figures are trial t3's (the loops placed by design, the grade's RTL), and 
 C's, which the release run rebuilds. Its best layout (B, revision 1's RTL) finished at -0.307 ns.
 r29 is the release run of all four levels. Its row gives the grade, whose layout is C's byte for
 byte, and the three 135 MHz levels signed off again with r24's layouts.
+
+r30 is revision 2, revision 1's function with three repairs, laid out again by the base's
+stages at the frozen outline and signed off with nothing pending. The release run r31 rebuilds
+it against the digest of r30's layout.
