@@ -4,9 +4,70 @@ Dryas-CRX release notes
 Every release of Dryas-CRX is one flat hard macro of the receive channel's DSP in IHP SG13G2,
 and each signed-off release stays buildable from its commit. Release 1.2 is the frozen base,
 release 1.3 changes it in metal alone, release 1.4 puts revision 1's function into a smaller
-die, and release 1.5 adds a 150 MHz speed grade that is not yet signed off. Nothing is pending
+die, release 1.5 adds a 150 MHz speed grade that is not yet signed off, and release 1.6 repairs
+three faults of revision 1 in a new layout at the frozen outline. Nothing is pending
 at any signed-off level. The open items of each release are the figures
 that are thin, the checks that were not run and the weaknesses found.
+
+Release 1.6, revision 2
+-----------------------
+
+Release 1.6 adds the level ``crx_rev2``, revision 2: revision 1's function with three faults
+repaired, laid out again by the base's stages at the frozen outline. ``make rev2`` builds it
+into its own folder from revision 1's patched copy with ``eco/rev2.patch`` applied to its RTL,
+model, bench and cases. Its ``ID`` reads ``0x43525833``. Its sign-off configuration includes
+revision 1's limits unchanged. Run r30 gave ``SIGNOFF PASS`` with 30 checks and nothing pending,
+and all eight of the project's own checks passed.
+
+========================================  =====================================================
+repair                                    what changes at the ports
+========================================  =====================================================
+the correlator tests the symbols as the   a marker with a repeat or a drop inside it is
+decoder keeps them after ``sym_slip``     reported at its last symbol, with its tag counting
+                                          that symbol
+every term of the APB bridge's            a served read or pop keeps its value and a served
+holding-register enables holds or falls   request its address across a reset, whatever the
+as its reset asserts                      skew of the reset tree
+order-3 interpolants in exact rounding    ``4y`` rounded half up at ``INTERP_ORDER`` = 3 (no
+                                          layout carries order 3)
+========================================  =====================================================
+
+The spare cells of revision 1 could not carry the correlator's 63 erasure flags and the shift
+multiplexers of its history, so revision 2 is a new layout. It has 28,982 cells against revision
+1's 28,023 and starts at 53.96% utilization in the frozen die. Its figures, from r30:
+
+=====================================  ================================================
+figure                                 r30
+=====================================  ================================================
+setup, slow corner                     +0.096 ns (typical +1.416, fast +2.079)
+hold, fast corner                      +0.034 ns
+loop-filter update                     +0.419 ns
+carrier latency, RTL and netlist       10 and 10 cycles, four symbols per cycle
+power on the workload                  45.22 mW, 8.81 mW of it in 983 clock buffers
+clock-pin slew, port-register skew     121.3 ps at the typical corner, 0.242 ns
+static IR drop                         0.085% (1.02 mV)
+coverage, mutants                      100% and 99.6%, 96.7% and 85%
+=====================================  ================================================
+
+.. image:: ../runs/crx_rev2.png
+   :alt: revision 2
+
+Open items of release 1.6:
+
+- The timing models differ from flat timing at the slow corner by up to 5.4 ps (setup) and
+  5.8 ps (hold) at ``smp_i[44]`` and ``smp_q[42]``, against the views check's tolerance of 5 ps
+  (r30). Their pin nets and that of ``smp_i[43]`` carry 43 to 49 fF to the first repeater,
+  which the model puts at the pin. The model's hold is optimistic there by up to 5.8 ps.
+- A ``clk`` reset that reaches a snapshot or trace write's address or data before its write
+  enable can write one entry at address 0, or zeros into its own entry, although SRAM contents
+  are kept across a reset.
+- A read that the ``clk`` side serves at the very edge at which the reset reaches the register
+  file can load the holding registers from a register file in mid-reset, and it ends without
+  ``apb_pslverr`` if its acknowledge still reaches the ``pclk`` side.
+- With the timing loop unlocked, the slip flags no longer describe the symbols, and revision 2
+  finds fewer markers there than revision 1 (23 against 29 in ``loop_limits``).
+- The tie rule of the two polarities is tested only by the model's self-test.
+- Revision 2's mutants and coverage run in sign-off but not in CI.
 
 Release 1.5, 150 MHz speed grade
 --------------------------------
