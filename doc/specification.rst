@@ -439,7 +439,8 @@ revision  ``ID``          change
 Everything else in this document holds for every revision. The two flags of revision 1 are its
 only new registers. Each takes a spare scan flip-flop on the free-running ``clk`` tree, reset by
 the register file's reset and stitched into one of the seven ``clk`` chains. Revision 2 adds two
-registers to the APB bridge and the erasure flags of the correlator's history.
+registers to the APB bridge, and erasure flags, repeat flags and erasure counts to the
+correlator.
 
 150 MHz speed grade
 -------------------
