@@ -103,4 +103,7 @@ optimistic by up to 5.8 ps there. We did not change the layout for it, because t
 every level had started from this layout's commit. ``make views-fault`` on revision 2's views
 failed as it must (``act_cmd[7] max +43.6 ps``).
 
-Not done in r30: the footprint against revision 1, and a release run, which r31 makes.
+The footprint check (``make footprint``), run by hand with revision 1's finished database from
+the release run r31 as the reference, passed: the same size, 249 pins, 457 pin shapes and 210
+TopMetal1 supply shapes, so a chip can take revision 2 in place of revision 1 without
+rerouting. The release run r31 rebuilds revision 2 against the digest of r30's layout.

@@ -70,7 +70,8 @@ Closed:
 - Revision 2 repairs three faults of revision 1 and signs off with nothing pending (r30): a
   marker with a timing slip inside it is reported at its last symbol, no reset skew can reload
   the APB bridge's holding registers, and order-3 interpolants are `4y` rounded half up. Each
-  repair has a test that fails on revision 1, and its setup margin is +0.096 ns.
+  repair has a test that fails on revision 1, and its setup margin is +0.096 ns. It keeps
+  revision 1's pins and supply straps (footprint check), so a chip can swap the two.
 - The views of revision 1, the compact layout and the grade match their flat timing at every
   port group and corner.
 
