@@ -157,23 +157,22 @@ from sign-off's per-instance power on the workload at the typical corner
 (``scripts/power_table.tcl``), the views check and the corner figures (``make corner-figures``,
 on sign-off's SPEF).
 
-=======================================  ======================  ======================  ======================
-figure                                   r12                     r15                     r18
-=======================================  ======================  ======================  ======================
-clock-tree buffers                       973 ``sg13g2_buf_16``   1,194 ``sg13g2_buf_4``, 909 ``sg13g2_buf_4``,
-                                                                 38 ``sg13g2_buf_2``     32 ``sg13g2_buf_8``,
-                                                                                         17 ``sg13g2_buf_16``
-levels below a clock port or gate        0 to 16                 0 to 23                 0 to 11
-power of the clock-tree buffers          24.22 mW                9.75 mW                 8.51 mW
-mean ``clk`` insertion at the            1.94 ns                 4.40 ns                 1.94 ns
-registers, slow corner
-the same, typical and fast corners       not recorded            2.68 and 1.72 ns        1.24 and 0.83 ns
-clock-pin slew, slow / typical / fast    not recorded            154 / 95 / 61 ps        222 / 135 / 84 ps
-trunk slew, slow / typical / fast        no trunk                no trunk                162 / 115 / 88 ps
-port-register skew (sign-off)            0.211 ns                0.239 ns                0.164 ns
-clock-pin padding buffers                0                       12                      0
-block power on the workload              62.57 mW                46.06 mW                44.65 mW
-=======================================  ======================  ======================  ======================
+====================================================  ======================  ========================  ========================
+figure                                                r12                     r15                       r18
+====================================================  ======================  ========================  ========================
+clock-tree buffers                                    973 ``sg13g2_buf_16``   1,194 ``sg13g2_buf_4``,   909 ``sg13g2_buf_4``, 32
+                                                                              38 ``sg13g2_buf_2``       ``sg13g2_buf_8``, 17
+                                                                                                        ``sg13g2_buf_16``
+levels below a clock port or gate                     0 to 16                 0 to 23                   0 to 11
+power of the clock-tree buffers                       24.22 mW                9.75 mW                   8.51 mW
+mean ``clk`` insertion at the registers, slow corner  1.94 ns                 4.40 ns                   1.94 ns
+the same, typical and fast corners                    not recorded            2.68 and 1.72 ns          1.24 and 0.83 ns
+clock-pin slew, slow / typical / fast                 not recorded            154 / 95 / 61 ps          222 / 135 / 84 ps
+trunk slew, slow / typical / fast                     no trunk                no trunk                  162 / 115 / 88 ps
+port-register skew (sign-off)                         0.211 ns                0.239 ns                  0.164 ns
+clock-pin padding buffers                             0                       12                        0
+block power on the workload                           62.57 mW                46.06 mW                  44.65 mW
+====================================================  ======================  ========================  ========================
 
 The insertion is measured as the hand-off views measure it, without derates and with an ideal
 clock pin. The clock-figures check, which takes the port's driving cell off instead, reads
@@ -262,6 +261,16 @@ Scan
 Every flip-flop is a scan flip-flop, replaced before the power grid is built and stitched by
 location after global placement into eight chains, seven in ``clk`` (about 400 flops each) and
 one in ``pclk`` (82 flops). No chain crosses a domain or ends on a synchronizer's first stage.
+
+Revision 2
+----------
+
+Revision 2 (level ``crx_rev2``) is laid out by the base's own scripts and settings at the
+frozen outline, so everything above holds for it: the die, the SRAM rows, the pins, the grid,
+the clock trunk and the 38 spare groups. Its scan chains hold 3,019 flops (seven ``clk`` chains
+of 414 to 423 and the ``pclk`` chain of 87). It has about 1,000 cells more than revision 1, most
+of them in the marker correlator, which raises the starting utilization in the same die from
+52.92% to 53.96% (r30).
 
 Compact layout
 --------------
