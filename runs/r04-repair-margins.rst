@@ -23,7 +23,7 @@ figure                     r03               r04
 setup, func, slow          -0.305 ns (34)    -0.176 ns (27)
 hold, func, fast           +0.009 ns         met
 hold, shift                -1.398 ns         met
-SRAM pin slew, capacitance 6 and 3 over      none over
+SRAM pin slew and load     6 and 3 over      none over
 structure, crossings       failed            passed
 =========================  ================  ================
 

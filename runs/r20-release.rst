@@ -54,33 +54,33 @@ Spares and nets
 
 ``make eco1-spares`` lists the 23 spare cells joined, each with its place in um:
 
-=====================  ==================  ===============  ==========================================
-instance               cell                place            function
-=====================  ==================  ===============  ==========================================
-``spare_2_01_nor2``    ``sg13g2_nor2_1``   318.76 325.08    offset 0x00C (``_17359_``, ``_17383_``)
-``spare_2_01_nand2``   ``sg13g2_nand2_1``  315.84 325.08    read at 0x00C, with ``_17400_`` (write low)
-``spare_2_01_buf``     ``sg13g2_buf_4``    332.16 328.86    drives it west
-``spare_2_01_o21ai``   ``sg13g2_o21ai_1``  322.08 325.08    read at 0x000 (``_17390_``, ``_17400_``)
-``spare_1_01_buf``     ``sg13g2_buf_4``    332.64 204.12    drives it west
-``spare_1_00_mux2``    ``sg13g2_mux2_1``   136.80 200.34    served read of 0x00C, low (``net10107``, done)
-``spare_1_00_inv``     ``sg13g2_inv_2``    131.04 207.90    served read of 0x00C
-``spare_1_00_nand2``   ``sg13g2_nand2_1``  118.08 207.90    done, low
-``spare_1_00_nor2``    ``sg13g2_nor2_1``   114.72 204.12    served read of 0x000
-``spare_1_00_a21oi``   ``sg13g2_a21oi_1``  120.00 207.90    bit 0 keep term
-``spare_1_00_xnor2``   ``sg13g2_xnor2_1``  127.20 207.90    bit 0 into ``read_data_hold[0]``
-``spare_2_00_a21oi``   ``sg13g2_a21oi_1``  120.00 325.08    bit 1 keep term
-``spare_2_00_xnor2``   ``sg13g2_xnor2_1``  124.80 325.08    bit 1 into ``read_data_hold[1]``
-``spare_2_00_mux2``    ``sg13g2_mux2_1``   136.80 325.08    error into ``error_hold``
-``spare_2_03_buf``     ``sg13g2_buf_4``    732.96 325.08    stage-9 ``at_high`` to the west
-``spare_2_01_a21oi``   ``sg13g2_a21oi_1``  319.68 325.08    ``high_seen`` set and clear, low
-``spare_2_01_inv``     ``sg13g2_inv_2``    331.20 332.64    ``high_seen`` next state
-``spare_2_01_flop``    ``sg13g2_sdfrbpq_1`` 318.24 317.52   ``high_seen`` (``u_regs.car_limits[0]``)
-``spare_2_02_buf``     ``sg13g2_buf_4``    529.44 325.08    stage-9 ``at_low`` to the west
-``spare_2_00_inv``     ``sg13g2_inv_2``    131.04 328.86    ``at_low``, low
-``spare_2_00_nand2``   ``sg13g2_nand2_1``  116.16 325.08    ``low_seen`` kept, low
-``spare_2_00_o21ai``   ``sg13g2_o21ai_1``  122.40 325.08    ``low_seen`` next state
-``spare_2_00_flop``    ``sg13g2_sdfrbpq_1`` 118.56 321.30   ``low_seen`` (``u_regs.car_limits[1]``)
-=====================  ==================  ===============  ==========================================
+=====================  ====================  ===============  ==============================================
+instance               cell                  place            function
+=====================  ====================  ===============  ==============================================
+``spare_2_01_nor2``    ``sg13g2_nor2_1``     318.76 325.08    offset 0x00C (``_17359_``, ``_17383_``)
+``spare_2_01_nand2``   ``sg13g2_nand2_1``    315.84 325.08    read at 0x00C, with ``_17400_`` (write low)
+``spare_2_01_buf``     ``sg13g2_buf_4``      332.16 328.86    drives it west
+``spare_2_01_o21ai``   ``sg13g2_o21ai_1``    322.08 325.08    read at 0x000 (``_17390_``, ``_17400_``)
+``spare_1_01_buf``     ``sg13g2_buf_4``      332.64 204.12    drives it west
+``spare_1_00_mux2``    ``sg13g2_mux2_1``     136.80 200.34    served read of 0x00C, low (``net10107``, done)
+``spare_1_00_inv``     ``sg13g2_inv_2``      131.04 207.90    served read of 0x00C
+``spare_1_00_nand2``   ``sg13g2_nand2_1``    118.08 207.90    done, low
+``spare_1_00_nor2``    ``sg13g2_nor2_1``     114.72 204.12    served read of 0x000
+``spare_1_00_a21oi``   ``sg13g2_a21oi_1``    120.00 207.90    bit 0 keep term
+``spare_1_00_xnor2``   ``sg13g2_xnor2_1``    127.20 207.90    bit 0 into ``read_data_hold[0]``
+``spare_2_00_a21oi``   ``sg13g2_a21oi_1``    120.00 325.08    bit 1 keep term
+``spare_2_00_xnor2``   ``sg13g2_xnor2_1``    124.80 325.08    bit 1 into ``read_data_hold[1]``
+``spare_2_00_mux2``    ``sg13g2_mux2_1``     136.80 325.08    error into ``error_hold``
+``spare_2_03_buf``     ``sg13g2_buf_4``      732.96 325.08    stage-9 ``at_high`` to the west
+``spare_2_01_a21oi``   ``sg13g2_a21oi_1``    319.68 325.08    ``high_seen`` set and clear, low
+``spare_2_01_inv``     ``sg13g2_inv_2``      331.20 332.64    ``high_seen`` next state
+``spare_2_01_flop``    ``sg13g2_sdfrbpq_1``  318.24 317.52    ``high_seen`` (``u_regs.car_limits[0]``)
+``spare_2_02_buf``     ``sg13g2_buf_4``      529.44 325.08    stage-9 ``at_low`` to the west
+``spare_2_00_inv``     ``sg13g2_inv_2``      131.04 328.86    ``at_low``, low
+``spare_2_00_nand2``   ``sg13g2_nand2_1``    116.16 325.08    ``low_seen`` kept, low
+``spare_2_00_o21ai``   ``sg13g2_o21ai_1``    122.40 325.08    ``low_seen`` next state
+``spare_2_00_flop``    ``sg13g2_sdfrbpq_1``  118.56 321.30    ``low_seen`` (``u_regs.car_limits[1]``)
+=====================  ====================  ===============  ==============================================
 
 The pins and nets of each are in ``eco/metal1_joins.tcl``. The flag flops' resets joined the
 ``clk`` reset leaves ``net11553`` and ``net11509``, and their scan enables the ``scan_en``

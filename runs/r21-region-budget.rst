@@ -26,22 +26,22 @@ The finished total is release 1.3's routed cell area (515,732 um2). Logic cells 
 unit of their registers by name, and any other cell the unit of every load it reaches, followed
 forward to registers, SRAMs and ports. A cell that feeds several units counts as shared.
 
-===============  ==========  ==========  ==========  =============
+===============  ==========  ==========  ===========  =================
 unit (finished)  band (um2)  east (um2)  strip (um2)  east of north row
-===============  ==========  ==========  ==========  =============
-u_interp_bank    651         229,275     49,330      99.8%
-u_sample_in      64          13,046      0           99.5%
-u_symbols        91          138         5,617       98.4%
-u_marker         31,790      5,184       0           14.0%
-u_carrier        22,921      5,697       0           19.9%
-u_timing         18,804      4,411       653         21.2%
-u_snapshot       19,167      5,866       0           23.4%
-u_tag_fifo       7,958       3,803       7           32.4%
-u_trace          14,464      69          0           0.5%
-u_regs           11,242      359         0           3.1%
-u_apb            15,475      0           0           0.0%
-shared           13,719      7,372       3,453       44.1%
-===============  ==========  ==========  ==========  =============
+===============  ==========  ==========  ===========  =================
+u_interp_bank    651         229,275     49,330       99.8%
+u_sample_in      64          13,046      0            99.5%
+u_symbols        91          138         5,617        98.4%
+u_marker         31,790      5,184       0            14.0%
+u_carrier        22,921      5,697       0            19.9%
+u_timing         18,804      4,411       653          21.2%
+u_snapshot       19,167      5,866       0            23.4%
+u_tag_fifo       7,958       3,803       7            32.4%
+u_trace          14,464      69          0            0.5%
+u_regs           11,242      359         0            3.1%
+u_apb            15,475      0           0            0.0%
+shared           13,719      7,372       3,453        44.1%
+===============  ==========  ==========  ===========  =================
 
 The plan assumed that about 85% of the cells sit east of the north row and the band stays near
 35%. r18 does not bear that out. The interpolator bank, sample input and symbol output fill the

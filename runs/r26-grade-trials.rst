@@ -36,18 +36,18 @@ repair (248 buffers) and repairs again without buffering. t3 adds the RTL change
 the command region from the pins to x 2,300 to 2,420 um, because t2's routed layout had
 1.29 ns left on ``act_cmd`` out and -0.24 ns on the stage 8 to 9 hop.
 
-==========================  ===============  ===============  ===============  ===============
-figure (placed)             t0 (r25)         t1               t2               t3
-==========================  ===============  ===============  ===============  ===============
-setup, TNS                  -0.165, -1.16    -0.952, -7.02    -0.130, -0.24    -0.255, -1.64
-stage 6 to 7, worst lane    -0.088, 1,532 um +0.540, 520 um   +0.540, 520 um   +0.245, 517 um
-loop-filter update          +0.137           +0.280           +0.280           +0.167
-stage 8 to 9                +1.309, 212 um   +0.297, 835 um   +0.297, 835 um   +0.590, 603 um
-``act_cmd`` out             +0.058           +1.636           +1.636           +1.346
-timing loop                 -0.000           -0.952           +0.023           +0.039
-interpolators (stage 5)     -0.165           -0.088           -0.130           -0.255
-SRAM read, worst            +0.074           +0.054           +0.054           +0.056
-==========================  ===============  ===============  ===============  ===============
+==========================  ================  ===============  ===============  ===============
+figure (placed)             t0 (r25)          t1               t2               t3
+==========================  ================  ===============  ===============  ===============
+setup, TNS                  -0.165, -1.16     -0.952, -7.02    -0.130, -0.24    -0.255, -1.64
+stage 6 to 7, worst lane    -0.088, 1,532 um  +0.540, 520 um   +0.540, 520 um   +0.245, 517 um
+loop-filter update          +0.137            +0.280           +0.280           +0.167
+stage 8 to 9                +1.309, 212 um    +0.297, 835 um   +0.297, 835 um   +0.590, 603 um
+``act_cmd`` out             +0.058            +1.636           +1.636           +1.346
+timing loop                 -0.000            -0.952           +0.023           +0.039
+interpolators (stage 5)     -0.165            -0.088           -0.130           -0.255
+SRAM read, worst            +0.074            +0.054           +0.054           +0.056
+==========================  ================  ===============  ===============  ===============
 
 The interpolators' stage 5 is the only placed failure left in t2 and t3. It is logic depth, and
 r27 gives what the RTL could and could not do about it.

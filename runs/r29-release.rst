@@ -22,10 +22,10 @@ Wall times
 
 From ``build/release/times.txt``, in minutes from the start:
 
-=====  ==================  ======  ======  ================================================
-lane   step                start   end     result
-=====  ==================  ======  ======  ================================================
-a      eco1 (base, digest,  0.0    27.9    pass
+=====  ===================  ======  ======  ================================================
+lane   step                 start   end     result
+=====  ===================  ======  ======  ================================================
+a      eco1 (base, digest,  0.0     27.9    pass
        revision 1)
 a      compact              27.9    51.6    pass
 a      compact-digest       51.6    51.9    pass
@@ -40,7 +40,7 @@ a      checks-eco1          112.3   115.7   8 of 8
 a      checks-compact       115.7   118.6   8 of 8
 a      eco1-kept            118.6   118.7   pass
 a      eco1-links           118.7   118.9   pass
-=====  ==================  ======  ======  ================================================
+=====  ===================  ======  ======  ================================================
 
 The whole run took 118 minutes, well inside the five hours allowed. By level, the flows took
 27.9 (base and revision 1), 23.7 (compact) and 55.1 minutes (grade), and the sign-offs 28.4
