@@ -141,8 +141,8 @@ RESET_SKEW_SOURCES ?= $(REV2_BUILD)/src
 reset-skew: rev2-src
 	scripts/reset_skew.sh $(RESET_SKEW_SOURCES)
 
-reset-skew-fault: eco-src
-	scripts/reset_skew.sh --fault $(ECO_BUILD)/src
+reset-skew-fault: eco-src rev2-src
+	scripts/reset_skew.sh --fault $(ECO_BUILD)/src $(REV2_BUILD)/src/tb/crx_reset_skew_tb.sv
 
 rev2-synth: rev2-src
 	@$(REV2_MAKE) synth

@@ -289,9 +289,9 @@ marker with a slip        ``marker_slip`` in ``+test=marker,polarity,marker_slip
                           sym_mark 1 ... seen ... sym_mark 0``), and revision 1's model tags 12 of
                           the 16 markers, four of them a symbol off. The model's
                           ``test_marker_slips`` and ``test_erasure_distances``.
-holding-register enables  ``make reset-skew``, an Icarus bench of the RTL that forces registers to
-                          their reset values ahead of the pin, with a ``clk`` edge in between: a
-                          served read, a served pop, a write under ``presetn`` and a request not
+holding-register enables  ``make reset-skew``, an Icarus bench of the RTL in the patch
+                          (``tb/crx_reset_skew_tb.sv``) that forces registers to their reset
+                          values ahead of the pin, with a ``clk`` edge in between: a served read, a served pop, a write under ``presetn`` and a request not
                           yet seen by the ``clk`` half. Each must end as it does without skew.
                           ``make reset-skew-fault`` runs it on revision 1, which changes the
                           outcome of all four (the pop ends with ``apb_pslverr`` and data 0).

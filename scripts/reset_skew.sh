@@ -1,7 +1,9 @@
 #!/usr/bin/env bash
 # Skewed reset trees on RTL: every APB case must end as it does without skew
-# usage: scripts/reset_skew.sh [SOURCES]
-#        scripts/reset_skew.sh --fault SOURCES
+# usage: scripts/reset_skew.sh [SOURCES [BENCH]]
+#        scripts/reset_skew.sh --fault SOURCES BENCH
+# The bench is revision 2's (tb/crx_reset_skew_tb.sv of its sources), also
+# when it runs on revision 1's RTL.
 check_name=reset_skew
 source "$(dirname "$0")/check_common.sh"
 
@@ -12,10 +14,10 @@ cases=(served_read served_pop presetn_write unseen_request)
 # in opposite directions, so skew must change the outcome of every case there.
 if [[ ${1:-} == --fault ]]; then
   check_name=reset_skew_fault
-  [[ $# -eq 2 ]] || fail "usage: scripts/reset_skew.sh --fault SOURCES"
+  [[ $# -eq 3 ]] || fail "usage: scripts/reset_skew.sh --fault SOURCES BENCH"
   mkdir -p $checks/fault
   log=$checks/fault/reset_skew.log
-  if CHECK_OUT=$checks/fault "$0" "$2" > $log 2>&1; then
+  if CHECK_OUT=$checks/fault "$0" "$2" "$3" > $log 2>&1; then
     cat $log
     fail "$2 passes"
   fi
@@ -28,15 +30,16 @@ if [[ ${1:-} == --fault ]]; then
 fi
 
 sources=${1:-build/crx_rev2/src}
+bench=${2:-$sources/tb/crx_reset_skew_tb.sv}
 design_json=$sources/design.json
-need iverilog vvp python3 "$design_json" "$cell_models" "$cell_primitives" "${sram_models[@]}"
+need iverilog vvp python3 "$design_json" "$bench" "$cell_models" "$cell_primitives" "${sram_models[@]}"
 work=$checks/reset_skew
 rm -rf $work
 mkdir -p $work
 rtl_files=$(design_files rtl) || fail "$design_json lists no RTL files"
 need $rtl_files
 
-iverilog -g2012 -DFUNCTIONAL -o $work/bench.vvp -s reset_skew_tb scripts/reset_skew_tb.sv $rtl_files \
+iverilog -g2012 -DFUNCTIONAL -o $work/bench.vvp -s crx_reset_skew_tb "$bench" $rtl_files \
   "$cell_models" "$cell_primitives" "${sram_models[@]}" > $work/compile.log 2>&1 \
   || { tail -5 $work/compile.log; fail "the bench does not compile on $design_json, see $work/compile.log"; }
 
