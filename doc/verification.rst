@@ -427,6 +427,13 @@ check and the clock figures hold the compact's own outline. The die must equal
 locked limits, and the start utilization from the compact's own synthesis must lie within 2
 points of ``compact_start_utilization`` (62.7%).
 
+Revision 2 runs the same checks with ``make checks-rev2`` on its finished database and netlist
+in ``build/crx_rev2/finish``, sign-off's SPEF in ``build/signoff/crx_rev2``, the feed points of
+``signoff/crx_rev2.toml`` and its own patched copy, into ``build/checks_rev2``. Its layout is
+new, so scan shift has no base to compare with, and the floorplan check holds it to the base's
+targets from its own synthesis. The footprint check against revision 1's finished database
+passed on r30's layout (run by hand, ``make footprint FOOTPRINT_DB=build/crx_rev2/finish/crx.odb``).
+
 The floorplan check of the compact layout also counts the regions of the region budget, whose
 geometry ``scripts/regions.tcl`` gives to both scripts. The standard cells of each region, fill
 and decap left out, may fill at most 72% of its room (``compact_region_density``). At least 85%
