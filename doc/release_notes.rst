@@ -58,8 +58,8 @@ Open items of release 1.6:
   5.8 ps (hold) at ``smp_i[44]`` and ``smp_q[42]``, against the views check's tolerance of 5 ps
   (r30). Their pin nets and that of ``smp_i[43]`` carry 43 to 49 fF to the first repeater,
   which the model puts at the pin. The model's hold is optimistic there by up to 5.8 ps. A
-  repeater placed at each such pin, as an ECO on the routed database, would close it. It was
-  not made, because the rebuild of every level had already started from r30's layout.
+  repeater placed at each such pin, as an ECO on the routed database, should close it. It was
+  not tried, because the rebuild of every level had already started from r30's layout.
 - A ``clk`` reset that reaches a snapshot or trace write's address or data before its write
   enable can write one entry at address 0, or zeros into its own entry, although SRAM contents
   are kept across a reset.
