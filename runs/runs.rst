@@ -39,6 +39,7 @@ r27  grade RTL, loop filter     synth    n/a       n/a       n/a        n/a     
 r28  grade closure attempts     signoff  -1.225    -25.9     +0.023     0         0       897,846
 r29  release 1.5, 150 MHz       signoff  -1.225    -25.9     +0.023     0         0       897,846
 r30  revision 2 layout          signoff  +0.096    0         +0.034     0         0       857,280
+r31  release 1.6, revision 2    signoff  +0.096    0         +0.034     0         0       857,280
 ===  =========================  =======  ========  ========  =========  ========  ======  ==========
 
 Area is the design area that the flow reports after placement repair (r01, r02), at the end
@@ -78,5 +79,6 @@ r29 is the release run of all four levels. Its row gives the grade, whose layout
 byte, and the three 135 MHz levels signed off again with r24's layouts.
 
 r30 is revision 2, revision 1's function with three repairs, laid out again by the base's
-stages at the frozen outline and signed off with nothing pending. The release run r31 rebuilds
-it against the digest of r30's layout.
+stages at the frozen outline and signed off with nothing pending. r31 is the release run of all
+five levels. Its row gives revision 2, whose layout is r30's byte for byte, and the other four
+levels signed off again with their earlier layouts.
