@@ -62,10 +62,10 @@ Verdicts
     SIGNOFF PASS crx_eco1: 31 passed; not applicable: rebuilt, levels, record
     SIGNOFF PASS crx_rev2: 30 passed; not applicable: frozen, rebuilt, levels, record
 
-All five layouts came out byte for byte as before: the base, the compact layout and revision 2
-against their digests, revision 1 through the base and its scripted ECO, and the grade with
-r29's figures (setup -1.225 ns, hold +0.023 ns, 53.97 mW). Sign-off's ``--record`` wrote the same
-15 figures of ``crx_rev2`` as r30 and left the other levels' rows unchanged.
+The base, the compact layout and revision 2 came out byte for byte as their digests hold.
+Revision 1 and the grade have no digest, and gave the same sign-off figures as r29 (the grade:
+setup -1.225 ns, hold +0.023 ns, 53.97 mW). Sign-off's ``--record`` wrote the same 15 figures of
+``crx_rev2`` as r30 and left every other level's rows in ``runs/signoff.csv`` unchanged.
 
 Revision 2's views, written after the run, failed their check at the slow corner's samples as
 in r30 (``smp_i[44]`` setup +5.4 ps and hold -5.8 ps, ``smp_q[42]`` hold -5.6 ps, against 5 ps),
