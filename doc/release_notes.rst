@@ -17,7 +17,11 @@ repaired, laid out again by the base's stages at the frozen outline. ``make rev2
 into its own folder from revision 1's patched copy with ``eco/rev2.patch`` applied to its RTL,
 model, bench and cases. Its ``ID`` reads ``0x43525833``. Its sign-off configuration includes
 revision 1's limits unchanged. Run r30 gave ``SIGNOFF PASS`` with 30 checks and nothing pending,
-and all eight of the project's own checks passed.
+and all eight of the project's own checks passed. The release run r31 was made from commit
+e80631f in a fresh clone in 186 minutes. It rebuilt all five levels, held the base, the compact
+layout and revision 2 to their digests, and gave ``SIGNOFF PASS`` for ``crx``, ``crx_eco1``,
+``crx_compact`` and ``crx_rev2`` with every level's own checks passing. ``crx_150`` stays
+``SIGNOFF OPEN`` with its listed items.
 
 ========================================  =====================================================
 repair                                    what changes at the ports

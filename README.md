@@ -26,7 +26,7 @@ revision 1's footprint is under way.
 
 | target | specification | `crx`, release 1.2, base | `crx_eco1`, release 1.3, metal revision 1 | `crx_rev2`, release 1.6, revision 2 | `crx_compact`, release 1.4, compact layout | `crx_150`, release 1.5, 150 MHz grade, not signed off |
 |---|---|---|---|---|---|---|
-| sign-off verdict (run) | `SIGNOFF PASS` at every level | SIGNOFF PASS (r29), 29 checks | SIGNOFF PASS (r29), 31 checks | SIGNOFF PASS (r30), 30 checks | SIGNOFF PASS (r29), 29 checks | SIGNOFF OPEN (r29), 27 checks pass, setup and clocks listed as open |
+| sign-off verdict (run) | `SIGNOFF PASS` at every level | SIGNOFF PASS (r31), 29 checks | SIGNOFF PASS (r31), 31 checks | SIGNOFF PASS (r30, r31), 30 checks | SIGNOFF PASS (r31), 29 checks | SIGNOFF OPEN (r31), 27 checks pass, setup and clocks listed as open |
 | project's own checks | all pass | 7 of 7, and the base digest | 8 of 8, `eco1-kept`, `eco1-links` | 8 of 8, the revision 2 digest, `reset-skew` and `interp3-check` with their faults | 8 of 8, floorplan check in compact mode, and the compact digest | 8 of 9 with the footprint check, the floorplan check's loop regions listed as open |
 | clock `clk`, setup | 135 MHz (7.407 ns) at the slow corner, 5% OCV, 220 ps uncertainty | WNS +0.036 ns (typical +1.390, fast +2.045) | WNS +0.036 ns (typical +1.380, fast +2.038) | WNS +0.096 ns (typical +1.416, fast +2.079) | WNS +0.048 ns (typical +1.437, fast +2.079) | WNS -1.225 ns at 6.666 ns, missed (typical +1.242, fast +1.671); best layout -0.307 ns (r28) |
 | hold | met at every corner and mode, 50 ps uncertainty | +0.030 ns, fast corner | +0.030 ns, fast corner | +0.034 ns, fast corner | +0.0073 ns, fast corner | +0.023 ns, fast corner |
@@ -41,13 +41,13 @@ revision 1's footprint is under way.
 | coverage, mutants | 90% of lines and branches, 85% and 70% of mutants | 100% and 99.6%, 96.7% and 85% | the same, patched bench | 100% and 99.6%, 96.7% and 85%, revision 2's bench | the same, patched bench | 100% and 99.6%, 96.7% and 85%, revision 1's bench |
 | scan | full scan with clock gating | 2,933 flops in 8 chains | 2,935 flops in 8 chains | 3,019 flops in 8 chains | 2,935 flops in 8 chains | 2,935 flops in 8 chains |
 
-The release run r29, from commit 32f4eae in a fresh clone, rebuilt the four levels of release
-1.5. The 135 MHz layouts came out equal to release 1.4's (the base and the compact layout held
-to the digests of r18 and r24), so their figures are those of r24, and those of `crx` and
-`crx_eco1` are unchanged from their own release runs (r18 and r20). The grade's figures are
-r29's. Revision 2's figures are those of run r30, its first layout and sign-off, whose layout
-`eco/rev2_layout.digest` holds. Insertion delays are from each layout's views check, the
-grade's from its own clock check. The
+The release run r31, from commit e80631f in a fresh clone, rebuilt and signed off all five
+levels in 186 minutes. The base, the compact layout and revision 2 came out equal to the layouts
+of r18, r24 and r30 (held to their digests), and revision 1 and the grade gave r29's figures
+again. The figures of `crx` and `crx_eco1` are therefore those of their own release runs (r18
+and r20), the compact layout's those of r24, revision 2's those of r30 and the grade's those of
+r29. Insertion delays are from each layout's views check, the grade's from its own clock check.
+The
 150 MHz grade is not signed off: it misses setup, port skew and clock-pin slew, listed in
 `signoff/pending`, and its floorplan check's loop regions, listed in `scripts/open_checks`. Its
 targets differ from the others in a `clk` period of 6.666 ns, a power limit of 55.5 mW and
@@ -58,10 +58,11 @@ place of an outline of its own.
 
 Closed:
 
-- All three 135 MHz levels signed off again in r29 with nothing pending, and each level's own
-  checks passed.
-- The rebuilt base matches the digest of release 1.2's layout (`eco/base_layout.digest`), and
-  the rebuilt compact layout the digest of release 1.4's (`eco/compact_layout.digest`).
+- All four 135 MHz levels signed off in the release run r31 with nothing pending, and each
+  level's own checks passed.
+- The rebuilt base matches the digest of release 1.2's layout (`eco/base_layout.digest`), the
+  rebuilt compact layout that of release 1.4's (`eco/compact_layout.digest`), and the rebuilt
+  revision 2 that of r30 (`eco/rev2_layout.digest`).
 - Revision 1 changed no cell, place, pin, clock tree or TopMetal1 shape of the base, and 35,990
   nets keep the base's wires entry for entry.
 - The grade keeps revision 1's footprint (footprint check), its RTL change is proven equivalent
@@ -96,9 +97,6 @@ Open:
   r28), port skew (0.773 ns) and clock-pin slew (152.9 ps). Placing the loops at the centre of
   the lane bank shortens the carrier's hops but spreads the lanes into the band, and the base's
   clock tree then leaves up to 1.0 ns of skew between gated branches.
-- The release run's first sign-off of the grade stopped on a pending row for a check that
-  sign-off does not know. That row moved to `scripts/open_checks`, and the grade's sign-off and
-  checks were run again in the same clone (r29).
 - The compact layout meets hold at the fast corner by only 7.3 ps, on one scan link.
 - The setup margin at the slow corner of the base and revision 1 stays small (+0.036 ns).
 - The ECO stage keeps its last round rather than its best, and loses about 0.3 ns when it routes
