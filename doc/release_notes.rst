@@ -74,6 +74,11 @@ Open items of release 1.6:
   finds fewer markers there than revision 1 (23 against 29 in ``loop_limits``).
 - The tie rule of the two polarities is tested only by the model's self-test.
 - Revision 2's mutants and coverage run in sign-off but not in CI.
+- The interface specification's note on short ``rst_n`` pulses gives about three ``pclk``
+  cycles as the width below which a transfer can start before the flag arrives. A transfer can
+  start in that window after a pulse of any width, and one that the ``clk`` side carries out but
+  the ``pclk`` side ends with ``apb_pslverr`` was seen in simulation only after pulses up to about
+  one ``pclk`` cycle. The note was left as it is, since no run settles the bound.
 
 Release 1.5, 150 MHz speed grade
 --------------------------------
