@@ -76,9 +76,8 @@ Open items of release 1.6:
 - Revision 2's mutants and coverage run in sign-off but not in CI.
 - The interface specification's note on short ``rst_n`` pulses gives about three ``pclk``
   cycles as the width below which a transfer can start before the flag arrives. A transfer can
-  start in that window after a pulse of any width, and one that the ``clk`` side carries out but
-  the ``pclk`` side ends with ``apb_pslverr`` was seen in simulation only after pulses up to about
-  one ``pclk`` cycle. The note was left as it is, since no run settles the bound.
+  start in that window after a pulse of any width, and the width below which the ``clk`` side
+  then carries it out is not settled by any run of the project, so the note was left as it is.
 
 Release 1.5, 150 MHz speed grade
 --------------------------------
