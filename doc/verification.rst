@@ -304,6 +304,11 @@ order-3 rounding          ``make interp3-check``, a unit bench of ``crx_interp``
                           range of ``r``.
 ========================  ==========================================================================
 
+CI runs revision 2's copy, model, both case checks, its bench, the two repair checks with
+their fault cases and its flow through placement with ``--early``. On commit f9810da, on a clean
+clone at 8 threads, all 30 steps passed in 1,501 s, 315 s of them revision 2's, so CI now runs
+about 5 minutes past its aim of 20.
+
 Sign-off's fault case for revision 2 lets the correlator test lane 0 of a repeat cycle
 (``eco/rev2_repeat_fault.patch``), and the bench must fail on it. The sign-off draw of revision 2
 (``--only lock,design,bench,coverage,mutants``) catches 29 of 30 mutants over all modules and 17
