@@ -103,7 +103,8 @@ Open:
   again at 6.666 ns.
 - Release 1.2's APB bridge can end a transfer with `PSLVERR` although it took effect, when a
   one-cycle `rst_n` pulse reaches it as the transfer starts (interface specification, resets).
-- The mutants and coverage of revisions 1 and 2 run in sign-off but not in CI.
+- The mutants and coverage of revisions 1 and 2 run in sign-off but not in CI, and CI with
+  revision 2's steps takes about 25 minutes at 8 threads against its aim of 20.
 - The SRAMs' access power is an estimate outside sign-off's figure, and DRC density was not
   checked.
 
