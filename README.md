@@ -92,7 +92,6 @@ Open:
   reaches a snapshot or trace write's address before its write enable can overwrite entry 0,
   and a read served at the very edge at which the reset reaches the register file can end
   without `apb_pslverr` and with a wrong value.
-
 - The 150 MHz grade misses setup at the slow corner by 1.225 ns (-0.307 ns on its best layout,
   r28), port skew (0.773 ns) and clock-pin slew (152.9 ps). Placing the loops at the centre of
   the lane bank shortens the carrier's hops but spreads the lanes into the band, and the base's
