@@ -163,6 +163,59 @@ rev2-flow-ci: rev2-place
 rev2-early:
 	signoff run signoff/crx_rev2.toml --early $(REV2_BUILD)/place/crx.odb -j $(THREADS) --out build/signoff-early-rev2
 
+# revision 3
+# Revision 2's function with the trace's and snapshot's SRAM write address and
+# data left without reset, laid out again by the base's stages at the frozen
+# outline. Its sources are revision 2's, with the paths of design.json moved
+# to this folder and eco/rev3.patch applied.
+REV3_BUILD ?= build/crx_rev3
+REV3_PATCH := eco/rev3.patch
+REV3_SIGNOFF_OUT ?= build/signoff/crx_rev3
+REV3_STAGES := rev3-synth rev3-floorplan rev3-pdn rev3-place rev3-groute rev3-cts rev3-route rev3-eco rev3-finish
+REV3_MAKE = $(MAKE) --no-print-directory BUILD=$(REV3_BUILD) DESIGN_JSON=$(REV3_BUILD)/src/design.json
+
+.PHONY: rev3 rev3-src rev3-patch rev3-bench $(REV3_STAGES)
+
+rev3-src: rev2-src
+	@mkdir -p $(REV3_BUILD)
+	@hash=$$( { sha256sum $(REV2_BUILD)/src.sha256 $(REV3_PATCH); echo '$(REV3_BUILD)'; } | sha256sum | cut -d' ' -f1 ); \
+	if [ -f $(REV3_BUILD)/src/design.json ] && [ "$$(cat $(REV3_BUILD)/src.sha256 2>/dev/null)" = "$$hash" ]; then \
+	  echo "rev3-src: inputs unchanged"; \
+	else \
+	  rm -rf $(REV3_BUILD)/src $(REV3_BUILD)/src.sha256; mkdir -p $(REV3_BUILD)/src; \
+	  cp -r $(REV2_BUILD)/src/. $(REV3_BUILD)/src/ || exit 1; \
+	  sed -i 's#$(REV2_BUILD)/src/#$(REV3_BUILD)/src/#g' $(REV3_BUILD)/src/design.json; \
+	  patch -p1 -s --forward --batch --no-backup-if-mismatch -r - -d $(REV3_BUILD)/src < $(REV3_PATCH) \
+	    || { echo "rev3-src: $(REV3_PATCH) does not apply"; exit 1; }; \
+	  echo $$hash > $(REV3_BUILD)/src.sha256; \
+	  echo "rev3-src: $(REV3_PATCH) applied in $(REV3_BUILD)/src"; \
+	fi
+
+# The patch again from a tree that holds revision 3's sources (REV3_TREE)
+rev3-patch: rev2-src
+	eco/make_patch.sh $(REV3_TREE) $(REV2_BUILD)/src $(REV3_PATCH) $(REV3_BUILD)/src
+
+rev3-bench: rev3-src
+	signoff run signoff/crx_rev3.toml --only lock,design,bench -j $(THREADS) --out build/bench-rev3
+
+rev3-synth: rev3-src
+	@$(REV3_MAKE) synth
+
+rev3-floorplan rev3-pdn rev3-place rev3-groute rev3-cts rev3-route rev3-eco rev3-finish: rev3-synth
+	@$(REV3_MAKE) $(patsubst rev3-%,%,$@)
+
+rev3: rev3-finish
+
+# continuous integration of revision 3, as of revision 2
+.PHONY: rev3-flow-ci rev3-early
+
+rev3-flow-ci: rev3-place
+	IN_DB=$(REV3_BUILD)/place/crx.odb SDC=$(SDC) $(OPENROAD) flow/ci_checks.tcl
+	ODB=$(REV3_BUILD)/place/crx.odb SYNTH_REPORT=$(REV3_BUILD)/synth/cells.rpt $(OPENROAD) scripts/check_floorplan.tcl
+
+rev3-early:
+	signoff run signoff/crx_rev3.toml --early $(REV3_BUILD)/place/crx.odb -j $(THREADS) --out build/signoff-early-rev3
+
 # compact layout
 # A second layout of revision 1's function in a smaller die. It has stage
 # entries and settings of its own and shares only the base scripts that take
@@ -359,10 +412,11 @@ congestion-map:
 BASE_DIGEST := eco/base_layout.digest
 COMPACT_DIGEST := eco/compact_layout.digest
 REV2_DIGEST := eco/rev2_layout.digest
+REV3_DIGEST := eco/rev3_layout.digest
 DIGEST_DB ?= $(BUILD)/finish/crx.odb
 DIGEST_OUT ?= $(BUILD)/digest
 DIGEST_RUN ?=
-LAYOUT_DIGESTS := base-digest compact-digest rev2-digest
+LAYOUT_DIGESTS := base-digest compact-digest rev2-digest rev3-digest
 
 base-digest base-digest-write base-digest-fault: DIGEST_FILE = $(BASE_DIGEST)
 base-digest base-digest-write base-digest-fault: DIGEST_LAYOUT = base
@@ -372,6 +426,9 @@ compact-digest compact-digest-write compact-digest-fault: DIGEST_LAYOUT = compac
 rev2-digest rev2-digest-write rev2-digest-fault: BUILD = $(REV2_BUILD)
 rev2-digest rev2-digest-write rev2-digest-fault: DIGEST_FILE = $(REV2_DIGEST)
 rev2-digest rev2-digest-write rev2-digest-fault: DIGEST_LAYOUT = revision 2 layout
+rev3-digest rev3-digest-write rev3-digest-fault: BUILD = $(REV3_BUILD)
+rev3-digest rev3-digest-write rev3-digest-fault: DIGEST_FILE = $(REV3_DIGEST)
+rev3-digest rev3-digest-write rev3-digest-fault: DIGEST_LAYOUT = revision 3 layout
 
 .PHONY: $(LAYOUT_DIGESTS) $(LAYOUT_DIGESTS:=-write) $(LAYOUT_DIGESTS:=-fault)
 
@@ -491,13 +548,16 @@ views-check:
 	done; exit $$status
 
 # the compact layout's views, from its own finished database and sign-off run
-.PHONY: views-compact views-rev2 views-150
+.PHONY: views-compact views-rev2 views-rev3 views-150
 
 views-compact:
 	@$(MAKE) --no-print-directory views VIEW_BUILD=$(COMPACT_BUILD) SIGNOFF_OUT=$(COMPACT_SIGNOFF_OUT) RUN=crx_compact
 
 views-rev2:
 	@$(MAKE) --no-print-directory views VIEW_BUILD=$(REV2_BUILD) SIGNOFF_OUT=$(REV2_SIGNOFF_OUT) RUN=crx_rev2
+
+views-rev3:
+	@$(MAKE) --no-print-directory views VIEW_BUILD=$(REV3_BUILD) SIGNOFF_OUT=$(REV3_SIGNOFF_OUT) RUN=crx_rev3
 
 views-150:
 	@$(MAKE) --no-print-directory views VIEW_BUILD=$(GRADE_BUILD) SIGNOFF_OUT=$(GRADE_SIGNOFF_OUT) RUN=crx_150 VIEW_SDC=$(GRADE_SDC)
@@ -804,6 +864,18 @@ checks-rev2:
 	  CHECK_DESIGN=$(REV2_BUILD)/src/design.json CHECK_CONFIG=signoff/crx_rev2.toml \
 	  CHECK_DATABASE=$(REV2_BUILD)/finish/crx.odb CHECK_NETLIST=$(REV2_BUILD)/finish/crx.v \
 	  CHECK_BASE_DATABASE= CHECK_SYNTH_REPORT=$(REV2_BUILD)/synth/cells.rpt \
+	  CHECK_FLOORPLAN=1 scripts/run_checks.sh
+
+# Revision 3's own checks, as revision 2's
+REV3_CHECKS ?= build/checks_rev3
+
+.PHONY: checks-rev3
+
+checks-rev3:
+	CHECK_BUILD=$(REV3_BUILD) CHECK_OUT=$(REV3_CHECKS) CHECK_SIGNOFF=$(REV3_SIGNOFF_OUT) \
+	  CHECK_DESIGN=$(REV3_BUILD)/src/design.json CHECK_CONFIG=signoff/crx_rev3.toml \
+	  CHECK_DATABASE=$(REV3_BUILD)/finish/crx.odb CHECK_NETLIST=$(REV3_BUILD)/finish/crx.v \
+	  CHECK_BASE_DATABASE= CHECK_SYNTH_REPORT=$(REV3_BUILD)/synth/cells.rpt \
 	  CHECK_FLOORPLAN=1 scripts/run_checks.sh
 
 # The speed grade's own checks, on its finished database and netlist, its own
