@@ -797,19 +797,19 @@ netlist-latency:
 
 # The order-3 interpolator's own testbench on one source tree (INTERP3_SRC),
 # which must print its pass line. INTERP3_BENCH can name another tree's
-# bench, for example revision 2's on revision 1's RTL.
-INTERP3_SRC ?= $(REV2_BUILD)/src
+# bench, for example revision 3's on revision 1's RTL.
+INTERP3_SRC ?= $(REV3_BUILD)/src
 INTERP3_BENCH ?= $(INTERP3_SRC)/tb/crx_interp_tb.sv
 
 .PHONY: interp3-check interp3-check-fault
 
-interp3-check: rev2-src
+interp3-check: rev3-src
 	scripts/interp3_check.sh $(INTERP3_SRC) $(INTERP3_BENCH)
 
-# Revision 2's unit bench on revision 1's interpolator, which must fail it
-interp3-check-fault: rev2-src
+# Revision 3's unit bench on revision 1's interpolator, which must fail it
+interp3-check-fault: rev3-src
 	@out=build/interp3_check/fault.out; mkdir -p build/interp3_check; \
-	if scripts/interp3_check.sh $(ECO_BUILD)/src $(REV2_BUILD)/src/tb/crx_interp_tb.sv > $$out 2>&1; then \
+	if scripts/interp3_check.sh $(ECO_BUILD)/src $(REV3_BUILD)/src/tb/crx_interp_tb.sv > $$out 2>&1; then \
 	  cat $$out; echo "FAIL interp3_check_fault: revision 1's interpolator passes"; exit 1; \
 	fi; \
 	grep -E '^FAIL crx_interp order 3: [0-9]+ of [0-9]+ interpolants differ' $$out \

@@ -46,16 +46,18 @@ step eco-cases python3 build/crx_eco1/src/model/gen_cases.py --check
 step eco-cases-rev0 python3 build/crx_eco1/src/model/gen_cases.py --revision 0 --check --out tests/cases
 step signoff-eco1 signoff run signoff/crx_eco1.toml --only lock,design,bench -j "$threads" --out build/ci/eco1
 
-# Revision 2 on its patched copy: its model, which must still give revision
-# 1's cases at revision 1, its bench, and the own checks of its three repairs,
-# each with its fault case on revision 1
-step rev2-src make rev2-src
-step rev2-model python3 build/crx_rev2/src/model/test_model.py
-step rev2-cases python3 build/crx_rev2/src/model/gen_cases.py --check
-step rev2-cases-rev1 python3 build/crx_rev2/src/model/gen_cases.py --revision 1 --check --out build/crx_eco1/src/tests/cases
-step signoff-rev2 signoff run signoff/crx_rev2.toml --only lock,design,bench -j "$threads" --out build/ci/rev2
+# Revision 3 on revision 2's patched copy: its model, which must still give
+# the cases of revisions 1 and 2 at their revisions, its bench, and the own
+# checks of its repairs, each with its fault case on an older revision
+step rev3-src make rev3-src
+step rev3-model python3 build/crx_rev3/src/model/test_model.py
+step rev3-cases python3 build/crx_rev3/src/model/gen_cases.py --check
+step rev3-cases-rev2 python3 build/crx_rev3/src/model/gen_cases.py --revision 2 --check --out build/crx_rev2/src/tests/cases
+step rev3-cases-rev1 python3 build/crx_rev3/src/model/gen_cases.py --revision 1 --check --out build/crx_eco1/src/tests/cases
+step signoff-rev3 signoff run signoff/crx_rev3.toml --only lock,design,bench -j "$threads" --out build/ci/rev3
 step reset-skew make reset-skew
 step reset-skew-fault make reset-skew-fault
+step reset-skew-fault-rev2 make reset-skew-fault-rev2
 step interp3-check make interp3-check
 step interp3-check-fault make interp3-check-fault
 
@@ -79,12 +81,12 @@ step grade-flow-ci make grade-flow-ci THREADS="$threads"
 step grade-early signoff run signoff/crx_150.toml --early build/crx_150/place/crx.odb -j "$threads" \
   --out build/ci/grade_early
 
-# revision 2 through global placement, with the floorplan check at the base's
+# revision 3 through global placement, with the floorplan check at the base's
 # targets and its constraints and taps
-step rev2-place make rev2-place THREADS="$threads"
-step rev2-flow-ci make rev2-flow-ci THREADS="$threads"
-step rev2-early signoff run signoff/crx_rev2.toml --early build/crx_rev2/place/crx.odb -j "$threads" \
-  --out build/ci/rev2_early
+step rev3-place make rev3-place THREADS="$threads"
+step rev3-flow-ci make rev3-flow-ci THREADS="$threads"
+step rev3-early signoff run signoff/crx_rev3.toml --early build/crx_rev3/place/crx.odb -j "$threads" \
+  --out build/ci/rev3_early
 
 echo
 if [ $failed -gt 0 ]; then

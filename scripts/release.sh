@@ -23,7 +23,7 @@ step() {
   return $status
 }
 
-# Lane a holds the base, revision 1, the compact layout and revision 2, each
+# Lane a holds the base, revision 1, the compact layout and revision 3, each
 # backend at the 8 threads that its digest was made with. Lane b holds the
 # grade at its own 7, and signs off the compact layout and the base once lane
 # a has built them.
@@ -34,10 +34,10 @@ lane_a() {
   step a compact make --no-print-directory compact || return 1
   step a compact-digest make --no-print-directory compact-digest || status=1
   touch build/release/compact.done
-  if step a rev2 make --no-print-directory rev2; then
-    step a rev2-digest make --no-print-directory rev2-digest || status=1
-    step a signoff-rev2 signoff run signoff/crx_rev2.toml -D build=build/crx_rev2 -j 8 $flags || status=1
-    step a checks-rev2 make --no-print-directory checks-rev2 || status=1
+  if step a rev3 make --no-print-directory rev3; then
+    step a rev3-digest make --no-print-directory rev3-digest || status=1
+    step a signoff-rev3 signoff run signoff/crx_rev3.toml -D build=build/crx_rev3 -j 8 $flags || status=1
+    step a checks-rev3 make --no-print-directory checks-rev3 || status=1
   else
     status=1
   fi
