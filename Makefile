@@ -131,19 +131,6 @@ rev2-patch: eco-src
 rev2-bench: rev2-src
 	signoff run signoff/crx_rev2.toml --only lock,design,bench -j $(THREADS) --out build/bench-rev2
 
-# Skewed reset trees against the bridge's holding registers on revision 2's
-# sources. The fault target runs the same bench on revision 1's, which must
-# fail on every case.
-RESET_SKEW_SOURCES ?= $(REV2_BUILD)/src
-
-.PHONY: reset-skew reset-skew-fault
-
-reset-skew: rev2-src
-	scripts/reset_skew.sh $(RESET_SKEW_SOURCES)
-
-reset-skew-fault: eco-src rev2-src
-	scripts/reset_skew.sh --fault $(ECO_BUILD)/src $(REV2_BUILD)/src/tb/crx_reset_skew_tb.sv
-
 rev2-synth: rev2-src
 	@$(REV2_MAKE) synth
 
@@ -197,6 +184,23 @@ rev3-patch: rev2-src
 
 rev3-bench: rev3-src
 	signoff run signoff/crx_rev3.toml --only lock,design,bench -j $(THREADS) --out build/bench-rev3
+
+# Skewed reset trees against the bridge's holding registers and the trace's
+# and snapshot's SRAM writes on revision 3's sources. The fault targets run
+# the same bench on revision 1's, which must fail on every case, and on
+# revision 2's, which must fail on the two running captures alone.
+RESET_SKEW_SOURCES ?= $(REV3_BUILD)/src
+
+.PHONY: reset-skew reset-skew-fault reset-skew-fault-rev2
+
+reset-skew: rev3-src
+	scripts/reset_skew.sh $(RESET_SKEW_SOURCES)
+
+reset-skew-fault: eco-src rev3-src
+	scripts/reset_skew.sh --fault $(ECO_BUILD)/src $(REV3_BUILD)/src/tb/crx_reset_skew_tb.sv
+
+reset-skew-fault-rev2: rev3-src
+	scripts/reset_skew.sh --fault-rev2 $(REV2_BUILD)/src $(REV3_BUILD)/src/tb/crx_reset_skew_tb.sv
 
 rev3-synth: rev3-src
 	@$(REV3_MAKE) synth

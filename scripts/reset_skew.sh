@@ -1,35 +1,52 @@
 #!/usr/bin/env bash
-# Skewed reset trees on RTL: every APB case must end as it does without skew
+# Skewed reset trees on RTL: every case must end as it does without skew
 # usage: scripts/reset_skew.sh [SOURCES [BENCH]]
 #        scripts/reset_skew.sh --fault SOURCES BENCH
-# The bench is revision 2's (tb/crx_reset_skew_tb.sv of its sources), also
-# when it runs on revision 1's RTL.
+#        scripts/reset_skew.sh --fault-rev2 SOURCES BENCH
+# The bench is revision 3's (tb/crx_reset_skew_tb.sv of its sources), also
+# when it runs on revision 1's or revision 2's RTL.
 check_name=reset_skew
 source "$(dirname "$0")/check_common.sh"
 
-cases=(served_read served_pop presetn_write unseen_request)
+cases=(served_read served_pop presetn_write unseen_request running_trace running_snapshot)
 
-# fault case
+# fault cases
 # Revision 1's bridge forms both load enables from flops that one reset moves
 # in opposite directions, so skew must change the outcome of every case there.
-if [[ ${1:-} == --fault ]]; then
-  check_name=reset_skew_fault
-  [[ $# -eq 3 ]] || fail "usage: scripts/reset_skew.sh --fault SOURCES BENCH"
-  mkdir -p $checks/fault
-  log=$checks/fault/reset_skew.log
-  if CHECK_OUT=$checks/fault "$0" "$2" "$3" > $log 2>&1; then
+# Revision 2 repairs the bridge but still clears the trace's and snapshot's
+# SRAM write address and data with the same reset as their write enable.
+# There skew must change the two running captures and nothing else.
+if [[ ${1:-} == --fault || ${1:-} == --fault-rev2 ]]; then
+  if [[ $1 == --fault ]]; then
+    check_name=reset_skew_fault
+    expected=("${cases[@]}")
+    verdict="fails on every case, as expected of revision 1"
+  else
+    check_name=reset_skew_fault_rev2
+    expected=(running_trace running_snapshot)
+    verdict="fails on running_trace and running_snapshot alone, as expected of revision 2"
+  fi
+  [[ $# -eq 3 ]] || fail "usage: scripts/reset_skew.sh $1 SOURCES BENCH"
+  folder=$checks/${check_name#reset_skew_}
+  mkdir -p $folder
+  log=$folder/reset_skew.log
+  if CHECK_OUT=$folder "$0" "$2" "$3" > $log 2>&1; then
     cat $log
     fail "$2 passes"
   fi
   cat $log
   for name in "${cases[@]}"; do
-    grep -q "^$name .* differs$" $log || fail "$2 fails, but not on $name"
+    if [[ " ${expected[*]} " == *" $name "* ]]; then
+      grep -q "^$name .* differs$" $log || fail "$2 fails, but not on $name"
+    else
+      grep -q "^$name .* same$" $log || fail "$2 fails on $name too"
+    fi
   done
-  grep -q "^FAIL reset_skew: skew changes the outcome of ${cases[*]} (" $log || fail "$2 fails for another reason"
-  pass "$2 fails on every case, as expected of revision 1"
+  grep -q "^FAIL reset_skew: skew changes the outcome of ${expected[*]} (" $log || fail "$2 fails for another reason"
+  pass "$2 $verdict"
 fi
 
-sources=${1:-build/crx_rev2/src}
+sources=${1:-build/crx_rev3/src}
 bench=${2:-$sources/tb/crx_reset_skew_tb.sv}
 design_json=$sources/design.json
 need iverilog vvp python3 "$design_json" "$bench" "$cell_models" "$cell_primitives" "${sram_models[@]}"
