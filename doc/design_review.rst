@@ -643,3 +643,41 @@ of the repairs.
      - One erasure count per lane at stage 7, and the two polarities' threshold compares in
        parallel at stage 8.
      - Revision 2's layout (run record r30) and sign-off's setup at the slow corner.
+
+Revision 3 review
+-----------------
+
+Revision 3 changes only the reset of the snapshot's and trace's SRAM write registers, and the
+reference model's timing of snapshot and trace writes. R-6 is the fault that it repairs, found on
+revision 2 by reading. R-7 is a gap in the model, which revisions 0 to 2 share.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - R-6
+     - A trace armed with ``decim`` = 0 and a write pending in every cycle. ``rst_n`` falls
+       alone, and the reset tree reaches ``write_address`` and ``write_data`` before
+       ``write_pending``. A ``clk`` edge inside that skew writes zeros into entry 0, which then
+       reads 0 after the reset. The snapshot's two SRAMs fail the same way.
+     - medium
+     - The write address and data registers of the trace and the snapshot have no reset, so a
+       reset can only drop the write enable.
+     - ``make reset-skew`` (a running trace and a running capture, each with ``write_pending``
+       held across one edge of the reset) and ``make reset-skew-fault-rev2``.
+   * - R-7
+     - The model wrote a snapshot or trace entry when its stage loaded, so a ``clk`` reset lost
+       none of them, and applied a new ``decim`` at once. After a reset in a running trace the
+       model and the RTL read different values from the two lost entries, and ``STATUS``
+       differs in the last two edges of a capture.
+     - medium
+     - The model writes each entry two edges after its stage loads, keeps the capture or trace
+       running until then, loses the entries not yet written at a ``clk`` reset, and loads
+       ``decim`` at each entry.
+     - ``trace_edges`` and ``snapshot_edges``, in ``+test=trace,trace_edges`` and
+       ``+test=snapshot_edges,snapshot``

@@ -272,6 +272,14 @@ of 414 to 423 and the ``pclk`` chain of 87). It has about 1,000 cells more than 
 of them in the marker correlator, which raises the starting utilization in the same die from
 52.92% to 53.96% (r30).
 
+Revision 3
+----------
+
+Revision 3 (level ``crx_rev3``) is laid out the same way. Its scan chains hold the same 3,019
+flops in the same chain lengths. Its write address and data registers have no reset, so each
+holds its flop's ``RESET_B`` on a tie cell, as the APB bridge's holding registers do. Synthesis
+gave 304 cells fewer than revision 2, and the starting utilization is 53.83% (r32).
+
 Compact layout
 --------------
 

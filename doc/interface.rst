@@ -107,7 +107,8 @@ value of ``ID``, so software can tell them apart. In revision 0, offset 0x00C is
 offset  register         type  fields (reset value)
 ======  ===============  ====  ==============================================================
 0x000   ``ID``           RO    [31:0] ``0x43525831`` in revision 0, ``0x43525832`` in
-                               revision 1, ``0x43525833`` in revision 2
+                               revision 1, ``0x43525833`` in revision 2, ``0x43525834``
+                               in revision 3
 0x004   ``CTRL``         WO    [0] snapshot trigger, [1] trace arm; write 1 to act, reads 0
 0x008   ``STATUS``       RO    [0] snapshot capturing, [1] snapshot frozen, [2] trace armed,
                                [3] trace frozen, [4] tag FIFO empty (1), [5] tag FIFO full,
@@ -197,7 +198,9 @@ Each reset can be asserted alone, at any time, with traffic on every port.
 ``rst_n`` alone. The ``clk`` domain returns to its reset values: pipeline valid bits, loops,
 counters, configuration, FIFO pointers, capture and trace state, and from revision 1 both
 ``CAR_LIMITS`` flags. Outputs ``act_cmd``,
-``sym_*`` go to zero while it is held. SRAM contents are kept. The APB side stays up. The
+``sym_*`` go to zero while it is held. SRAM contents are kept. A capture or trace that is
+running loses only the entries not yet written, and from revision 3 the entries already written
+read back unchanged whatever the skew of the reset tree. The APB side stays up. The
 ``pclk`` half learns of the reset through a flag that the ``clk`` domain sets and that ``pclk``
 samples through two flip-flops, so the ``pclk`` half sees it from the second ``pclk`` edge after
 the pin falls and changes state only on its own clock edges. From then on, a transfer already

@@ -4,10 +4,78 @@ Dryas-CRX release notes
 Every release of Dryas-CRX is one flat hard macro of the receive channel's DSP in IHP SG13G2,
 and each signed-off release stays buildable from its commit. Release 1.2 is the frozen base,
 release 1.3 changes it in metal alone, release 1.4 puts revision 1's function into a smaller
-die, release 1.5 adds a 150 MHz speed grade that is not yet signed off, and release 1.6 repairs
-three faults of revision 1 in a new layout at the frozen outline. Nothing is pending
+die, release 1.5 adds a 150 MHz speed grade that is not yet signed off, release 1.6 repairs
+three faults of revision 1 in a new layout at the frozen outline, and release 1.7 repairs one
+more of revision 2 in another. Nothing is pending
 at any signed-off level. The open items of each release are the figures
 that are thin, the checks that were not run and the weaknesses found.
+
+Release 1.7, revision 3
+-----------------------
+
+Release 1.7 adds the level ``crx_rev3``, revision 3: revision 2's function with the write
+address and data registers of the snapshot and trace SRAMs left without reset, laid out again by
+the base's stages at the frozen outline. ``make rev3`` builds it into its own folder from
+revision 2's patched copy with ``eco/rev3.patch`` applied. Its ``ID`` reads ``0x43525834``, and
+its sign-off configuration includes revision 1's limits unchanged. Run r32 passed every
+sign-off check but the record, which had no row for the new level, and all eight of the
+project's own checks.
+
+===================================  =========================================================
+change                               what changes at the ports
+===================================  =========================================================
+the SRAMs' write address and data    after a ``clk`` reset in a running capture or trace,
+registers have no reset              every entry written before it reads back unchanged,
+                                     whatever the skew of the reset tree
+the model writes snapshot and trace  nothing; the model is bit-exact with the RTL at a
+entries at the RTL's edges           ``clk`` reset in a running capture or trace, at its
+                                     last edges and after a ``decim`` change
+===================================  =========================================================
+
+Revision 2 left these registers on the reset of their write enable, so a ``clk`` edge inside
+the reset tree's skew could write zeros into entry 0. The reset-skew bench's new cases
+``running_trace`` and ``running_snapshot`` show it on revision 2 and pass on revision 3. The
+model change came with two cases, ``trace_edges`` and ``snapshot_edges``, in revision 2's patch.
+A metal change was not tried, because the 176 registers' reset pins would each need a new tie.
+The figures, from r32:
+
+=====================================  ================================================
+figure                                 r32
+=====================================  ================================================
+setup, slow corner                     +0.026 ns (typical +1.355, fast +2.019)
+hold, fast corner                      +0.035 ns
+loop-filter update                     +0.187 ns
+carrier latency, RTL and netlist       10 and 10 cycles, four symbols per cycle
+power on the workload                  45.38 mW, 8.84 mW of it in 986 clock buffers
+clock-pin slew, port-register skew     122.3 ps at the typical corner, 0.269 ns
+static IR drop                         0.082% (0.99 mV)
+coverage, mutants                      100% and 99.6%, 96.7% and 85%
+views check                            within 1.4 ps of flat timing at every port group
+                                       and corner
+=====================================  ================================================
+
+.. image:: ../runs/crx_rev3.png
+   :alt: revision 3
+
+``make signoff`` builds revision 3 in place of revision 2. Revision 2's layout, digest, sign-off
+configuration and checks stay in the tree outside ``make signoff`` and CI, and run at commit
+e80631f.
+
+Open items of release 1.7:
+
+- The setup margin at the slow corner is +0.026 ns, on the timing loop's integrator, against
+  revision 2's +0.096 ns. The ECO stage reached +0.072 ns and lost 46 ps when it routed again.
+- A read that the ``clk`` side serves at the very edge at which the reset reaches the register
+  file can load the holding registers from a register file in mid-reset, and it ends without
+  ``apb_pslverr`` if its acknowledge still reaches the ``pclk`` side.
+- The reset-skew bench forces one order of the reset tree in zero-delay RTL. The other two
+  orders of revision 2's fault have no case of their own.
+- The reads of ``snapshot_edges`` are placed on exact ``clk`` edges from the testbench's clock
+  periods and phase, so the case must open its run.
+- With the timing loop unlocked, revisions 2 and 3 find fewer markers than revision 1 (23
+  against 29 in ``loop_limits``), and the tie rule of the two polarities is tested only by the
+  model's self-test.
+- The mutants and coverage of revision 3 run in sign-off but not in CI.
 
 Release 1.6, revision 2
 -----------------------
@@ -64,9 +132,15 @@ Open items of release 1.6:
   which the model puts at the pin. The model's hold is optimistic there by up to 5.8 ps. A
   repeater placed at each such pin, as an ECO on the routed database, should close it. It was
   not tried, because the rebuild of every level had already started from r30's layout.
-- A ``clk`` reset that reaches a snapshot or trace write's address or data before its write
-  enable can write one entry at address 0, or zeros into its own entry, although SRAM contents
-  are kept across a reset.
+- A ``clk`` reset during a running capture or trace can overwrite a snapshot or trace entry that
+  is already written, when the reset tree reaches the SRAM's write address or data registers
+  before its write enable. A ``clk`` edge inside that skew writes zeros into entry 0 or into the
+  pending entry's place, or the pending entry's data into entry 0. It is repaired in revision 3
+  (release 1.7), not in this release.
+- This release's model writes a snapshot or trace entry when its stage loads and applies a new
+  ``decim`` at once, so it is not bit-exact with the RTL after a ``clk`` reset in a running
+  capture or trace, in the last two edges of one, or after a ``decim`` written while the trace
+  is armed. Release 1.7's model is, and the cases of this release avoid those places.
 - A read that the ``clk`` side serves at the very edge at which the reset reaches the register
   file can load the holding registers from a register file in mid-reset, and it ends without
   ``apb_pslverr`` if its acknowledge still reaches the ``pclk`` side.
@@ -115,6 +189,11 @@ interpolator lanes that moved west.
 
 Open items of release 1.5:
 
+- A ``clk`` reset during a running capture or trace can overwrite a snapshot or trace entry that
+  is already written, when the reset tree reaches the SRAM's write address or data registers
+  before its write enable. A ``clk`` edge inside that skew writes zeros into entry 0 or into the
+  pending entry's place, or the pending entry's data into entry 0. It is repaired in revision 3
+  (release 1.7), not in this release.
 - Setup at the slow corner: -1.225 ns on the rebuilt layout, -0.307 ns at best (r28). The
   clock tree, built by the base's script, leaves up to 1.0 ns of skew between gated branches
   once the lanes spread into the band, and the ECO stage ends on its last round, not its best.
@@ -287,6 +366,11 @@ integration notes too.
 Open items of release 1.4
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
+- A ``clk`` reset during a running capture or trace can overwrite a snapshot or trace entry that
+  is already written, when the reset tree reaches the SRAM's write address or data registers
+  before its write enable. A ``clk`` edge inside that skew writes zeros into entry 0 or into the
+  pending entry's place, or the pending entry's data into entry 0. It is repaired in revision 3
+  (release 1.7), not in this release.
 - Three faults, repaired in revision 2 (release 1.6) and not in this release:
 
   - A timing slip inside an attached sync marker moves the marker by a symbol or hides it,
@@ -483,6 +567,11 @@ integrator's adder. The r20 run record traces each change to its nets.
 Open items of release 1.3
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
+- A ``clk`` reset during a running capture or trace can overwrite a snapshot or trace entry that
+  is already written, when the reset tree reaches the SRAM's write address or data registers
+  before its write enable. A ``clk`` edge inside that skew writes zeros into entry 0 or into the
+  pending entry's place, or the pending entry's data into entry 0. It is repaired in revision 3
+  (release 1.7), not in this release.
 - Three faults, repaired in revision 2 (release 1.6) and not in this release:
 
   - A timing slip inside an attached sync marker moves the marker by a symbol or hides it,
@@ -531,6 +620,11 @@ Open items of release 1.2
 
 These hold for release 1.3 too, since it keeps 1.2's layout.
 
+- A ``clk`` reset during a running capture or trace can overwrite a snapshot or trace entry that
+  is already written, when the reset tree reaches the SRAM's write address or data registers
+  before its write enable. A ``clk`` edge inside that skew writes zeros into entry 0 or into the
+  pending entry's place, or the pending entry's data into entry 0. It is repaired in revision 3
+  (release 1.7), not in this release.
 - Three faults, repaired in revision 2 (release 1.6) and not in this release:
 
   - A timing slip inside an attached sync marker moves the marker by a symbol or hides it,

@@ -9,12 +9,8 @@ outside the block, through the laser. The block is one flat hard macro in IHP SG
 kit SRAMs, clocked at 135 MHz (the ADC sample clock divided by eight).
 
 This document fixes the arithmetic and the cycle timing of every port to the bit. The RTL must
-match the reference model cycle by cycle at every output port. The model implements what is
-written here with two simplifications: it writes a snapshot or trace entry at the edge that loads
-the recorded stage, so a ``clk`` reset loses none of them, and a ``decim`` written while the
-trace is armed takes effect at once. The testbench's cases reset and write ``TRACE_CTRL`` only
-where neither shows. Ports and registers are listed in the Dryas-CRX
-interface specification.
+match the reference model cycle by cycle at every output port. Ports and registers are listed in
+the Dryas-CRX interface specification.
 
 Clocks, resets and modes
 ------------------------
@@ -42,7 +38,8 @@ counts).
 A ``clk`` reset returns every ``clk``-domain register to its reset value. That is zero unless a
 value is given below or in the register map. Configuration returns to its defaults and counters
 to zero. SRAM contents are kept. The APB bridge's holding registers (address, direction, write
-data, read data) have no reset at all. What each reset does to the bridge is described in the
+data, read data) and the write address and data registers of the snapshot and trace SRAMs have
+no reset at all, so a reset that reaches their neighbours first cannot change what they hold. What each reset does to the bridge is described in the
 interface specification, section Resets.
 
 Pipeline
@@ -400,7 +397,9 @@ leaves ``SNAP_INDEX`` as it is.
 Each entry of the snapshot and of the trace is written into its SRAM two ``clk`` edges after its
 cycle loads the stage that it records (stage 1 for the snapshot, the ``act_cmd`` stage for the
 trace). A capture or trace counts as running until its last entry is written, and a ``clk``
-reset loses the entries not yet written.
+reset loses the entries not yet written. Every entry written before the reset reads back
+unchanged, whatever the skew of the reset tree, because the reset can only drop a write's enable,
+never move its address or data.
 
 Latency
 -------
@@ -421,7 +420,8 @@ Revisions
 
 Release 1.2 is revision 0. Metal revision 1 is made in metal alone on release 1.2's layout, by
 connecting spare cells. Revision 2 repairs three faults of revision 1 and is laid out again at
-the same outline. Software tells them apart by ``ID``:
+the same outline. Revision 3 repairs one more fault, of revision 2, in a new layout at that
+outline. Software tells them apart by ``ID``:
 
 ========  ==============  ==========================================================
 revision  ``ID``          change
@@ -434,13 +434,19 @@ revision  ``ID``          change
                           are ``4y`` rounded half up (section Interpolators), and
                           no reset can load the APB bridge's holding registers
                           (interface specification, Resets)
+3         ``0x43525834``  a ``clk`` reset cannot overwrite a snapshot or trace
+                          entry that is already written (section Raw-sample
+                          snapshot)
 ========  ==============  ==========================================================
 
 Everything else in this document holds for every revision. The two flags of revision 1 are its
 only new registers. Each takes a spare scan flip-flop on the free-running ``clk`` tree, reset by
 the register file's reset and stitched into one of the seven ``clk`` chains. Revision 2 adds two
 registers to the APB bridge, and erasure flags, repeat flags and erasure counts to the
-correlator.
+correlator. Revision 3 takes the reset off the write address and data registers of the three
+snapshot and trace SRAMs. In revisions 0 to 2 they reset with the write enable, so a ``clk``
+edge inside the reset tree's skew can write zeros into entry 0 or into the pending entry's
+place, or the pending entry's data into entry 0.
 
 150 MHz speed grade
 -------------------

@@ -40,6 +40,7 @@ r28  grade closure attempts     signoff  -1.225    -25.9     +0.023     0       
 r29  release 1.5, 150 MHz       signoff  -1.225    -25.9     +0.023     0         0       897,846
 r30  revision 2 layout          signoff  +0.096    0         +0.034     0         0       857,280
 r31  release 1.6, revision 2    signoff  +0.096    0         +0.034     0         0       857,280
+r32  revision 3 layout          signoff  +0.026    0         +0.035     0         0       855,133
 ===  =========================  =======  ========  ========  =========  ========  ======  ==========
 
 Area is the design area that the flow reports after placement repair (r01, r02), at the end
@@ -82,3 +83,7 @@ r30 is revision 2, revision 1's function with three repairs, laid out again by t
 stages at the frozen outline and signed off with nothing pending. r31 is the release run of all
 five levels. Its row gives revision 2, whose layout is r30's byte for byte, and the other four
 levels signed off again with their earlier layouts.
+
+r32 is revision 3, revision 2's function with the snapshot's and trace's SRAM write registers
+left without reset, laid out again at the frozen outline. Its sign-off passed every check but
+the record, which had no row for the new level.
