@@ -84,7 +84,8 @@ Closed:
   registers have no reset. Its test (`make reset-skew`, cases `running_trace` and
   `running_snapshot`) fails on revision 2, where entry 0 reads zero after the reset
   (`make reset-skew-fault-rev2`). Its layout passed every sign-off check in r32 but
-  the record, and all eight of its own checks.
+  the record, and all eight of its own checks. It keeps revision 1's pins and supply straps
+  (footprint check), so a chip can swap the two.
 - The reference model now writes snapshot and trace entries at the edges at which the RTL does,
   loses the entries not yet written at a `clk` reset and loads a new `decim` at the next entry,
   so the model is bit-exact there too. Two cases of revision 2's patch, `trace_edges` and
