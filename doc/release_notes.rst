@@ -19,7 +19,13 @@ the base's stages at the frozen outline. ``make rev3`` builds it into its own fo
 revision 2's patched copy with ``eco/rev3.patch`` applied. Its ``ID`` reads ``0x43525834``, and
 its sign-off configuration includes revision 1's limits unchanged. Run r32 passed every
 sign-off check but the record, which had no row for the new level, and all eight of the
-project's own checks.
+project's own checks. The release run r33 was made from commit c9ad153 in a fresh clone. It
+rebuilt all five levels, held the base, the compact layout and revision 3 to their digests, and
+gave ``SIGNOFF PASS`` for ``crx_rev3`` with its own checks passing and for ``crx``, and
+``SIGNOFF OPEN`` as listed for ``crx_150``. Revision 1's sign-off, run by hand in the same
+clone, passed with its own checks. The run was stopped after 250 minutes, before the compact
+layout's sign-off and the own checks of the base, the compact layout and the grade (run record
+r33).
 
 ===================================  =========================================================
 change                               what changes at the ports

@@ -41,6 +41,7 @@ r29  release 1.5, 150 MHz       signoff  -1.225    -25.9     +0.023     0       
 r30  revision 2 layout          signoff  +0.096    0         +0.034     0         0       857,280
 r31  release 1.6, revision 2    signoff  +0.096    0         +0.034     0         0       857,280
 r32  revision 3 layout          signoff  +0.026    0         +0.035     0         0       855,133
+r33  release 1.7, revision 3    signoff  +0.026    0         +0.035     0         0       855,133
 ===  =========================  =======  ========  ========  =========  ========  ======  ==========
 
 Area is the design area that the flow reports after placement repair (r01, r02), at the end
@@ -86,4 +87,6 @@ levels signed off again with their earlier layouts.
 
 r32 is revision 3, revision 2's function with the snapshot's and trace's SRAM write registers
 left without reset, laid out again at the frozen outline. Its sign-off passed every check but
-the record, which had no row for the new level.
+the record, which had no row for the new level. r33 is the release run, whose row gives revision
+3, byte for byte r32's. It was stopped before the compact layout's sign-off and three levels'
+own checks.

@@ -74,3 +74,18 @@ crx_rev2,setup_slack_ns,0.09639
 crx_rev2,synth_cells,28982
 crx_rev2,timed_endpoints,15604
 crx_rev2,wire_length_um,1.67835e+06
+crx_rev3,bench_latency_cycles,10
+crx_rev3,bench_symbols_per_cycle,4
+crx_rev3,cell_area_um2,527072
+crx_rev3,core_area_um2,1.34793e+06
+crx_rev3,die_area_um2,1.41682e+06
+crx_rev3,excepted_endpoints,942
+crx_rev3,exceptions,21
+crx_rev3,hold_slack_ns,0.035398
+crx_rev3,max_delays_ns,62.221
+crx_rev3,period_ns,7.407
+crx_rev3,power_mw,45.3764
+crx_rev3,setup_slack_ns,0.026203
+crx_rev3,synth_cells,28678
+crx_rev3,timed_endpoints,15429
+crx_rev3,wire_length_um,1.6745e+06

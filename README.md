@@ -35,7 +35,7 @@ revision 3's.
 
 | target | specification | `crx`, release 1.2, base | `crx_eco1`, release 1.3, metal revision 1 | `crx_rev3`, release 1.7, revision 3 | `crx_compact`, release 1.4, compact layout | `crx_150`, release 1.5, 150 MHz grade, not signed off |
 |---|---|---|---|---|---|---|
-| sign-off verdict (run) | `SIGNOFF PASS` at every level | SIGNOFF PASS (r31), 29 checks | SIGNOFF PASS (r31), 31 checks | every check passed but the record, which had no row yet (r32); 30 checks | SIGNOFF PASS (r31), 29 checks | SIGNOFF OPEN (r31), 27 checks pass, setup and clocks listed as open |
+| sign-off verdict (run) | `SIGNOFF PASS` at every level | SIGNOFF PASS (r31), 29 checks | SIGNOFF PASS (r31), 31 checks | SIGNOFF PASS (r33), 30 checks | SIGNOFF PASS (r31), 29 checks | SIGNOFF OPEN (r31), 27 checks pass, setup and clocks listed as open |
 | project's own checks | all pass | 7 of 7, and the base digest | 8 of 8, `eco1-kept`, `eco1-links` | 8 of 8, the revision 3 digest, `reset-skew` and `interp3-check` with their faults | 8 of 8, floorplan check in compact mode, and the compact digest | 8 of 9 with the footprint check, the floorplan check's loop regions listed as open |
 | clock `clk`, setup | 135 MHz (7.407 ns) at the slow corner, 5% OCV, 220 ps uncertainty | WNS +0.036 ns (typical +1.390, fast +2.045) | WNS +0.036 ns (typical +1.380, fast +2.038) | WNS +0.026 ns (typical +1.355, fast +2.019) | WNS +0.048 ns (typical +1.437, fast +2.079) | WNS -1.225 ns at 6.666 ns, missed (typical +1.242, fast +1.671); best layout -0.307 ns (r28) |
 | hold | met at every corner and mode, 50 ps uncertainty | +0.030 ns, fast corner | +0.030 ns, fast corner | +0.035 ns, fast corner | +0.0073 ns, fast corner | +0.023 ns, fast corner |
@@ -53,7 +53,12 @@ revision 3's.
 The figures of `crx` and `crx_eco1` are those of their own release runs (r18 and r20), the
 compact layout's those of r24, the grade's those of r29 (each signed off again in r31), and
 revision 3's those of r32. Insertion delays are from each layout's views check, the grade's from
-its own clock check. The release run of revision 3 beside the other four levels has not ended.
+its own clock check. The release run r33, from commit c9ad153 in a fresh clone, rebuilt all five
+levels and held the base, the compact layout and revision 3 to their digests. It gave
+`SIGNOFF PASS` for revision 3 (with its own checks) and the base, and `SIGNOFF OPEN` as listed
+for the grade, and revision 1's sign-off, run by hand in the same clone, passed with its own
+checks. It was stopped after 250 minutes, before the compact layout's sign-off and the own checks
+of the base, the compact layout and the grade, which were last run in r31.
 The
 150 MHz grade is not signed off: it misses setup, port skew and clock-pin slew, listed in
 `signoff/pending`, and its floorplan check's loop regions, listed in `scripts/open_checks`. Its
@@ -65,8 +70,10 @@ place of an outline of its own.
 
 Closed:
 
-- The base, revision 1 and the compact layout signed off in the release run r31 with nothing
-  pending, and each level's own checks passed.
+- Revision 3, the base and revision 1 signed off in r33 with nothing pending, from commit
+  c9ad153, and the compact layout in r31 (commit e80631f), whose layout r33 rebuilt byte for
+  byte. The own checks of revisions 1 and 3 passed in r33, those of the base and the compact
+  layout in r31.
 - The rebuilt base matches the digest of release 1.2's layout (`eco/base_layout.digest`), the
   rebuilt compact layout that of release 1.4's (`eco/compact_layout.digest`), and the rebuilt
   revision 3 that of r32 (`eco/rev3_layout.digest`).
@@ -79,7 +86,7 @@ Closed:
   timing slip inside it is reported at its last symbol, no reset skew can reload the APB
   bridge's holding registers, and order-3 interpolants are `4y` rounded half up. Each repair has
   a test that fails on revision 1.
-- Revision 3 keeps every entry of the snapshot and the trace that was written before a `clk`
+- Revision 3 (r32, r33) keeps every entry of the snapshot and the trace that was written before a `clk`
   reset, whatever the skew of the reset tree, because the SRAMs' write address and data
   registers have no reset. Its test (`make reset-skew`, cases `running_trace` and
   `running_snapshot`) fails on revision 2, where entry 0 reads zero after the reset
@@ -124,8 +131,13 @@ Open:
 - The reset-skew bench forces one order of the reset tree in zero-delay RTL, and the order-3
   unit bench runs without bubbles. The exact-edge reads of `snapshot_edges` are placed from the
   testbench's clock phases, so the case must open its run.
+- The release run r33 did not sign off the compact layout or run the own checks of the base,
+  the compact layout and the grade, or `eco1-links`, because the session's time ran out. Their
+  layouts equal r31's, where all of them passed.
 - The SRAMs' access power is an estimate outside sign-off's figure, and DRC density was not
   checked.
+- The recipes of `rev2-src` and `rev3-src`, and the per-level `checks-*` targets, repeat each
+  other in the Makefile.
 
 The release notes give each release's history, figures and open items in full.
 
