@@ -23,9 +23,8 @@ project's own checks. The release run r33 was made from commit c9ad153 in a fres
 rebuilt all five levels, held the base, the compact layout and revision 3 to their digests, and
 gave ``SIGNOFF PASS`` for ``crx_rev3`` with its own checks passing and for ``crx``, and
 ``SIGNOFF OPEN`` as listed for ``crx_150``. Revision 1's sign-off, run by hand in the same
-clone, passed with its own checks. The run was stopped after 250 minutes, before the compact
-layout's sign-off and the own checks of the base, the compact layout and the grade (run record
-r33).
+clone, passed with its own checks. The base's own checks passed. The run was stopped after 256 minutes, before the compact
+layout's sign-off and the own checks of the compact layout and the grade (run record r33).
 
 ===================================  =========================================================
 change                               what changes at the ports

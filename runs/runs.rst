@@ -88,5 +88,5 @@ levels signed off again with their earlier layouts.
 r32 is revision 3, revision 2's function with the snapshot's and trace's SRAM write registers
 left without reset, laid out again at the frozen outline. Its sign-off passed every check but
 the record, which had no row for the new level. r33 is the release run, whose row gives revision
-3, byte for byte r32's. It was stopped before the compact layout's sign-off and three levels'
-own checks.
+3, byte for byte r32's. It was stopped before the compact layout's sign-off and two levels' own
+checks.

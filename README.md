@@ -57,8 +57,8 @@ its own clock check. The release run r33, from commit c9ad153 in a fresh clone, 
 levels and held the base, the compact layout and revision 3 to their digests. It gave
 `SIGNOFF PASS` for revision 3 (with its own checks) and the base, and `SIGNOFF OPEN` as listed
 for the grade, and revision 1's sign-off, run by hand in the same clone, passed with its own
-checks. It was stopped after 250 minutes, before the compact layout's sign-off and the own checks
-of the base, the compact layout and the grade, which were last run in r31.
+checks. It was stopped after 256 minutes, before the compact layout's sign-off and the own checks of
+the compact layout and the grade, which were last run in r31.
 The
 150 MHz grade is not signed off: it misses setup, port skew and clock-pin slew, listed in
 `signoff/pending`, and its floorplan check's loop regions, listed in `scripts/open_checks`. Its
@@ -72,7 +72,7 @@ Closed:
 
 - Revision 3, the base and revision 1 signed off in r33 with nothing pending, from commit
   c9ad153, and the compact layout in r31 (commit e80631f), whose layout r33 rebuilt byte for
-  byte. The own checks of revisions 1 and 3 passed in r33, those of the base and the compact
+  byte. The own checks of the base and revisions 1 and 3 passed in r33, those of the compact
   layout in r31.
 - The rebuilt base matches the digest of release 1.2's layout (`eco/base_layout.digest`), the
   rebuilt compact layout that of release 1.4's (`eco/compact_layout.digest`), and the rebuilt
@@ -131,8 +131,8 @@ Open:
 - The reset-skew bench forces one order of the reset tree in zero-delay RTL, and the order-3
   unit bench runs without bubbles. The exact-edge reads of `snapshot_edges` are placed from the
   testbench's clock phases, so the case must open its run.
-- The release run r33 did not sign off the compact layout or run the own checks of the base,
-  the compact layout and the grade, or `eco1-links`, because the session's time ran out. Their
+- The release run r33 did not sign off the compact layout or run the own checks of the compact
+  layout and the grade, or `eco1-links`, because the session's time ran out. Their
   layouts equal r31's, where all of them passed.
 - The SRAMs' access power is an estimate outside sign-off's figure, and DRC density was not
   checked.
