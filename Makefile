@@ -32,6 +32,9 @@ define stage
 	fi
 endef
 
+# scripts of the metal-only repairs on a finished database
+ANTENNA_SCRIPTS := eco/antenna.tcl eco/held_route.tcl eco/outputs.tcl flow/stream.py
+
 # flow stages
 synth:
 	$(call stage,synth,$(RTL_FILES) flow/synth.tcl flow/settings.tcl flow/abc_delay.script,order=$(INTERP_ORDER) files=$(RTL_FILES),\
@@ -74,6 +77,17 @@ finish: eco
 
 gds: finish
 
+# antenna repair of the base in metal
+# The SRAM inputs that read over the antenna limit with the macros' own metal
+# are routed again on the finished base, which stays as release 1.2's digest
+# holds it. The repaired database, netlist and GDS are the base's signed-off
+# ones (signoff/crx.toml).
+.PHONY: antenna
+
+antenna: finish
+	$(call stage,antenna,$(BUILD)/finish/crx.odb eco/antenna_stage.tcl $(ANTENNA_SCRIPTS) flow/load_corners.tcl flow/settings.tcl $(SDC) $(SHIFT_SDC),,\
+	  OUT_DIR=$(BUILD)/antenna IN_DB=$(BUILD)/finish/crx.odb SDC=$(SDC) SHIFT_SDC=$(SHIFT_SDC) THREADS=$(BACKEND_THREADS) $(OPENROAD) eco/antenna_stage.tcl)
+
 # metal revision 1
 # The ECO joins spare cells on the base's finished database and writes
 # revision 1's database, netlist and GDS into a build folder of its own. The
@@ -91,8 +105,10 @@ eco1: gds base-digest eco1-synth
 	@$(MAKE) --no-print-directory eco1-finish BUILD=$(ECO_BUILD) BASE_BUILD=$(BUILD)
 
 eco1-finish:
-	$(call stage,finish,$(BASE_BUILD)/finish/crx.odb eco/metal1.tcl eco/metal1_joins.tcl flow/load_corners.tcl flow/settings.tcl flow/stream.py $(SDC) $(SHIFT_SDC),,\
-	  OUT_DIR=$(BUILD)/finish IN_DB=$(BASE_BUILD)/finish/crx.odb SDC=$(SDC) SHIFT_SDC=$(SHIFT_SDC) THREADS=$(BACKEND_THREADS) $(OPENROAD) eco/metal1.tcl)
+	$(call stage,finish,$(BASE_BUILD)/finish/crx.odb eco/metal1.tcl eco/metal1_joins.tcl eco/antenna_stage.tcl $(ANTENNA_SCRIPTS) flow/load_corners.tcl flow/settings.tcl $(SDC) $(SHIFT_SDC),,\
+	  { OUT_DIR=$(BUILD)/finish IN_DB=$(BASE_BUILD)/finish/crx.odb SDC=$(SDC) SHIFT_SDC=$(SHIFT_SDC) THREADS=$(BACKEND_THREADS) $(OPENROAD) eco/metal1.tcl \
+	  && OUT_DIR=$(BUILD)/finish IN_DB=$(BUILD)/finish/crx.odb TIMING_REPORT=antenna_timing.rpt SDC=$(SDC) SHIFT_SDC=$(SHIFT_SDC) THREADS=$(BACKEND_THREADS) \
+	  $(OPENROAD) eco/antenna_stage.tcl; })
 
 # revision 2
 # Revision 1's function with three repairs, laid out again by the base's stages
@@ -661,7 +677,7 @@ eco1-trace:
 
 # the wires that revision 1 keeps from the base
 eco1-kept:
-	@BASE_DB=$(BUILD)/finish/crx.odb ODB=$(ECO_BUILD)/finish/crx.odb REPORT=$(ECO_BUILD)/finish/metal1.rpt \
+	@BASE_DB=$(BUILD)/finish/crx.odb ODB=$(ECO_BUILD)/finish/crx.odb REPORT="$(ECO_BUILD)/finish/metal1.rpt $(ECO_BUILD)/finish/antenna_repair.rpt" \
 	  $(OPENROAD) eco/kept.tcl > $(ECO_BUILD)/kept.log 2>&1; status=$$?; \
 	  grep -E '^(PASS|FAIL) kept' $(ECO_BUILD)/kept.log || { tail -3 $(ECO_BUILD)/kept.log; echo "FAIL kept: no verdict"; exit 1; }; \
 	  exit $$status
@@ -798,6 +814,32 @@ power-sources:
 
 netlist-latency:
 	scripts/netlist_latency.sh $(CHECK_NETLIST)
+
+# The strict antenna check on one GDS (ANTENNA_GDS, the newest of the base by
+# default), and once on release 1.2's finished base, which it must fail on the
+# SRAM inputs that the antenna stage routes again.
+ANTENNA_GDS ?=
+
+.PHONY: antenna-strict antenna-strict-fault antenna-kept
+
+# the wires that the base's antenna repair keeps from release 1.2
+antenna-kept:
+	@BASE_DB=$(BUILD)/finish/crx.odb ODB=$(BUILD)/antenna/crx.odb REPORT=$(BUILD)/antenna/antenna_repair.rpt \
+	  $(OPENROAD) eco/kept.tcl > $(BUILD)/antenna/kept.log 2>&1; status=$$?; \
+	  grep -E '^(PASS|FAIL) kept' $(BUILD)/antenna/kept.log || { tail -3 $(BUILD)/antenna/kept.log; echo "FAIL kept: no verdict"; exit 1; }; \
+	  exit $$status
+
+antenna-strict:
+	scripts/antenna_strict.sh $(ANTENNA_GDS)
+
+antenna-strict-fault:
+	@out=build/antenna_fault; mkdir -p $$out; \
+	if CHECK_OUT=$$out scripts/antenna_strict.sh $(BUILD)/finish/crx.gds > $$out/fault.out 2>&1; then \
+	  cat $$out/fault.out; echo "FAIL antenna_strict_fault: release 1.2's finished base passes"; exit 1; \
+	fi; \
+	grep -E '^FAILS  Ant\.b_Metal3 .* in u_trace\.u_trace\.u_macro ' $$out/fault.out \
+	  || { cat $$out/fault.out; echo "FAIL antenna_strict_fault: no trace SRAM gate over the limit"; exit 1; }; \
+	echo "PASS antenna_strict_fault: release 1.2's finished base fails, $$(grep -c '^FAILS' $$out/fault.out) gates over the limit"
 
 # The order-3 interpolator's own testbench on one source tree (INTERP3_SRC),
 # which must print its pass line. INTERP3_BENCH can name another tree's

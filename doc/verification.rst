@@ -449,7 +449,34 @@ check                    what it shows
                          and the mean ``clk`` insertion at the registers, at most 2.5 ns at the
                          slow corner; it fails on r15's database at 4.45 ns
 ``netlist_latency``      the ``latency`` run on the final netlist
+``antenna_strict``       cumulative antenna ratios on the final GDS, with the gates and metal
+                         inside the SRAMs, from a run-time copy of the kit's KLayout antenna
+                         deck; it fails on release 1.2's finished GDS with six gates of the
+                         trace SRAM at up to 244.3 against 200
 =======================  ====================================================================
+
+Sign-off's antenna check and the router's ``check_antennas`` read the SRAMs' LEF abstracts, so
+the metal that an SRAM input carries inside the macro (``ANTENNAPARTIALMETALAREA``, up to 41%
+of the limit on these macros) is not counted, and the kit's deck counts a net as protected by
+any diffusion on it, even one that only a higher metal joins. ``scripts/antenna_strict.sh``
+writes a copy of the kit's ``antenna.drc`` into the check's own folder with three edits, each of
+which must take, or the check fails: a layer's area counts unless the net, as joined up to that
+layer, has a driver or diode of more than 0.16 um2; every gate is held to the ratio without a
+protection diode (200); the deck's own folder is named for its includes.
+``scripts/antenna_report.py`` merges the markers of each gate, lists it with its worst
+cumulative ratio and the instance that holds it, and fails on a gate more than 10% over its
+limit (220 against 200), on any marker of a rule without a ratio, and on a report without the
+deck's cumulative rules. ``make antenna-strict-fault`` runs it on release 1.2's finished base,
+where it must fail on the trace SRAM's gates; it fails with six gates over 220 and six more
+between 200 and 220, in ``u_trace`` and both snapshot SRAMs (run r34).
+
+The antenna stage (``eco/antenna_stage.tcl``) estimates each SRAM input's worst ratio from the
+routed database: ``check_antennas``' cumulative ratio on each metal whose net reaches no driver
+or diode there, plus the pin's ``ANTENNAPARTIALMETALAREA`` over its ``ANTENNAGATEAREA`` from the
+LEF. On release 1.2's base the estimates of the six SRAM inputs over 200 (243.0, 220.3, 219.3,
+209.5, 205.3 and 200.1) lie 1.2 to 1.3 below the strict deck's figures for the same gates
+(244.3, 221.5, 220.6, 210.8, 206.6 and 201.4; run r34), so the stage routes again every input
+whose estimate exceeds 180.
 
 Two more checks run inside the flow. The floorplan check (``make check-floorplan``, also in CI)
 holds the placed design to the outline, keep-outs, pin sides, routing layers and scan chains,

@@ -7,20 +7,33 @@ odb::read_db $revision $::env(ODB)
 set base_block [[$base getChip] getBlock]
 set block [[$revision getChip] getBlock]
 
-set report [open $::env(REPORT)]
+# REPORT names metal revision 1's report and its antenna repair's; the nets
+# that either routed again are left out of the comparison.
 set routed {}
 set removed {}
-foreach line [split [read $report] \n] {
-  if {[regexp {^nets routed again: ([^0-9].*)$} $line -> listed]} {
-    set routed [lmap name $listed { string map {[ \\[ ] \\]} $name }]
+foreach path $::env(REPORT) {
+  set report [open $path]
+  set listed_here {}
+  set found 0
+  foreach line [split [read $report] \n] {
+    # the count line holds a number, the list line names (none when empty)
+    if {[regexp {^nets routed again: (.*)$} $line -> listed] && ![string is integer -strict $listed]} {
+      set listed_here [lmap name $listed { string map {[ \\[ ] \\]} $name }]
+      set found 1
+    }
+    if {[regexp {^net (\S+) has no load left, its wires are removed$} $line -> name]} {
+      lappend removed $name
+    }
   }
-  if {[regexp {^net (\S+) has no load left, its wires are removed$} $line -> name]} {
-    lappend removed $name
+  close $report
+  if {!$found} {
+    error "no list of nets routed again in $path"
   }
-}
-close $report
-if {![llength $routed]} {
-  error "no list of nets routed again in $::env(REPORT)"
+  foreach name $listed_here {
+    if {$name ni $routed} {
+      lappend routed $name
+    }
+  }
 }
 
 proc encoding {wire} {

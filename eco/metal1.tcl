@@ -2,6 +2,8 @@
 set ::clock_tree_built 1
 source [file dirname [info script]]/../flow/load_corners.tcl
 source [file dirname [info script]]/metal1_joins.tcl
+source [file dirname [info script]]/held_route.tcl
+source [file dirname [info script]]/outputs.tcl
 set out_dir $::env(OUT_DIR)
 set in_db $::env(IN_DB)
 set block [ord::get_db_block]
@@ -205,147 +207,10 @@ if {[llength [$block getInsts]] != [dict size $base_cells]} {
 }
 
 # wires
-# The router moves other nets' wires when it needs room, so every net that
-# the ECO leaves alone is held out of the routing. Its wires turn into
-# obstructions near the new routes and the net is made special for the
-# run, so that the router routes around it and never touches it. Afterwards
-# the obstructions go and the wires are copied back from the base database,
-# which this session was read from, so layer and via numbers match.
-foreach name $changed_nets {
-  set wire [[$block findNet $name] getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-
-# region of the new routes, with 50 um around each changed net's pins
-set region {}
-set margin [expr {50 * $dbu}]
-foreach name $changed_nets {
-  set box {}
-  foreach iterm [[$block findNet $name] getITerms] {
-    lassign [[$iterm getInst] getLocation] x y
-    if {$box eq {}} {
-      set box [list $x $y $x $y]
-    } else {
-      lassign $box x0 y0 x1 y1
-      set box [list [expr {min($x0, $x)}] [expr {min($y0, $y)}] [expr {max($x1, $x)}] [expr {max($y1, $y)}]]
-    }
-  }
-  lassign $box x0 y0 x1 y1
-  lappend region [list [expr {$x0 - $margin}] [expr {$y0 - $margin}] [expr {$x1 + $margin}] [expr {$y1 + $margin}]]
-}
-proc in_region {x0 y0 x1 y1} {
-  foreach box $::region {
-    lassign $box bx0 by0 bx1 by1
-    if {$x0 <= $bx1 && $x1 >= $bx0 && $y0 <= $by1 && $y1 >= $by0} {
-      return 1
-    }
-  }
-  return 0
-}
-
-# The router's patches are RECT entries of the wire, offsets from the last
-# point on the current path's layer (the path's data is the layer's database
-# id), which the path iterator leaves out.
-set layer_ids [dict create]
-foreach layer [[ord::get_db_tech] getLayers] {
-  dict set layer_ids [$layer getId] $layer
-}
-proc wire_patches {wire} {
-  set patches {}
-  set x 0
-  set y 0
-  set layer {}
-  set length [$wire length]
-  for {set index 0} {$index < $length} {incr index} {
-    set opcode [expr {[$wire getOpcode $index] & 0x1f}]
-    set data [$wire getData $index]
-    switch $opcode {
-      0 {
-        set layer [dict get $::layer_ids $data]
-      }
-      1 - 2 {
-        set layer {}
-      }
-      4 {
-        set x $data
-      }
-      5 {
-        set y $data
-      }
-      14 {
-        set offsets [list $data]
-        for {set operand 1} {$operand <= 3} {incr operand} {
-          lappend offsets [$wire getData [expr {$index + $operand}]]
-        }
-        incr index 3
-        if {$layer eq {}} {
-          error "a patch of [[$wire getNet] getName] follows a junction, whose layer is not read here"
-        }
-        lassign $offsets x0 y0 x1 y1
-        lappend patches [list $layer [expr {$x + $x0}] [expr {$y + $y0}] [expr {$x + $x1}] [expr {$y + $y1}]]
-      }
-    }
-  }
-  return $patches
-}
-
-set held {}
-set obstructions {}
-set path_iterator [odb::dbWirePathItr]
-set path [odb::dbWirePath]
-set path_shape [odb::dbWirePathShape]
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [dict exists $changed [$net getName]]} continue
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    $path_iterator begin $wire
-    while {[$path_iterator getNextPath $path]} {
-      while {[$path_iterator getNextShape $path_shape]} {
-        set shape [$path_shape cget -shape]
-        if {[$shape isVia]} {
-          set via [$shape getTechVia]
-          if {$via eq "NULL"} {
-            set via [$shape getVia]
-          }
-          lassign [$shape getViaXY] via_x via_y
-          foreach box [$via getBoxes] {
-            set x0 [expr {[$box xMin] + $via_x}]
-            set y0 [expr {[$box yMin] + $via_y}]
-            set x1 [expr {[$box xMax] + $via_x}]
-            set y1 [expr {[$box yMax] + $via_y}]
-            if {[in_region $x0 $y0 $x1 $y1]} {
-              lappend obstructions [odb::dbObstruction_create $block [$box getTechLayer] $x0 $y0 $x1 $y1]
-            }
-          }
-        } elseif {[in_region [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]} {
-          lappend obstructions [odb::dbObstruction_create $block [$shape getTechLayer] \
-            [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
-        }
-      }
-    }
-    foreach patch [wire_patches $wire] {
-      lassign $patch layer x0 y0 x1 y1
-      if {[in_region $x0 $y0 $x1 $y1]} {
-        lappend obstructions [odb::dbObstruction_create $block $layer $x0 $y0 $x1 $y1]
-      }
-    }
-    odb::dbWire_destroy $wire
-  }
-  $net clearGuides
-  $net setSpecial
-  lappend held $net
-}
-note "held nets: [llength $held], obstructions: [llength $obstructions]"
-
-# The router keeps the access points stored with held pins, which its own
-# pin access then lacks (DRT-0300), so all stored ones go first.
-foreach inst [$block getInsts] {
-  foreach iterm [$inst getITerms] {
-    $iterm clearPrefAccessPoints
-  }
-}
+# Every net that the ECO leaves alone keeps the base's wires (see
+# held_route.tcl), and the changed nets are routed again around them.
+set state [held_route_begin $block $changed_nets [expr {50 * $dbu}]]
+note "held nets: [llength [dict get $state held]], obstructions: [llength [dict get $state obstructions]]"
 
 # routing of the changed nets
 global_route -congestion_report_file $out_dir/congestion.rpt -verbose
@@ -356,23 +221,8 @@ detailed_route \
   -verbose 1
 set_thread_count $threads
 
-# held wires back
-foreach obstruction $obstructions {
-  odb::dbObstruction_destroy $obstruction
-}
-set base [odb::dbDatabase_create]
-odb::read_db $base $in_db
-set base_block [[$base getChip] getBlock]
-foreach net $held {
-  $net clearSpecial
-  if {$net in $emptied} continue
-  set old [$base_block findNet [$net getName]]
-  if {$old ne "NULL" && [$old getWire] ne "NULL"} {
-    set wire [odb::dbWire_create $net]
-    $wire append [$old getWire]
-  }
-}
-odb::dbDatabase_destroy $base
+# held wires back from the base database, which this session was read from
+held_route_end $state $in_db $emptied
 
 # checks
 check_antennas -report_file $out_dir/antenna.rpt
@@ -391,20 +241,8 @@ if {[llength $unrouted]} {
 note "nets routed again: [llength $changed_nets]"
 note "nets routed again: [join $changed_nets { }]"
 
-# database, netlist and DEF
-write_db $out_dir/crx.odb
-write_def $out_dir/crx.def
-write_verilog $out_dir/crx.v
-
-# extracted timing
-set rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $rules
-write_spef $out_dir/crx.spef
-crx_read_spef $out_dir/crx.spef
-set timing $out_dir/timing.rpt
-file delete $timing
-crx_report_slack $timing "metal revision 1, extracted"
+# database, netlist, DEF and extracted timing
+set timing [eco_write_outputs $out_dir "metal revision 1, extracted"]
 foreach {inst_name pin net_name} $joins {
   if {[string match spare_* $inst_name] || $pin ni {D SCD}} continue
   tee -append -file $timing [list report_checks -path_delay max -to [get_pins $inst_name/$pin] -digits 3]
@@ -417,13 +255,4 @@ foreach {flop previous next} $flag_flops {
 tee -append -file $timing {report_check_types -max_slew -max_capacitance -max_fanout -violators}
 
 # GDS with the kit's cell and SRAM layouts
-set gds_files [list $pdk/sg13g2_stdcell/gds/sg13g2_stdcell.gds]
-foreach master $sram_masters {
-  lappend gds_files $pdk/sg13g2_sram/gds/$master.gds
-}
-exec klayout -zz -r [file dirname [info script]]/../flow/stream.py \
-  -rd def_file=$out_dir/crx.def \
-  -rd lefs=[join [list $tech_lef $cell_lef {*}$sram_lefs] ,] \
-  -rd gds_files=[join $gds_files ,] \
-  -rd top=crx \
-  -rd out=$out_dir/crx.gds >@ stdout 2>@ stderr
+eco_write_gds $out_dir

@@ -50,9 +50,10 @@ need() {
   done
 }
 
-# newest stage database, the final one first
+# newest stage database, the final one first (the base's final stage is its
+# antenna repair)
 newest_database() {
-  for stage in finish route cts place; do
+  for stage in antenna finish route cts place; do
     if [[ -f $stages/$stage/crx.odb ]]; then
       echo "$stages/$stage/crx.odb"
       return
@@ -62,7 +63,7 @@ newest_database() {
 
 # newest netlist, the final one first
 newest_netlist() {
-  for netlist in $stages/finish/crx.v $stages/synth/crx.v; do
+  for netlist in $stages/antenna/crx.v $stages/finish/crx.v $stages/synth/crx.v; do
     if [[ -f $netlist ]]; then
       echo "$netlist"
       return

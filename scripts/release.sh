@@ -23,13 +23,14 @@ step() {
   return $status
 }
 
-# Lane a holds the base, revision 1, the compact layout and revision 3, each
-# backend at the 8 threads that its digest was made with. Lane b holds the
-# grade at its own 7, and signs off the compact layout and the base once lane
-# a has built them.
+# Lane a holds the base (with its antenna repair), revision 1, the compact
+# layout and revision 3, each backend at the 8 threads that its digest was
+# made with. Lane b holds the grade at its own 7, and signs off the compact
+# layout and the base once lane a has built them.
 lane_a() {
   local status=0
   step a eco1 make --no-print-directory eco1 || return 1
+  step a antenna make --no-print-directory antenna || return 1
   touch build/release/base.done
   step a compact make --no-print-directory compact || return 1
   step a compact-digest make --no-print-directory compact-digest || status=1
@@ -65,6 +66,8 @@ lane_b() {
   wait_for base || return 1
   step b signoff-crx signoff run signoff/crx.toml -D build=build/crx -j 7 $flags || status=1
   step b checks make --no-print-directory checks || status=1
+  step b antenna-kept make --no-print-directory antenna-kept || status=1
+  step b antenna-strict-fault make --no-print-directory antenna-strict-fault || status=1
   wait_for compact || return 1
   step b signoff-compact signoff run signoff/crx_compact.toml -D build=build/crx_compact -j 7 $flags || status=1
   step b checks-compact make --no-print-directory checks-compact || status=1

@@ -11,7 +11,7 @@ summary=$checks/summary.txt
 : > $summary
 
 list=(reset_domains: power_sources:"$database" scan_shift:"$database" reset_x:"$netlist" loop_filter_slack:"$database"
-      clock_tree_figures:"$database" netlist_latency:"$netlist")
+      clock_tree_figures:"$database" netlist_latency:"$netlist" antenna_strict:"${database%.odb}.gds")
 [[ -z ${CHECK_FLOORPLAN:-} ]] || list+=(floorplan:"$database")
 [[ -z ${CHECK_FOOTPRINT:-} ]] || list+=(footprint:"$database")
 for check in "${list[@]}"; do
