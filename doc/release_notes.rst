@@ -5,10 +5,59 @@ Every release of Dryas-CRX is one flat hard macro of the receive channel's DSP i
 and each signed-off release stays buildable from its commit. Release 1.2 is the frozen base,
 release 1.3 changes it in metal alone, release 1.4 puts revision 1's function into a smaller
 die, release 1.5 adds a 150 MHz speed grade that is not yet signed off, release 1.6 repairs
-three faults of revision 1 in a new layout at the frozen outline, and release 1.7 repairs one
-more of revision 2 in another. Nothing is pending
+three faults of revision 1 in a new layout at the frozen outline, release 1.7 repairs one
+more of revision 2 in another, and release 1.8 repairs the antennas of the base and revision 1
+in metal. Nothing is pending
 at any signed-off level. The open items of each release are the figures
 that are thin, the checks that were not run and the weaknesses found.
+
+Release 1.8, antenna repair
+---------------------------
+
+Release 1.8 routes again, in metal alone, seven nets into SRAM inputs of the base and of metal
+revision 1 whose cumulative antenna ratio on Metal3 exceeded the kit's limit of 200 once the
+metal that an input carries inside the SRAM is counted: ``A_ADDR[4]``, ``[7]``, ``[6]`` and
+``[1]`` of the trace SRAM (244.3, 221.5, 220.6 and 210.8 in the strict check), ``A_DIN[32]`` and
+``A_ADDR[7]`` of ``u_snap_hi`` and ``A_DIN[21]`` of ``u_snap_lo`` (206.6, below 200 and 201.4).
+Sign-off's antenna check and the router's ``check_antennas`` read the SRAMs' LEF abstracts, so
+they pass these nets. The project's strict check (verification, project checks) reads the GDS
+with the SRAMs' gates and metal, and it now runs among every level's own checks.
+
+``make gds`` still rebuilds release 1.2's layout, which ``make base-digest`` holds. ``make
+antenna`` (``eco/antenna_stage.tcl``) reads that finished database, routes every SRAM input
+whose estimated ratio exceeds 180 again with every other net held, and writes the base's
+signed-off database, netlist and GDS into ``build/crx/antenna``. Revision 1's finish stage
+runs the same repair after its ECO. The repair changes wires on Metal2 and Metal3 alone: the
+repaired base matches release 1.2's digest in every section but the wires, the other 36,014
+nets keep r18's wires entry for entry (``make antenna-kept``), and revision 1 keeps its other
+36,037 nets as its ECO left them and passes its frozen check against release 1.2. The nets
+routed again lie inside the block, and the outline, pins and straps are unchanged.
+
+=====================================  ===============================  ===============================
+figure (run r34)                       ``crx``                          ``crx_eco1``
+=====================================  ===============================  ===============================
+sign-off                               ``SIGNOFF PASS``, 30 checks      ``SIGNOFF PASS``, 32 checks
+strict antenna check                   no gate at its limit             no gate at its limit
+worst SRAM input, estimated            174.4 on Metal4                  174.4 on Metal4
+setup, slow corner                     +0.036 ns                        +0.036 ns
+hold, fast corner                      +0.030 ns                        +0.030 ns
+power on the workload                  44.65 mW                         44.66 mW
+=====================================  ===============================  ===============================
+
+Release 1.2's finished base fails the strict check with six gates over 220 and six more between
+200 and 220 (``make antenna-strict-fault``). Revision 3 passes it with two gates at 203.4 and the
+compact layout with two at 214.2, which the check lets stand (up to 10% over the limit).
+
+Open items of release 1.8:
+
+- The strict check lets a ratio stand up to 10% over its limit: revision 3 keeps two gates of
+  ``u_snap_lo`` at 203.4 and the compact layout two of ``u_tag_fifo`` at 214.2, which are not
+  repaired.
+- The repair's estimate reads ``check_antennas``' cumulative ratios and adds the macro's own
+  metal, and on the base it lay 1.2 to 1.3 below the strict deck; the stage repairs from 180 to
+  leave room for that. Gates of standard cells rest on ``check_antennas`` and the router's
+  diodes, which the strict check confirmed on every level it ran on.
+- The strict check runs over the whole GDS in the project's own checks, not in sign-off or CI.
 
 Release 1.7, revision 3
 -----------------------
@@ -610,7 +659,8 @@ Release 1.2
 -----------
 
 Release 1.2 (run r18, commit 2d1c6c6) is revision 1's base. ``make gds`` still rebuilds its
-layout bit for bit, and its sign-off (``signoff/crx.toml``) passes with its recorded figures.
+layout bit for bit. Its sign-off (``signoff/crx.toml``) reads that layout with the antenna
+repair of release 1.8 (``make antenna``) and passes with its recorded figures.
 Its figures stand beside 1.3's in the table of release 1.3, and its record is the r18 run
 record.
 
@@ -625,6 +675,9 @@ Open items of release 1.2
 
 These hold for release 1.3 too, since it keeps 1.2's layout.
 
+- Seven nets into SRAM inputs exceed the kit's cumulative antenna limit of 200 on Metal3 once
+  the metal inside the SRAM is counted, up to 244.3 on the trace SRAM's ``A_ADDR[4]``. Sign-off
+  reads the SRAMs' LEF abstracts and does not see it. It is repaired in metal in release 1.8.
 - A ``clk`` reset during a running capture or trace can overwrite a snapshot or trace entry that
   is already written, when the reset tree reaches the SRAM's write address or data registers
   before its write enable. A ``clk`` edge inside that skew writes zeros into entry 0 or into the

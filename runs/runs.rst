@@ -42,6 +42,7 @@ r30  revision 2 layout          signoff  +0.096    0         +0.034     0       
 r31  release 1.6, revision 2    signoff  +0.096    0         +0.034     0         0       857,280
 r32  revision 3 layout          signoff  +0.026    0         +0.035     0         0       855,133
 r33  release 1.7, revision 3    signoff  +0.026    0         +0.035     0         0       855,133
+r34  antenna repair             signoff  +0.036    0         +0.030     0         0       843,793
 ===  =========================  =======  ========  ========  =========  ========  ======  ==========
 
 Area is the design area that the flow reports after placement repair (r01, r02), at the end
@@ -90,3 +91,9 @@ left without reset, laid out again at the frozen outline. Its sign-off passed ev
 the record, which had no row for the new level. r33 is the release run, whose row gives revision
 3, byte for byte r32's. It was stopped before the compact layout's sign-off and two levels' own
 checks.
+
+r34 repairs in metal the antennas of the base and revision 1: seven nets into SRAM inputs, over
+the kit's limit once the metal inside the SRAM is counted, are routed again on release 1.2's
+finished base and on revision 1. Its row gives the base's sign-off after the repair (revision 1:
++0.036 ns and +0.030 ns too). Its design area is release 1.2's (r18), since no cell
+changed.

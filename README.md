@@ -14,7 +14,10 @@ Revision 3 (release 1.7), laid out at the frozen outline with the SRAMs along th
 edges and the datapath in the band between them.
 
 The base (`crx`, release 1.2) is frozen, and metal revision 1 (`crx_eco1`, release 1.3) adds
-the `CAR_LIMITS` register and a new `ID` to it in metal alone. The compact layout
+the `CAR_LIMITS` register and a new `ID` to it in metal alone. Release 1.8 routes again, in
+metal alone, seven nets into SRAM inputs of the base and of revision 1 that broke the kit's
+antenna limit once the metal inside the SRAM is counted. The base's signed-off layout is
+release 1.2's finished database with that repair (`make antenna`). The compact layout
 (`crx_compact`, release 1.4) puts revision 1's function into a die of 84.93% of the base's area.
 Revision 2 (`crx_rev2`, release 1.6) repaired three faults of revision 1 (a slip inside a sync
 marker, a reset-skew hazard in the APB bridge and the order-3 rounding) in a new layout at the
@@ -35,8 +38,8 @@ revision 3's.
 
 | target | specification | `crx`, release 1.2, base | `crx_eco1`, release 1.3, metal revision 1 | `crx_rev3`, release 1.7, revision 3 | `crx_compact`, release 1.4, compact layout | `crx_150`, release 1.5, 150 MHz grade, not signed off |
 |---|---|---|---|---|---|---|
-| sign-off verdict (run) | `SIGNOFF PASS` at every level | SIGNOFF PASS (r31), 29 checks | SIGNOFF PASS (r31), 31 checks | SIGNOFF PASS (r33), 30 checks | SIGNOFF PASS (r31), 29 checks | SIGNOFF OPEN (r31), 27 checks pass, setup and clocks listed as open |
-| project's own checks | all pass | 7 of 7, and the base digest | 8 of 8, `eco1-kept`, `eco1-links` | 8 of 8, the revision 3 digest, `reset-skew` and `interp3-check` with their faults | 8 of 8, floorplan check in compact mode, and the compact digest | 8 of 9 with the footprint check, the floorplan check's loop regions listed as open |
+| sign-off verdict (run) | `SIGNOFF PASS` at every level | SIGNOFF PASS (r34), 30 checks | SIGNOFF PASS (r34), 32 checks | SIGNOFF PASS (r33), 30 checks | SIGNOFF PASS (r31), 29 checks | SIGNOFF OPEN (r31), 27 checks pass, setup and clocks listed as open |
+| project's own checks | all pass | 8 of 8 with the strict antenna check, the base digest, `antenna-kept` and `antenna-strict-fault` | 9 of 9, `eco1-kept`, `eco1-links` | 9 of 9, the revision 3 digest, `reset-skew` and `interp3-check` with their faults | 9 of 9, floorplan check in compact mode, and the compact digest | 9 of 10 with the footprint check, the floorplan check's loop regions listed as open |
 | clock `clk`, setup | 135 MHz (7.407 ns) at the slow corner, 5% OCV, 220 ps uncertainty | WNS +0.036 ns (typical +1.390, fast +2.045) | WNS +0.036 ns (typical +1.380, fast +2.038) | WNS +0.026 ns (typical +1.355, fast +2.019) | WNS +0.048 ns (typical +1.437, fast +2.079) | WNS -1.225 ns at 6.666 ns, missed (typical +1.242, fast +1.671); best layout -0.307 ns (r28) |
 | hold | met at every corner and mode, 50 ps uncertainty | +0.030 ns, fast corner | +0.030 ns, fast corner | +0.035 ns, fast corner | +0.0073 ns, fast corner | +0.023 ns, fast corner |
 | power on the workload, SRAMs left out | at most 50.0 mW | 44.65 mW, 8.51 mW of it in 958 clock buffers | 44.66 mW, 8.52 mW in 958 | 45.38 mW, 8.84 mW in 986 | 43.82 mW, 8.36 mW in 924 | 53.97 mW at 150 MHz (goal 55.5 mW), 10.73 mW of it in the clock tree |
@@ -47,10 +50,12 @@ revision 3's.
 | clock-pin slew, port-register skew | 150 ps at the typical corner, 0.5 ns from the mean | 135.2 ps, 0.164 ns | 135.2 ps, 0.163 ns | 122.3 ps, 0.269 ns | 100.3 ps, 0.079 ns | 152.9 ps and 0.773 ns, both missed |
 | `clk` insertion | mean at most 2.5 ns at the slow corner | 1.94 ns | 1.94 ns | 1.94 ns | 1.88 ns | 2.26 ns |
 | DRC, LVS | clean | 0 markers, LVS clean | 0 markers, LVS clean | 0 markers, LVS clean | 0 markers, LVS clean | 0 markers, LVS clean |
+| antenna on the GDS with the SRAMs' own gates and metal (own check) | the kit's cumulative ratio of 200 on each metal, a gate up to 10% over may stand | no gate at the limit (r34) | no gate at the limit (r34) | 2 gates at 203.4, standing (r34) | 2 gates at 214.2, standing (r34) | GRADE_ANTENNA |
 | coverage, mutants | 90% of lines and branches, 85% and 70% of mutants | 100% and 99.6%, 96.7% and 85% | the same, patched bench | 100% and 99.6%, 96.7% and 85%, revision 3's bench | the same, patched bench | 100% and 99.6%, 96.7% and 85%, revision 1's bench |
 | scan | full scan with clock gating | 2,933 flops in 8 chains | 2,935 flops in 8 chains | 3,019 flops in 8 chains | 2,935 flops in 8 chains | 2,935 flops in 8 chains |
 
-The figures of `crx` and `crx_eco1` are those of their own release runs (r18 and r20), the
+The figures of `crx` and `crx_eco1` are those of their own release runs (r18 and r20), whose
+recorded setup, hold and power sign-off gave again after the antenna repair (r34), the
 compact layout's those of r24, the grade's those of r29 (each signed off again in r31), and
 revision 3's those of r32. Insertion delays are from each layout's views check, the grade's from
 its own clock check. The release run r33, from commit c9ad153 in a fresh clone, rebuilt all five
@@ -77,8 +82,13 @@ Closed:
 - The rebuilt base matches the digest of release 1.2's layout (`eco/base_layout.digest`), the
   rebuilt compact layout that of release 1.4's (`eco/compact_layout.digest`), and the rebuilt
   revision 3 that of r32 (`eco/rev3_layout.digest`).
-- Revision 1 changed no cell, place, pin, clock tree or TopMetal1 shape of the base, and 35,990
+- Revision 1 changed no cell, place, pin, clock tree or TopMetal1 shape of the base, and 35,983
   nets keep the base's wires entry for entry.
+- The base and revision 1 meet the kit's antenna rule with the SRAMs' own gates and metal
+  counted (strict antenna check, r34). Seven nets into SRAM inputs, up to 244.3 against 200
+  on release 1.2's base, are routed again on Metal2 and Metal3 in metal alone; every other
+  net of the base keeps r18's wires (`make antenna-kept`), and the check fails on release
+  1.2's base (`make antenna-strict-fault`).
 - The grade keeps revision 1's footprint (footprint check), its RTL change is proven equivalent
   to revision 1's, and it passes the locked bench, gate simulation, equivalence, DRC, LVS, IR
   drop and its 55.5 mW power goal.
@@ -136,6 +146,10 @@ Open:
   layouts equal r31's, where all of them passed.
 - The SRAMs' access power is an estimate outside sign-off's figure, and DRC density was not
   checked.
+- The strict antenna check lets a gate stand up to 10% over its limit: revision 3 keeps two
+  SRAM gates at 203.4 and the compact layout two at 214.2, not repaired. The check runs among
+  each level's own checks, not in sign-off or CI, and the antenna stage's estimate, which
+  decides what it routes again, lay 1.2 to 1.3 below the strict deck on the base.
 - The recipes of `rev2-src` and `rev3-src`, and the per-level `checks-*` targets, repeat each
   other in the Makefile.
 
@@ -151,7 +165,7 @@ platform's RC and stream files are read at run time.
 | command | what it does |
 |---|---|
 | `make ci` | the test command, run on every landing: model and case checks, `signoff run --only lock,design,bench,coverage,mutants`, the patched copies of revisions 1 and 3 with their benches, revision 3's model against the cases of revisions 1 and 2 and its own repair checks, and for the base, the compact layout, the grade and revision 3 the flow through placement with its checks and `signoff run --early` |
-| `make gds` | the base's flow from synthesis to GDS |
+| `make gds`, `make antenna` | the base's flow from synthesis to GDS (release 1.2's layout), and its antenna repair in metal, the base's signed-off layout |
 | `make signoff` | rebuilds and signs off all five levels from a clean checkout in two lanes of pinned threads, with the digests and each level's own checks, and writes the wall times to `build/release/times.txt` (outside CI) |
 | `make eco1`, `make compact`, `make rev3`, `make grade` | revision 1, the compact layout, revision 3 and the 150 MHz grade |
 | `make views`, `make views-compact`, `make views-rev3`, `make views-150` | the hand-off views of revision 1, the compact layout, revision 3 and the grade, with their check, after `make signoff` |
