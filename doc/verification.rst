@@ -466,7 +466,10 @@ protection diode (200); the deck's own folder is named for its includes.
 ``scripts/antenna_report.py`` merges the markers of each gate, lists it with its worst
 cumulative ratio and the instance that holds it, and fails on a gate more than 10% over its
 limit (220 against 200), on any marker of a rule without a ratio, and on a report without the
-deck's cumulative rules. ``make antenna-strict-fault`` runs it on release 1.2's finished base,
+deck's cumulative rules. CI runs the reader alone (``scripts/antenna_report_test.sh``) on an
+excerpt of r34's report in ``tests/antenna``: it must fail the excerpt on its gate at 244.3,
+pass a copy with only the gate at 210.8, and fail a copy without the rules' descriptions.
+``make antenna-strict-fault`` runs the whole check on release 1.2's finished base,
 where it must fail on the trace SRAM's gates; it fails with six gates over 220 and six more
 between 200 and 220, in ``u_trace`` and both snapshot SRAMs (run r34).
 

@@ -35,6 +35,9 @@ step placeholders python3 scripts/integration_figures.py placeholders README.md 
 # asynchronous resets stay in their own domain
 step reset-domains scripts/reset_domains.sh
 
+# the strict antenna check's report reader, on an excerpt of r34's report
+step antenna-report scripts/antenna_report_test.sh
+
 # sign-off function checks
 step signoff-function signoff run signoff/crx.toml --only lock,design,bench,coverage,mutants -j "$threads" --out build/ci/function
 

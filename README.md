@@ -164,7 +164,7 @@ platform's RC and stream files are read at run time.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command, run on every landing: model and case checks, `signoff run --only lock,design,bench,coverage,mutants`, the patched copies of revisions 1 and 3 with their benches, revision 3's model against the cases of revisions 1 and 2 and its own repair checks, and for the base, the compact layout, the grade and revision 3 the flow through placement with its checks and `signoff run --early` |
+| `make ci` | the test command, run on every landing: model and case checks, the strict antenna check's report reader on an excerpt, `signoff run --only lock,design,bench,coverage,mutants`, the patched copies of revisions 1 and 3 with their benches, revision 3's model against the cases of revisions 1 and 2 and its own repair checks, and for the base, the compact layout, the grade and revision 3 the flow through placement with its checks and `signoff run --early` |
 | `make gds`, `make antenna` | the base's flow from synthesis to GDS (release 1.2's layout), and its antenna repair in metal, the base's signed-off layout |
 | `make signoff` | rebuilds and signs off all five levels from a clean checkout in two lanes of pinned threads, with the digests and each level's own checks, and writes the wall times to `build/release/times.txt` (outside CI) |
 | `make eco1`, `make compact`, `make rev3`, `make grade` | revision 1, the compact layout, revision 3 and the 150 MHz grade |
