@@ -44,15 +44,22 @@ hold, fast corner                      +0.030 ns                        +0.030 n
 power on the workload                  44.65 mW                         44.66 mW
 =====================================  ===============================  ===============================
 
+The release run r35 was made from commit 441fb3a in a fresh clone. It rebuilt all five levels,
+held release 1.2's base, the compact layout and revision 3 to their digests, rebuilt the
+repaired base and revision 1 wire for wire as r34 left them, and gave ``SIGNOFF PASS`` for
+``crx``, ``crx_eco1``, ``crx_rev3`` and ``crx_compact`` and ``SIGNOFF OPEN`` as listed for
+``crx_150``, with every level's own checks passing or listed (run record r35).
+
 Release 1.2's finished base fails the strict check with six gates over 220 and six more between
-200 and 220 (``make antenna-strict-fault``). Revision 3 passes it with two gates at 203.4 and the
-compact layout with two at 214.2, which the check lets stand (up to 10% over the limit).
+200 and 220 (``make antenna-strict-fault``). Revision 3 passes it with two gates at 203.4, the
+compact layout with two at 214.2 and the grade with four at up to 207.2, which the check lets
+stand (up to 10% over the limit).
 
 Open items of release 1.8:
 
 - The strict check lets a ratio stand up to 10% over its limit: revision 3 keeps two gates of
-  ``u_snap_lo`` at 203.4 and the compact layout two of ``u_tag_fifo`` at 214.2, which are not
-  repaired.
+  ``u_snap_lo`` at 203.4, the compact layout two of ``u_tag_fifo`` at 214.2 and the grade four
+  of the trace SRAM and ``u_snap_lo`` at up to 207.2, which are not repaired.
 - The repair's estimate reads ``check_antennas``' cumulative ratios and adds the macro's own
   metal, and on the base it lay 1.2 to 1.3 below the strict deck; the stage repairs from 180 to
   leave room for that. Gates of standard cells rest on ``check_antennas`` and the router's

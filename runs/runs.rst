@@ -43,6 +43,7 @@ r31  release 1.6, revision 2    signoff  +0.096    0         +0.034     0       
 r32  revision 3 layout          signoff  +0.026    0         +0.035     0         0       855,133
 r33  release 1.7, revision 3    signoff  +0.026    0         +0.035     0         0       855,133
 r34  antenna repair             signoff  +0.036    0         +0.030     0         0       843,793
+r35  release 1.8, antennas      signoff  +0.036    0         +0.030     0         0       843,793
 ===  =========================  =======  ========  ========  =========  ========  ======  ==========
 
 Area is the design area that the flow reports after placement repair (r01, r02), at the end
@@ -97,3 +98,6 @@ the kit's limit once the metal inside the SRAM is counted, are routed again on r
 finished base and on revision 1. Its row gives the base's sign-off after the repair (revision 1:
 +0.036 ns and +0.030 ns too). Its design area is release 1.2's (r18), since no cell
 changed.
+
+r35 is the release run of all five levels. Its row gives the base, whose repaired layout is
+r34's wire for wire, and the other four levels signed off again with their earlier layouts.

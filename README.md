@@ -38,7 +38,7 @@ revision 3's.
 
 | target | specification | `crx`, release 1.2, base | `crx_eco1`, release 1.3, metal revision 1 | `crx_rev3`, release 1.7, revision 3 | `crx_compact`, release 1.4, compact layout | `crx_150`, release 1.5, 150 MHz grade, not signed off |
 |---|---|---|---|---|---|---|
-| sign-off verdict (run) | `SIGNOFF PASS` at every level | SIGNOFF PASS (r34), 30 checks | SIGNOFF PASS (r34), 32 checks | SIGNOFF PASS (r33), 30 checks | SIGNOFF PASS (r31), 29 checks | SIGNOFF OPEN (r31), 27 checks pass, setup and clocks listed as open |
+| sign-off verdict (run) | `SIGNOFF PASS` at every level | SIGNOFF PASS (r34, r35), 30 checks | SIGNOFF PASS (r34, r35), 32 checks | SIGNOFF PASS (r33, r35), 31 checks | SIGNOFF PASS (r35), 30 checks | SIGNOFF OPEN (r35), 28 checks pass, setup and clocks listed as open |
 | project's own checks | all pass | 8 of 8 with the strict antenna check, the base digest, `antenna-kept` and `antenna-strict-fault` | 9 of 9, `eco1-kept`, `eco1-links` | 9 of 9, the revision 3 digest, `reset-skew` and `interp3-check` with their faults | 9 of 9, floorplan check in compact mode, and the compact digest | 9 of 10 with the footprint check, the floorplan check's loop regions listed as open |
 | clock `clk`, setup | 135 MHz (7.407 ns) at the slow corner, 5% OCV, 220 ps uncertainty | WNS +0.036 ns (typical +1.390, fast +2.045) | WNS +0.036 ns (typical +1.380, fast +2.038) | WNS +0.026 ns (typical +1.355, fast +2.019) | WNS +0.048 ns (typical +1.437, fast +2.079) | WNS -1.225 ns at 6.666 ns, missed (typical +1.242, fast +1.671); best layout -0.307 ns (r28) |
 | hold | met at every corner and mode, 50 ps uncertainty | +0.030 ns, fast corner | +0.030 ns, fast corner | +0.035 ns, fast corner | +0.0073 ns, fast corner | +0.023 ns, fast corner |
@@ -50,7 +50,7 @@ revision 3's.
 | clock-pin slew, port-register skew | 150 ps at the typical corner, 0.5 ns from the mean | 135.2 ps, 0.164 ns | 135.2 ps, 0.163 ns | 122.3 ps, 0.269 ns | 100.3 ps, 0.079 ns | 152.9 ps and 0.773 ns, both missed |
 | `clk` insertion | mean at most 2.5 ns at the slow corner | 1.94 ns | 1.94 ns | 1.94 ns | 1.88 ns | 2.26 ns |
 | DRC, LVS | clean | 0 markers, LVS clean | 0 markers, LVS clean | 0 markers, LVS clean | 0 markers, LVS clean | 0 markers, LVS clean |
-| antenna on the GDS with the SRAMs' own gates and metal (own check) | the kit's cumulative ratio of 200 on each metal, a gate up to 10% over may stand | no gate at the limit (r34) | no gate at the limit (r34) | 2 gates at 203.4, standing (r34) | 2 gates at 214.2, standing (r34) | GRADE_ANTENNA |
+| antenna on the GDS with the SRAMs' own gates and metal (own check) | the kit's cumulative ratio of 200 on each metal, a gate up to 10% over may stand | no gate at the limit (r34) | no gate at the limit (r34) | 2 gates at 203.4, standing (r34) | 2 gates at 214.2, standing (r34) | 4 gates at up to 207.2, standing (r35) |
 | coverage, mutants | 90% of lines and branches, 85% and 70% of mutants | 100% and 99.6%, 96.7% and 85% | the same, patched bench | 100% and 99.6%, 96.7% and 85%, revision 3's bench | the same, patched bench | 100% and 99.6%, 96.7% and 85%, revision 1's bench |
 | scan | full scan with clock gating | 2,933 flops in 8 chains | 2,935 flops in 8 chains | 3,019 flops in 8 chains | 2,935 flops in 8 chains | 2,935 flops in 8 chains |
 
@@ -58,13 +58,10 @@ The figures of `crx` and `crx_eco1` are those of their own release runs (r18 and
 recorded setup, hold and power sign-off gave again after the antenna repair (r34), the
 compact layout's those of r24, the grade's those of r29 (each signed off again in r31), and
 revision 3's those of r32. Insertion delays are from each layout's views check, the grade's from
-its own clock check. The release run r33, from commit c9ad153 in a fresh clone, rebuilt all five
-levels and held the base, the compact layout and revision 3 to their digests. It gave
-`SIGNOFF PASS` for revision 3 (with its own checks) and the base, and `SIGNOFF OPEN` as listed
-for the grade, and revision 1's sign-off, run by hand in the same clone, passed with its own
-checks. It was stopped after 256 minutes, before the compact layout's sign-off and the own checks of
-the compact layout and the grade, which were last run in r31.
-The
+its own clock check. The release run r35, from commit 441fb3a in a fresh clone, rebuilt all
+five levels, held release 1.2's base, the compact layout and revision 3 to their digests, and
+gave the base's and revision 1's repaired layouts of r34 wire for wire. Each level's sign-off
+gave its recorded figures again. The
 150 MHz grade is not signed off: it misses setup, port skew and clock-pin slew, listed in
 `signoff/pending`, and its floorplan check's loop regions, listed in `scripts/open_checks`. Its
 targets differ from the others in a `clk` period of 6.666 ns, a power limit of 55.5 mW and
@@ -75,10 +72,11 @@ place of an outline of its own.
 
 Closed:
 
-- Revision 3, the base and revision 1 signed off in r33 with nothing pending, from commit
-  c9ad153, and the compact layout in r31 (commit e80631f), whose layout r33 rebuilt byte for
-  byte. The own checks of the base and revisions 1 and 3 passed in r33, those of the compact
-  layout in r31.
+- The release run r35, from commit 441fb3a in a fresh clone, rebuilt all five levels and signed
+  off the base and revision 1 with their antenna repair, revision 3 and the compact layout with
+  nothing pending, and the grade as listed. The project's own checks passed: 8 of 8 on the
+  base, 9 of 9 on revision 1, revision 3 and the compact layout, 9 of 10 on the grade with its loop regions open as listed, and
+  `eco1-kept`, `eco1-links`, `antenna-kept` and `antenna-strict-fault`.
 - The rebuilt base matches the digest of release 1.2's layout (`eco/base_layout.digest`), the
   rebuilt compact layout that of release 1.4's (`eco/compact_layout.digest`), and the rebuilt
   revision 3 that of r32 (`eco/rev3_layout.digest`).
@@ -141,13 +139,13 @@ Open:
 - The reset-skew bench forces one order of the reset tree in zero-delay RTL, and the order-3
   unit bench runs without bubbles. The exact-edge reads of `snapshot_edges` are placed from the
   testbench's clock phases, so the case must open its run.
-- The release run r33 did not sign off the compact layout or run the own checks of the compact
-  layout and the grade, or `eco1-links`, because the session's time ran out. Their
-  layouts equal r31's, where all of them passed.
+- CI (`.ci/run`) was not run on release 1.8's commits in this work; its last recorded run is
+  32 of 32 steps on commit f9ea3c1, and release 1.8 adds the step `antenna-report`.
 - The SRAMs' access power is an estimate outside sign-off's figure, and DRC density was not
   checked.
 - The strict antenna check lets a gate stand up to 10% over its limit: revision 3 keeps two
-  SRAM gates at 203.4 and the compact layout two at 214.2, not repaired. The check runs among
+  SRAM gates at 203.4, the compact layout two at 214.2 and the grade four at up to 207.2, not
+  repaired. The check runs among
   each level's own checks, not in sign-off or CI, and the antenna stage's estimate, which
   decides what it routes again, lay 1.2 to 1.3 below the strict deck on the base.
 - The recipes of `rev2-src` and `rev3-src`, and the per-level `checks-*` targets, repeat each
