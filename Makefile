@@ -815,9 +815,10 @@ power-sources:
 netlist-latency:
 	scripts/netlist_latency.sh $(CHECK_NETLIST)
 
-# The strict antenna check on one GDS (ANTENNA_GDS, the newest of the base by
-# default), and once on release 1.2's finished base, which it must fail on the
-# SRAM inputs that the antenna stage routes again.
+# The strict antenna check on one GDS (ANTENNA_GDS; by default the GDS of the
+# base's newest database, as make checks takes it), and once on release 1.2's
+# finished base, which it must fail on the SRAM inputs that the antenna stage
+# routes again.
 ANTENNA_GDS ?=
 
 .PHONY: antenna-strict antenna-strict-fault antenna-kept

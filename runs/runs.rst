@@ -101,3 +101,6 @@ changed.
 
 r35 is the release run of all five levels. Its row gives the base, whose repaired layout is
 r34's wire for wire, and the other four levels signed off again with their earlier layouts.
+
+r36 changed no layout. It ran the strict antenna check and the reset check with no argument,
+before and after their defaults were taken from the base's newest database and netlist.

@@ -18,7 +18,15 @@
 check_name=antenna_strict
 source "$(dirname "$0")/check_common.sh"
 
-gds=${1:-$stages/finish/crx.gds}
+# By default the GDS beside the level's newest database, in the order of
+# newest_database, as make checks takes it.
+if [[ -n ${1:-} ]]; then
+  gds=$1
+else
+  database=$(newest_database)
+  [[ -n $database ]] || fail "no stage database in $stages"
+  gds=${database%.odb}.gds
+fi
 def=${gds%.gds}.def
 decks=$PDK_ROOT/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
 lefs=("$kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef" "$kit/sg13g2_sram/lef/RM_IHPSG13_1P_256x48_c2_bm_bist.lef"

@@ -4,7 +4,8 @@
 check_name=reset_x
 source "$(dirname "$0")/check_common.sh"
 
-netlist=${1:-$stages/synth/crx.v}
+netlist=${1:-$(newest_netlist)}
+[[ -n $netlist ]] || fail "no netlist in $stages"
 need iverilog vvp python3 "$design_json" "$netlist" "$cell_models" "$cell_primitives" "${sram_models[@]}"
 delayed_cell_models
 work=$checks/reset_x
